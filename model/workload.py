@@ -1,0 +1,245 @@
+import random
+
+
+class Patch:
+    """Spatial edges of the active d x d patch graph, named (kind, row, column) as in the model."""
+
+    def __init__(self, distance):
+        self.distance = distance
+        self.rows = (distance + 1) // 2
+        self.cols = distance - 1
+        self.edges = []
+        for r in range(self.rows):
+            for c in range(self.cols):
+                self.edges.append(("w", r, c))
+                if r >= 1:
+                    self.edges.append(("n", r, c))
+            self.edges.append(("e", r, self.cols - 1))
+        self.positions = [(r, c) for r in range(self.rows) for c in range(self.cols)]
+
+    def ends(self, edge):
+        kind, r, c = edge
+        if kind == "w":
+            return [(r, c), (r, c - 1)] if c >= 1 else [(r, c)]
+        if kind == "n":
+            return [(r, c), (r - 1, c)]
+        return [(r, c)]
+
+    def syndrome(self, data):
+        beat = 0
+        for edge in data:
+            for r, c in self.ends(edge):
+                beat ^= 1 << (r * 16 + c)
+        return beat
+
+
+def bits(positions):
+    beat = 0
+    for r, c in positions:
+        beat ^= 1 << (r * 16 + c)
+    return beat
+
+
+class Workload:
+    def __init__(self, distance):
+        self.patch = Patch(distance)
+        self.distance = distance
+        self.data = set()
+        self.offset = 0
+        self.physical = True
+        self.beats = []
+        self.flips = []
+        self.measurements = []
+
+    def add_round(self, flips=(), measurements=()):
+        for edge in flips:
+            self.data ^= {edge}
+        self.beats.append(self.patch.syndrome(self.data) ^ self.offset ^ bits(measurements))
+        self.flips.append(set(flips))
+        self.measurements.append(set(measurements))
+
+    def add_events(self, positions):
+        self.offset ^= bits(positions)
+        self.physical = False
+        self.add_round()
+
+    def add_random(self, count, p, rng, measure=True):
+        for step in range(count):
+            flips = [edge for edge in self.patch.edges if rng.random() < p]
+            measurements = []
+            if measure:
+                measurements = [v for v in self.patch.positions if rng.random() < p]
+            self.add_round(flips, measurements)
+
+    def quiet(self, count):
+        for step in range(count):
+            self.add_round()
+
+
+def random_workload(distance, p, count, seed, quiet_tail=0):
+    rng = random.Random(seed)
+    workload = Workload(distance)
+    workload.add_random(count, p, rng)
+    workload.add_random(quiet_tail, p, rng, measure=False)
+    return workload
+
+
+def dense(count=24, seed=15005):
+    return random_workload(15, 0.05, count, seed)
+
+
+def d9(count=16, seed=9005):
+    return random_workload(9, 0.05, count, seed)
+
+
+def sparse(count=24, seed=15000):
+    return random_workload(15, 0.005, count, seed)
+
+
+class Segment:
+    def __init__(self, workload, flush=True, row_active=True):
+        self.workload = workload
+        self.distance = workload.distance
+        self.beats = workload.beats
+        self.flush = flush
+        self.row_active = row_active
+
+
+def single(distance, before, flips=(), measurements=(), after=3):
+    workload = Workload(distance)
+    workload.quiet(before)
+    workload.add_round(flips, measurements)
+    workload.quiet(after)
+    return workload
+
+
+def east_boundary():
+    first = single(9, 2, [("e", 2, 7)])
+    last_row = single(9, 1, [("e", 4, 7)], after=4)
+    return [Segment(first, row_active=False), Segment(last_row, row_active=False)]
+
+
+def three_pieces():
+    return [Segment(single(15, 2, [("n", 4, 7), ("w", 4, 8)]))]
+
+
+def boundary_root():
+    return [Segment(single(15, 2, [("w", 1, 12), ("e", 1, 13)]))]
+
+
+def first_round():
+    rng = random.Random(4004)
+    traffic = Workload(15)
+    traffic.add_random(6, 0.05, rng)
+    standing = Workload(15)
+    standing.add_round([("w", 2, 5), ("n", 5, 9), ("e", 6, 13), ("w", 0, 0)], [(3, 3)])
+    standing.quiet(4)
+    smaller = Workload(9)
+    smaller.add_round([("w", 1, 2), ("n", 3, 6)])
+    smaller.add_random(3, 0.05, rng)
+    return [Segment(traffic, flush=False), Segment(standing), Segment(smaller)]
+
+
+def stamp_wrap():
+    workload = Workload(15)
+    workload.quiet(252)
+    workload.add_round([("w", 3, 6)])
+    workload.quiet(1)
+    workload.add_round([("n", 6, 2)], [(0, 9)])
+    workload.add_round([("e", 7, 13)])
+    workload.add_round([], [(4, 4)])
+    workload.quiet(1)
+    workload.add_round([("w", 5, 10), ("w", 5, 11)])
+    workload.quiet(11)
+    return [Segment(workload)]
+
+
+def tile_positions(ty, tx):
+    rows = range(4 * ty, 4 * ty + 4)
+    cols = range(4 * tx, 4 * tx + 4)
+    return [(r, c) for r in rows for c in cols]
+
+
+def overflow():
+    workload = Workload(15)
+    workload.quiet(1)
+    edge = [(r, c) for r, c in tile_positions(1, 1) if c in (4, 7) or r == 4]
+    for t in range(6):
+        events = [(r, c) for r, c in edge if (r + c + t) % 2 == 0]
+        workload.add_events(events)
+    workload.quiet(3)
+    return [Segment(workload)]
+
+
+def newest_measurement():
+    early = single(15, 2, [], [(1, 6)])
+    last = single(15, 3, [], [(1, 6)], after=0)
+    return [Segment(early), Segment(last)]
+
+
+def west_chain():
+    return [Segment(single(15, 0, [("w", 1, c) for c in range(5)]))]
+
+
+def row_edges():
+    return [Segment(single(15, 1, [("w", 1, 3), ("w", 1, 4)]))]
+
+
+def lone_event():
+    return [Segment(single(15, 1, [("w", 5, c) for c in range(5)], after=4))]
+
+
+def distances():
+    segments = []
+    for distance, seed in ((3, 303), (5, 505), (7, 707), (11, 1111), (13, 1313)):
+        workload = random_workload(distance, 0.05, 8, seed)
+        segments.append(Segment(workload, row_active=distance > 7 or distance == 5))
+    return segments
+
+
+CASES = {
+    "dense": lambda: [Segment(dense())],
+    "d9": lambda: [Segment(d9(), row_active=False)],
+    "sparse": lambda: [Segment(sparse())],
+    "east_boundary": east_boundary,
+    "three_pieces": three_pieces,
+    "boundary_root": boundary_root,
+    "first_round": first_round,
+    "stamp_wrap": stamp_wrap,
+    "overflow": overflow,
+    "newest_measurement": newest_measurement,
+    "west_chain": west_chain,
+    "row_edges": row_edges,
+    "lone_event": lone_event,
+    "distances": distances,
+}
+
+
+def record_edges(beats, distance):
+    patch = Patch(distance)
+    found = set()
+    for kind, r, c in patch.edges:
+        k = 2 * (c // 4) + r // 4
+        bit = (r % 4) * 4 + c % 4
+        if kind == "e":
+            value = (beats[0] >> (12 + r)) & 1
+        else:
+            word = beats[1] if k < 4 else beats[2]
+            value = (word >> (32 * (k % 4) + bit + (16 if kind == "n" else 0))) & 1
+        if value:
+            found.add((kind, r, c))
+    return found
+
+
+def residual(workload, records):
+    """Injected data errors plus every spatial correction, as one set of edges."""
+    edges = set()
+    for flips in workload.flips:
+        edges ^= flips
+    for beats in records:
+        edges ^= record_edges(beats, workload.distance)
+    return edges
+
+
+def logical(edges):
+    return sum(1 for kind, r, c in edges if kind == "w" and c == 0) % 2
