@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before design work, in three passes (ordinary operation, limits and mode changes, budgets) and
+then in a second review of the decoding rules. Each row is a fault shown with a concrete case, the fix that the
+specification now carries, and the test or run that must cover it. Cases are the vectors of tests/cases, which the
+testbench compares bit for bit with the reference model, and bench runs are selected by the testbench's +test
+argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - At d = 9 the east boundary edge of column 7 was the west edge of column 8, in a switched-off tile, so about a
+       quarter of the rounds lost a correction.
+     - high
+     - A vertex in the last active column owns its east boundary edge, which rides in the record's header.
+     - bench run d9_swoff (cases d9 and east_boundary), the four-state d = 9 run on the final netlists
+   * - DR-2
+     - Subtree parity taken over union-find parent pointers marked only one of two chained joining edges (three pieces
+       across tiles 2, 3 and 5), and a model with the same rule agreed.
+     - high
+     - Parent pointers serve finds only; a final merge pass builds the forest of joining edges, and marks come from
+       stripping its leaves.
+     - case three_pieces in the bench's directed run, and the bench's check that every record cancels the events of
+       its commit round
+   * - DR-3
+     - A cluster that reached the boundary through its higher slot was rooted at the lower one, so a defect in tile 4
+       stayed unpaired.
+     - medium
+     - Each tree is rooted at its smallest slot whose piece has the boundary flag.
+     - case boundary_root in the directed run
+   * - DR-4
+     - The first round after a reset or a distance change formed its events against an unwritten or stale row, and
+       commits of rounds that never arrived emitted records.
+     - high
+     - A first-round flag forms the events against zero; an empty commit slice emits no record.
+     - bench runs reset_core and distance_change (case first_round), the four-state run after reset
+   * - DR-5
+     - A beat that arrived during a late round's peel shifted the window under the commit round.
+     - medium
+     - The round buffer is the queue, a round is loaded only at the barrier, and a full correction log holds the next
+       step.
+     - bench run backpressure (full queue, cor_ready held low until syn_ready falls, every step late under LIMIT 1)
+   * - DR-6
+     - Scan shift through the clamp and clock-gate enable registers clamped the switched outputs and stopped the row
+       clock on about half the shift cycles.
+     - medium
+     - The row's clock gate has SE on scan_en, and under test_mode the clamp enable comes from a TAP bit off the chains.
+     - scan shift simulation through every chain, with VDD_SW on and with the row off
+   * - DR-7
+     - With trst_n low and tck stopped the TAP kept its power-up state, so a start bit at 1 could run the BIST while
+       decoding.
+     - medium
+     - The TAP controller and update registers reset asynchronously on trst_n; the BIST needs a core enable reset by
+       rst_n and an idle decoder.
+     - bench run reset_tap (power-up with tck stopped and trst_n low through decoding, trst_n in mid-BIST)
+   * - DR-8
+     - At WINDOW 5 a one-port table with a three-cycle update and a full parity answer took 910 to 1,020 cycles a round.
+     - high
+     - One union per distinct slot pair, entries owned per tile, one union a cycle with a parallel update, and a
+       one-beat parity answer per tile.
+     - bench run dense_workload (figure round_cycles), and the model's iteration and union counts at WINDOW 5
+   * - DR-9
+     - A seven-way minimum of 10-bit labels in LVT took about 1,050 ps against 1,025 ps available, so only SLVT met it.
+     - medium
+     - Labels are tile-local indices of 6 or 7 bits and the halo carries slots, for about 935 ps in LVT.
+     - placed timing of the label loop at SS, and the SLVT share per level
+   * - DR-10
+     - The requirements settle a vertex over all six neighbours, while labels here cross no tile edge.
+     - low
+     - None to the design; the plan states the reading and its reason (slots name pieces only with tile-local labels).
+     - the bit-exact compare of the directed and dense_workload runs
+   * - DR-11
+     - The port was called IEEE 1149.1 although it has no boundary-scan register or its instructions.
+     - low
+     - The port is described as having the 1149.1 state machine and instruction register only.
+     - bench runs registers (BYPASS, IDCODE, an unused code), mbist and reset_tap (MBIST control and status)
+   * - DR-12
+     - About 850 wires pass the spine's centre against about 820 tracks of a 30 um spine, and the upper row's long
+       links were understated.
+     - low
+     - The spine is sized from the largest wire count along it (1,380, between slots 2 and 3) and is 56.97 um; link
+       lengths are stated.
+     - the top's global route overflow map (a spine sized for the centre overflowed there)
+   * - DR-13
+     - Two 58 um tiles and a 30 um spine needed 146 um against a 145 um die.
+     - low
+     - The die height is derived from the tile rows, the spine and the edge margins.
+     - the floorplan check in CI (make check-floorplan)
+   * - SR-1
+     - The newest slice had no open time boundary, so a lone measurement error there grew for 14 iterations and
+       committed a false correction.
+     - high
+     - The future boundary edge F on every vertex of the newest slice, left out during a flush step and never emitted.
+     - case newest_measurement in the directed run
+   * - SR-2
+     - Clusters grew into slices that had never received a round, and corrections routed through them were lost.
+     - high
+     - Vertices of empty slices are inactive, and no edge that touches them grows.
+     - case west_chain in the directed run (events in the first round after reset, older slices empty)
+   * - SR-3
+     - Only the owning tile learned that a joining edge was marked, so the other end's half of the correction was lost.
+     - high
+     - Every mark goes to the tiles at both ends of the edge, with its position in each tile's frame.
+     - case row_edges in the directed run
+   * - SR-4
+     - A full round buffer overwrote the previous round that the next events were formed against.
+     - medium
+     - The round controller keeps the previous syndrome in a register and never reads the buffer for it.
+     - bench run backpressure (cor_ready held low until the queue fills)
+   * - SR-5
+     - The slot rule gave no slot to a cluster growing into a quiet vertex of the next tile, so its union was never
+       sent.
+     - high
+     - A piece gets a slot when a cross-tile edge at it has grown from either side, counting the other half received
+       in the previous exchange, which carries 0, 1 or 2.
+     - case lone_event in the directed run

@@ -1,0 +1,839 @@
+Plan of the longspur-ufd decoder
+================================
+
+longspur-ufd decodes one stabilizer basis of a distance-15 surface-code patch in real time with a distributed
+union-find decoder. Eight identical tiles hold the decoding graph of a sliding window of rounds. A top level joins them
+through a pipelined halo spine and a central merge arbiter, and holds the syndrome ingress, the correction egress, a
+32-bit AHB-Lite register port, memory BIST behind a test access port, and two 256x128 SRAMs (the round buffer and the
+correction log). The kit is ASAP7, the core clock is 0.9 GHz, and the four tiles of the upper row sit on a switchable
+supply, VDD_SW, which the board turns off at distance 9 and below.
+
+This document is the specification. It fixes the decoding semantics that the reference model and the RTL share bit for
+bit, the units, the clocks and modes, the floorplan with its derivations, and the budgets. What is seen at the ports and
+registers is specified in `the interface <interface.rst>`_, and what chip integration needs in `the integration notes
+<integration.rst>`_. The tile's units are described in `the tile <tile.rst>`_, the top's decoding units in `the core
+<core.rst>`_, the interfaces, SRAMs, BIST and power control in `the periphery <periphery.rst>`_, the model-checked halo
+and merge protocol in `the protocol <protocol.rst>`_, the reference model in `the model <model.rst>`_ and the testbench
+in `the verification plan <verification.rst>`_. How the flow builds both levels is described in `the physical design
+<physical.rst>`_, and review findings are kept in `the design review <design_review.rst>`_.
+
+Decoding graph and its mapping
+------------------------------
+
+The graph of one round is a mesh of R = (d+1)/2 rows by C = d-1 columns of stabilizers (112 at d = 15, 40 at d = 9).
+Each vertex has up to four spatial neighbours and two timelike ones, the same stabilizer one round earlier and one round
+later, which are the six neighbours of the requirements. Boundary edges join the first and the last active column to a
+virtual boundary vertex. Rows 0 and R-1 have no boundary edge. This mesh has the rotated code's stabilizer count and a
+square neighbourhood, and it is the graph that the model and the RTL share.
+
+The hardware mesh is 8 rows by 16 columns. Tile T(ty,tx), with ty in 0..1 and tx in 0..3, owns rows 4ty..4ty+3 and
+columns 4tx..4tx+3 over WINDOW rounds. A distance d uses rows 0..R-1 and columns 0..C-1, and every other vertex is
+inactive. Every d up to 9 fits inside tx 0..1, so the four tiles with tx 2..3 form the switched row. The instance index
+is k = 2tx + ty, and the slot columns below are the physical positions from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - logical tile
+     - supply
+     - row and slot
+     - orientation
+   * - u_tile_0
+     - T(0,0)
+     - VDD_AO
+     - lower, 0
+     - R0
+   * - u_tile_1
+     - T(1,0)
+     - VDD_AO
+     - lower, 1
+     - R0
+   * - u_tile_3
+     - T(1,1)
+     - VDD_AO
+     - lower, 2
+     - R0
+   * - u_tile_2
+     - T(0,1)
+     - VDD_AO
+     - lower, 3
+     - R0
+   * - u_tile_6
+     - T(0,3)
+     - VDD_SW
+     - upper, 0
+     - MX
+   * - u_tile_7
+     - T(1,3)
+     - VDD_SW
+     - upper, 1
+     - MX
+   * - u_tile_5
+     - T(1,2)
+     - VDD_SW
+     - upper, 2
+     - MX
+   * - u_tile_4
+     - T(0,2)
+     - VDD_SW
+     - upper, 3
+     - MX
+
+Inside a tile, vertex (s, lr, lc) has the index s*16 + lr*4 + lc, where slice s = 0 is the oldest round (the commit
+slice) and s = WINDOW-1 the newest. Its global position is row r = 4ty + lr and column c = 4tx + lc. Tile k owns
+entries 16k to 16k+15 of the root table. The mesh has ten tile links. Eight join tiles that are side by side or face to
+face across the spine, and T(0,0)-T(0,1) and T(0,2)-T(0,3) run three tile pitches along the spine.
+
+Decode sequence
+---------------
+
+Rules of the window
+~~~~~~~~~~~~~~~~~~~
+
+The window has WINDOW slices, each of which holds a received round (filled) or is empty. A LOAD step drops slice 0,
+moves slices 1 to WINDOW-1 down by one, and writes the new round into slice WINDOW-1, or an empty slice during a flush.
+The detection events of the new slice 0 are then XORed with the carry bits that the previous commit produced. A carry
+into an empty slice is dropped. After a reset, a CLEAR (a distance or row change) and a flush, every slice is empty and
+the carry is zero.
+
+A vertex is active when its slice is filled, r < R and c < C. An inactive vertex has no event, joins no cluster, and
+no edge that touches it grows.
+
+The events of round t are syn(t) XOR syn(t-1), where syn(t-1) is the last round loaded before it. The first round after
+a reset or a CLEAR is taken against zero (the first-round flag). Bits of inactive positions are masked to zero. Events
+are formed in the round controller from a 128-bit register that holds the previous syndrome, so the round buffer is
+never read for the previous round. Bit 16r + c of a syndrome beat belongs to row r and column c.
+
+A flush, requested by a register, waits until the queue is empty and then performs WINDOW-1 steps, each a LOAD of an
+empty slice followed by a decode and a commit. The previous-syndrome register is kept, and the first-round flag is left
+as it was. After the flush the window is empty.
+
+Edges
+~~~~~
+
+For an active vertex v = (s, r, c), all of the following edges are owned by v.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - joins v to
+     - exists when
+   * - W(v)
+     - (s, r, c-1), or the boundary for c = 0 (west boundary edge)
+     - always
+   * - N(v)
+     - (s, r-1, c)
+     - r >= 1
+   * - E_b(v)
+     - the boundary (east boundary edge)
+     - c = C-1
+   * - T(v)
+     - (s-1, r, c)
+     - s >= 1
+   * - F(v)
+     - the boundary (future boundary edge)
+     - s = WINDOW-1 and the LOAD that built the window was not a flush step
+
+An edge is active when every vertex that it touches is active. Each edge has a growth g of 0, 1 or 2 and is full at 2.
+F edges are never emitted as corrections. They stand for the rounds not yet received, so that a lone measurement error
+in the newest slice can pair with the future instead of growing across the whole window.
+
+Growth
+~~~~~~
+
+A cluster is a connected component of active vertices over full edges. A full boundary edge joins the virtual boundary,
+which belongs to no cluster but gives the cluster its boundary flag. The parity of a cluster is the XOR of the
+carry-adjusted events of its vertices, and a cluster is odd when its parity is 1 and its boundary flag is 0.
+
+The decode starts with every g at 0 and every vertex in a cluster of its own. While some cluster is odd, at most
+MAX_ITER = 31 times, an iteration does two things. Every active edge grows by the number of its vertex ends that lie in
+an odd cluster (a boundary edge has one end), capped at 2, with oddness as it stood at the end of the previous
+iteration. The clusters, parities and boundary flags are then recomputed. That is the whole growth rule. The
+distributed machinery below produces exactly this result except in the overflow case.
+
+Pieces, slots and unions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A piece is a connected component of one tile's active vertices over its full in-tile edges (W and N inside the tile,
+and T). Full boundary edges (W at c = 0, E_b and F) give the piece its boundary flag. The label of a piece is its
+smallest vertex index, so labels are 6 bits at WINDOW 4 and 7 at WINDOW 5. Each vertex settles on the smallest label
+among itself and its in-tile neighbours over full edges, one step a cycle, until no label in the tile changes.
+Neighbours across a tile edge are joined through the merge arbiter instead of by label. This is the specification's
+reading of the six-neighbour rule of the requirements. It keeps labels tile-local, so that a slot names a piece.
+
+A cross-tile edge is the W edge of a vertex with lc = 0 and tx >= 1, or the N edge of a vertex with lr = 0 and ty = 1.
+Its owner is the tile of v (the east or the south tile), and its other end is the neighbour's vertex at lc = 3 (or
+lr = 3). Each side keeps a half count h in 0..2 and adds 1 at each grow in which its own vertex's cluster is odd,
+capped at 2. The edge's growth is min(2, h_owner + h_other), and each tile learns the other half in the exchange.
+Whether a cross-tile edge is active is known locally from the distance, the tile position and the filled flags. The
+active bit of the halo beat must agree, and a mismatch is a protocol error.
+
+After each grow, a piece needs a slot when it has a vertex with an active cross-tile edge, on any side of the tile, for
+which its own half after this grow plus the other half received in the previous exchange is above zero. This counts
+growth from either side, so a cluster that grows into a quiet vertex of the next tile still gets its slot. Slots 0 to
+15 go to the pieces that need one in ascending label order. A seventeenth such piece gets no slot: the round is flagged
+OVERFLOW, and that piece is treated as even (it does not grow, joins no union, and its cross-tile edges are left out of
+every union).
+
+A tile sends one union for each full cross-tile edge that it owns whose two end pieces have slots, in the order slice
+ascending, then W before N, then position (lr for W, lc for N) ascending. It may drop a repeated slot pair, which
+changes only the cycle count. The arbiter takes unions in a single global order: slice ascending, then tile index k
+ascending, then each tile's own order. It waits until every participating tile has a union at its head or has ended,
+and takes the smallest (slice, k).
+
+Entry e of the root table holds the root, parity and boundary flag of its cluster. At the start of each merge pass
+every entry is cleared to root e, with the parity and boundary flag that its tile registered. Union(a, b) reads ra =
+root[a] and rb = root[b]. When they are equal the union is rejected. Otherwise the new root is min(ra, rb), and every
+entry whose root is ra or rb takes the new root, parity pa XOR pb and boundary flag ba OR bb, in one parallel update.
+The arbiter pipelines this over three stages (select, read, update) with a bypass from the update to the read, so that
+it takes one union every cycle with the same result. The protocol document gives the stages. An accepted union is a
+joining edge. The parity answer gives each slot parity AND NOT boundary flag of its cluster. A piece without a slot
+takes its own parity and flag.
+
+Termination, forest and peel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When no cluster is odd, or after MAX_ITER iterations (flag LIMIT), one final merge pass runs with the same slots and
+no grow. The table is cleared, the tiles register and send the same unions in the same order, and the accepted unions
+form the forest of joining edges. The root of each tree is its smallest slot whose own piece has the boundary flag,
+or, in a tree without the flag, its smallest slot. For each joining edge, the mark is the XOR of the piece parities on
+the side of the edge away from the root. The root piece is left with the tree's parity, which is sunk into the
+boundary in a boundary tree and left unmatched in an odd tree without it (only LIMIT or OVERFLOW can leave that).
+Every marked joining edge is sent to the tiles at both of its ends, each with the edge's position in that tile's
+frame.
+
+Each tile then peels each of its pieces. The residual of a vertex is its event XOR the number of marked joining edges at
+it, modulo 2. The sources of a piece with the boundary flag are its vertices with a full boundary edge, each tied to the
+boundary by its first full boundary edge in the order W (c = 0), E_b, F. The source of any other piece is its label
+vertex. A wave from the sources, one level a step, gives each vertex not yet reached that has a reached neighbour over a
+full in-tile edge the first such neighbour as parent, in the order W, E, N, S, older slice, newer slice. Stripping from
+the leaves up, a vertex whose children are done computes p = residual XOR the XOR of its children's marks, marks the
+edge to its parent when p = 1, and passes p up. A source passes p into its boundary edge, which is marked when p = 1.
+A non-boundary piece whose label vertex ends with p = 1 leaves it unmatched.
+
+The corrections of a step are those of the commit slice: every marked W and N edge of a slice-0 vertex (in-tile or
+joining, owned by the tile), every marked boundary edge W or E_b of a slice-0 vertex, and the carry bits. The carry bit
+of (r, c) is 1 when T of vertex (1, r, c) is marked. F edges are never emitted. A commit slice that was filled produces
+one correction record, and an empty one produces none.
+
+Every choice among equals (labels, slots, union order, tree roots and parents) follows a fixed order, so the result of a
+round does not depend on arrival times. The reference model is therefore untimed and bit-exact, and the testbench
+compares every correction bit. Each vertex owns its west and north edges, and a vertex in the last active column also
+owns its east boundary edge, so that edge never lies in a switched-off tile at d = 9.
+
+Commands and phases
+~~~~~~~~~~~~~~~~~~~
+
+The round controller starts each phase with a command to the participating tiles and closes it on their status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what the tiles do
+   * - LOAD
+     - shift the window, load the new slice's events and stamp, apply the carry, reset growth
+   * - ITER
+     - grow, settle, assign slots, exchange halo beats, register and send unions, wait for the parity answer, apply it
+   * - FINAL
+     - register and send the same unions, wait for the marks, peel, send the correction beat
+   * - CLEAR
+     - empty every slice and zero the carry
+
+A step is LOAD, then at least one ITER, repeated while a tile reports an odd unslotted piece or the arbiter reports an
+odd cluster, up to MAX_ITER, then FINAL and the commit of the record. A tile takes part in a step when it holds an
+active vertex at the distance (8ty <= d and 4tx + 1 < d) and, in the switched row, while ROW_ACTIVE is 1. A tile that
+does not take part gets no command, is not waited for, sends nothing, and its record bits are 0. The set changes only
+with DIST or ROW_ACTIVE, which perform CLEAR. A step that takes longer than the LIMIT register, or that overflows,
+still completes, and its record carries the flag.
+
+Units
+-----
+
+The planned sizes are estimates. The tile's first synthesis (RVT at the slow corner, WINDOW 4, before placement, see
+the tile document) gives the figures of the last column, about 23,700 cells for the whole tile, of which about 3,000
+are flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - role
+     - planned
+     - first synthesis
+   * - tile
+     - ufd_loader
+     - window of WINDOW slices, event load, carry-in of timelike corrections
+     - 1,000
+     - 500
+   * - tile
+     - ufd_vertex (16 x WINDOW)
+     - label register, growth state, one-cycle minimum over itself and its grown in-tile neighbours, peel state
+     - 18,000
+     - 19,400
+   * - tile
+     - ufd_halo, ufd_halo_bank (x 4)
+     - four banks (N, E, S, W) beside their sides of the vertex array, WINDOW inbound slices and one outbound slice each
+     - 3,500
+     - 2,700
+   * - tile
+     - ufd_peel
+     - slots, registration and parity answer, joining marks, correction beat
+     - 3,000
+     - 1,300
+   * - tile
+     - ufd_tile_union
+     - owned cross-tile edges in union order, repeated pairs dropped
+     - with the control
+     - 900
+   * - tile
+     - ufd_tile_ctrl
+     - command decode, phase sequence, reductions over the array, merge beats, status
+     - 500
+     - 600
+   * - top
+     - ufd_spine
+     - one register stage per halo link and direction, boundary responders, command and event distribution
+     - 3,000
+     -
+   * - top
+     - ufd_merge
+     - merge arbiter, 128-entry root table, union ordering, joining-edge forest, parity and mark answers
+     - 10,000
+     -
+   * - top
+     - ufd_round_ctrl
+     - phase sequencer, barrier, previous-syndrome register, cycle counter and limit
+     - 500
+     -
+   * - top
+     - ufd_ingress, ufd_egress
+     - syndrome queue in the round buffer, correction records in the correction log
+     - 1,500
+     -
+   * - top
+     - ufd_ahb_regs
+     - AHB-Lite slave and the register file, with the crossing into the core clock
+     - 1,000
+     -
+   * - top
+     - ufd_tap, ufd_mbist
+     - test access port, March engine and a collar beside each SRAM
+     - 1,000
+     -
+   * - top
+     - ufd_clamp, ufd_power_ctrl
+     - AND-gate clamps on every switched-tile output, switched-row clock gate, reset and clamp enable
+     - 1,500
+     -
+
+WINDOW (3 to 5, planned 4) is a package parameter, never overridden at an instance, and is set after the first synthesis
+to bring a tile nearest 26,000 instances. SRAMs, clock gates, synchronizers and clamps are instantiated only inside
+their wrappers (ufd_sram_256x128, ufd_clock_gate, ufd_sync and ufd_iso_and).
+
+Memories
+--------
+
+Both SRAMs are the kit's fakeram_256x128 (16.72 x 84.0 um, every pin on one long side in M4). Its Liberty view is
+typical only, so paths to and from the macros carry a 10% derate and every figure that rests on them is an estimate.
+The project's behavioural model replaces the word on a write and returns the old word on a read, with a registered
+output, because the kit's model ORs writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - contents
+     - users, in order of priority
+   * - u_rbuf (round buffer)
+     - 256 rounds of syndromes, row = round stamp, also the input queue (load stamp and 9-bit count)
+     - BIST while it owns the macro, ingress write, round controller read, register window read
+   * - u_clog (correction log)
+     - 64 records of four rows, the egress buffer
+     - BIST while it owns the macro, record write, egress read
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - contents
+   * - clk
+     - 1.1111 ns (0.9 GHz, twice the 450 MHz digitizer clock)
+     - tiles, spine, arbiter, round controller, ingress, egress, register file, SRAMs, BIST engine
+   * - hclk
+     - 2.5 ns, asynchronous to clk
+     - AHB slave
+   * - tck
+     - 10 ns, asynchronous to clk
+     - TAP controller and its data registers
+
+In scan shift every clock runs at 10 ns. Uncertainty is 35 ps for setup and 8 ps for hold on every clock, at SS
+(0.63 V, 100 C) and, for hold, also at FF. The switched row's clock passes a clock gate in PD_AO whose SE input is
+scan_en.
+
+Every flip-flop has a synchronous reset, because the kit's scan flip-flops have no asynchronous pins. The exceptions
+are the TAP controller, its instruction register, its MBIST_CTRL update register and its tdo register, which use the
+kit's asynchronous-reset flip-flops on trst_n and stay off the scan chains, so that the port resets without tck. rst_n
+and hresetn are asynchronous inputs, each taken through a two-flop synchronizer in its own domain. Each tile's rst_n
+is a synchronous input driven by the top, and the switched row's reset is held from PD_AO. What each reset alone does
+is specified in the interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - modes (the first is the main one)
+   * - ufd_top
+     - func (all tiles), func_swoff (VDD_SW off, clamps closed, switched row inactive), scan_shift, mbist
+   * - ufd_tile
+     - func, scan_shift
+
+Ports in summary
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - ports
+     - die edge
+   * - core clock and reset
+     - clk
+     - clk, rst_n
+     - south, at the centre
+   * - syndrome ingress
+     - clk
+     - syn_valid, syn_ready, syn_data[127:0]
+     - west
+   * - correction egress
+     - clk
+     - cor_valid, cor_ready, cor_data[127:0], cor_last
+     - east
+   * - AHB-Lite slave
+     - hclk
+     - hclk, hresetn, ahb_* (12-bit address, 32-bit data), ahb_irq
+     - south, west end
+   * - TAP
+     - tck
+     - tck, trst_n, tms, tdi, tdo
+     - south, west end
+   * - scan
+     - every clock at 10 ns in scan shift
+     - scan_en, test_mode, scan_in[19:0], scan_out[19:0]
+     - south, west end
+
+A tile has 646 signal pins, all on the long edge that faces the spine. The full list of both levels is in the
+interface.
+
+Partitions and power domains
+----------------------------
+
+ufd_tile is hardened once and placed eight times. Its grid is M1 to M6 with VDD and VSS pins on M6. At the top, the VDD
+pins of u_tile_0 to u_tile_3 join VDD_AO and those of u_tile_4 to u_tile_7 join VDD_SW, and VSS is common. The top's
+own logic, both SRAMs and the clamps are in PD_AO. The UPF has two domains, PD_AO (the top, both SRAMs, u_tile_0 to
+u_tile_3) and PD_SW (u_tile_4 to u_tile_7), with no on-chip switch: the board switches VDD_SW.
+
+Every output of a switched tile passes an AND2 clamp (ufd_iso_and) in PD_AO, placed in the spine beside the tile's pin
+edge. That is 350 outputs a tile and 1,400 clamps. The clamp enable comes from the POWER register and resets to
+clamped, and while test_mode is high it comes from a TAP update bit instead, which also resets to clamped. Links into
+an inactive tile, and the twelve halo ports at the edge of the mesh, are answered by boundary responders in the spine,
+so no active tile waits on a switched-off neighbour. The distance and the active row change only while the decoder is
+idle.
+
+Floorplan
+---------
+
+The figures below rest on an estimate of 3,400 um2 of tile cells and are recomputed from the synthesized cell area
+when a synthesis run is recorded in runs/. The flow derives every size the same way from its own netlist, and the
+physical design document gives its current figures (at WINDOW 4, 3,274.7 um2 with scan flip-flops and an outline of
+114.91 x 58.86 um).
+
+Tile
+~~~~
+
+The core takes the cell area with the scan flip-flops, plus 1.5% for tap cells, at 52% utilization, in a 2:1 rectangle
+on whole rows (0.27 um) and sites (0.054 um), with a margin of four rows (1.08 um) on every side for pins and straps::
+
+   core area   = 3,400 x 1.015 / 0.52           = 6,637 um2
+   core height = sqrt(6,637 / 2) = 57.6 um      -> 214 rows = 57.78 um
+   core width  = 6,637 / 57.78 = 114.87 um      -> 2,128 sites = 114.91 um
+   outline     = (114.91 + 2.16) x (57.78 + 2.16) = 117.07 x 59.94 um
+
+The pin edge is the north edge in the tile's own frame. Its 646 signal pins, listed in the interface, are
+counted as follows: 4 halo groups of 116 (valid, ready, 48 data and 8 stamp bits each way), 71 merge pins, 62
+correction pins, 38 command and syndrome pins with rst_n and tile_id, 4 status pins, clk and 6 scan pins. M5 runs
+vertically on a 0.048 um pitch, so the core's 114.91 um of edge offer 2,393 tracks. The pins are spread evenly over
+them, one every 0.178 um (3.7 tracks), which keeps a free track on each side of every pin and leaves the M5 straps
+clear. At two tracks a pin the same edge would hold 1,196 pins, almost twice the count.
+
+The pins follow the spine's bit order from west to east. Both rows share it, because the upper row's MX orientation
+keeps x. Within a group the ports are in the listed order, and the bits of a bus ascend eastward.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (west to east)
+     - ports
+     - pins
+     - x in the tile (um)
+   * - halo W
+     - halo_w_o_valid, _o_ready, _o_data, _o_stamp, _i_valid, _i_ready, _i_data, _i_stamp
+     - 116
+     - 1.1 to 21.7
+   * - halo N
+     - the same for n
+     - 116
+     - 21.7 to 42.4
+   * - command and syndrome
+     - rst_n, tile_id, ctl_valid, ctl_op, ctl_dist, ctl_flush, syn_filled, syn_stamp, syn_events
+     - 38
+     - 42.4 to 49.1
+   * - status and clock
+     - sts_done, sts_odd, sts_overflow, sts_error, clk
+     - 5
+     - 49.1 to 50.0
+   * - merge
+     - mrg_o_valid, mrg_o_ready, mrg_o_type, mrg_o_data, mrg_i_valid, mrg_i_type, mrg_i_data
+     - 71
+     - 50.0 to 62.6
+   * - corrections
+     - cor_valid, cor_ready, cor_stamp, cor_data, cor_east, cor_time
+     - 62
+     - 62.6 to 73.7
+   * - scan
+     - scan_en, test_mode, scan_in, scan_out
+     - 6
+     - 73.7 to 74.7
+   * - halo S
+     - the same for s
+     - 116
+     - 74.7 to 95.4
+   * - halo E
+     - the same for e
+     - 116
+     - 95.4 to 116.0
+
+The halo banks lie beside their own sides of the vertex array: N along the pin edge, S along the far edge, W and E along
+the short edges. Only each bank's one-slice link (58 wires each way) crosses the tile to the pins, so the wide
+round-slice buses stay beside the vertices that feed them. The vertex array fills the middle. Routing uses M1 to M6.
+
+Top
+~~~
+
+The die holds two rows of four tiles facing a central spine, with the lower row at R0 (pins up) and the upper row at MX
+(pins down). Positions stand on whole rows (0.27 um) and on a 0.432 um x pitch, at which both the sites and the M5
+tracks repeat, so that the tiles' pins keep their tracks::
+
+   edge margin  = 2.0 um on whole rows                                  =   2.16 um
+   channel      = 4.0 um on the x pitch                                 =   4.32 um
+   end region   = 4 (halo) + 16.72 (SRAM) + 4 (halo) + 8 (logic)        =  32.83 um each
+   die width    = 2 x 2.16 + 2 x 32.83 + 4 x 117.07 + 3 x 4.32        = 551.23 um
+   die height   = 2 x 2.16 + 2 x 59.94 + 56.97 (spine, derived below) = 181.17 um
+
+The channels carry no signal, since every tile pin faces the spine, and hold no cells. Their 4.32 um keep the tiles'
+straps and edge pins apart and leave room for the top grid's vias, within the 12 um limit. The logic width of an end
+region is the area of its units at half density over the core's height, with 8 um at least, which the estimate of about
+4,000 instances at the west end does not exceed. The halo of 4 um around each SRAM is room for its pin escape and for
+the hold buffers that its inputs need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - x (um)
+     - y (um)
+     - orientation
+   * - lower row, slots 0 to 3
+     - 34.99, 156.38, 277.78, 399.17 (each 117.07 wide)
+     - 2.16 to 62.10
+     - R0
+   * - spine
+     - 2.16 to 549.07
+     - 62.10 to 119.07
+     -
+   * - upper row, slots 0 to 3
+     - as the lower row
+     - 119.07 to 179.01
+     - MX
+   * - u_rbuf
+     - 6.16 to 22.88
+     - 48.60 to 132.60 (centred on the spine)
+     - MY, pins facing east
+   * - u_clog
+     - 528.35 to 545.07
+     - 48.60 to 132.60
+     - R0, pins facing west
+
+The west end holds the ingress and the round controller beside u_rbuf's pins, with the AHB slave, the TAP and the BIST
+engine below them near the south pins. The east end holds the egress beside u_clog's pins. The spine holds each link's
+register stage at the link's midpoint, the clamps along the upper row's pin edges, and the arbiter at the centre.
+Top signals use M1 to M7. Over the tiles only M7 is free, and it runs vertically, so every horizontal bus stays in the
+spine. The clock and core reset enter on the south edge at the die's centre and rise on M7 to the spine.
+
+Spine tracks
+~~~~~~~~~~~~
+
+The spine's horizontal signal layers are M4 (0.048 um pitch) and M6 (0.064 um), and M2 serves its own cells. A spine
+of height h offers h/0.048 + h/0.064 = 36.46 h tracks, of which two thirds are counted for the buses, and a third is
+left to local wiring, the grid's via stacks, pin access and the scan wires. The demand at each x is the number of link
+and bus wires whose two ends lie on opposite sides of x, with ends at the tiles' pin groups above, the arbiter at the
+centre, the round controller in the west end and the egress in the east end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wires crossing
+     - at the centre, between slots 1 and 2
+     - at the peak, between slots 2 and 3
+   * - halo links (116 each)
+     - 464 (four links)
+     - 696 (six links)
+   * - corrections of the four western tiles (62 each)
+     - 248
+     - 248
+   * - commands, events and status of the four eastern tiles (38 each)
+     - 152
+     - 152
+   * - merge requests and answers of the eastern tiles (71 each)
+     - 0
+     - 284
+   * - total
+     - 864
+     - 1,380
+
+The count at the centre agrees with the 850 wires of the first estimate, but the peak lies between slots 2 and 3,
+where the merge buses of the eastern tiles and the two north-south links of slots 2 and 3 join the through traffic. A
+36 um spine, sized for the centre, offers 36.12 x 36.46 x 2/3 = 878 tracks against 1,380 at the peak, and a first
+placement of the top with a spine sized for the centre overflowed there. The spine height is therefore derived from
+the peak::
+
+   spine = 1,380 / (36.46 x 2/3) = 56.78 um  -> 211 rows = 56.97 um, 1,385 tracks for the buses
+
+A different slot order (lower row T(0,0), T(0,1), T(1,0), T(1,1), upper row T(0,3), T(1,3), T(0,2), T(1,2)) would lower
+the peak to about 1,140 and the longest link to about 375 um, and is kept in reserve.
+
+Link lengths and the spine stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lengths are from pin group centre to pin group centre, along the spine plus half the spine's height for a link within
+a row or its full height for a link across it. The tile-to-neighbour path is three cycles (outbound bank register,
+spine register, inbound bank register), within the four that the requirements allow. The spine register sits at the
+link's midpoint, so each leg is half the length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - tiles
+     - length (um)
+     - leg (um)
+   * - T(0,0)-T(1,0), S to N
+     - u_tile_0, u_tile_1
+     - 97
+     - 48
+   * - T(0,1)-T(1,1), S to N
+     - u_tile_2, u_tile_3
+     - 203
+     - 101
+   * - T(0,2)-T(1,2), S to N
+     - u_tile_4, u_tile_5
+     - 203
+     - 101
+   * - T(0,3)-T(1,3), S to N
+     - u_tile_6, u_tile_7
+     - 97
+     - 48
+   * - T(0,0)-T(0,1), E to W
+     - u_tile_0, u_tile_2
+     - 298
+     - 149
+   * - T(0,1)-T(0,2), E to W
+     - u_tile_2, u_tile_4
+     - 151
+     - 76
+   * - T(0,2)-T(0,3), E to W
+     - u_tile_4, u_tile_6
+     - 487
+     - 243
+   * - T(1,0)-T(1,1), E to W
+     - u_tile_1, u_tile_3
+     - 56
+     - 28
+   * - T(1,1)-T(1,2), E to W
+     - u_tile_3, u_tile_5
+     - 151
+     - 76
+   * - T(1,2)-T(1,3), E to W
+     - u_tile_5, u_tile_7
+     - 244
+     - 122
+
+In the upper row tx runs westward while the E banks stay on the physical east side, which makes T(0,2)-T(0,3) the
+longest link. The other tile ports have one leg each, to the round controller in the west end (events, commands and
+status), to the arbiter at the centre, or to the egress in the east end (corrections). The longest of them, the
+corrections of the slot 0 tiles, is 446 um.
+
+Timing budgets
+--------------
+
+Label loop
+~~~~~~~~~~
+
+The vertex update is one cycle, from a label register through the seven-way minimum back to a label register. At SS
+with 35 ps of setup uncertainty and a 5% late derate, the path has::
+
+   (1,111.1 ps - 35 ps) / 1.05 = 1,024.9 ps
+
+for clock-to-output, logic, wire and setup. A hand estimate of the path in LVT was about 935 ps, which leaves about
+90 ps. One vertex synthesized alone in RVT gives about 0.86 ns from register to register before placement (tile
+document), since the loop holds only the OR with the edge's full flag, three compare-select levels and the preset
+multiplexer. After pessimism removal, the launching and capturing registers of neighbouring vertices share all but the
+last branch of the clock tree, which costs a few picoseconds more. SLVT goes only on cells of failing paths, and at most
+32% of the instances of each level.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Every tile output leaves a flip-flop and every data input enters one, so each path from or to a tile port has two legs
+in one cycle: the one inside the tile, between its register and its pin, and the one in the top, between the pin and
+the spine's (or the controller's, arbiter's or egress's) register. The top's leg is estimated at 50 to 60 ps per 100 um
+for a buffered M5/M6 wire in ASAP7 at SS, with about 80 ps of clock-to-output for the sending register, about 25 ps of
+setup for the receiving one, and about 20 ps for a clamp on the outputs of the upper row. These are estimates::
+
+   halo leg, 243 um:         wire 122 to 146 ps; in 80 + 146 = 226 ps; out 146 + 25 + 20 = 191 ps
+   other legs, up to 446 um: wire 223 to 267 ps; in 80 + 267 = 347 ps; out 267 + 25 + 20 = 312 ps
+   with the 5% derate:       top's leg at most 1.05 x 347 = 364 ps
+
+The tile may therefore use up to 1,111 - 35 - 364 = 712 ps of its own leg. It needs much less, about 80 ps of
+clock-to-output, 35 ps for the 60 um from the far (S) bank to the pins and 25 ps of output buffer, about 140 ps in all.
+The budget in the tile's constraints gives the top 60% of the period on every signal port, an input and output delay
+of 0.667 ns counted from the mean clock arrival at the tile's registers, with a minimum of 0. That leaves the top
+0.30 ns above its longest leg for detours and the skew between the spine's and the tile's port registers, and the tile
+1,111 - 35 - 667 = 409 ps against its 140 ps. In scan shift every port has 2.0 ns, a fifth of the test clock.
+
+Chip ports
+~~~~~~~~~~
+
+The syndrome inputs have 500 ps of input delay and the correction outputs 555 ps of output delay, because the link
+block sits across the die. The AHB ports have 1.0 ns each way, and the test pins 2.0 ns. Every port is driven by a
+BUFx4 and loaded with 10 fF.
+
+Round cycle budget
+------------------
+
+Each 1.0 us round (900 cycles) of the dense-syndrome workload must converge and emit its corrections before the next
+round arrives. The figure round_cycles counts from the syndrome beat accepted to the last correction beat accepted of
+its record, and its worst value must not exceed 900. The dense workload flips each spatial and timelike edge with
+probability 0.05 a round, so about 23% of the vertices carry events.
+
+The budget at WINDOW 5 below takes the phase lengths that the core document measured on 300 dense rounds at one beat
+every 900 cycles, and the iteration and union counts of the model's 2,000 dense rounds. An iteration's fixed part is
+the tile's grow, settle and slots (27 cycles on average), the exchange of 2 x WINDOW + 3 = 13 cycles at one halo beat
+every two cycles, 3 cycles from the last union to PARITY and 10 from PARITY to the next command. Unions cost one cycle
+each at the arbiter, the tiles drop repeated slot pairs, and the final pass repeats the last iteration's unions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - mean
+     - worst seen
+     - bound
+   * - beat accepted to LOAD
+     - 3
+     - 3
+     - 3
+   * - LOAD to the first ITER
+     - 6
+     - 6
+     - 6
+   * - ITER, fixed part (74 each on average, 95 at most)
+     - 3.38 x 74 = 250
+     -
+     - 6 x 95 = 570
+   * - unions of every pass
+     - 104
+     - 212
+     - 7 x 48 = 336
+   * - FINAL, fixed part (REG, forest, marks, status)
+     - 81
+     - 125
+     - 125
+   * - commit of four rows and emission of the last beat
+     - 11
+     - 11
+     - 11
+   * - round_cycles
+     - 449 measured
+     - 758 measured
+     - 1,051
+
+The bound adds the worst value of each line: six iterations (the model's largest count), the longest fixed part seen,
+the model's largest count of distinct slot pairs in one pass for each of seven passes, and the longest final pass. It
+exceeds 900, while the worst round measured at WINDOW 5 took 758 cycles and the same run at WINDOW 4 took 722. The
+margin therefore rests on long settles, many unions and six iterations not meeting in one round, which the
+dense_workload run of the testbench and the core's longer runs measure. The model also shows that 16 slots a tile
+overflow on 18.6% of the dense rounds at WINDOW 5, against 2.7% at WINDOW 4 and 0.15% at WINDOW 3, which weighs against
+WINDOW 5 whatever the area.
+
+Power grid, bumps and IR drop
+-----------------------------
+
+The tile's grid has M1 and M2 rails on every row, vertical M5 straps and horizontal M6 straps. The M6 straps are the
+tile's supply pins, which the top reaches with via stacks. The top's grid is an M8 and M9 mesh with via stacks down to
+the tiles' M6 pins, the SRAMs' M4 supply stripes and its own cells' rails. Over the upper row the mesh carries VDD_SW
+and VSS, and elsewhere VDD_AO and VSS.
+
+Bumps sit on a 50 um grid centred on the die, eleven columns (x = 25.6 to 525.6 um) by three rows (y = 40.59, 90.59
+and 140.59 um), one row over each tile row and one over the spine. Over the upper row VDD_SW and VSS alternate, and in
+the other two rows VDD_AO and VSS alternate, offset so that each column alternates too. Each tile sits under two or
+three bumps of its own row, at least one of them its supply. The bump map is a generated file in the project and is
+also the sign-off's list of power sources.
+
+The static-drop limit is 3% per rail at 1.25 times the dense workload's power with all eight tiles decoding, each SRAM
+counted at 3 mW on top of its Liberty figure. Static drop scales with power, and the drops of the two levels add::
+
+   limit at the workload's own power = 3.0% / 1.25 = 2.4%
+   top grid (bumps to tile and cell pins)     2.0%  = 14.0 mV at 0.70 V
+   inside a tile (M6 pins to cell pins)       0.4%  =  2.8 mV at 0.70 V
+
+Test
+----
+
+Scan replaces every flip-flop with SDFH and stitches the chains by placement. Chains never cross a power domain or a
+clock domain: each tile has two chains, and the top has two chains of clk logic, one of hclk logic and one of tck logic,
+20 in all. The switched tiles' chains reach their scan pins through their clamps. While test_mode is high the clamp
+enable comes from the TAP, so scan runs either with VDD_SW on and the clamps open, or with VDD_SW off, the clamps
+closed and only the always-on chains in use. The switched row's clock gate has SE on scan_en, so shift reaches the row.
+
+The test access port has the IEEE 1149.1 state machine and instruction register (BYPASS, IDCODE, MBIST control and
+status) and no boundary-scan register. The BIST takes the SRAMs only while a core enable bit, reset by rst_n, is set and
+the decoder is idle, and runs March MS of the thesis summary "Methods and algorithms of built-in RAM testing"
+(chapter 2) without its two delay elements::
+
+   up(w0); up(r0,w1,w0,w1); up(r1); down(r1,w0,w1,w0); up(r0)
+
+on each selected SRAM in turn, at clk, with all-zero and all-one words. The reference leaves the first, third and last
+elements free in direction, and these run ascending. The direction marks of the second and fourth elements are hard to
+read in the available text of the reference, and this specification reads them as ascending and descending, the usual
+form of the test. One SRAM takes 11 x 256 = 2,816 operations, about 3.1 us at 0.9 GHz.
+
+Sign-off
+--------
+
+The levels are ufd_tile and ufd_top, configured in signoff/ufd_tile.toml and signoff/ufd_top.toml, each including its
+locked limits file. The tile's port budgets above, the crossings, utilization, skew and insertion are the project's.
+The project's own scripts cover what the sign-off command does not measure: flat timing across the hierarchy, the SLVT
+share per level, tile utilization and aspect, channel widths, pin edge and order, a scan shift simulation through every
+chain, a short four-state simulation in which no control output is unknown after reset, the four-state d = 9 run on the
+final netlists with the switched tiles' outputs unknown, BIST on both SRAMs in final-netlist simulation, and the IR
+split between the levels. The dense workload's round_cycles figure, measured by the testbench, is a goal of the top's
+sign-off with a maximum of 900.
