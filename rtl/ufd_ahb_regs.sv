@@ -397,7 +397,7 @@ module ufd_ahb_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_enable <= 1'b0;
-      cfg_distance <= 4'd15;
+      cfg_distance <= 4'd9;
       cfg_round_limit <= 16'(ufd_pkg::ROUND_LIMIT_RESET);
       cfg_bist_enable <= 1'b0;
       cfg_row_clock_enable <= 1'b0;

@@ -1,0 +1,238 @@
+Core of the longspur-ufd top level
+==================================
+
+The core is the decoding logic of ufd_top outside the tiles. The ingress (ufd_ingress) writes each syndrome beat into
+the round buffer, which is also the input queue. The round controller (ufd_round_ctrl) takes one queued round at a
+time, forms its detection events and runs the step of LOAD, ITER and FINAL commands on the tiles. The spine
+(ufd_spine) carries the commands, the events and the tile status, and holds the halo links between the tiles with a
+boundary responder at every link end that faces no participating tile. The merge arbiter (ufd_merge) orders the tiles'
+unions into the root table, answers the parity of every slot and, after the final pass, builds the forest of joining
+edges and sends the marks. The egress (ufd_egress) gathers the tiles' correction beats into a record in the correction
+log and streams the log out. Everything runs on clk and is reset synchronously by the synchronized core reset.
+
+What is seen at the ports and registers is specified in `the interface <interface.rst>`_, and the halo and merge
+protocol in `the protocol <protocol.rst>`_. This document describes how the core is built and what it costs in cycles.
+
+Participating tiles
+-------------------
+
+A tile takes part in a step when it holds at least one active vertex at the distance and, for tiles 4 to 7, when
+POWER.ROW_ACTIVE is 1. Tile k = 2tx + ty takes part when 8 ty <= d and 4 tx + 1 < d, which gives tile 0 alone at
+d = 3 and 5, tiles 0 and 2 at d = 7, tiles 0 to 3 at d = 9, tiles 0 to 5 at d = 11 and 13, and all eight at d = 15. The
+controller latches this set, with the distance, whenever it is idle, so both stay fixed through a step. Every change
+of the set comes with a change of DIST or ROW_ACTIVE, which performs CLEAR. A tile that does not take part gets no
+command, is not waited for, sends no union and no correction beat, and its record bits are 0.
+
+Round sequence
+--------------
+
+A step runs as follows. Cycle counts are from a run of 300 dense rounds at WINDOW 5 with one beat every 900 cycles.
+
+#. The beat is accepted and written to the round buffer one cycle later, at its stamp. The controller requests the
+   head of the queue, the ingress reads that row in the next cycle without a write, and the controller issues LOAD in
+   the cycle after. The row arrives in that cycle, and the events (row XOR the previous syndrome, or the row itself
+   after the first-round flag, masked to the active patch) go straight into the spine's command stage. This takes 3
+   cycles from acceptance to LOAD when the queue was empty.
+#. LOAD reaches the tiles through the spine's command stage. The barrier closes 6 cycles after LOAD is issued.
+#. ITER repeats while a participating tile reports sts_odd or the arbiter reports an odd cluster, at most 31 times.
+   The mean ITER takes 96 cycles, of which 22 are unions at the arbiter.
+#. FINAL takes a mean of 110 cycles, with 29 unions, a forest phase of 38 cycles (75 at most) and 22 cycles from
+   MARK_END to the last tile's status.
+#. The commit waits until every participating tile's correction beat is held, writes the record's four rows in four
+   cycles when the commit slice was filled, and the egress sends its last beat 6 cycles after the header row is
+   written, with an empty log and cor_ready held at 1.
+
+The controller treats a tile as done only after it has seen the tile's sts_done low since the command was issued and
+then high again. A tile drops sts_done one cycle after it takes a command, so this covers the fixed latency of the
+command stage, the tile's input register and the status stage without a counter. The barrier also waits for the
+arbiter to be idle.
+
+The step's cycle count starts at the clock edge that accepts its beat and stops at the edge that writes the header row
+to the correction log, or at the end of a step without a record. A flush step counts from its start. The count is
+compared with LIMIT when it stops. The bench's figure round_cycles, from acceptance to the last correction beat
+accepted, is therefore the step's count plus 6 cycles when the log is empty and cor_ready is 1.
+
+The ingress times the four oldest queued rounds with a saturating age each. A round accepted behind four queued rounds
+gets its age when it becomes the fourth, so its count leaves out the wait before that.
+
+Flush and clear
+~~~~~~~~~~~~~~~
+
+A flush request waits until the controller is idle, no clear is pending and the queue is empty, whatever ENABLE is.
+Its WINDOW-1 steps then run back to back, each a LOAD of an empty slice with ctl_flush set, and no queued round is
+taken before the last one commits. A clear request, from CTRL.CLEAR or from an accepted change of DIST or ROW_ACTIVE,
+is held until the controller is idle and runs before any other step. It issues CLEAR to the participating tiles,
+empties the controller's filled flags and sets the first-round flag.
+
+Queue and record path
+---------------------
+
+The round buffer's single port serves, in order of priority, the BIST (through its collar), the ingress write of an
+accepted beat, the controller's read of the head row and the register window's read. Each accepted beat is held one
+cycle and written at its stamp. The ingress keeps the write stamp, the head stamp and a 9-bit count. syn_ready is a
+flip-flop that is 1 when the count after the current cycle stays below 256, the core is out of reset and the BIST does
+not own the round buffer. While the BIST owns it, the queue is emptied and the head moves to the next stamp. A register
+window read waits while the controller requests a round, so it is served between steps.
+
+The egress holds one correction beat per tile, taken on the tile's valid with a ready that is the inverse of the held
+flag. At the commit it writes, when the commit slice was filled, the rows for tiles 0 to 3, tiles 4 to 7 and the
+carries straight from the held beats, and the header last, so that the LATE bit reflects the count at the header
+write. The east-boundary bits of the header are the OR of the tiles' cor_east for each row. The beats of tiles that
+do not take part are taken as zero. The tiles' cor_stamp is not used, because the controller keeps the stamps of the
+window slices itself.
+
+The correction log holds 64 records of four rows. A record is freed when its last row is read. Reads take the log's
+port in cycles without a record write, and feed a three-entry output queue whose head drives cor_data and cor_last.
+Three entries cover the one-cycle read latency without a path from cor_ready to the SRAM, so the port sends one beat
+per cycle. The controller starts a step only while the log has room for a record, so a full log holds the next step at
+its barrier, and the commit itself never waits.
+
+Spine
+-----
+
+The spine has one register stage for the commands and events toward the tiles and one for the tile status toward the
+controller. The command stage copies ctl_valid to each participating tile and cuts the 128 event bits into each tile's
+16, bit 4 lr + lc of tile k from bit 16 (4 ty + lr) + 4 tx + lc.
+
+Each of the ten halo links has a register stage in each direction (ufd_spine_link). A stage takes a beat only while it
+is empty, and its ready toward the sending tile is the inverse of its valid flop, as the protocol requires, so a link
+carries one beat every two cycles. When a link end's tile does not take part, that end turns each beat of the stage
+toward it around into the stage of the other direction, once that stage is empty, with the beat's stamp, zero data and
+valid to the absent tile held at 0. The twelve ends at the mesh edge have a boundary responder (ufd_boundary_responder)
+with two stages of its own that keep only valid and stamp, so every tile runs the same exchange on all four sides.
+
+.. list-table:: Halo links, tile k = 2 tx + ty
+   :header-rows: 1
+
+   * - link
+     - end A
+     - end B
+   * - east-west, k = 0 to 5
+     - tile k, E side
+     - tile k + 2, W side
+   * - north-south, tx = 0 to 3
+     - tile 2 tx, S side
+     - tile 2 tx + 1, N side
+   * - mesh edge
+     - N of tiles 0, 2, 4, 6, S of tiles 1, 3, 5, 7, W of tiles 0 and 1, E of tiles 6 and 7
+     - responder
+
+The merge and correction ports of the tiles have no spine stage. They run one leg to the arbiter's input buffers and
+answer registers at the centre and to the egress's held beats at the east end.
+
+Merge arbiter
+-------------
+
+The arbiter (ufd_merge) keeps a two-entry input buffer per tile with a registered ready. Only the first entry holds a
+whole REG beat, because REG is the first beat of a pass. The controller's pass start is registered once more in the
+arbiter before it clears the table, the forest and the per-tile flags, because that clear reaches about a thousand
+flip-flops. A tile's first REG comes at least six cycles after the command, so the extra cycle costs nothing. The root table pipeline (ufd_merge_table) has the three stages
+of the protocol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - select
+     - pops END heads at once, writes the lowest tile's REG head into its 16 entries, or takes the union head with
+       the smallest (slice, tile) when every participating tile has registered and shows a union or has ended
+   * - read
+     - reads root, parity and boundary flag of both ends through 128-to-1 multiplexers, applies the bypass from an
+       accepted union in the update stage, and registers both roots, the merged root, parity and flag, and accept
+   * - update
+     - every registered entry whose root equals either root takes the merged state, and in the final pass the
+       accepted union goes to the forest
+
+A beat that breaks the pass rules (any beat outside a pass or from a tile that does not take part, a second REG, a
+union or END before REG or after END, an undefined type) is dropped and flagged, and so is a union whose ends are not
+registered. The controller keeps the flag as STATUS.PROTOCOL_ERROR. When every participating tile has ended and the
+read and update stages are empty, the next cycle sends PARITY (parity AND NOT boundary flag of every slot) to every
+participating tile and latches the arbiter's odd flag, the OR of those bits.
+
+Forest of joining edges
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the final pass the accepted unions pass through a four-entry queue into the forest builder (ufd_merge_forest),
+which keeps a parent pointer, the edge's (slice, side, position) and a has-parent flag per slot. An edge (a, b) hangs b
+below a when b has no parent, else a below b, and otherwise first reroots b's tree at b by turning each edge on the path
+from b to its old root around, one edge per cycle. The select stage takes a union only while the queue has room for
+every union in flight. In the dense run the reroots cost at most 9 cycles a step.
+
+After the pass has drained, the forest runs four phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+     - work
+   * - open trees
+     - 1
+     - the root entry of every odd cluster without the boundary flag toggles its own parity
+   * - boundary trees
+     - 1 per odd boundary cluster, plus 2
+     - the cluster's root is broadcast to the table's compare array, and the smallest member with its own boundary
+       flag toggles its own parity
+   * - walks
+     - 1 per edge walked, plus 1 per walk
+     - each slot still odd and with a parent walks to its tree's root, flipping the mark of every edge on the way
+   * - marks
+     - 1 per marked edge, plus 2
+     - each marked edge sends MARK to its owner (the tile with the larger index, side W or N) and to the other end
+       (side E or S) in the same cycle, then MARK_END goes to every participating tile
+
+The walks count each edge once per odd slot below it, so their cost is the sum of the depths of the odd slots. In the
+dense run the four phases took 38 cycles on average and 75 at most.
+
+Cycle budget at WINDOW 5
+------------------------
+
+The fixed part of each phase below comes from the design and was measured on 300 rounds of the dense workload (d = 15,
+p = 0.05, seed 2026) at WINDOW 5, with one beat every 900 cycles. Union counts come from the same run, in which the
+tiles drop repeated slot pairs, and the iteration counts agree with the model's statistics (3.38 a step on average, 6
+at most).
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles, mean
+     - cycles, worst seen
+     - of which
+   * - beat to LOAD
+     - 3
+     - 3
+     - write, head read, LOAD with the events
+   * - LOAD to first ITER
+     - 6
+     - 6
+     - command stage, tile reset, status stage, barrier
+   * - ITER, fixed part
+     - 74 each
+     - 95 each
+     - tile grow, settle and slots to the first REG (27 on average), the exchange of 2 x WINDOW + 3 cycles before
+       unions can flow, 3 cycles from the last union to PARITY, 10 cycles from PARITY to the next command
+   * - unions of the step, all passes
+     - 104
+     - 212
+     - one a cycle, of which 29 on average in the final pass, which repeats the last iteration's unions
+   * - FINAL, fixed part
+     - 81
+     - 125
+     - REG at 6 cycles, forest phases (38 on average, 75 at most), 22 cycles from MARK_END to the tiles' status
+   * - commit and emission
+     - 11
+     - 11
+     - four rows written, then 6 cycles to the last beat
+   * - round_cycles
+     - 449
+     - 758
+     -
+
+Over these 300 rounds the worst round_cycles was 758, no step was late, and every record matched the model. The same
+run at WINDOW 4 gave 389 on average and 722 at worst. A bound made by adding the worst value of each line (6
+iterations of 95 cycles, 7 x 48 = 336 unions, which is the model's largest count of slot pairs, and a final pass of
+125) comes to 1,051 cycles, so the margin at WINDOW 5 rests on long settles, many unions and six iterations not
+meeting in one step. Most of an iteration's fixed part is the tile's settle and the exchange, at one halo beat every
+two cycles. The arbiter adds 3 cycles after the last union of an iteration, and the forest phases of the final pass.
