@@ -283,10 +283,23 @@ module ufd_egress
     for (int i = 0; i < FIFO_DEPTH; i++) begin
       if (read_inflight && (fill_index == 2'(i))) begin
         fifo_data[i] <= clog_rdata;
-        fifo_last[i] <= read_last;
       end else if (pop && (i < FIFO_DEPTH - 1)) begin
         fifo_data[i] <= fifo_data[i + 1];
-        fifo_last[i] <= fifo_last[i + 1];
+      end
+    end
+  end
+
+  // cor_last is a control output, so its queue resets
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_last <= '0;
+    end else begin
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        if (read_inflight && (fill_index == 2'(i))) begin
+          fifo_last[i] <= read_last;
+        end else if (pop && (i < FIFO_DEPTH - 1)) begin
+          fifo_last[i] <= fifo_last[i + 1];
+        end
       end
     end
   end
