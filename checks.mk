@@ -1,0 +1,152 @@
+include tools/checks.mk
+
+CHECK_BUILD := build/checks
+comma := ,
+
+# Inputs made by the flow are not prerequisites, so that a check never starts
+# a build; a check whose inputs are missing fails.
+check_inputs = @for input in $(1); do test -f $$input || { echo "cannot run: $$input is missing"; exit 1; }; done
+
+# final netlists and layouts of both levels
+CHECK_TILE_STAGE ?= route
+CHECK_TOP_STAGE ?= route
+CHECK_TILE_NETLIST ?= build/ufd_tile/$(CHECK_TILE_STAGE).v
+CHECK_TOP_NETLIST ?= build/ufd_top/$(CHECK_TOP_STAGE).v
+CHECK_TILE_DEF ?= build/ufd_tile/$(CHECK_TILE_STAGE).def
+CHECK_TOP_DEF ?= build/ufd_top/$(CHECK_TOP_STAGE).def
+CHECK_UPF_NETLIST ?= build/ufd_top/synth.v
+CHECK_TILE_LEF ?= build/ufd_tile/ufd_tile.lef
+
+# sources of the four-state runs
+CHECK_RTL = rtl/ufd_pkg.sv $(filter-out rtl/ufd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECK_GATES = rtl/ufd_pkg.sv $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
+CHECK_SRAM = sim/fakeram_256x128.v
+CHECK_STUCK_SRAM = tests/cases/checks/fakeram_256x128_stuck.v
+CHECK_BENCH_PARTS = tb/ufd_ahb_master.sv tb/ufd_tap_driver.sv
+CHECK_CASE_PARTS = tb/ufd_case_pkg.sv tb/ufd_syndrome_source.sv tb/ufd_correction_checker.sv
+CHECK_SWOFF_BENCH = $(CHECK_BENCH_PARTS) $(CHECK_CASE_PARTS) tests/xprop/ufd_switched_outputs.sv tests/xprop/ufd_flop_watch.sv \
+	tests/xprop/ufd_sram_start.sv tests/xprop/ufd_swoff_tb.sv
+
+.PHONY: checks checks-fail check-upf check-upf-fails check-slvt check-slvt-fails check-ir-split check-ir-split-fails
+.PHONY: check-xprop check-xprop-fails check-swoff-rtl check-swoff check-swoff-fails check-bist-rtl check-bist
+.PHONY: check-bist-fails check-scan check-scan-fails
+
+checks: check-upf check-slvt check-xprop check-swoff check-bist check-scan check-ir-split
+checks-fail: check-upf-fails check-slvt-fails check-xprop-fails check-swoff-fails check-bist-fails check-scan-fails \
+	check-ir-split-fails
+
+# power intent, read by OpenROAD on the synthesized top
+check-upf:
+	$(call check_inputs,$(CHECK_UPF_NETLIST) $(CHECK_TILE_LEF))
+	@mkdir -p $(CHECK_BUILD)/upf
+	UPF_FILE=upf/ufd_top.upf UPF_NETLIST=$(CHECK_UPF_NETLIST) UPF_TILE_LEF=$(CHECK_TILE_LEF) \
+		openroad -no_init -exit scripts/check_upf.tcl > $(CHECK_BUILD)/upf/check.log 2>&1 || (grep -E 'FAIL|ERROR' $(CHECK_BUILD)/upf/check.log; exit 1)
+	@grep '^upf:' $(CHECK_BUILD)/upf/check.log
+
+# a copy whose switched domain names a tile that does not exist
+check-upf-fails:
+	$(call check_inputs,$(CHECK_UPF_NETLIST) $(CHECK_TILE_LEF))
+	@mkdir -p $(CHECK_BUILD)/upf
+	sed 's/u_tile_7}/u_tile_9}/' upf/ufd_top.upf > $(CHECK_BUILD)/upf/bad.upf
+	! cmp -s upf/ufd_top.upf $(CHECK_BUILD)/upf/bad.upf
+	! UPF_FILE=$(CHECK_BUILD)/upf/bad.upf UPF_NETLIST=$(CHECK_UPF_NETLIST) UPF_TILE_LEF=$(CHECK_TILE_LEF) \
+		openroad -no_init -exit scripts/check_upf.tcl > $(CHECK_BUILD)/upf/bad.log 2>&1
+	grep 'FAIL PD_SW element u_tile_9' $(CHECK_BUILD)/upf/bad.log
+
+# SLVT share of each level
+check-slvt:
+	python3 scripts/slvt_share.py $(CHECK_TILE_DEF)
+	python3 scripts/slvt_share.py $(CHECK_TOP_DEF)
+
+check-slvt-fails:
+	! python3 scripts/slvt_share.py tests/cases/checks/slvt_heavy.v
+	! python3 scripts/slvt_share.py tests/cases/checks/slvt_truncated.v
+	! python3 scripts/slvt_share.py $(CHECK_BUILD)/missing.def
+
+# static drop of both levels added up
+check-ir-split:
+	python3 scripts/ir_split.py --tile build/signoff/ufd_tile/report.json --top build/signoff/ufd_top/report.json
+
+check-ir-split-fails:
+	python3 scripts/ir_split.py --tile tests/cases/checks/ir_tile.json --top tests/cases/checks/ir_top.json
+	! python3 scripts/ir_split.py --tile tests/cases/checks/ir_tile.json --top tests/cases/checks/ir_top_over.json
+	! python3 scripts/ir_split.py --tile tests/cases/checks/ir_tile.json --top tests/cases/checks/ir_top_rail_missing.json
+	! python3 scripts/ir_split.py --tile tests/cases/checks/ir_tile.json --top $(CHECK_BUILD)/missing.json
+
+# control outputs known after reset, on the RTL
+check-xprop: $(CHECK_CELL_FILES)
+	$(call run_four_state,$(CHECK_BUILD)/xprop/sim.log,ufd_xprop_tb,$(CHECK_RTL) $(CHECK_SRAM) $(CHECK_BENCH_PARTS) \
+		tests/xprop/ufd_xprop_tb.sv,XPROP PASS)
+
+# a copy of the RTL in which the tile's done flag has lost its reset
+check-xprop-fails: $(CHECK_CELL_FILES)
+	rm -rf $(CHECK_BUILD)/unreset && mkdir -p $(CHECK_BUILD)/unreset
+	cp $(CHECK_RTL) $(CHECK_BUILD)/unreset/
+	sed -i '0,/^ *sts_done <= 1.b0;$$/{//d}' $(CHECK_BUILD)/unreset/ufd_tile_ctrl.sv
+	! cmp -s rtl/ufd_tile_ctrl.sv $(CHECK_BUILD)/unreset/ufd_tile_ctrl.sv
+	$(call expect_four_state_failure,$(CHECK_BUILD)/unreset/sim.log,ufd_xprop_tb,$(CHECK_BUILD)/unreset/ufd_pkg.sv \
+		$(filter-out $(CHECK_BUILD)/unreset/ufd_pkg.sv,$(addprefix $(CHECK_BUILD)/unreset/,$(notdir $(CHECK_RTL)))) \
+		$(CHECK_SRAM) $(CHECK_BENCH_PARTS) tests/xprop/ufd_xprop_tb.sv,ERROR unknown: u_tile_[0-9] control outputs)
+
+# the d = 9 workload with the switched row off and its outputs unknown
+check-swoff-rtl: $(CHECK_CELL_FILES)
+	$(call run_four_state,$(CHECK_BUILD)/swoff_rtl/sim.log,ufd_swoff_tb,$(CHECK_RTL) $(CHECK_SRAM) $(CHECK_SWOFF_BENCH) +rtl,SWOFF PASS,$(CHECK_RANDOM_START))
+
+check-swoff: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST))
+	$(call run_four_state,$(CHECK_BUILD)/swoff/sim.log,ufd_swoff_tb,$(CHECK_GATES) $(CHECK_SRAM) $(CHECK_SWOFF_BENCH),SWOFF PASS,$(CHECK_RANDOM_START))
+
+# the same netlists with every clamp cell turned into an OR gate, which
+# passes the switched row's outputs while its enable is low
+check-swoff-fails: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST))
+	@mkdir -p $(CHECK_BUILD)/unclamped
+	sed -E -e '/^module ufd_clamp/,/^endmodule/s/AND2x2_ASAP7_75t_R/OR2x2_ASAP7_75t_R/' \
+		-e 's/^( *)AND2x2_ASAP7_75t_R( +\\u_clamp)/\1OR2x2_ASAP7_75t_R\2/' $(CHECK_TOP_NETLIST) > $(CHECK_BUILD)/unclamped/top.v
+	! cmp -s $(CHECK_TOP_NETLIST) $(CHECK_BUILD)/unclamped/top.v
+	$(call expect_four_state_failure,$(CHECK_BUILD)/unclamped/sim.log,ufd_swoff_tb,rtl/ufd_pkg.sv \
+		$(CHECK_BUILD)/unclamped/top.v $(CHECK_TILE_NETLIST) $(CHECK_SRAM) $(CHECK_SWOFF_BENCH),ERROR unknown: flip-flop,$(CHECK_RANDOM_START))
+
+# memory test of both SRAMs, driven from the TAP
+check-bist-rtl: $(CHECK_CELL_FILES)
+	$(call run_four_state,$(CHECK_BUILD)/bist_rtl/sim.log,ufd_bist_tb,$(CHECK_RTL) $(CHECK_SRAM) $(CHECK_BENCH_PARTS) \
+		tests/bist/ufd_bist_tb.sv,BIST PASS)
+
+check-bist: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST))
+	$(call run_four_state,$(CHECK_BUILD)/bist/sim.log,ufd_bist_tb,$(CHECK_GATES) $(CHECK_SRAM) $(CHECK_BENCH_PARTS) \
+		tests/bist/ufd_bist_tb.sv,BIST PASS)
+
+# u_rbuf with one stuck cell must fail, and u_clog must still pass
+check-bist-fails: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST))
+	$(call expect_four_state_failure,$(CHECK_BUILD)/bist_stuck/sim.log,ufd_bist_tb,$(CHECK_GATES) $(CHECK_STUCK_SRAM) \
+		$(CHECK_BENCH_PARTS) tests/bist/ufd_bist_tb.sv +stuck_instance=u_rbuf,^bist: rbuf pass 0 fail 1$(comma) clog pass 1 fail 0$$)
+
+# scan shift through every chain, with the switched row on and off; tile
+# chain i of u_tile_k is top chain 2k + i
+CHECK_TILE_CHAINS ?= build/ufd_tile/chains.txt
+CHECK_TOP_CHAINS ?= build/ufd_top/chains.txt
+CHECK_CHAINS = $(CHECK_TILE_CHAINS) $(CHECK_TOP_CHAINS)
+define scan_lengths
+	@mkdir -p $(CHECK_BUILD)/scan
+	{ for tile in 0 1 2 3 4 5 6 7; do \
+		awk -v tile=$$tile '{ split($$1, port, /[][]/); print 2 * tile + port[2], $$4 }' $(CHECK_TILE_CHAINS); done; \
+	  awk '{ split($$1, port, /[][]/); if (port[2] >= 16) print port[2], $$4 }' $(CHECK_TOP_CHAINS); } > $(1)
+endef
+
+check-scan: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_CHAINS))
+	$(call scan_lengths,$(CHECK_BUILD)/scan/lengths.txt)
+	$(call run_four_state,$(CHECK_BUILD)/scan/row_on.log,ufd_scan_tb,$(CHECK_GATES) $(CHECK_SRAM) tb/ufd_tap_driver.sv \
+		tests/xprop/ufd_switched_outputs.sv tests/scan/ufd_scan_tb.sv +lengths=$(CHECK_BUILD)/scan/lengths.txt,SCAN PASS)
+	$(call run_four_state,$(CHECK_BUILD)/scan/row_off.log,ufd_scan_tb,$(CHECK_GATES) $(CHECK_SRAM) tb/ufd_tap_driver.sv \
+		tests/xprop/ufd_switched_outputs.sv tests/scan/ufd_scan_tb.sv +lengths=$(CHECK_BUILD)/scan/lengths.txt +switched_off,SCAN PASS)
+
+# chain 0 taken one flip-flop longer than it is
+check-scan-fails: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_CHAINS))
+	$(call scan_lengths,$(CHECK_BUILD)/scan/lengths.txt)
+	awk '$$1 == 0 { $$2 = $$2 + 1 } { print }' $(CHECK_BUILD)/scan/lengths.txt > $(CHECK_BUILD)/scan/lengths_wrong.txt
+	$(call expect_four_state_failure,$(CHECK_BUILD)/scan/wrong.log,ufd_scan_tb,$(CHECK_GATES) $(CHECK_SRAM) \
+		tb/ufd_tap_driver.sv tests/xprop/ufd_switched_outputs.sv tests/scan/ufd_scan_tb.sv +lengths=$(CHECK_BUILD)/scan/lengths_wrong.txt +switched_off,ERROR scan: chain 0:)

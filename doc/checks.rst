@@ -1,0 +1,200 @@
+Project checks
+==============
+
+The sign-off command judges most of the design. The checks below cover what it does not measure: the power intent,
+the SLVT share, the reset state of the control outputs, the decoder with the switched row off, the memory test and the
+scan chains on the final netlists, and the split of the static drop between the levels. The channel widths between
+tiles are held by the floorplan check (scripts/check_floorplan.py), which fails on any channel wider than 12 um in
+either row, so they are not checked again here.
+
+Each check is a make target of checks.mk, and each has a twin ending in ``-fails`` that runs it on a deliberately bad
+input and passes only when the check fails for the expected reason. ``make checks`` runs all checks, and ``make
+checks-fail`` runs all twins. The simulations are four-state runs of the simulator, whose commands are in tools/.
+Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE`` and ``CHECK_TOP_STAGE``, both
+``route``), and a check whose inputs are missing fails without starting a build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - reads
+     - passes when
+   * - check-upf
+     - upf/ufd_top.upf, the top's synthesized netlist, the tile's LEF
+     - OpenROAD reads the file, and the netlist has the domains and clamps that it states
+   * - check-slvt
+     - the final DEF of each level
+     - SLVT cells are at most 32% of the standard cells of each level
+   * - check-xprop
+     - the RTL
+     - no control output is unknown once its reset has acted
+   * - check-swoff-rtl, check-swoff
+     - the RTL, or the final netlists of both levels
+     - the d = 9 case decodes with the switched row unknown, and no always-on flip-flop turns unknown
+   * - check-bist-rtl, check-bist
+     - the RTL, or the final netlists of both levels
+     - the memory test, started from the TAP, passes on both SRAMs
+   * - check-scan
+     - the final netlists and the chain lists of both levels
+     - a pattern comes out of every chain after exactly its length, with the switched row on and off
+   * - check-ir-split
+     - the sign-off reports of both levels
+     - tile drop plus top drop is at most 2.4% on every rail
+
+Power intent
+------------
+
+upf/ufd_top.upf declares the supply ports and nets VDD_AO, VDD_SW and VSS, the domain PD_AO (the top's scope, so its
+own logic, both SRAMs and u_tile_0 to u_tile_3) and the domain PD_SW (u_tile_4 to u_tile_7), a power state table with
+all supplies on or VDD_SW off, and the clamps as the isolation of PD_SW's outputs: clamp value 0, enable low to
+isolate, placed in the parent domain, cell AND2x2_ASAP7_75t_R. The clamps already stand in the netlist as ufd_iso_and
+cells of u_clamp, so the strategy describes them and must not be implemented a second time. Both domains run at the
+same voltage and have no level shifter.
+
+scripts/check_upf.tcl links the netlist with its hierarchy in OpenROAD and reads the file with ``read_upf``. OpenROAD
+implements the domain, isolation and interface-cell commands but none of the supply-network or power-state commands,
+so the script defines those itself, records what they are given and checks the names against each other. It then
+checks that every PD_SW element is a ufd_tile instance, that VDD_AO is on in every state and VDD_SW both on and off,
+and that every output of every switched tile reaches only clamp cells, through buffers at most, whose enable comes
+from u_power. Each tile's clamps take their own copy of the enable, and the strategy names the first copy
+(``u_power/clamp_enable[0]``), which the script requires to be one of them.
+
+SLVT share
+----------
+
+scripts/slvt_share.py counts the standard cells of one level in a DEF or in a flat or hierarchical netlist, with
+every instance of a module counted. Tap, filler and decap cells are left out, and so are macros and the tiles at the
+top level, since a tile is counted at its own level. It fails above 32%, and on a file that is missing, cannot be read
+or holds no standard cell.
+
+Reset state
+-----------
+
+tests/xprop/ufd_xprop_tb.sv holds every input of ufd_top quiet, asserts all three resets and checks from the point
+where each reset has acted: syn_ready, cor_valid and cor_last on every clk cycle (and cor_data while cor_valid is
+high), ahb_hreadyout, ahb_hresp and ahb_irq on every hclk cycle, tdo on every tck cycle, and for each tile sts_done,
+sts_odd, sts_overflow, sts_error, mrg_o_valid, cor_valid and the valid and ready of all four halo links. It also
+checks that the closed clamps pass zero. Tiles 0 to 3 are checked from the core reset on. Tiles 4 to 7 get no clock
+until the switched row's clock is enabled, so they are checked from ten cycles after that write, while the row is still
+held in reset, and then through the release of its reset and clamps. The run ends with the TAP leaving reset.
+
+Switched row off at d = 9
+-------------------------
+
+tests/xprop/ufd_swoff_tb.sv runs the case tests/cases/d9 (16 rounds and a flush, row inactive) and compares every
+record with the model through the testbench's correction checker. Every output port of u_tile_4 to u_tile_7 is
+forced, to zero until the core reset has acted and to unknown from then to the end of the run. Flip-flop and latch
+cells start from random levels and the SRAM models from random words (tests/xprop/ufd_sram_start.sv), so the forced
+ports are the only source of unknowns. tests/xprop/ufd_flop_watch.sv is bound into every flip-flop cell of the kit
+and reports any flip-flop outside u_tile_4 to u_tile_7 that holds an unknown at an edge of its own clock after the
+reset. The top's control outputs are checked as in the reset run, and the switched row's scan outputs must read zero.
+On the RTL there are no flip-flop cells to watch, so ``check-swoff-rtl`` checks the decode and the outputs alone.
+
+Memory test
+-----------
+
+tests/bist/ufd_bist_tb.sv sets BIST_CTRL.CORE_ENABLE over the register port, starts the march on both SRAMs through
+the TAP's MBIST_CTRL register, polls MBIST_STATUS until done, and requires pass and no fail for each SRAM, with
+STATUS over the register port in agreement. tests/cases/checks/fakeram_256x128_stuck.v is a second SRAM model with one
+cell held at a fixed level, in the instance, row and bit that plusargs choose (u_rbuf, row 133, bit 77, held at 0 by
+default).
+
+Scan shift
+----------
+
+tests/scan/ufd_scan_tb.sv runs every clock pin from one 100 MHz test clock with test_mode and scan_en high, shifts a
+random pattern into each chain and requires it at the chain's output after exactly the chain's length, for 128 bits.
+The lengths come from the chain lists of the two levels, with tile chain i of u_tile_k as top chain 2k + i. Every
+scan flip-flop has only an inverted output, so a chain of odd length returns the pattern inverted. With the row on,
+the clamps are opened by the TAP's CLAMP_TEST_RELEASE bit and all 20 chains are shifted. With the row off, the
+outputs of u_tile_4 to u_tile_7 are unknown and the clamps stay closed, so chains 8 to 15 must read zero and the other
+twelve are shifted.
+
+IR split
+--------
+
+scripts/ir_split.py reads ``ir_drop_pct`` and the drop of each rail from the sign-off reports of ufd_tile and ufd_top,
+and adds the tile's VDD drop to the top's VDD_AO and VDD_SW drops and the tile's VSS drop to the top's VSS drop. Each
+sum must be at most 2.4% at the workload's power, which is 3% at 1.25 times that power. It fails when either report
+is missing or leaves a rail unanalysed.
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - seen to fail with
+   * - check-upf-fails
+     - a copy of the UPF whose PD_SW names u_tile_9
+     - ``FAIL PD_SW element u_tile_9 is no instance of the netlist``
+   * - check-slvt-fails
+     - tests/cases/checks/slvt_heavy.v (2 of 5 cells SLVT), slvt_truncated.v, a missing file
+     - a share of 40.00%, an unreadable netlist, a missing file
+   * - check-xprop-fails
+     - a copy of the RTL in which sts_done of ufd_tile_ctrl has lost its reset
+     - ``u_tile_0 control outputs x0000000000000`` and the same for tiles 1 to 3
+   * - check-swoff-fails
+     - a copy of the top's netlist with every clamp cell turned into an OR2 cell
+     - 728 always-on flip-flops unknown when the run stops itself, the first two cycles after the unknowns are applied
+   * - check-bist-fails
+     - the stuck-cell SRAM model in place of the project's model
+     - ``rbuf pass 0 fail 1, clog pass 1 fail 0``
+   * - check-scan-fails
+     - chain 0 listed one flip-flop longer than it is
+     - a wrong bit in chain 0 in the fourth compared cycle
+   * - check-ir-split-fails
+     - tests/cases/checks/ir_top_over.json (VDD_SW at 2.21%, 2.52% with the tile), ir_top_rail_missing.json, a missing report
+     - ``VDD_SW ... over``, no ir_drop_pct, a missing file
+
+Results
+-------
+
+The netlist runs used the routed tile and the top after its clock tree, since the top had not been routed yet. They
+are to be repeated on the routed netlists of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - inputs
+     - result
+     - run time
+   * - check-upf
+     - top synth.v
+     - passed: 2 domains, 2 power states, 1,400 clamp cells on the 4 x 350 outputs of the switched row
+     - 2 s
+   * - check-slvt
+     - tile route.def, top cts.def
+     - passed: 0.00% of 30,498 cells in the tile and of 49,917 in the top
+     - 1 s
+   * - check-xprop
+     - RTL
+     - failed: cor_last is unknown after the core reset, since fifo_last of u_egress has no reset
+     - 1 s
+   * - check-swoff-rtl
+     - RTL
+     - failed on cor_last as above, with 16 records equal to the model
+     - 2 s
+   * - check-bist-rtl
+     - RTL
+     - passed on both SRAMs
+     - 2 s
+   * - check-swoff
+     - tile route.v, top cts.v
+     - passed: 16 records equal to the model, 21,791 always-on flip-flops watched and none unknown
+     - 5 min
+   * - check-bist
+     - tile route.v, top cts.v
+     - passed on both SRAMs
+     - 2 s
+   * - check-scan
+     - tile route.v, top cts.v
+     - passed: 20 chains with the row on, 12 chains and 8 clamped with it off
+     - 2 min
+   * - check-ir-split
+     - sign-off reports
+     - not run: neither level has a report of the ir check yet
+     - 1 s
