@@ -62,7 +62,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_3",
     "plusargs": [
-      "+test=dense_workload"
+      "+test=dense_workload",
+      "+test=d9_swoff",
+      "+test=directed",
+      "+test=backpressure",
+      "+test=stamp_wrap",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_tap",
+      "+test=power_cycle",
+      "+test=distance_change",
+      "+test=registers",
+      "+test=mbist"
     ]
   },
   "spec": "doc/plan.rst",

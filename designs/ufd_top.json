@@ -83,7 +83,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=dense_workload"
+      "+test=dense_workload",
+      "+test=d9_swoff",
+      "+test=directed",
+      "+test=backpressure",
+      "+test=stamp_wrap",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_tap",
+      "+test=power_cycle",
+      "+test=distance_change",
+      "+test=registers",
+      "+test=mbist"
     ]
   },
   "spec": "doc/plan.rst",

@@ -243,7 +243,7 @@ the state that they show.
    * - 0x008
      - DIST
      - RW
-     - 15
+     - 9
      - [3:0] distance
    * - 0x00C
      - STATUS
@@ -315,7 +315,8 @@ to CTRL also writes ENABLE.
 
 DIST
    A write takes effect only while STATUS.IDLE is 1, with an odd value from 3 to 15, and with a value above 9 only while
-   ROW_ACTIVE is 1. Any other write is ignored. A write that changes the distance performs a CLEAR.
+   ROW_ACTIVE is 1. Any other write is ignored. A write that changes the distance performs a CLEAR. DIST resets to 9,
+   the largest distance that the always-on row serves, because ROW_ACTIVE resets to 0.
 
 STATUS IDLE is 1 while the round controller has no step, flush step or clear in progress. COUNT is the number of
 queued rounds. CLOG_FULL is 1 while the correction log holds 64 records. ROW_ON is 1 while the switched row takes part
