@@ -1,0 +1,213 @@
+# Scan by odb, since the placer has no scan commands. Flip-flops are swapped
+# for their SDFH twins after the floorplan and stitched by location after
+# global placement. SDFH has only QN, so every stage inverts the shift data.
+
+proc scan_twin {master_name} {
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(SL|L|R)$} $master_name -> size flavor]} { return "" }
+    return SDFHx${size}_ASAP7_75t_$flavor
+}
+
+proc port_net {block name} {
+    return [[$block findBTerm $name] getNet]
+}
+
+# each plain flip-flop becomes its scan twin under the same name, shifting while scan_en is high
+proc swap_scan_flops {block scan_enable} {
+    set db [ord::get_db]
+    set enable_net [port_net $block $scan_enable]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set twin_name [scan_twin [[$inst getMaster] getName]]
+        if {$twin_name eq ""} continue
+        set twin [$db findMaster $twin_name]
+        set name [$inst getName]
+        set nets {}
+        foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+        odb::dbInst_destroy $inst
+        set scan_flop [odb::dbInst_create $block $twin $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
+        }
+        [$scan_flop findITerm SE] connect $enable_net
+        incr swapped
+    }
+    return $swapped
+}
+
+# clock gates that synthesis tied off in test open while scan_en is high
+proc open_clock_gates {block scan_enable} {
+    set enable_net [port_net $block $scan_enable]
+    set opened 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set test_enable [$inst findITerm SE]
+        set tie [$test_enable getNet]
+        if {$tie eq $enable_net} continue
+        $test_enable disconnect
+        $test_enable connect $enable_net
+        if {$tie ne "NULL"} { remove_tie_if_idle $tie }
+        incr opened
+    }
+    return $opened
+}
+
+proc remove_tie_if_idle {net} {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} return
+    foreach driver $drivers { odb::dbInst_destroy $driver }
+    odb::dbNet_destroy $net
+}
+
+# the clock port that a register's clock pin comes from, through buffers and clock gates
+proc clock_root {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set ports [$net getBTerms]
+        if {[llength $ports]} { return [[lindex $ports 0] getName] }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other; break }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set iterm ""
+        foreach pin {CLK A} {
+            set candidate [$inst findITerm $pin]
+            if {$candidate ne "NULL"} { set iterm $candidate; break }
+        }
+        if {$iterm eq ""} { return "" }
+    }
+    return ""
+}
+
+proc scan_flops {block root} {
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[clock_root [$inst findITerm CLK]] eq $root} { lappend flops $inst }
+    }
+    return $flops
+}
+
+# Serpentine order over bands of rows, west to east in one band and back in
+# the next, so that each link of the chain is short.
+proc serpentine {flops band_height} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set band [expr {$y / $band_height}]
+        set along [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $band $along [$inst getName] $inst]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+        lappend ordered [lindex $entry 3]
+    }
+    return $ordered
+}
+
+# Chains of one clock domain: the flops are cut into vertical stripes of equal
+# count, one a chain, and each stripe is linked in serpentine order.
+# The chain never ends on an instance that avoid_end matches.
+proc stitch_domain {block root scan_ins scan_outs band_height {avoid_end {}}} {
+    set flops [scan_flops $block $root]
+    set count [llength $flops]
+    set chains [llength $scan_ins]
+    set keyed {}
+    foreach inst $flops {
+        lappend keyed [list [lindex [$inst getLocation] 0] [$inst getName] $inst]
+    }
+    set by_x {}
+    foreach entry [lsort -integer -index 0 [lsort -index 1 $keyed]] { lappend by_x [lindex $entry 2] }
+    set lengths {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $count / $chains}]
+        set last [expr {($chain + 1) * $count / $chains - 1}]
+        set members [serpentine [lrange $by_x $first $last] $band_height]
+        while {[llength $avoid_end] && [string match $avoid_end [[lindex $members end] getName]]} {
+            set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
+        }
+        link_chain $block [lindex $scan_ins $chain] [lindex $scan_outs $chain] $members
+        lappend lengths [llength $members]
+    }
+    return $lengths
+}
+
+proc link_chain {block scan_in scan_out members} {
+    set previous [port_net $block $scan_in]
+    foreach inst $members {
+        set shift_in [$inst findITerm SI]
+        if {[$shift_in getNet] ne "NULL"} { $shift_in disconnect }
+        $shift_in connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$inst getName]_scan_out]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+
+    # the last stage drives the scan output in place of the RTL's tie
+    set out_net [port_net $block $scan_out]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tie [$iterm getInst]
+            $iterm disconnect
+            if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+        }
+    }
+    set port [$block findBTerm $scan_out]
+    $port disconnect
+    $port connect $previous
+    if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
+        odb::dbNet_destroy $out_net
+    }
+}
+
+# chains as lists of instance names, from scan input to scan output, for the check and the shift simulation
+proc write_chains {block file ports} {
+    set channel [open $file w]
+    foreach {scan_in scan_out} $ports {
+        set root ""
+        set net [port_net $block $scan_in]
+        set members {}
+        while {1} {
+            set next ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst]; break }
+            }
+            if {$next eq ""} break
+            lappend members [$next getName]
+            if {$root eq ""} { set root [clock_root [$next findITerm CLK]] }
+            set net [[$next findITerm QN] getNet]
+        }
+        set end [expr {[llength [$net getBTerms]] ? [[lindex [$net getBTerms] 0] getName] : ""}]
+        puts $channel "$scan_in $scan_out $root [llength $members] $end [join $members { }]"
+    }
+    close $channel
+}
+
+# Each scan output passes an AND gate with scan_en, so that it rests at zero
+# outside shift and no functional path reaches the test pins. The port keeps
+# its net; what drove it moves to a net of its own before the gate.
+proc hold_scan_outputs {block ports scan_enable} {
+    set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+    set enable_net [port_net $block $scan_enable]
+    foreach name $ports {
+        set port_side [port_net $block $name]
+        set base [string map {[ _ ] {}} $name]
+        set chain_side [odb::dbNet_create $block ${base}_chain]
+        foreach iterm [$port_side getITerms] {
+            $iterm disconnect
+            $iterm connect $chain_side
+        }
+        set gate [odb::dbInst_create $block $gate_master ${base}_hold]
+        [$gate findITerm A] connect $chain_side
+        [$gate findITerm B] connect $enable_net
+        [$gate findITerm Y] connect $port_side
+    }
+}

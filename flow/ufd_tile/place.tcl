@@ -1,0 +1,38 @@
+source [file dirname [info script]]/setup.tcl
+
+load_stage floorplan
+read_sdc $::sdc_file
+kit_wire_rc
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# global placement, timing driven
+global_placement -timing_driven -density [flow_setting TILE_PLACE_DENSITY 0.62] \
+    -random_seed [flow_setting FLOW_SEED 1]
+
+# two chains of the one clock domain, stitched by location
+set row_band [expr {4 * 270}]
+set lengths [stitch_domain $block clk {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]} $row_band]
+puts "scan chains: $lengths"
+write_chains $block $::build_dir/chains.txt {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
+
+# electrical repair, legal places, then setup repair before the tree
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+if {[worst_slack -max] < 0} {
+    kit_allow_slvt
+    repair_timing -setup -sequence {vt_swap size}
+    kit_dont_use
+}
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage place
+
+# global route for the overflow figure
+global_route -allow_congestion -verbose -congestion_report_file $::build_dir/place.congestion.rpt
+save_stage place

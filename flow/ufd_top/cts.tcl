@@ -1,0 +1,27 @@
+source [file dirname [info script]]/setup.tcl
+
+load_stage place
+read_sdc $::sdc_file
+kit_wire_rc
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Trees of clk, hclk and tck. The tiles' clock pins count with the latency
+# inside them that their views state, so the top's registers meet the tiles'
+# on time.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
+    -max_skew 30
+set ::clock_tree_built 1
+
+# port budgets now count from the trees' mean arrivals
+read_sdc $::sdc_file
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew > $::build_dir/cts.skew.rpt
+report_stage cts
+save_stage cts
