@@ -32,4 +32,4 @@ uncommitted tile, core and periphery changes that landed by commit 2f6c903. Setu
      - 0
      - 48,216 placed, 32,428 synthesized
 
-Records of the runs that decided something: `the window depth <window.rst>`_ and `the spine height <spine.rst>`_.
+Records of the runs that decided something: `the window depth <window.rst>`_ and `the spine height <spine.rst>`_ and `the first mutant draw <mutants.rst>`_.
