@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work, in three passes (ordinary operation, limits and mode changes, budgets) and
-then in a second review of the decoding rules. Each row is a fault shown with a concrete case, the fix that the
+then in a second review of the decoding rules. The specification was then reviewed on its own (rows SP-1 to SP-11). Each row is a fault shown with a concrete case, the fix that the
 specification now carries, and the test or run that must cover it. Cases are the vectors of tests/cases, which the
 testbench compares bit for bit with the reference model, and bench runs are selected by the testbench's +test
 argument.
@@ -122,3 +122,59 @@ argument.
      - A piece gets a slot when a cross-tile edge at it has grown from either side, counting the other half received
        in the previous exchange, which carries 0, 1 or 2.
      - case lone_event in the directed run
+   * - SP-1
+     - After a core reset DIST read 15 while the switched row was inactive, so a decoder enabled at once ran d = 15
+       on four tiles.
+     - high
+     - DIST resets to 9, the largest distance the always-on row serves.
+     - bench run registers (reset values)
+   * - SP-2
+     - The prose said rows 0 and R-1 have no boundary edge while the edge table gave them one.
+     - medium
+     - None to the design: boundary edges join only the first and last active columns. The prose is the rule.
+     - the model's tests at d = 3 to 15 (case distances)
+   * - SP-3
+     - A piece left without a slot by OVERFLOW could set sts_odd, so an overflowing round would iterate to the limit.
+     - medium
+     - Such a piece is even and never sets sts_odd.
+     - case overflow in the directed run (records equal the model's, no LIMIT flag)
+   * - SP-4
+     - A fast neighbour's halo beats could overwrite the halves of the previous exchange before a slow tile read them.
+     - medium
+     - Already handled: the inbound bank is ready only after the tile has used the previous exchange.
+     - halo_merge Murphi model, broken variant 2
+   * - SP-5
+     - A FLUSH written with ENABLE at 0 waited for a queue that was never drained.
+     - medium
+     - A flush drains the queued rounds first, whatever ENABLE is.
+     - none yet: no run writes FLUSH with ENABLE at 0
+   * - SP-6
+     - The round budget needed duplicate unions dropped, but the rule was optional.
+     - medium
+     - A tile drops a union whose slot pair equals one of the last four it sent. The result does not depend on it.
+     - FIGURE round_cycles of the dense_workload run
+   * - SP-7
+     - The window depth was chosen on area alone, though WINDOW 5 overflows 18.6% of dense rounds.
+     - medium
+     - WINDOW 4 is nearest the planned size and overflows 2.7% of dense rounds (runs/window.rst).
+     - the model's statistics (doc/model.rst)
+   * - SP-8
+     - The periphery's BIST start condition was weaker than the interface's and could overwrite queued rounds.
+     - medium
+     - The BIST starts only with CORE_ENABLE and the decoder idle, and syn_ready is low while it owns the SRAMs.
+     - bench run mbist
+   * - SP-9
+     - The BIST pass and fail bits could reach tck a cycle after done.
+     - low
+     - None yet: the crossing bound equals their lead. Listed.
+     - none yet
+   * - SP-10
+     - The scan procedure left tms and trst_n free, so the TAP could reset and close the clamps during shift.
+     - low
+     - The TAP is loaded first, then tms is held 0 and trst_n 1 during shift and capture.
+     - scan shift simulation (make check-scan)
+   * - SP-11
+     - LATE and MAX_CYCLES stop at the record's commit, about 10 cycles before the last correction beat.
+     - low
+     - None to the design: both counts are specified to the commit, and the bench's figure to the last beat.
+     - bench run dense_workload
