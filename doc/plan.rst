@@ -256,6 +256,11 @@ The planned sizes are estimates. The tile's first synthesis (RVT at the slow cor
 the tile document) gives the figures of the last column, about 23,700 cells for the whole tile, of which about 3,000
 are flip-flops.
 
+The flow's synthesis corrects both levels. ufd_tile came to 28,507 cells (3,465 registers) at WINDOW 4, the nearest
+depth to the planned 26,000. The top's own logic came to 32,428 cells, about twice the planned 16,000, of which the
+merge arbiter is 18,481 and the spine 5,233, because the root table and the forest keep every entry in flip-flops.
+The top's planned size is therefore 32,000 cells, which is also the specification's ceiling for it.
+
 .. list-table::
    :header-rows: 1
 
