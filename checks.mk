@@ -29,10 +29,10 @@ CHECK_SWOFF_BENCH = $(CHECK_BENCH_PARTS) $(CHECK_CASE_PARTS) tests/xprop/ufd_swi
 
 .PHONY: checks checks-fail check-upf check-upf-fails check-slvt check-slvt-fails check-ir-split check-ir-split-fails
 .PHONY: check-xprop check-xprop-fails check-swoff-rtl check-swoff check-swoff-fails check-bist-rtl check-bist
-.PHONY: check-bist-fails check-scan check-scan-fails
+.PHONY: check-bist-fails check-scan check-scan-fails check-clocks check-clocks-fails
 
-checks: check-upf check-slvt check-xprop check-swoff check-bist check-scan check-ir-split
-checks-fail: check-upf-fails check-slvt-fails check-xprop-fails check-swoff-fails check-bist-fails check-scan-fails \
+checks: check-upf check-slvt check-clocks check-xprop check-swoff check-bist check-scan check-ir-split
+checks-fail: check-upf-fails check-slvt-fails check-clocks-fails check-xprop-fails check-swoff-fails check-bist-fails check-scan-fails \
 	check-ir-split-fails
 
 # power intent, read by OpenROAD on the synthesized top
@@ -72,6 +72,28 @@ check-ir-split-fails:
 	! python3 scripts/ir_split.py --tile tests/cases/checks/ir_tile.json --top tests/cases/checks/ir_top_over.json
 	! python3 scripts/ir_split.py --tile tests/cases/checks/ir_tile.json --top tests/cases/checks/ir_top_rail_missing.json
 	! python3 scripts/ir_split.py --tile tests/cases/checks/ir_tile.json --top $(CHECK_BUILD)/missing.json
+
+# clock insertion, skew and port-register window of both levels at each
+# corner; the top counts each tile's own mean latency behind its clock pin
+CLOCK_TILE_REPORTS = ufd_tile=$(CHECK_BUILD)/clocks/ufd_tile_%s.rpt
+clock_tree = FLOW_BUILD=build/$(1) FLOW_THREADS=4 CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) \
+	CLOCK_REPORT=$(CHECK_BUILD)/clocks/$(3).rpt $(4) $(LAYOUT) -exit scripts/clock_tree.tcl > $(CHECK_BUILD)/clocks/$(3).log 2>&1
+
+check-clocks:
+	$(call check_inputs,build/ufd_tile/final.odb build/ufd_top/final.odb)
+	@mkdir -p $(CHECK_BUILD)/clocks
+	$(call clock_tree,ufd_tile,ss,ufd_tile_ss)
+	$(call clock_tree,ufd_tile,ff,ufd_tile_ff)
+	$(call clock_tree,ufd_top,ss,ufd_top_ss,CLOCK_BLOCK_REPORTS=$(CLOCK_TILE_REPORTS)) || (cat $(CHECK_BUILD)/clocks/ufd_top_ss.rpt; exit 1)
+	$(call clock_tree,ufd_top,ff,ufd_top_ff,CLOCK_BLOCK_REPORTS=$(CLOCK_TILE_REPORTS)) || (cat $(CHECK_BUILD)/clocks/ufd_top_ff.rpt; exit 1)
+	@cat $(CHECK_BUILD)/clocks/*.rpt
+
+# the placed tile, whose clock is still one unbuffered net
+check-clocks-fails:
+	$(call check_inputs,build/ufd_tile/place.odb)
+	@mkdir -p $(CHECK_BUILD)/clocks
+	! $(call clock_tree,ufd_tile,ss,unbuilt,CLOCK_DB=build/ufd_tile/place.odb)
+	grep '^FAIL clk port registers' $(CHECK_BUILD)/clocks/unbuilt.rpt
 
 # control outputs known after reset, on the RTL
 check-xprop: $(CHECK_CELL_FILES)

@@ -146,9 +146,11 @@ check-floorplan-fails: $(TILE_BUILD)/place.def
 		--damage $(TILE_BUILD)/damaged.def --expect-failure
 
 # the placed netlists against the RTL, with scan held off
-.PHONY: equiv-tile equiv-top
+.PHONY: equiv-tile equiv-tile-final equiv-top
 equiv-tile: $(TILE_BUILD)/place.odb
 	$(call run_equivalence,ufd_tile,$(TILE_BUILD)/place.v,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equivalence,clk,rst_n,,,$(TILE_RTL))
+equiv-tile-final: $(TILE_BUILD)/final.odb
+	$(call run_equivalence,ufd_tile,$(TILE_BUILD)/final.v,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equivalence_final,clk,rst_n,,,$(TILE_RTL))
 equiv-top: $(TOP_BUILD)/place.odb
 	$(call run_equivalence,ufd_top,$(TOP_BUILD)/place.v,$(TOP_BUILD)/synth/stages,$(TOP_BUILD)/equivalence,clk hclk tck,rst_n hresetn trst_n,ufd_tile,$(TILE_BUILD)/ufd_tile_ss.lib $(KIT_NLDM)/fakeram_256x128.lib,$(RTL_FILES))
 

@@ -41,3 +41,39 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# halo fields that the receiving side has no use for (doc/interface.rst, Halo beat)
+[[allow]]
+what = "unread_input"
+names = ["halo_e_i_data[2]", "halo_e_i_data[3]", "halo_e_i_data[4]", "halo_e_i_data[5]", "halo_e_i_data[6]",
+    "halo_e_i_data[7]", "halo_e_i_data[8]", "halo_e_i_data[9]", "halo_e_i_data[11]", "halo_e_i_data[14]",
+    "halo_e_i_data[15]", "halo_e_i_data[16]", "halo_e_i_data[17]", "halo_e_i_data[18]", "halo_e_i_data[19]",
+    "halo_e_i_data[20]", "halo_e_i_data[21]", "halo_e_i_data[23]", "halo_e_i_data[26]", "halo_e_i_data[27]",
+    "halo_e_i_data[28]", "halo_e_i_data[29]", "halo_e_i_data[30]", "halo_e_i_data[31]", "halo_e_i_data[32]",
+    "halo_e_i_data[33]", "halo_e_i_data[35]", "halo_e_i_data[38]", "halo_e_i_data[39]", "halo_e_i_data[40]",
+    "halo_e_i_data[41]", "halo_e_i_data[42]", "halo_e_i_data[43]", "halo_e_i_data[44]", "halo_e_i_data[45]",
+    "halo_e_i_data[47]", "halo_s_i_data[2]", "halo_s_i_data[3]", "halo_s_i_data[4]", "halo_s_i_data[5]",
+    "halo_s_i_data[6]", "halo_s_i_data[7]", "halo_s_i_data[8]", "halo_s_i_data[9]", "halo_s_i_data[11]",
+    "halo_s_i_data[14]", "halo_s_i_data[15]", "halo_s_i_data[16]", "halo_s_i_data[17]", "halo_s_i_data[18]",
+    "halo_s_i_data[19]", "halo_s_i_data[20]", "halo_s_i_data[21]", "halo_s_i_data[23]", "halo_s_i_data[26]",
+    "halo_s_i_data[27]", "halo_s_i_data[28]", "halo_s_i_data[29]", "halo_s_i_data[30]", "halo_s_i_data[31]",
+    "halo_s_i_data[32]", "halo_s_i_data[33]", "halo_s_i_data[35]", "halo_s_i_data[38]", "halo_s_i_data[39]",
+    "halo_s_i_data[40]", "halo_s_i_data[41]", "halo_s_i_data[42]", "halo_s_i_data[43]", "halo_s_i_data[44]",
+    "halo_s_i_data[45]", "halo_s_i_data[47]"]
+reason = "unions across the east and south edges are reported by the neighbour, so the slot and slotted fields from those sides are not read, and bit 11 of every field is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["halo_n_i_data[6]", "halo_n_i_data[7]", "halo_n_i_data[8]", "halo_n_i_data[11]", "halo_n_i_data[18]",
+    "halo_n_i_data[19]", "halo_n_i_data[20]", "halo_n_i_data[23]", "halo_n_i_data[30]", "halo_n_i_data[31]",
+    "halo_n_i_data[32]", "halo_n_i_data[35]", "halo_n_i_data[42]", "halo_n_i_data[43]", "halo_n_i_data[44]",
+    "halo_n_i_data[47]", "halo_w_i_data[6]", "halo_w_i_data[7]", "halo_w_i_data[8]", "halo_w_i_data[11]",
+    "halo_w_i_data[18]", "halo_w_i_data[19]", "halo_w_i_data[20]", "halo_w_i_data[23]", "halo_w_i_data[30]",
+    "halo_w_i_data[31]", "halo_w_i_data[32]", "halo_w_i_data[35]", "halo_w_i_data[42]", "halo_w_i_data[43]",
+    "halo_w_i_data[44]", "halo_w_i_data[47]"]
+reason = "a west or north neighbour's slot is stored as its local slot, since its tile number follows from the side, and bit 11 of every field is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's clock gates take scan_en, so no logic inside the tile depends on test_mode, which the top drives for its clamps"

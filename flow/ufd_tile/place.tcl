@@ -16,7 +16,9 @@ set lengths [stitch_domain $block clk {scan_in[0] scan_in[1]} {scan_out[0] scan_
 puts "scan chains: $lengths"
 write_chains $block $::build_dir/chains.txt {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
 
-# electrical repair, legal places, then setup repair before the tree
+# a buffer at every switching port, then electrical repair, legal places
+# and setup repair before the tree
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

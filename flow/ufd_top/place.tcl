@@ -24,7 +24,9 @@ hold_scan_outputs $block [lmap index [lsort -integer [lmap bterm [$block getBTer
     expr {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index] ? $index : [continue]}
 }]] { string cat "scan_out\[$index\]" }] scan_en
 
-# electrical repair, legal places, then setup repair before the tree
+# a buffer at every switching port, then electrical repair, legal places
+# and setup repair before the tree
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

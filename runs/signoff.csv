@@ -1,0 +1,13 @@
+name,figure,value
+ufd_tile,bench_round_cycles,508
+ufd_tile,cell_area_um2,3787.78
+ufd_tile,core_area_um2,6951.2
+ufd_tile,die_area_um2,7337.52
+ufd_tile,excepted_endpoints,0
+ufd_tile,exceptions,4
+ufd_tile,hold_slack_ns,0.007012
+ufd_tile,period_ns,1.1111
+ufd_tile,setup_slack_ns,0.00808
+ufd_tile,synth_cells,28507
+ufd_tile,timed_endpoints,14304
+ufd_tile,wire_length_um,205386
