@@ -24,6 +24,7 @@ bench-top:
 	signoff run signoff/ufd_top.toml --only lock,design,bench
 
 include flow/flow.mk
+include flow/views.mk
 -include murphi/model.mk
 include checks.mk
 

@@ -167,6 +167,10 @@ Clocks
 Every clock has 35 ps of setup and 8 ps of hold uncertainty. In scan shift all three run at 10 ns. The register port
 only works while clk runs.
 
+The TAP resets asynchronously on trst_n. The test equipment must hold tms at 1 while trst_n rises, because in
+Test-Logic-Reset with tms at 1 every TAP flip-flop keeps its reset value, so a release close to a tck edge is
+harmless. rst_n and hresetn assert at once and are released through synchronizers.
+
 Constraints per mode
 --------------------
 

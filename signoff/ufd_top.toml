@@ -1,4 +1,4 @@
-include = "signoff/ufd_top.limits.toml"
+include = ["signoff/ufd_top.limits.toml", "flow/ufd_top/bumps.toml"]
 design = "designs/ufd_top.json"
 patience = 3
 
@@ -38,3 +38,70 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched after global placement, so the RTL ties their scan outputs low"
+
+# AHB-Lite inputs that a word-wide register slave has no use for
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[16]",
+    "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
+    "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+    "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "only address bits 11 to 2 are decoded, bursts are served beat by beat, NONSEQ and SEQ are served alike, protection is not checked, and no register field lies above bit 15 (doc/interface.rst, register map)"
+
+# register link between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.acknowledge", "u_regs.irq_level"]
+reason = "four-phase request and acknowledge of the register link, and the interrupt level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bus_addr", "u_regs.bus_write", "u_regs.bus_word", "u_regs.bus_wdata"]
+reason = "set in hclk a cycle before the request rises and held until the acknowledge falls; clk takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_error"]
+reason = "written in clk before the acknowledge rises and held until the request falls; hclk takes them only on the synchronized acknowledge"
+
+# memory test between tck and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_control[0]", "u_tap.mbist_control[1]", "u_tap.mbist_control[2]"]
+reason = "START and the two SRAM selects of MBIST_CTRL, each through a two-flop synchronizer in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.busy", "u_mbist.done", "u_mbist.fail_clog", "u_mbist.fail_rbuf", "u_mbist.pass_clog", "u_mbist.pass_rbuf"]
+reason = "BIST status bits, each through a two-flop synchronizer in tck; software reads them only after DONE"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.mbist_control[3]"]
+reason = "CLAMP_TEST_RELEASE acts only while test_mode is 1, and is written through the TAP before scan starts and held through it"
+
+# test pins
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.instruction", "u_tap.mbist_control", "u_tap.state", "u_tap.tdo"]
+reason = "the TAP resets asynchronously on trst_n, which rises with tms high (doc/integration.rst); every TAP flip-flop's next state in Test-Logic-Reset with tms high equals its reset value, so a release close to a tck edge changes nothing"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+reason = "scan data, taken inside a tile only while scan_en is 1; the functional modes hold scan_en at 0, and scan_shift times these paths"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first"]
+reason = "rst_n asserts at once and is released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_regs.u_hreset_sync.first"]
+reason = "hresetn asserts at once and is released through the slave's reset synchronizer"

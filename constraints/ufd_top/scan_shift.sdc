@@ -31,6 +31,11 @@ foreach {from to} {hclk clk clk hclk tck clk clk tck} {
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
 
+# CLAMP_TEST_RELEASE is written through the TAP before shifting starts and
+# holds through it, so its path through the clamps to the switched row's
+# scan outputs never carries a change during shift.
+set_false_path -from [get_clocks tck] -to [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+
 # asynchronous resets, bounded likewise
 set_max_delay $max_crossing -ignore_clock_latency -from [get_ports {rst_n hresetn trst_n}]
 set_false_path -hold -from [get_ports {rst_n hresetn trst_n}]

@@ -10,6 +10,14 @@ proc save_stage {name} {
     write_verilog $::build_dir/$name.v
 }
 
+# extraction of the routed wires, read back so that timing and the written
+# views see it; the timer keeps estimates until a SPEF is read
+proc extract_stage {name} {
+    extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+    write_spef $::build_dir/$name.spef
+    read_spef $::build_dir/$name.spef
+}
+
 proc load_stage {name} {
     read_db $::build_dir/$name.odb
 }

@@ -19,7 +19,7 @@ close $filtered
 read_sdc $::build_dir/abstract_$corner.sdc
 
 if {$stage eq "route"} {
-    extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+    extract_stage abstract_$corner
 } else {
     estimate_parasitics -placement
 }

@@ -45,6 +45,6 @@ filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+extract_stage eco
 report_stage eco
 save_stage eco

@@ -9,6 +9,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # global route, repair on its wires
 global_route -congestion_report_file $::build_dir/route.congestion.rpt
 estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 detailed_placement
@@ -21,6 +22,6 @@ filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+extract_stage route
 report_stage route
 save_stage route
