@@ -86,7 +86,7 @@ check-clocks:
 	$(call clock_tree,ufd_tile,ff,ufd_tile_ff)
 	$(call clock_tree,ufd_top,ss,ufd_top_ss,CLOCK_BLOCK_REPORTS=$(CLOCK_TILE_REPORTS)) || (cat $(CHECK_BUILD)/clocks/ufd_top_ss.rpt; exit 1)
 	$(call clock_tree,ufd_top,ff,ufd_top_ff,CLOCK_BLOCK_REPORTS=$(CLOCK_TILE_REPORTS)) || (cat $(CHECK_BUILD)/clocks/ufd_top_ff.rpt; exit 1)
-	@cat $(CHECK_BUILD)/clocks/*.rpt
+	@cat $(foreach level,ufd_tile ufd_top,$(foreach corner,ss ff,$(CHECK_BUILD)/clocks/$(level)_$(corner).rpt))
 
 # the placed tile, whose clock is still one unbuffered net
 check-clocks-fails:
