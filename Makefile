@@ -34,13 +34,31 @@ lock:
 	signoff lock
 
 early-tile: $(TILE_BUILD)/place.def
-	signoff run signoff/ufd_tile.toml --early $(TILE_BUILD)/place.def
+	signoff run signoff/ufd_tile.toml --early $(TILE_BUILD)/place.def --out build/early/ufd_tile
 
 early-top: $(TOP_BUILD)/place.def
-	signoff run signoff/ufd_top.toml --early $(TOP_BUILD)/place.def
+	signoff run signoff/ufd_top.toml --early $(TOP_BUILD)/place.def --out build/early/ufd_top
 
 ci: model-test cases-check lock
-	signoff run signoff/ufd_tile.toml --only lock,design,bench,mutants
-	signoff run signoff/ufd_top.toml --only lock,design,bench,mutants
+	$(MAKE) -j3 ci-tile ci-top ci-flow
+
+# function checks of each level, and the flow's early part, side by side
+.PHONY: ci-tile ci-top ci-flow
+ci-tile:
+	signoff run signoff/ufd_tile.toml --only lock,design,bench,mutants,coverage
+ci-top:
+	signoff run signoff/ufd_top.toml --only lock,design,bench,mutants,coverage
+ci-flow:
 	$(MAKE) place-tile equiv-tile check-floorplan check-floorplan-fails early-tile early-top
-	$(MAKE) check-xprop check-xprop-fails check-slvt-fails check-ir-split-fails
+	$(MAKE) check-xprop check-xprop-fails check-slvt-fails check-ir-split-fails check-clocks-fails
+
+# every level from its sources to GDS, the whole sign-off of each level, and
+# the project's own checks; outside CI, and a failure stops none of the rest
+signoff:
+	$(MAKE) final-tile abstract-tile final-top views
+	status=0; \
+	signoff run signoff/ufd_tile.toml || status=1; \
+	signoff run signoff/ufd_top.toml || status=1; \
+	$(MAKE) -k equiv-tile-final check-floorplan check-floorplan-fails checks checks-fail flat-timing flat-timing-fails \
+		|| status=1; \
+	exit $$status

@@ -8,8 +8,8 @@ comma := ,
 check_inputs = @for input in $(1); do test -f $$input || { echo "cannot run: $$input is missing"; exit 1; }; done
 
 # final netlists and layouts of both levels
-CHECK_TILE_STAGE ?= route
-CHECK_TOP_STAGE ?= route
+CHECK_TILE_STAGE ?= final
+CHECK_TOP_STAGE ?= final
 CHECK_TILE_NETLIST ?= build/ufd_tile/$(CHECK_TILE_STAGE).v
 CHECK_TOP_NETLIST ?= build/ufd_top/$(CHECK_TOP_STAGE).v
 CHECK_TILE_DEF ?= build/ufd_tile/$(CHECK_TILE_STAGE).def

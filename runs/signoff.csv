@@ -7,6 +7,7 @@ ufd_tile,excepted_endpoints,0
 ufd_tile,exceptions,4
 ufd_tile,hold_slack_ns,0.007012
 ufd_tile,period_ns,1.1111
+ufd_tile,power_mw,4.41196
 ufd_tile,setup_slack_ns,0.00808
 ufd_tile,synth_cells,28507
 ufd_tile,timed_endpoints,14304
