@@ -147,7 +147,8 @@ argument.
      - A FLUSH written with ENABLE at 0 waited for a queue that was never drained.
      - medium
      - A flush drains the queued rounds first, whatever ENABLE is.
-     - none yet: no run writes FLUSH with ENABLE at 0
+     - bench run mbist: a FLUSH written with ENABLE at 0 behind queued rounds decodes them and commits, with ENABLE
+       left at 0
    * - SP-6
      - The round budget needed duplicate unions dropped, but the rule was optional.
      - medium
@@ -162,12 +163,13 @@ argument.
      - The periphery's BIST start condition was weaker than the interface's and could overwrite queued rounds.
      - medium
      - The BIST starts only with CORE_ENABLE and the decoder idle, and syn_ready is low while it owns the SRAMs.
-     - bench run mbist
+     - bench run mbist (START while decoding, and START with rounds queued and ENABLE at 0)
    * - SP-9
      - The BIST pass and fail bits could reach tck a cycle after done.
      - low
      - None yet: the crossing bound equals their lead. Listed.
-     - none yet
+     - bench run mbist (MBIST_STATUS captured every 13 tck cycles through a run, and a capture with done set must
+       hold the final pass and fail bits)
    * - SP-10
      - The scan procedure left tms and trst_n free, so the TAP could reset and close the clamps during shift.
      - low

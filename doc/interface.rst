@@ -174,7 +174,7 @@ between the beats of a record and between records, so the receiver must not coun
      - east boundary corrections, bit 12 + r for row r (only rows below (d+1)/2 can be set)
    * -
      - [27:20]
-     - number of ITER passes of the step (at least 1, not compared with the model)
+     - number of ITER passes of the step: the reference model's count of grow steps, or 1 where that count is 0
    * -
      - [127:28]
      - 0
@@ -192,7 +192,7 @@ Inside the 32 bits of tile k, bit 4lr + lc is the W edge of the slice-0 vertex (
 edge for c = 0, and bit 16 + 4lr + lc is its N edge. Row r = 4ty + lr and column c = 4tx + lc with k = 2tx + ty. A
 carry bit is 1 when the timelike edge between the committed round and the next one is corrected at that stabilizer.
 The bits of tiles that do not take part (a tile without an active vertex at the distance, and tiles 4 to 7 while the
-switched row is inactive) are 0. Every bit except LATE and the iteration count is given by the reference model.
+switched row is inactive) are 0. Every bit except LATE is given by the reference model.
 
 The cycle count of a step starts when its syndrome beat is accepted, and for a flush step when the step starts. It stops
 when the header row is written to the correction log, or at the end of a step without a record. The ingress times the
@@ -308,8 +308,9 @@ the state that they show.
      - word i of the row read, bits [32i+31:32i]
 
 CTRL ENABLE lets the decoder take rounds from the queue. A write of 1 to FLUSH requests a flush, and FLUSH reads 1
-from then until the flush has committed its last step. A flush starts when the queue is empty and the decoder is idle,
-whatever ENABLE is, and its WINDOW-1 steps then run back to back. A write of 1 to CLEAR while STATUS.IDLE is 1 empties
+from then until the flush has committed its last step. While a flush is pending the decoder takes the queued rounds
+whatever ENABLE is. The flush starts when the queue is empty and the decoder is idle, and its WINDOW-1 steps then
+run back to back. A write of 1 to CLEAR while STATUS.IDLE is 1 empties
 the window, zeroes the carry and sets the first-round flag; at other times it is ignored. CLEAR reads 0. Every write
 to CTRL also writes ENABLE.
 

@@ -26,7 +26,7 @@ reads WINDOW from ``rtl/ufd_pkg.sv`` unless it is given on the command line.
      - the figures of this section
 
 A segment is decoded from the command line as follows. The output is the record stream in the format of
-``cor.hex``, and ``--masked`` writes LATE and the iteration count as zero::
+``cor.hex``, with LATE written as zero, and ``--masked`` also writes the iteration count as zero::
 
    python3 model/ufd_model.py tests/cases/dense/seg0/syn.hex --config tests/cases/dense/seg0/config.hex --masked
 

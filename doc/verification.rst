@@ -29,8 +29,9 @@ Testbench
      - state-machine walks, instruction and data scans of the test access port
 
 The three clocks run at their nominal periods with odd phase offsets, so their edges never coincide: clk at the period
-given by ``+period_ns`` (1.1111 ns), hclk at 2.5 ns and tck at 10 ns. Randomized gaps and ready patterns come from
-``$urandom`` after a fixed seed.
+given by ``+period_ns`` (1.1111 ns), hclk at 2.5 ns and tck at 10 ns. The registers run stops clk for a few hclk
+cycles once, and the TAP runs stop tck. Randomized gaps and ready patterns come from ``$urandom`` after a fixed
+seed.
 
 Vectors
 -------
@@ -50,7 +51,9 @@ Checks on every record
 Every record is checked in four ways.
 
 * Against the model. Beats 1 to 3 must equal the model's beats. The header must equal the model's header with the
-  LATE bit and the iteration count cleared and the round stamp taken relative to the first stamp of the segment.
+  LATE bit cleared and the round stamp taken relative to the first stamp of the segment. Its iteration count must
+  equal the model's count of grow steps, or 1 where the model counts none, because the controller issues one ITER
+  even when no cluster is odd.
 * Against the bench's own count. The stamp must be the number of beats accepted since the last core reset, modulo 256,
   and FLUSH must be set exactly on the last WINDOW-1 records of a segment that ends with a flush.
 * Against the detection events. The bench forms the events of the committed round from the beats it sent,
@@ -101,8 +104,11 @@ Runs
      - Powers the switched row up and down through POWER, then decodes at d = 9 with the row off, with random gaps on
        the syndrome side and cor_ready at random. Covers the east-boundary bits of the header (DR-1).
    * - directed
-     - three_pieces, boundary_root, west_chain, row_edges, lone_event, newest_measurement, overflow
-     - The review's directed cases. The overflow case must flag OVERFLOW, count it and raise ahb_irq.
+     - three_pieces, boundary_root, west_chain, row_edges, lone_event, newest_measurement, edge_sweep, overflow
+     - The review's directed cases. The overflow case must flag OVERFLOW, count it and raise ahb_irq. The edge
+       sweep places a pair of events on every inner spatial edge, single events on the boundary edges and timelike
+       pairs at every position, in every slice of all eight tiles, each in a step of known iteration count, so
+       that a growth, settle or slot fault at one vertex changes the header's iteration count.
    * - backpressure
      - stamp_wrap, d9
      - LIMIT is at its largest value. With cor_ready held low and ENABLE clear, syn_ready must fall after exactly
@@ -131,9 +137,10 @@ Runs
        Then a BIST through the TAP, trst_n alone in its middle (the run must end without done), IDCODE read in the
        first scan after the reset, a full BIST, and decoding on the zeroed SRAMs.
    * - power_cycle
-     - three_pieces, east_boundary, distances
+     - three_pieces, east_boundary, distances, mixed
      - d = 15 with the row on, then the power-down sequence and d = 9, then d = 3, 5, 7, 11 and 13, which power the row
-       down and up between segments. The clamped scan outputs of tiles 4 to 7 must stay 0.
+       down and up between segments, then denser random rounds at d = 3, 13 and 15. The clamped scan outputs of
+       tiles 4 to 7 must stay 0.
    * - distance_change
      - first_round, sparse, row_edges
      - A reset in mid-traffic between segments (CLEAR) and a distance change that clears by itself, each with a non-zero
@@ -143,12 +150,17 @@ Runs
      - Reset value and access rule of every register, unmapped offsets, the address and size rules, the DIST and
        POWER interlocks, CLEAR, FLUSH and its interrupt, IRQ_STATUS write-one-to-clear and ahb_irq, the round buffer
        window, MAX_CYCLES clear on read, and the TAP's IDCODE, BYPASS, an unused code and the MBIST_CTRL capture
-       (DR-11).
+       (DR-11). POWER = 0x7 is written at once, and a ROW_ACTIVE write that follows within the row's 16 reset
+       cycles must be refused. clk is stopped while that write crosses, so that it lands well inside those
+       cycles, and a write 24 cycles later must be taken.
    * - mbist
      - sparse, three_pieces
-     - START without CORE_ENABLE and START while decoding must be dropped. The BIST on both SRAMs, on each alone and
-       on neither must end with the right pass and done bits in MBIST_STATUS and STATUS, with syn_ready 0 while it owns
-       the round buffer and the BIST_DONE interrupt. A clear of CORE_ENABLE must end a run without done. Decoding
+     - START without CORE_ENABLE, START while decoding and START with rounds queued and ENABLE clear must be
+       dropped, with the queue kept. A FLUSH written with ENABLE clear behind those rounds must be kept and commit
+       after them once ENABLE is set (SP-5). The BIST on both SRAMs, on each alone and on neither must end with the
+       right pass and done bits in MBIST_STATUS and STATUS, with syn_ready 0 while it owns the round buffer and the
+       BIST_DONE interrupt. MBIST_STATUS is captured about every 130 ns through the first run, and a capture with
+       done set must hold the final pass bits (SP-9). A clear of CORE_ENABLE must end a run without done. Decoding
        must be exact afterwards.
 
 Running
@@ -182,60 +194,60 @@ Measured on the RTL at WINDOW 4, in Verilator (wall time of each run, one thread
      - result
    * - dense_workload
      - 25
-     - 1.91
+     - 2.40
      - pass
    * - d9_swoff
      - 8
-     - 0.40
+     - 0.27
      - pass
    * - directed
-     - 16
-     - 1.16
+     - 27
+     - 2.70
      - pass
    * - backpressure
      - 33
-     - 3.07
+     - 2.61
      - pass
    * - stamp_wrap
      - 27
-     - 2.69
+     - 2.71
      - pass
    * - reset_core
      - 6
-     - 0.40
+     - 0.44
      - pass
    * - reset_ahb
      - 27
-     - 2.90
+     - 2.34
      - pass
    * - reset_tap
      - 15
-     - 1.15
+     - 1.45
      - pass
    * - power_cycle
-     - 17
-     - 0.90
+     - 33
+     - 2.71
      - pass
    * - distance_change
      - 10
-     - 0.67
+     - 0.89
      - pass
    * - registers
      - 7
-     - 0.44
+     - 0.67
      - pass
    * - mbist
-     - 25
-     - 2.10
+     - 27
+     - 2.94
      - pass
    * - all twelve
-     - 216
-     - 17.8
+     - 245
+     - 22.1
      -
 
 The dense workload gives ``FIGURE round_cycles 508`` (mean 362 cycles over the 20 timed rounds, at most 4 iterations),
-against the limit of 900. Every run passes in both simulators, and three of them (registers, reset_tap and
-dense_workload) also pass in the four-state simulator from a random start state of the design.
+against the limit of 900. Every run passes in both simulators, in the four-state one from a random start state of
+the design.
 
 Not covered
 -----------
@@ -247,6 +259,13 @@ Not covered
 * The LIMIT flag. No case runs 31 iterations, and such records would be left out of the event check.
 * A switched row whose supply is really off. The RTL has no supplies, so the clamps are only seen through the scan
   outputs of tiles 4 to 7. The four-state run on the final netlists covers this.
+* The row clock while ROW_CLK_EN is 0. The row's reset is asserted whenever the enable is 0 and lasts 16 row clocks
+  after every restart, and the clamps hold its outputs meanwhile, so no port of the RTL shows whether that clock
+  runs. The tiles' scan chains, which would show it, exist only in the netlists.
+* Halo fields that the receiving tile does not read: the slot and slotted bits that a tile sends west and north
+  reach no output of ufd_top.
+* A FLUSH written with ENABLE at 0 while rounds are queued is only seen to complete after ENABLE is set. Whether the
+  decoder drains the queue before that is not checked.
 * Queue and correction log full at once with decoding enabled throughout. The longest case has 270 rounds, fewer than
   the roughly 324 that this needs, so the backpressure run fills the queue with ENABLE clear instead.
 * The worst round over a long workload. The dense case has 24 rounds, of which 20 are timed, so the figure is the worst

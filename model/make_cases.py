@@ -45,7 +45,7 @@ def case_files(name, segments, window):
         config = [segment.distance, len(segment.beats), int(segment.flush), int(segment.row_active), len(records)]
         beats = []
         for record in records:
-            beats.extend(record.beats(masked=True))
+            beats.extend(record.beats())
         files[os.path.join(folder, "config.hex")] = hex_lines(config, 8)
         files[os.path.join(folder, "syn.hex")] = hex_lines(segment.beats, 32)
         files[os.path.join(folder, "cor.hex")] = hex_lines(beats, 32)

@@ -197,6 +197,77 @@ def distances():
     return segments
 
 
+def near(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1]) <= 1
+
+
+def pair_rounds(patch):
+    """Every inner spatial edge once, spread over rounds so that no two pairs of events touch in space or time."""
+    inner = [edge for edge in patch.edges if edge[0] == "n" or (edge[0] == "w" and edge[2] >= 1)]
+    rounds = []
+    for edge in inner:
+        ends = patch.ends(edge)
+        for index in range(len(rounds) + 1):
+            if index == len(rounds):
+                rounds.append(([], []))
+            flips, taken = rounds[index]
+            if any(near(a, b) for a in ends for b in taken):
+                continue
+            around = [rounds[i][1] for i in (index - 1, index + 1) if 0 <= i < len(rounds)]
+            if any(a in others for a in ends for others in around):
+                continue
+            flips.append(edge)
+            taken.extend(ends)
+            break
+    return [flips for flips, taken in rounds]
+
+
+def edge_sweep(distance=15):
+    patch = Patch(distance)
+    pairs = Workload(distance)
+    pairs.quiet(3)
+    for flips in pair_rounds(patch):
+        pairs.add_round(flips)
+    pairs.quiet(2)
+    timelike = Workload(distance)
+    timelike.quiet(3)
+    for parity in (0, 1):
+        timelike.add_round([], [v for v in patch.positions if sum(v) % 2 == parity])
+        timelike.quiet(3)
+    return [Segment(pairs), boundary_sweep(distance), Segment(timelike), lone_east(11)]
+
+
+def boundary_sweep(distance):
+    patch = Patch(distance)
+    bounds = Workload(distance)
+    bounds.quiet(3)
+    for parity in (0, 1):
+        edges = [("w", r, 0) for r in range(patch.rows) if r % 2 == parity]
+        edges += [("e", r, patch.cols - 1) for r in range(patch.rows) if r % 2 == parity]
+        bounds.add_round(edges)
+        bounds.quiet(1)
+    bounds.quiet(1)
+    return Segment(bounds)
+
+
+def lone_east(distance):
+    patch = Patch(distance)
+    lone = Workload(distance)
+    lone.quiet(3)
+    for r in range(patch.rows):
+        lone.add_round([("e", r, patch.cols - 1)])
+        lone.quiet(3)
+    return Segment(lone)
+
+
+def mixed():
+    segments = []
+    for distance, p, count, seed in ((3, 0.1, 20, 3010), (13, 0.08, 8, 13008), (15, 0.08, 16, 1)):
+        workload = random_workload(distance, p, count, seed)
+        segments.append(Segment(workload, row_active=distance > 9))
+    return segments
+
+
 CASES = {
     "dense": lambda: [Segment(dense())],
     "d9": lambda: [Segment(d9(), row_active=False)],
@@ -212,6 +283,8 @@ CASES = {
     "row_edges": row_edges,
     "lone_event": lone_event,
     "distances": distances,
+    "mixed": mixed,
+    "edge_sweep": edge_sweep,
 }
 
 

@@ -152,10 +152,12 @@ module ufd_round_ctrl
 
   assign flush_busy = flush_pending;
 
-  // round start, a flush runs its steps back to back
+  // Round start. A pending flush takes the queued rounds first, also with
+  // ENABLE at 0, so that it never waits on software. A flush runs its steps
+  // back to back.
   assign settled = (state == STATE_IDLE) && !clear_pending && !clear_request && (distance == distance_q) && !bist_hold;
   assign flushing = (flush_steps != '0);
-  assign start_round = settled && !flushing && enable && log_room && (queue_count != '0);
+  assign start_round = settled && !flushing && (enable || flush_pending) && log_room && (queue_count != '0);
   assign start_flush = settled && flush_pending && log_room && (flushing || (queue_count == '0));
   assign take_request = (state == STATE_TAKE);
 

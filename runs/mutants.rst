@@ -1,5 +1,8 @@
-First mutant draw
-=================
+Mutant draws
+============
+
+First draw
+----------
 
 ``signoff run signoff/ufd_top.toml --only mutants`` took 861 s. The bench caught 21 of 30 mutants over all modules
 (26 needed) and 13 of 20 in control logic (14 needed), with two more of each proved equivalent. Most survivors lie in
@@ -15,3 +18,77 @@ to remove a survivor.
 
 Both levels passed ``signoff --early`` on their placed DEF files (tile: lock, placement, exceptions, constrained and
 sdc; top: the same, with 21 exceptions and the resets timed by set_max_delay alone).
+
+Second draw
+-----------
+
+The draw is the same as the first, since the RTL did not change. It ran on commit cc22f8f with uncommitted bench,
+vector and model generator changes, which add these checks:
+
+* The header's iteration count is compared with the model's, instead of masked. The vectors now carry the model's
+  count, and the bench expects at least 1. This alone catches the iteration counter's increment condition and the
+  slot need of u_tile_3's vertex (2,1,3).
+* The case edge_sweep (directed run) puts a pair of events on every inner spatial edge, single events on the
+  boundary edges and timelike pairs at every position, each in a step of known iteration count, and lone events on
+  the east boundary at d = 11, which lies in tile 4. A stuck growth of one edge then changes the count.
+* The case mixed (power_cycle run) adds random rounds at d = 3, 13 and 15 with p = 0.08 to 0.1. The d = 3 rounds
+  reach the east boundary of column 1, and the d = 15 rounds reach the forest's boundary toggle on slot 6 and a
+  wave parent through the newer slice in u_tile_1.
+* The registers run writes POWER = 0x7 at once and then ROW_ACTIVE within the row's 16 reset cycles, which must be
+  refused. The mbist run starts the BIST with rounds queued and ENABLE at 0, which must be dropped.
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 571 s
+   all pass 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+   control pass 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+   pending/* fail nothing fails under the pending row ufd_top:mutants: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and draw
+     - first draw
+     - second draw
+     - needed
+   * - ufd_top, all modules
+     - 21 of 30
+     - 28 of 30
+     - 26
+   * - ufd_top, control logic
+     - 13 of 20
+     - 17 of 20
+     - 14
+   * - ufd_tile, all modules
+     - 27 of 30
+     - 27 of 30
+     - 26
+   * - ufd_tile, control logic
+     - 16 of 20
+     - 16 of 20
+     - 14
+
+Five survivors remain at the top.
+
+* 17, u_tile_4's west bank data bit 16 inverted before its clamp. The bit is a slot bit of the beat that tile 2's east
+  bank receives, and east and south banks do not read slot fields, so no output of ufd_top depends on it.
+* 25, the row clock gate's SE pin inverted, so the row clock runs while ROW_CLK_EN is 0. The row is held in reset
+  whenever its enable is 0, gets 16 reset cycles after every restart and is clamped meanwhile, so no port of the RTL
+  shows the clock. The tiles' scan chains, which would, exist only in the netlists.
+* 99, the forest's token clear taken outside the walk's pick cycle. It can drop an odd slot that waits while another
+  slot's walk runs, and no case produced a record that this changes.
+* 103, the slot need of u_tile_6's vertex (2,3,0) stuck at 1. An extra slot for a piece without cross-tile growth
+  changes no record unless the tile then overflows, which needs exactly 16 other pieces of tile 6 to need a slot.
+* 105, ``!bflag`` stuck at 0 in the piece parity of u_tile_4's vertex (3,3,2). That vertex is the label of an
+  unslotted piece only when the piece holds no other vertex than (3,3,3), and any growth of such an odd piece
+  crosses into tile 5 or 6 and takes a slot, so the term appears unreachable.
+
+The tile's draw (``signoff run signoff/ufd_tile.toml --only mutants``, 298 s, mutants placed in all eight
+instances) keeps its seven survivors: the half growth of the north edge of vertex (3,1,3), where the newest slice's
+future boundary is reached in the same iteration, the slot need terms ``growth_w != 0`` of (1,0,0) and
+``other_n != 0`` of (3,0,0), the neighbour term of (0,0,3), preset_q stuck at 0 and its reset value, and
+u_ctrl.answer_load stuck at 1. None of the new cases reaches them, and both bars are met without them.
+
+The pending row ufd_top:mutants is now met and must be removed from signoff/pending. The bench itself passes on the
+RTL at both levels (``--only lock,design,bench``, 22.1 s for the twelve runs at the top and 22.3 s at the tile), and
+coverage stays at 98.6% of lines and 95.9% of branches at the top and at 98.8% and 97.8% at the tile.

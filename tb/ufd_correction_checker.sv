@@ -129,10 +129,12 @@ module ufd_correction_checker (
     if (header[7:0] !== stamp)
       report($sformatf("record %0d has stamp %0d, expected %0d", index, header[7:0], stamp));
 
-    // model, with LATE and the iteration count masked and the stamp taken relative to the segment
+    // model, with LATE masked and the stamp taken relative to the segment; the model counts
+    // grow steps, and the controller issues at least one ITER
     model_header = ufd_case_pkg::model_beats[4*index];
+    if (model_header[27:20] == 8'd0)
+      model_header[27:20] = 8'd1;
     header[9] = 1'b0;
-    header[27:20] = '0;
     header[7:0] = 8'(header[7:0] - base_stamp);
     if (header !== model_header) begin
       report($sformatf("%s record %0d header 0x%07h, model 0x%07h", ufd_case_pkg::folder, index,

@@ -54,6 +54,7 @@ module ufd_tb;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic tck = 1'b0;
+  bit clk_run = 1;
   bit tck_run = 1;
 
   // resets
@@ -115,7 +116,11 @@ module ufd_tb;
   // odd phase offsets keep the three clocks from sharing edges
   initial begin
     #0.37ns;
-    forever #(clk_period / 2.0 * 1ns) clk = ~clk;
+    forever begin
+      #(clk_period / 2.0 * 1ns);
+      if (clk_run || clk)
+        clk = ~clk;
+    end
   end
 
   initial begin
@@ -264,14 +269,40 @@ module ufd_tb;
     u_ahb.write(REG_POWER, POWER_CLK_EN);
     clk_cycles(20);
     u_ahb.write(REG_POWER, POWER_CLK_EN | POWER_RESET_RELEASE);
-    u_ahb.write(REG_POWER, POWER_CLK_EN | POWER_RESET_RELEASE | POWER_CLAMP_RELEASE);
+    // the clamps may open before the write's data phase ends
     clamped = 0;
+    u_ahb.write(REG_POWER, POWER_CLK_EN | POWER_RESET_RELEASE | POWER_CLAMP_RELEASE);
     clk_cycles(8);
     u_ahb.write(REG_POWER, POWER_CLK_EN | POWER_RESET_RELEASE | POWER_CLAMP_RELEASE | POWER_ROW_ACTIVE);
     u_ahb.expect_read(REG_POWER, 32'hF, 32'hFFFF_FFFF, "POWER after power-up");
     read_status(status);
     if (!status[STATUS_ROW_ON])
       report("STATUS.ROW_ON is clear after the power-up sequence");
+    row_on = 1;
+  endtask
+
+  // POWER = 0x7 in one write, then ROW_ACTIVE within the row's 16 reset cycles, which must be refused.
+  // clk stops while the second write crosses, so that it lands a few clk cycles after the first.
+  task automatic power_up_at_once();
+    logic [31:0] status;
+    clamped = 0;
+    u_ahb.write(REG_POWER, POWER_CLK_EN | POWER_RESET_RELEASE | POWER_CLAMP_RELEASE);
+    clk_run = 0;
+    fork
+      u_ahb.write(REG_POWER, POWER_CLK_EN | POWER_RESET_RELEASE | POWER_CLAMP_RELEASE | POWER_ROW_ACTIVE);
+      begin
+        repeat (3)
+          @(posedge hclk);
+        clk_run = 1;
+      end
+    join
+    u_ahb.expect_read(REG_POWER, 32'h7, 32'hFFFF_FFFF, "POWER.ROW_ACTIVE written within 16 row clocks of ROW_CLK_EN");
+    clk_cycles(24);
+    u_ahb.write(REG_POWER, POWER_CLK_EN | POWER_RESET_RELEASE | POWER_CLAMP_RELEASE | POWER_ROW_ACTIVE);
+    u_ahb.expect_read(REG_POWER, 32'hF, 32'hFFFF_FFFF, "POWER.ROW_ACTIVE after the row's reset");
+    read_status(status);
+    if (!status[STATUS_ROW_ON])
+      report("STATUS.ROW_ON is clear after POWER = 0x7 and ROW_ACTIVE");
     row_on = 1;
   endtask
 
@@ -474,6 +505,7 @@ module ufd_tb;
     run_case("row_edges", 0, 0);
     run_case("lone_event", 0, 0);
     run_case("newest_measurement", 0, 0);
+    run_case("edge_sweep", 0, 0);
     u_ahb.expect_read(REG_IRQ_STATUS, 32'h0, 32'h2, "IRQ_STATUS before the overflow case");
     u_ahb.write(REG_IRQ_STATUS, 32'h1F);
     settle_irq();
@@ -840,6 +872,7 @@ module ufd_tb;
     run_case("three_pieces", 0, 0);
     run_case("east_boundary", 0, 0);
     run_case("distances", 0, 0);
+    run_case("mixed", 0, 0);
     check_counters(0);
   endtask
 
@@ -959,7 +992,7 @@ module ufd_tb;
     u_ahb.write(REG_POWER, POWER_ROW_ACTIVE);
     u_ahb.expect_read(REG_POWER, 32'h0, 32'hFFFF_FFFF, "POWER.ROW_ACTIVE with the row not ready");
     dist_now = 3;
-    power_up();
+    power_up_at_once();
     u_ahb.write(REG_DIST, 32'd13);
     u_ahb.expect_read(REG_DIST, 32'd13, 32'hFFFF_FFFF, "DIST 13 with the row on");
     u_ahb.write(REG_POWER, 32'h0);
@@ -968,6 +1001,7 @@ module ufd_tb;
     u_ahb.write(REG_POWER, 32'h3);
     u_ahb.expect_read(REG_POWER, 32'h7, 32'hFFFF_FFFF, "POWER 0x3 written while ROW_ACTIVE was set");
     u_ahb.write(REG_POWER, 32'h3);
+    clk_cycles(8);
     clamped = 1;
     u_ahb.write(REG_POWER, 32'h1);
     u_ahb.write(REG_POWER, 32'h0);
@@ -1056,7 +1090,12 @@ module ufd_tb;
 
   task automatic run_mbist();
     logic [31:0] status;
+    logic [31:0] ctrl;
+    int flush_polls;
     logic [7:0] result;
+    logic [3:0] captured;
+    logic [63:0] out;
+    int polls;
     start_up();
     u_tap.reset_by_tms();
     u_ahb.write(REG_IRQ_ENABLE, 32'h8);
@@ -1091,6 +1130,48 @@ module ufd_tb;
     if (result !== 8'h00)
       report($sformatf("MBIST_STATUS reads %08b after a START that met decoding", result));
 
+    // START with rounds queued and decoding off is dropped as well
+    if (!load_case("three_pieces", 0))
+      return;
+    configure(ufd_case_pkg::distance, ufd_case_pkg::row_active != 0, 0);
+    write_ctrl(32'h0);
+    enabled = 0;
+    expect_segment();
+    u_source.start(ufd_case_pkg::beats, 0, 0);
+    while (!u_source.done())
+      @(posedge clk);
+    stamp_next = (stamp_next + ufd_case_pkg::beats) % 256;
+    write_bist_ctrl(4'h0);
+    write_bist_ctrl(4'h7);
+    clk_cycles(50);
+    read_bist_status(result);
+    read_status(status);
+    if (result[0] || status[STATUS_BIST_BUSY])
+      report("BIST started with rounds queued");
+    if (status[9:1] != ufd_case_pkg::beats)
+      report($sformatf("queue count reads %0d with %0d rounds queued", status[9:1], ufd_case_pkg::beats));
+    write_bist_ctrl(4'h0);
+
+    // a FLUSH written with ENABLE at 0 decodes the queued rounds, then commits
+    // its own steps, with ENABLE left at 0
+    write_ctrl(CTRL_FLUSH);
+    flush_polls = 0;
+    do begin
+      clk_cycles(64);
+      u_ahb.read(REG_CTRL, ctrl);
+      flush_polls++;
+    end while (ctrl[1] && flush_polls < 200);
+    if (ctrl[1])
+      report("a FLUSH written with ENABLE at 0 has not ended after 12,800 cycles");
+    if (ctrl[0])
+      report("CTRL.ENABLE reads 1 after a flush written with ENABLE at 0");
+    wait_records();
+    read_status(status);
+    if (status[9:1] != 0 || !status[STATUS_IDLE])
+      report($sformatf("STATUS reads 0x%04h after the flush", status[15:0]));
+    write_ctrl(CTRL_ENABLE);
+    enabled = 1;
+
     // both SRAMs, decoder idle
     u_ahb.write(REG_IRQ_STATUS, 32'h1F);
     write_bist_ctrl(4'h0);
@@ -1101,7 +1182,16 @@ module ufd_tb;
     clk_cycles(100);
     if (syn_ready !== 1'b0)
       report("syn_ready is high while the BIST owns the SRAMs");
-    wait_bist();
+
+    // a capture that sees done also sees the final pass and fail bits
+    u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    polls = 0;
+    do begin
+      u_tap.shift_dr(8, 64'h0, out);
+      polls++;
+      if (out[1] && out[7:0] !== 8'b0001_0110)
+        report($sformatf("MBIST_STATUS captured %08b with done set, expected both passed", out[7:0]));
+    end while (!out[1] && polls < 100);
     read_status(status);
     read_bist_status(result);
     if (result !== 8'b0001_0110)
