@@ -154,9 +154,9 @@ equiv-tile-final: $(TILE_BUILD)/final.odb
 equiv-top: $(TOP_BUILD)/place.odb
 	$(call run_equivalence,ufd_top,$(TOP_BUILD)/place.v,$(TOP_BUILD)/synth/stages,$(TOP_BUILD)/equivalence,clk hclk tck,rst_n hresetn trst_n,ufd_tile,$(TILE_BUILD)/ufd_tile_ss.lib $(KIT_NLDM)/fakeram_256x128.lib,$(RTL_FILES))
 
-# pictures of the placed levels for the documents
-images: $(TILE_BUILD)/place.def $(TOP_BUILD)/place.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_BUILD)/place.def PICTURE_OUT=doc/figures/ufd_tile_place.png \
+# pictures of the final levels for the documents
+images: $(TILE_BUILD)/final.def $(TOP_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_BUILD)/final.def PICTURE_OUT=doc/figures/ufd_tile_final.png \
 		PICTURE_RESOLUTION=0.06 openroad -exit flow/picture.tcl > $(TILE_BUILD)/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_LEFS=$(TILE_BUILD)/ufd_tile.lef \
-		PICTURE_OUT=doc/figures/ufd_top_place.png PICTURE_RESOLUTION=0.25 openroad -exit flow/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_LEFS=$(TILE_BUILD)/ufd_tile.lef \
+		PICTURE_OUT=doc/figures/ufd_top_final.png PICTURE_RESOLUTION=0.4 openroad -exit flow/picture.tcl > $(TOP_BUILD)/picture.log 2>&1

@@ -73,7 +73,8 @@ reason = "START and the two SRAM selects of MBIST_CTRL, each through a two-flop 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.busy", "u_mbist.done", "u_mbist.fail_clog", "u_mbist.fail_rbuf", "u_mbist.pass_clog", "u_mbist.pass_rbuf"]
-reason = "BIST status bits, each through a two-flop synchronizer in tck; software reads them only after DONE"
+gated_by = ["u_tap.state"]
+reason = "BIST status bits, each through a two-flop synchronizer in tck that Test-Logic-Reset clears; software reads them only after DONE"
 
 [[crossing]]
 scheme = "static"

@@ -196,6 +196,7 @@ proc write_chains {block file ports} {
 # its net; what drove it moves to a net of its own before the gate.
 proc hold_scan_outputs {block ports scan_enable} {
     set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+    set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
     set enable_net [port_net $block $scan_enable]
     foreach name $ports {
         set port_side [port_net $block $name]
@@ -206,8 +207,23 @@ proc hold_scan_outputs {block ports scan_enable} {
             $iterm connect $chain_side
         }
         set gate [odb::dbInst_create $block $gate_master ${base}_hold]
+        set held [odb::dbNet_create $block ${base}_held]
         [$gate findITerm A] connect $chain_side
         [$gate findITerm B] connect $enable_net
-        [$gate findITerm Y] connect $port_side
+        [$gate findITerm Y] connect $held
+
+        # the port buffer, which buffer_ports leaves out on a net that
+        # case analysis holds at 0
+        set buffer [odb::dbInst_create $block $buffer_master ${base}_buffer]
+        [$buffer findITerm A] connect $held
+        [$buffer findITerm Y] connect $port_side
+
+        # both start at the pin, and legalization moves them into the rows
+        set pin [lindex [[$block findBTerm $name] getBPins] 0]
+        set box [$pin getBBox]
+        foreach inst [list $gate $buffer] {
+            $inst setLocation [$box xMin] [$box yMin]
+            $inst setPlacementStatus PLACED
+        }
     }
 }
