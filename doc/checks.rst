@@ -2,8 +2,9 @@ Project checks
 ==============
 
 The sign-off command judges most of the design. The checks below cover what it does not measure: the power intent,
-the SLVT share, the reset state of the control outputs, the decoder with the switched row off, the memory test and the
-scan chains on the final netlists, and the split of the static drop between the levels. The channel widths between
+the SLVT share, the clock trees seen across the hierarchy, the reset state of the control outputs, the decoder with
+the switched row off, the memory test and the scan chains on the final netlists, timing of the whole chip flat, and
+the split of the static drop between the levels. The channel widths between
 tiles are held by the floorplan check (scripts/check_floorplan.py), which fails on any channel wider than 12 um in
 either row, so they are not checked again here.
 
@@ -11,7 +12,7 @@ Each check is a make target of checks.mk, and each has a twin ending in ``-fails
 input and passes only when the check fails for the expected reason. ``make checks`` runs all checks, and ``make
 checks-fail`` runs all twins. The simulations are four-state runs of the simulator, whose commands are in tools/.
 Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE`` and ``CHECK_TOP_STAGE``, both
-``route``), and a check whose inputs are missing fails without starting a build.
+``final``), and a check whose inputs are missing fails without starting a build.
 
 .. list-table::
    :header-rows: 1
@@ -25,6 +26,9 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
    * - check-slvt
      - the final DEF of each level
      - SLVT cells are at most 32% of the standard cells of each level
+   * - check-clocks
+     - the final database of each level, at SS and FF
+     - every register on a port path arrives within 5% of the period (at least 30 ps) of its clock's mean arrival
    * - check-xprop
      - the RTL
      - no control output is unknown once its reset has acted
@@ -40,6 +44,9 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
    * - check-ir-split
      - the sign-off reports of both levels
      - tile drop plus top drop is at most 2.4% on every rail
+   * - flat-timing (flow/views.mk)
+     - the final netlists and SPEF of both levels, every mode at SS and FF
+     - no setup or hold path fails, every loaded net is annotated and every SDC name matches
 
 Power intent
 ------------
@@ -66,6 +73,25 @@ scripts/slvt_share.py counts the standard cells of one level in a DEF or in a fl
 every instance of a module counted. Tap, filler and decap cells are left out, and so are macros and the tiles at the
 top level, since a tile is counted at its own level. It fails above 32%, and on a file that is missing, cannot be read
 or holds no standard cell.
+
+Clock trees
+-----------
+
+scripts/clock_tree.tcl loads one level's final database with one corner, reads back its extracted wires and the
+functional SDC, and reports for each clock the insertion delay at every register and macro clock pin (least, mean and
+most) and the skew. At the top, a tile's clock pin counts with the tile's own mean insertion, taken from the tile's
+report of the same corner, so that the figures stand for the registers inside it. Registers that launch to an output
+or capture from an input must lie within 5% of the period, and at least 30 ps, of the mean. The window is the one that
+the sign-off applies to ASAP7 at a single level.
+
+Flat timing
+-----------
+
+scripts/flat_timing.tcl reads the top's final netlist with the tile's as a module, the top's SPEF and the tile's SPEF
+under each of the eight instance paths, and times one mode at one corner a session with the committed SDC. It reports
+worst and total slack and the failing endpoints for setup and hold, the loaded drivers left without parasitics and the
+SDC names that match nothing, and fails on any of them. runs/flat_timing.rst compares it with the sign-off's timing,
+which reads the tile's Liberty views.
 
 Reset state
 -----------
@@ -145,6 +171,12 @@ Bad inputs
    * - check-scan-fails
      - chain 0 listed one flip-flop longer than it is
      - a wrong bit in chain 0 in the fourth compared cycle
+   * - check-clocks-fails
+     - the placed tile, whose clock is one unbuffered net
+     - ``FAIL clk port registers 3222 worst_offset_ps +258.7``
+   * - flat-timing-fails
+     - the tile's SPEF cut down to its first net
+     - 242,136 loaded drivers without parasitics
    * - check-ir-split-fails
      - tests/cases/checks/ir_top_over.json (VDD_SW at 2.21%, 2.52% with the tile), ir_top_rail_missing.json, a missing report
      - ``VDD_SW ... over``, no ir_drop_pct, a missing file
@@ -152,49 +184,30 @@ Bad inputs
 Results
 -------
 
-The netlist runs used the routed tile and the top after its clock tree, since the top had not been routed yet. They
-are to be repeated on the routed netlists of both levels.
+Run on the final layouts of commit 9ef790c (``make checks checks-fail``, ``make flat-timing flat-timing-fails``). The
+IR split reads the whole sign-off reports of both levels from the same commit.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - inputs
      - result
-     - run time
    * - check-upf
-     - top synth.v
      - passed: 2 domains, 2 power states, 1,400 clamp cells on the 4 x 350 outputs of the switched row
-     - 2 s
    * - check-slvt
-     - tile route.def, top cts.def
-     - passed: 0.00% of 30,498 cells in the tile and of 49,917 in the top
-     - 1 s
+     - passed: 0.00% of 30,692 cells in the tile and of 57,610 in the top
+   * - check-clocks
+     - passed: tile 44.8 ps of skew at SS and 24.8 ps at FF, worst port register 29.2 ps from the mean; top clk 47.4 ps
+       at SS with its tiles' registers, worst port register 22.1 ps from the mean
    * - check-xprop
-     - RTL
-     - failed: cor_last is unknown after the core reset, since fifo_last of u_egress has no reset
-     - 1 s
-   * - check-swoff-rtl
-     - RTL
-     - failed on cor_last as above, with 16 records equal to the model
-     - 2 s
-   * - check-bist-rtl
-     - RTL
-     - passed on both SRAMs
-     - 2 s
+     - passed: 854 clk cycles, no unknown control output
    * - check-swoff
-     - tile route.v, top cts.v
-     - passed: 16 records equal to the model, 21,791 always-on flip-flops watched and none unknown
-     - 5 min
+     - passed: 16 records equal to the model, 21,799 always-on flip-flops watched and none unknown
    * - check-bist
-     - tile route.v, top cts.v
-     - passed on both SRAMs
-     - 2 s
+     - passed on both SRAMs; the stuck-cell model fails u_rbuf alone
    * - check-scan
-     - tile route.v, top cts.v
      - passed: 20 chains with the row on, 12 chains and 8 clamped with it off
-     - 2 min
+   * - flat-timing
+     - passed in all four modes at SS and FF (runs/flat_timing.rst)
    * - check-ir-split
-     - sign-off reports
-     - not run: neither level has a report of the ir check yet
-     - 1 s
+     - passed: worst sum 1.66% on VDD_SW (top 1.52%, tile 0.14%), 2.07% at 1.25 times the power

@@ -89,6 +89,6 @@ future boundary is reached in the same iteration, the slot need terms ``growth_w
 ``other_n != 0`` of (3,0,0), the neighbour term of (0,0,3), preset_q stuck at 0 and its reset value, and
 u_ctrl.answer_load stuck at 1. None of the new cases reaches them, and both bars are met without them.
 
-The pending row ufd_top:mutants is now met and must be removed from signoff/pending. The bench itself passes on the
+The pending row ufd_top:mutants was removed with these tests (commit 512d5e8). The bench itself passes on the
 RTL at both levels (``--only lock,design,bench``, 22.1 s for the twelve runs at the top and 22.3 s at the tile), and
 coverage stays at 98.6% of lines and 95.9% of branches at the top and at 98.8% and 97.8% at the tile.
