@@ -1,8 +1,9 @@
 Runs
 ====
 
-Every figure below was measured on the flow's own reports at WINDOW 4, from the RTL of commit 699f96e with the
-uncommitted tile, core and periphery changes that landed by commit 2f6c903. Setup is at SS, hold at FF.
+Rows tile-1 and top-1 are the flow's own reports at WINDOW 4, from the RTL of commit 699f96e with the changes that
+landed by commit 2f6c903. The later rows are whole sign-off runs (``signoff run``) on the final layouts of the commit
+named, with the sign-off's own extraction. Setup is the worst over the modes at SS, hold the worst at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -32,4 +33,56 @@ uncommitted tile, core and periphery changes that landed by commit 2f6c903. Setu
      - 0
      - 48,216 placed, 32,428 synthesized
 
-Records of the runs that decided something: `the window depth <window.rst>`_ and `the spine height <spine.rst>`_ and `the first mutant draw <mutants.rst>`_.
+   * - tile-2, ec1fe3b
+     - sign-off, FAIL
+     - +26.5
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 28,507 synthesized
+   * - tile-3, 711e4ac
+     - sign-off, FAIL
+     - +8.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 28,507 synthesized
+   * - top-2, 711e4ac
+     - sign-off, FAIL
+     - -1927 (scan_shift), +54.9 (func)
+     - -13,630
+     - +5.9
+     - 0
+     - 0
+     - 31,712 synthesized
+   * - top-3, 8115005
+     - sign-off, stopped after ir
+     - passed, figure not kept
+     - 0
+     - passed, figure not kept
+     - 0
+     - 0
+     - 60,435 placed
+   * - tile-4, 9ef790c
+     - sign-off, OPEN
+     - +8.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 30,692 placed, 28,507 synthesized
+   * - top-4, 9ef790c
+     - sign-off, OPEN
+     - +62.4
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 57,610 placed, 31,753 synthesized
+
+Records of the runs that decided something: `the window depth <window.rst>`_, `the spine height <spine.rst>`_, `the
+mutant draws <mutants.rst>`_, `the whole sign-off of ufd_tile <signoff_tile.rst>`_, `the whole sign-off of ufd_top
+<signoff_top.rst>`_ and `flat timing across the hierarchy <flat_timing.rst>`_. The figures of the last sign-off run
+of each level are in signoff.csv, which the command writes with ``--record``.

@@ -1,0 +1,71 @@
+First whole sign-off of ufd_tile
+================================
+
+The tile was rebuilt from its sources at commit ec1fe3b and run through the whole ``signoff run
+signoff/ufd_tile.toml``. It failed seven checks. Slack, clocks, routing, DRC and LVS passed at once, with 26.5 ps of
+setup and 5.8 ps of hold slack::
+
+   FAIL  structure    fail unread_input: 105 unread inputs not listed under [[allow]] ...
+   FAIL  electrical   fail port_buffers: 117 ports meet logic with no buffer or pad between: ctl_dist[1], ...
+   FAIL  gatesim      fail final/test=dense_workload: ... ERROR dense_workload: clamped scan outputs of tiles 4..7 read ff
+   FAIL  rtl          fail registers: 1 of 3312 registers' next states differ from the RTL: east_boundary
+   ERROR power        the workload test=dense_workload fails on the final netlist
+   FAIL  mutants      fail pending/*: nothing fails under the pending row ufd_tile:mutants: remove the row
+
+Causes and fixes
+----------------
+
+* Unread inputs. The halo beat carries fields that the receiving side has no use for: bit 11 of every field, the
+  slot and slotted fields from the east and south neighbours (whose unions the neighbour reports), and the three
+  upper slot bits from the west and north (the tile keeps a neighbour's local slot). test_mode reaches the tile for
+  the architecture's pin list, but the tile's clock gates take scan_en. Each is listed under ``[[allow]]`` with its
+  reason (commit 711e4ac).
+* Port buffers. Placement now runs buffer_ports ahead of repair at both levels (711e4ac).
+* Gate-level bench. The bench cleared its clamped flag only after the AHB write that releases the clamps had
+  returned, so for seven cycles it expected zeros from scan outputs that the hardware had already opened. The RTL hid
+  this because its scan outputs are tied low. The flag is now cleared before the write, and set only eight cycles
+  after the write that closes the clamps.
+* Mutants. Both bars pass at the tile, so its pending row was removed.
+* The rtl item. Its report names the loader's east_boundary register. The final netlist is proved equal to the RTL
+  from reset (``make equiv-tile-final``), and a simulation of all 128 values of that register's only sources,
+  distance and tile_index, gives the same next state in the RTL, in the RTL as Yosys reads it, and in the netlist.
+  The item stays open in signoff/pending with a reason that starts with 'tool:'.
+
+A second run on the layout of 711e4ac passed structure and electrical. The port buffers took 18 ps of setup slack,
+to 8.1 ps. Its bench results were void, because the bench was being changed while it ran. The flow change of commit
+8115005 (extracted wires read back before timing and the views) left the tile's layout and figures unchanged.
+
+Result
+------
+
+Run on the layout of commit 8115005, with the bench fix applied: **SIGNOFF OPEN**, 25 checks passed and rtl open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - last run
+   * - failed checks
+     - structure, electrical, gatesim, rtl, power, mutants, record
+     - none (rtl open, tool)
+   * - setup slack, worst mode and corner
+     - +26.5 ps
+     - +8.1 ps
+   * - hold slack
+     - +5.8 ps
+     - +7.0 ps
+   * - power, dense workload at TT
+     - not run
+     - 4.41 mW
+   * - static drop, worst rail
+     - not run
+     - 0.20% (1.42 mV), against the tile's share of 0.4%
+   * - cell area
+     - 3,770 um2
+     - 3,788 um2
+
+The tile's own clock tree, measured by ``make check-clocks``, has 287.6 ps of mean insertion and 44.8 ps of skew at
+SS (145.9 ps and 24.8 ps at FF), and every port register lies within 29.2 ps of the mean, inside the 55.6 ps window.
+The DRC deck ran on 36 of the tile's 84 windows, which the command draws; the other windows were not checked. 19,073
+markers lie in 11 rules that stock blocks also break, which the command does not judge.
