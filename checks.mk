@@ -92,7 +92,7 @@ check-clocks:
 check-clocks-fails:
 	$(call check_inputs,build/ufd_tile/place.odb)
 	@mkdir -p $(CHECK_BUILD)/clocks
-	! $(call clock_tree,ufd_tile,ss,unbuilt,CLOCK_DB=build/ufd_tile/place.odb)
+	! $(call clock_tree,ufd_tile,ss,unbuilt,CLOCK_DB=build/ufd_tile/place.odb CLOCK_ESTIMATE=1)
 	grep '^FAIL clk port registers' $(CHECK_BUILD)/clocks/unbuilt.rpt
 
 # control outputs known after reset, on the RTL

@@ -172,8 +172,8 @@ Bad inputs
      - chain 0 listed one flip-flop longer than it is
      - a wrong bit in chain 0 in the fourth compared cycle
    * - check-clocks-fails
-     - the placed tile, whose clock is one unbuffered net
-     - ``FAIL clk port registers 3222 worst_offset_ps +258.7``
+     - the placed tile, whose clock is one unbuffered net, with wires estimated from the placement
+     - ``FAIL clk port registers 3222 worst_offset_ps -681.4``
    * - flat-timing-fails
      - the tile's SPEF cut down to its first net
      - 242,136 loaded drivers without parasitics

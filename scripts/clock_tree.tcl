@@ -10,9 +10,14 @@ read_db [flow_setting CLOCK_DB $::build_dir/final.odb]
 kit_wire_rc
 read_sdc [flow_setting CLOCK_SDC $::sdc_file]
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-write_spef $::build_dir/clock_tree_$corner.spef
-read_spef $::build_dir/clock_tree_$corner.spef
+# a database before routing gets estimated wires
+if {[flow_setting CLOCK_ESTIMATE 0]} {
+    estimate_parasitics -placement
+} else {
+    extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+    write_spef $::build_dir/clock_tree_$corner.spef
+    read_spef $::build_dir/clock_tree_$corner.spef
+}
 
 # latency of the clock's rising edge at a clock pin, in the kit's time unit
 # (ps); a falling-edge register sees it on its pin's falling transition
