@@ -51,6 +51,19 @@ The RTL is frozen at commit 512d5e8, whose last change let a pending flush drain
 specification review). After it, an RTL change needs a reason from a report, a review or a failing test, and CI runs
 coverage.
 
+## Open points and known limits
+
+- `ufd_tile:rtl:registers` stays in signoff/pending as a fault of the command (see above).
+- The power intent names one isolation strategy for the switched row with the enable `u_power/clamp_enable[0]`.
+  Each tile's clamps take their own copy of the enable, and u_power holds the four copies equal; OpenROAD's UPF reader
+  takes no `-elements` on `set_isolation`, so one strategy a tile could not be checked.
+- Survivors of the mutant draws: three at the top (a halo slot bit that no receiver reads, the row clock gate's test
+  pin, one condition of the forest walk) and seven at the tile, each with its reason in runs/mutants.rst.
+- The backpressure run fills the queue with ENABLE clear, because the longest case has fewer rounds than decoding at
+  full rate would need to fill it (doc/verification.rst).
+- The DRC deck runs on windows that the command draws: 217 of 1,083 at the top and 36 of 84 at the tile.
+- SRAM timing and power rest on the typical-only view and 3 mW per SRAM, and are estimates.
+
 ## Using it
 
 The test command, which CI runs through `.ci/run`:
@@ -62,8 +75,8 @@ It runs the model's tests, checks that the generated vectors are current, and th
 placement, the equivalence proof of that netlist, the floorplan and scan check, `signoff --early` at both levels and
 the project's quick checks with their failing twins. The project needs the installed `signoff` command, the ASAP7 kit
 under `$FLOW_HOME`, Verilator, OpenROAD, Python 3 and the tools named in [tools/README.rst](tools/README.rst).
-`make model` runs the Murphi models (Debian package rumur) outside CI. CI takes longer than its 20-minute aim, mostly
-in the mutant runs of the top.
+`make model` runs the Murphi models (Debian package rumur) outside CI. CI took 10 minutes on a clean checkout of
+commit e002b9b, on 15 cores.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of the tile and then of
 the top, and the project's checks on the final netlists (doc/checks.rst). It has not yet been run in one piece from a
