@@ -35,23 +35,44 @@ checks: check-upf check-slvt check-clocks check-xprop check-swoff check-bist che
 checks-fail: check-upf-fails check-slvt-fails check-clocks-fails check-xprop-fails check-swoff-fails check-bist-fails check-scan-fails \
 	check-ir-split-fails
 
-# power intent, read by OpenROAD on the synthesized top
-check-upf:
-	$(call check_inputs,$(CHECK_UPF_NETLIST) $(CHECK_TILE_LEF))
-	@mkdir -p $(CHECK_BUILD)/upf
-	UPF_FILE=upf/ufd_top.upf UPF_NETLIST=$(CHECK_UPF_NETLIST) UPF_TILE_LEF=$(CHECK_TILE_LEF) \
-		openroad -no_init -exit scripts/check_upf.tcl > $(CHECK_BUILD)/upf/check.log 2>&1 || (grep -E 'FAIL|ERROR' $(CHECK_BUILD)/upf/check.log; exit 1)
-	@grep '^upf:' $(CHECK_BUILD)/upf/check.log
+# Power intent, on the synthesized top and then on its final netlist. The
+# final netlist is flat, so its run finds each isolation signal through the
+# net names that the synthesized netlist's run records.
+UPF_HANDOFF = upf/ufd_top.upf
+upf_derive = tclsh scripts/derive_upf.tcl $(1) $(CHECK_BUILD)/upf/$(2).openroad.upf
+upf_check = UPF_FILE=$(1) UPF_DERIVED=$(CHECK_BUILD)/upf/$(2).openroad.upf UPF_NETLIST=$(3) UPF_TILE_LEF=$(CHECK_TILE_LEF) $(4) \
+	openroad -no_init -exit scripts/check_upf.tcl > $(CHECK_BUILD)/upf/$(5).log 2>&1
 
-# a copy whose switched domain names a tile that does not exist
-check-upf-fails:
-	$(call check_inputs,$(CHECK_UPF_NETLIST) $(CHECK_TILE_LEF))
+check-upf:
+	$(call check_inputs,$(UPF_HANDOFF) $(CHECK_UPF_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_TILE_LEF))
 	@mkdir -p $(CHECK_BUILD)/upf
-	sed 's/u_tile_7}/u_tile_9}/' upf/ufd_top.upf > $(CHECK_BUILD)/upf/bad.upf
-	! cmp -s upf/ufd_top.upf $(CHECK_BUILD)/upf/bad.upf
-	! UPF_FILE=$(CHECK_BUILD)/upf/bad.upf UPF_NETLIST=$(CHECK_UPF_NETLIST) UPF_TILE_LEF=$(CHECK_TILE_LEF) \
-		openroad -no_init -exit scripts/check_upf.tcl > $(CHECK_BUILD)/upf/bad.log 2>&1
-	grep 'FAIL PD_SW element u_tile_9' $(CHECK_BUILD)/upf/bad.log
+	$(call upf_derive,$(UPF_HANDOFF),ufd_top)
+	$(call upf_check,$(UPF_HANDOFF),ufd_top,$(CHECK_UPF_NETLIST),UPF_SIGNALS_OUT=$(CHECK_BUILD)/upf/signals.txt,check) \
+		|| (grep -E 'FAIL|ERROR' $(CHECK_BUILD)/upf/check.log; exit 1)
+	@grep '^upf:' $(CHECK_BUILD)/upf/check.log
+	$(call upf_check,$(UPF_HANDOFF),ufd_top,$(CHECK_TOP_NETLIST),UPF_SIGNALS_IN=$(CHECK_BUILD)/upf/signals.txt,final) \
+		|| (grep -E 'FAIL|ERROR' $(CHECK_BUILD)/upf/final.log; exit 1)
+	@grep '^upf:' $(CHECK_BUILD)/upf/final.log
+
+# a copy whose switched domain names a tile that does not exist, and a copy
+# whose strategy for u_tile_7 names the enable of u_tile_6, on both netlists
+check-upf-fails:
+	$(call check_inputs,$(UPF_HANDOFF) $(CHECK_UPF_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_TILE_LEF))
+	@mkdir -p $(CHECK_BUILD)/upf
+	sed '/create_power_domain PD_SW/s/u_tile_7}/u_tile_9}/' $(UPF_HANDOFF) > $(CHECK_BUILD)/upf/bad.upf
+	! cmp -s $(UPF_HANDOFF) $(CHECK_BUILD)/upf/bad.upf
+	$(call upf_derive,$(CHECK_BUILD)/upf/bad.upf,bad)
+	! $(call upf_check,$(CHECK_BUILD)/upf/bad.upf,bad,$(CHECK_UPF_NETLIST),,bad)
+	grep 'FAIL PD_SW element u_tile_9 is no instance of the netlist' $(CHECK_BUILD)/upf/bad.log
+	sed '/set_isolation iso_sw_7 /,/-isolation_signal/s/clamp_enable\[3\]/clamp_enable[2]/' $(UPF_HANDOFF) > $(CHECK_BUILD)/upf/bad_enable.upf
+	! cmp -s $(UPF_HANDOFF) $(CHECK_BUILD)/upf/bad_enable.upf
+	$(call upf_derive,$(CHECK_BUILD)/upf/bad_enable.upf,bad_enable)
+	! $(call upf_check,$(CHECK_BUILD)/upf/bad_enable.upf,bad_enable,$(CHECK_UPF_NETLIST),UPF_SIGNALS_OUT=$(CHECK_BUILD)/upf/bad_signals.txt,bad_enable)
+	grep 'FAIL iso_sw_7: 350 clamps of u_tile_7 take their enable from u_power/.*, not from u_power/clamp_enable\[2\]' \
+		$(CHECK_BUILD)/upf/bad_enable.log
+	! $(call upf_check,$(CHECK_BUILD)/upf/bad_enable.upf,bad_enable,$(CHECK_TOP_NETLIST),UPF_SIGNALS_IN=$(CHECK_BUILD)/upf/bad_signals.txt,bad_enable_final)
+	grep 'FAIL iso_sw_7: 350 clamps of u_tile_7 take their enable from u_power/.*, not from u_power/clamp_enable\[2\]' \
+		$(CHECK_BUILD)/upf/bad_enable_final.log
 
 # SLVT share of each level
 check-slvt:

@@ -21,8 +21,9 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
      - reads
      - passes when
    * - check-upf
-     - upf/ufd_top.upf, the top's synthesized netlist, the tile's LEF
-     - OpenROAD reads the file, and the netlist has the domains and clamps that it states
+     - upf/ufd_top.upf, the top's synthesized and final netlists, the tile's LEF
+     - OpenROAD reads the copy derived from the file, and in both netlists every clamp is covered by the strategy that
+       names its tile and is enabled by the signal that the strategy names
    * - check-slvt
      - the final DEF of each level
      - SLVT cells are at most 32% of the standard cells of each level
@@ -51,20 +52,43 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
 Power intent
 ------------
 
-upf/ufd_top.upf declares the supply ports and nets VDD_AO, VDD_SW and VSS, the domain PD_AO (the top's scope, so its
-own logic, both SRAMs and u_tile_0 to u_tile_3) and the domain PD_SW (u_tile_4 to u_tile_7), a power state table with
-all supplies on or VDD_SW off, and the clamps as the isolation of PD_SW's outputs: clamp value 0, enable low to
-isolate, placed in the parent domain, cell AND2x2_ASAP7_75t_R. The clamps already stand in the netlist as ufd_iso_and
-cells of u_clamp, so the strategy describes them and must not be implemented a second time. Both domains run at the
-same voltage and have no level shifter.
+upf/ufd_top.upf is the power intent handed to chip integration. It declares the supply ports and nets VDD_AO, VDD_SW
+and VSS, the domain PD_AO (the top's scope, so its own logic, both SRAMs and u_tile_0 to u_tile_3), the domain PD_SW
+(u_tile_4 to u_tile_7) and a power state table with all supplies on or VDD_SW off. The clamps are described by four
+isolation strategies, iso_sw_4 to iso_sw_7. Strategy iso_sw_N applies with ``-elements`` to the outputs of u_tile_N
+alone and names ``u_power/clamp_enable[N-4]`` as its isolation signal, with clamp value 0, the enable low to isolate
+and the clamps in the parent domain. The interface cells of every strategy are AND2 cells of drive x2, x4 and x6 in
+the R and L threshold voltages, because the router resizes some clamps and changes the threshold voltage of others.
+The clamps already stand in the netlist as ufd_iso_and cells of u_clamp, so the strategies describe them and must not
+be implemented a second time. Both domains run at the same voltage and have no level shifter.
 
-scripts/check_upf.tcl links the netlist with its hierarchy in OpenROAD and reads the file with ``read_upf``. OpenROAD
-implements the domain, isolation and interface-cell commands but none of the supply-network or power-state commands,
-so the script defines those itself, records what they are given and checks the names against each other. It then
-checks that every PD_SW element is a ufd_tile instance, that VDD_AO is on in every state and VDD_SW both on and off,
-and that every output of every switched tile reaches only clamp cells, through buffers at most, whose enable comes
-from u_power. Each tile's clamps take their own copy of the enable, and the strategy names the first copy
-(``u_power/clamp_enable[0]``), which the script requires to be one of them.
+OpenROAD's ``set_isolation`` takes no ``-elements``, so scripts/derive_upf.tcl writes a copy of the file for
+``read_upf`` into build/checks/upf/ in which the four strategies become one strategy on the whole of PD_SW, with the
+isolation signal of iso_sw_4. The copy states at its head that it is generated and from which file. The script stops
+when the strategies differ in anything but their elements and isolation signal, or in their interface cells.
+
+scripts/check_upf.tcl links a netlist in OpenROAD, keeping its hierarchy where it has one, and reads the derived copy
+with ``read_upf``. OpenROAD implements the domain, isolation and interface-cell commands but none of the
+supply-network or power-state commands, so the script defines those itself, records what they are given and checks
+the names against each other. It checks that every PD_SW element is a ufd_tile instance, that VDD_AO is on in every
+state and VDD_SW both on and off, and that OpenROAD's one strategy has the options above. It then evaluates
+upf/ufd_top.upf in a child interpreter whose UPF commands only record their arguments, requires the derived copy to
+match it outside the isolation commands, and holds the netlist to every strategy of the file:
+
+* every element and isolation signal that a strategy names is in the netlist, and every element is in PD_SW
+* every switched tile is covered by exactly one strategy
+* every output of the tile reaches only interface cells of that strategy, through buffers at most
+* the other input of every such clamp is driven, through buffers at most, by exactly the cell that drives the
+  strategy's isolation signal
+
+The script prints one line for each strategy with its clamp count and isolation signal.
+
+check-upf runs the script on the synthesized netlist and then on the final netlist. The final netlist is flat, so
+``u_power/clamp_enable[N-4]`` is no longer a pin there. Flattening keeps the name of the net that the parent connects
+to the pin (for example ``_3093_`` for bit 0), and the run on the synthesized netlist records each isolation signal
+with this net name and the name of its driving cell in build/checks/upf/signals.txt. The run on the final netlist finds
+every isolation signal by its net name and fails unless that net is still driven by the recorded cell, under the same
+hierarchical instance name.
 
 SLVT share
 ----------
@@ -154,8 +178,10 @@ Bad inputs
      - bad input
      - seen to fail with
    * - check-upf-fails
-     - a copy of the UPF whose PD_SW names u_tile_9
-     - ``FAIL PD_SW element u_tile_9 is no instance of the netlist``
+     - a copy of the UPF whose PD_SW names u_tile_9, on the synthesized netlist, and a copy whose iso_sw_7 names
+       ``u_power/clamp_enable[2]``, on the synthesized and the final netlist
+     - ``FAIL PD_SW element u_tile_9 is no instance of the netlist``, and on both netlists ``FAIL iso_sw_7: 350 clamps
+       of u_tile_7 take their enable from u_power/_050_, not from u_power/clamp_enable[2]``
    * - check-slvt-fails
      - tests/cases/checks/slvt_heavy.v (2 of 5 cells SLVT), slvt_truncated.v, a missing file
      - a share of 40.00%, an unreadable netlist, a missing file

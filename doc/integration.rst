@@ -136,10 +136,14 @@ Clamps
 
 Every output of u_tile_4 to u_tile_7 passes an AND2 clamp (350 a tile, 1,400 in all) in PD_AO, which holds it at 0
 while its enable is 0. The clamps are RTL instances of the wrapper ufd_iso_and, placed in the spine beside each
-switched tile's pin edge, and the UPF names them as the isolation of PD_SW with its enable. The enable comes from
-POWER.CLAMP_RELEASE, delayed until the row's reset is released, and from the TAP's CLAMP_TEST_RELEASE bit while
-test_mode is 1. Both reset to clamped. Inputs of the switched tiles need no clamp, since an unpowered input only sees
-always-on drivers.
+switched tile's pin edge. The clamps of u_tile_N take their own enable, ``u_power/clamp_enable[N-4]``, which comes
+from POWER.CLAMP_RELEASE, delayed until the row's reset is released, and from the TAP's CLAMP_TEST_RELEASE bit while
+test_mode is 1, so the four enables are always equal. Both sources reset to clamped. The UPF describes the clamps as
+built, with one isolation strategy for each switched tile (iso_sw_4 to iso_sw_7). Each strategy is restricted to the
+outputs of its tile with ``-elements``, names that tile's enable as its isolation signal and lists the AND2 cells of
+drive x2, x4 and x6 in R and L that the router can leave on a clamp. The strategies must not be implemented again.
+The project's UPF check holds the synthesized and final netlists to them (Project checks, Power intent). Inputs of
+the switched tiles need no clamp, since an unpowered input only sees always-on drivers.
 
 Clocks
 ------

@@ -1,4 +1,5 @@
 set upf_file $::env(UPF_FILE)
+set derived_file $::env(UPF_DERIVED)
 set netlist $::env(UPF_NETLIST)
 set tile_lef $::env(UPF_TILE_LEF)
 set kit $::env(FLOW_HOME)/platforms/asap7/lef
@@ -14,8 +15,8 @@ foreach lef [list $kit/asap7_tech_1x_201209.lef $kit/asap7sc7p5t_28_R_1x_220121a
                  $kit/asap7sc7p5t_28_SL_1x_220121a.lef $kit/fakeram_256x128.lef $tile_lef] {
     read_lef $lef
 }
-# The hierarchy is kept, so that the isolation signal can be found by its
-# pin on u_power.
+# The synthesized netlist keeps its hierarchy, so that an isolation signal is
+# found by its pin on u_power. The final netlist is flat and has no such pin.
 read_verilog $netlist
 link_design -hier ufd_top
 set block [ord::get_db_block]
@@ -80,7 +81,7 @@ proc add_pst_state {name args} {
 }
 
 # read
-if {[catch {read_upf -file $upf_file} message]} {
+if {[catch {read_upf -file $derived_file} message]} {
     fail "read_upf: $message"
     puts "upf: failed ([llength $failures] failures)"
     exit 1
@@ -129,23 +130,84 @@ puts "upf: [array size pst_states] power states: [join [lmap {name states} [arra
 # both domains run at one voltage
 if {[llength [$block getLevelShifters]] != 0} { fail "[llength [$block getLevelShifters]] level shifter strategies" }
 
-# isolation strategy
+# isolation read by OpenROAD
 set isolations [$block getIsolations]
-if {[llength $isolations] != 1} { fail "[llength $isolations] isolation strategies" }
-set clamp_masters {}
-set signal ""
+if {[llength $isolations] != 1} { fail "OpenROAD read [llength $isolations] isolation strategies" }
+set read_signals {}
+set read_cells {}
 foreach isolation $isolations {
-    set signal [$isolation getIsolationSignal]
+    lappend read_signals [$isolation getIsolationSignal]
     foreach {getter expected} {getAppliesTo outputs getClampValue 0 getLocation parent getIsolationSense low} {
         if {[$isolation $getter] ne $expected} { fail "isolation [$isolation getName]: $getter is [$isolation $getter]" }
     }
     if {[[$isolation getPowerDomain] getName] ne "PD_SW"} { fail "isolation [$isolation getName] is not on PD_SW" }
-    foreach master [$isolation getIsolationCells] { lappend clamp_masters [$master getName] }
+    foreach master [$isolation getIsolationCells] { lappend read_cells [$master getName] }
 }
-if {$clamp_masters eq {}} { fail "no clamp cell named" }
 
-# Every output of a switched tile must reach only clamp cells, through
-# buffers at most, and each clamp's other input must come from u_power.
+# The hand-off UPF is read in a child interpreter whose UPF commands only
+# record their words, because OpenROAD's set_isolation takes no -elements.
+proc record_command {args} {
+    lappend ::recorded $args
+}
+proc upf_commands {file} {
+    set ::recorded {}
+    set reader [interp create -safe]
+    foreach command {create_supply_port create_supply_net connect_supply_net create_power_domain set_domain_supply_net
+                     add_port_state create_pst add_pst_state set_isolation use_interface_cell set_level_shifter} {
+        interp alias $reader $command {} record_command $command
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {[catch {interp eval $reader $text} message]} { fail "$file: $message" }
+    interp delete $reader
+    return $::recorded
+}
+set handoff [upf_commands $upf_file]
+set derived [upf_commands $derived_file]
+foreach {list commands} [list handoff $handoff derived $derived] {
+    set rest($list) {}
+    foreach command $commands {
+        if {[lindex $command 0] ni {set_isolation use_interface_cell}} { lappend rest($list) $command }
+    }
+}
+if {$rest(handoff) ne $rest(derived)} { fail "$derived_file differs from $upf_file outside the isolation" }
+
+# hand-off strategies
+set strategies {}
+set interface_cells {}
+set handoff_switched {}
+foreach command $handoff {
+    set options [lassign $command verb name]
+    if {$verb ni {set_isolation use_interface_cell create_power_domain}} continue
+    if {[llength $options] % 2} { fail "$verb $name: an option has no value" ; continue }
+    switch $verb {
+        create_power_domain {
+            if {$name eq "PD_SW"} { set handoff_switched [dict get $options -elements] }
+        }
+        set_isolation {
+            foreach key [dict keys $options] {
+                if {$key ni {-domain -elements -applies_to -clamp_value -isolation_signal -isolation_sense -location}} {
+                    fail "set_isolation $name: unexpected option $key"
+                }
+            }
+            if {[dict exists $strategies $name]} { fail "set_isolation $name is given twice" }
+            dict set strategies $name $options
+        }
+        use_interface_cell {
+            if {![dict exists $options -strategy] || ![dict exists $options -lib_cells]} { fail "use_interface_cell $name names no strategy or cell" ; continue }
+            if {![dict exists $options -domain] || [dict get $options -domain] ne "PD_SW"} { fail "use_interface_cell $name is not on PD_SW" }
+            foreach strategy [dict get $options -strategy] {
+                if {![dict exists $strategies $strategy]} { fail "use_interface_cell $name names no strategy $strategy" }
+                dict lappend interface_cells $strategy {*}[dict get $options -lib_cells]
+            }
+        }
+    }
+}
+if {[lsort $handoff_switched] ne [lsort $switched]} { fail "PD_SW holds $handoff_switched in $upf_file and $switched in $derived_file" }
+if {[dict size $strategies] == 0} { fail "$upf_file has no isolation strategy" }
+
+# tracing through buffers
 proc loads_through_buffers {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -165,39 +227,127 @@ proc loads_through_buffers {net} {
     foreach bterm [$net getBTerms] { lappend loads $bterm }
     return $loads
 }
-proc driver_through_buffers {net} {
+proc driver {net} {
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match BUFx* [[$inst getMaster] getName]]} {
-            foreach in [$inst getITerms] {
-                if {[$in isInputSignal] && [$in getNet] ne "NULL"} { return [driver_through_buffers [$in getNet]] }
-            }
-        }
-        return $inst
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
     return "NULL"
 }
-
-# the isolation signal is an output pin of u_power
-set signal_driver "NULL"
-if {![string match u_power/* $signal] || [catch {get_pins $signal} pins] || [llength $pins] != 1} {
-    fail "isolation signal $signal is no pin of u_power"
-} else {
-    set signal_net [$block findNet [get_full_name [get_nets -of_objects $pins]]]
-    if {$signal_net eq "NULL"} {
-        fail "isolation signal $signal is on no net"
-    } else {
-        set signal_driver [driver_through_buffers $signal_net]
+proc driver_through_buffers {net} {
+    set inst [driver $net]
+    if {$inst ne "NULL" && [string match BUFx* [[$inst getMaster] getName]]} {
+        foreach in [$inst getITerms] {
+            if {[$in isInputSignal] && [$in getNet] ne "NULL"} { return [driver_through_buffers [$in getNet]] }
+        }
     }
+    return $inst
 }
 
-set clamped 0
-set enable_nets {}
+# A flat netlist writes a hierarchical name with escaped dividers (u_power\/_044_).
+proc plain {name} {
+    string map {\\ ""} $name
+}
+
+# An isolation signal is a pin of the synthesized netlist. Flattening keeps the
+# name of the net on that pin from the parent's side, so a flat netlist finds
+# the signal by that net name, as the synthesized netlist's run has recorded it
+# with its driver.
+set signal_map {}
+if {[info exists ::env(UPF_SIGNALS_IN)]} {
+    if {[catch {open $::env(UPF_SIGNALS_IN)} channel]} {
+        fail "no signal map: $channel"
+    } else {
+        foreach line [split [read $channel] \n] {
+            if {[string trim $line] eq ""} continue
+            if {[llength $line] != 3} { fail "signal map: unparsed line $line" ; continue }
+            dict set signal_map {*}$line
+        }
+        close $channel
+    }
+}
+proc signal_net {signal} {
+    set block [ord::get_db_block]
+    if {![catch {get_pins $signal} pins] && [llength $pins] == 1} {
+        if {[catch {get_full_name [get_nets -of_objects $pins]} name]} { return "NULL" }
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [driver $net] ne "NULL"} { lappend ::signal_names $signal $name [plain [[driver $net] getName]] }
+        return $net
+    }
+    if {![dict exists $::signal_map $signal]} { return "NULL" }
+    lassign [dict get $::signal_map $signal] name recorded
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        fail "isolation signal $signal: no net $name in the netlist"
+    } elseif {[driver $net] eq "NULL" || [plain [[driver $net] getName]] ne $recorded} {
+        fail "isolation signal $signal: net $name is not driven by $recorded"
+        return "NULL"
+    }
+    return $net
+}
+
+# each strategy against the netlist
+set signal_names {}
+set coverage {}
+set enables {}
+dict for {strategy options} $strategies {
+    foreach {key expected} {-domain PD_SW -applies_to outputs -clamp_value 0 -isolation_sense low -location parent} {
+        if {![dict exists $options $key] || [dict get $options $key] ne $expected} { fail "$strategy: $key is not $expected" }
+    }
+    set elements $switched
+    if {[dict exists $options -elements]} { set elements [dict get $options -elements] }
+    foreach element $elements {
+        if {[$block findInst $element] eq "NULL"} { fail "$strategy names $element, which is not in the netlist" ; continue }
+        if {$element ni $switched} { fail "$strategy names $element, which is not in PD_SW" ; continue }
+        dict lappend coverage $element $strategy
+    }
+    if {![dict exists $interface_cells $strategy]} { fail "$strategy has no interface cell" ; dict set interface_cells $strategy {} }
+    foreach cell [dict get $interface_cells $strategy] {
+        if {[[ord::get_db] findMaster $cell] eq "NULL"} { fail "$strategy: no cell $cell" }
+    }
+    set signal ""
+    set source "NULL"
+    if {![dict exists $options -isolation_signal]} {
+        fail "$strategy has no isolation signal"
+    } else {
+        set signal [dict get $options -isolation_signal]
+        set net [signal_net $signal]
+        if {$net eq "NULL"} {
+            fail "$strategy: isolation signal $signal is not in the netlist"
+        } else {
+            set source [driver_through_buffers $net]
+            if {$source eq "NULL"} { fail "$strategy: isolation signal $signal has no driver" }
+        }
+    }
+    dict set enables $strategy [list $signal $source]
+}
+if {[info exists ::env(UPF_SIGNALS_OUT)]} {
+    set channel [open $::env(UPF_SIGNALS_OUT) w]
+    foreach {signal name recorded} $signal_names { puts $channel [list $signal $name $recorded] }
+    close $channel
+}
+
+# OpenROAD's strategy stands for them all.
+foreach signal $read_signals {
+    if {$signal ni [lmap {enable source} [concat {*}[dict values $enables]] {set enable}]} {
+        fail "OpenROAD's isolation signal $signal is in no strategy of $upf_file"
+    }
+}
+if {[lsort -unique $read_cells] ne [lsort -unique [concat {*}[dict values $interface_cells]]]} {
+    fail "OpenROAD's clamp cells [lsort -unique $read_cells] differ from those of $upf_file"
+}
+
+# every clamp against its strategy
+set clamped {}
 foreach element $switched {
+    set covering {}
+    if {[dict exists $coverage $element]} { set covering [dict get $coverage $element] }
+    if {[llength $covering] != 1} { fail [string trim "$element is covered by [llength $covering] isolation strategies $covering"] ; continue }
+    set strategy [lindex $covering 0]
+    set masters [dict get $interface_cells $strategy]
+    lassign [dict get $enables $strategy] signal expected
     set inst [$block findInst $element]
-    if {$inst eq "NULL"} continue
     set outputs 0
+    set wrong {}
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
         incr outputs
@@ -210,30 +360,37 @@ foreach element $switched {
             if {[$load getObjectType] eq "dbBTerm"} { fail "$pin reaches the port [$load getName] unclamped" ; continue }
             set cell [$load getInst]
             set master [[$cell getMaster] getName]
-            if {$master ni $clamp_masters} { fail "$pin reaches [$cell getName] ($master), no clamp" ; continue }
+            if {$master ni $masters} { fail "$pin reaches [plain [$cell getName]] ($master), no clamp of $strategy" ; continue }
             foreach other [$cell getITerms] {
                 if {![$other isInputSignal] || $other eq $load} continue
-                set source [driver_through_buffers [$other getNet]]
-                if {$source eq "NULL" || ![string match u_power/* [$source getName]]} {
-                    fail "clamp [$cell getName] takes its enable from [expr {$source eq "NULL" ? "nothing" : [$source getName]}]"
-                } else {
-                    dict set enable_nets $element [$source getName] $source
+                set source "NULL"
+                if {[$other getNet] ne "NULL"} { set source [driver_through_buffers [$other getNet]] }
+                if {$source ne $expected} {
+                    set name [expr {$source eq "NULL" ? "nothing" : [plain [$source getName]]}]
+                    dict lappend wrong $name [plain [$cell getName]]
                 }
             }
-            incr clamped
+            dict lappend clamped $strategy [$cell getName]
         }
     }
-    if {$outputs == 0 || ![dict exists $enable_nets $element]} { fail "$element has no clamped output" ; continue }
-    set sources [dict get $enable_nets $element]
-    puts "upf: $element has $outputs outputs, clamped with enables from [dict keys $sources]"
-    if {[dict size $sources] != 1} { fail "the clamps of $element take [dict size $sources] enables" }
+    if {$outputs == 0} { fail "$element has no output" }
+    dict for {name cells} $wrong {
+        fail "$strategy: [llength $cells] clamps of $element take their enable from $name, not from $signal, for example [lindex $cells 0]"
+    }
 }
 
-# Each tile's clamps have their own copy of the enable. The isolation signal
-# must be one of these copies.
-set copies [lsort -unique [concat {*}[lmap {element sources} $enable_nets {dict values $sources}]]]
-if {$signal_driver ni $copies} { fail "isolation signal $signal enables no clamp of the switched row" }
-puts "upf: $clamped clamp cells on the outputs of [llength $switched] switched tiles"
+# summary
+set total 0
+dict for {strategy options} $strategies {
+    set count 0
+    if {[dict exists $clamped $strategy]} { set count [llength [lsort -unique [dict get $clamped $strategy]]] }
+    incr total $count
+    lassign [dict get $enables $strategy] signal source
+    set elements [expr {[dict exists $options -elements] ? [dict get $options -elements] : "PD_SW"}]
+    set driver_name [expr {$source eq "NULL" ? "no driver" : [plain [$source getName]]}]
+    puts "upf: $strategy on $elements: $count clamp cells, enable $signal (driven by $driver_name)"
+}
+puts "upf: $total clamp cells on the outputs of [llength $switched] switched tiles"
 if {$failures ne {}} {
     puts "upf: failed ([llength $failures] failures)"
     exit 1
