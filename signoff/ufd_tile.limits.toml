@@ -27,3 +27,9 @@ name = ["*"]
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: the 2:1 tile at 52% utilization measures
+# 119.7 x 61.3 um, with 1% for small changes.
+[[goal]]
+figure = "die_area_um2"
+max = 7410.0
