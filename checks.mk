@@ -193,3 +193,28 @@ check-scan-fails: $(CHECK_CELL_FILES)
 	awk '$$1 == 0 { $$2 = $$2 + 1 } { print }' $(CHECK_BUILD)/scan/lengths.txt > $(CHECK_BUILD)/scan/lengths_wrong.txt
 	$(call expect_four_state_failure,$(CHECK_BUILD)/scan/wrong.log,ufd_scan_tb,$(CHECK_GATES) $(CHECK_SRAM) \
 		tb/ufd_tap_driver.sv tests/xprop/ufd_switched_outputs.sv tests/scan/ufd_scan_tb.sv +lengths=$(CHECK_BUILD)/scan/lengths_wrong.txt +switched_off,ERROR scan: chain 0:)
+
+# The queue_stall run of the testbench, outside CI. Egress is held for twenty
+# rounds with decoding on, then released.
+STALL_BUILD := $(CHECK_BUILD)/bench-stall
+STALL_BENCH = $(CHECK_RTL) $(CHECK_SRAM) $(CHECK_CASE_PARTS) $(CHECK_BENCH_PARTS) tb/ufd_tb.sv +test=queue_stall
+STALL_FLIPPED_ERROR := queue_stall/seg0 record 64 beat 1 differs from the model in bits 0x0{31}1$$
+STALL_SHORT_ERROR := syn_ready was low for at most [0-9]+ cycles, fewer than 20 rounds
+STALL_UNTIMED_ERROR := record 64 \(stamp 64\) is not flagged LATE
+
+.PHONY: bench-stall bench-stall-fails
+bench-stall: $(CHECK_CELL_FILES)
+	$(call run_four_state,$(STALL_BUILD)/sim.log,ufd_tb,$(STALL_BENCH),BENCH PASS)
+
+# bit 0 of line 257 (record 64, beat 1), the first record held back by the stall,
+# flipped in a copy of the vectors; a stall of only ten rounds; and LIMIT at
+# its largest, which no saturated count exceeds
+bench-stall-fails: $(CHECK_CELL_FILES)
+	rm -rf $(STALL_BUILD)/flipped
+	mkdir -p $(STALL_BUILD)/flipped
+	cp -r tests/cases/queue_stall $(STALL_BUILD)/flipped/
+	$(PYTHON) scripts/flip_record_bit.py $(STALL_BUILD)/flipped/queue_stall/seg0/cor.hex 257
+	! cmp -s tests/cases/queue_stall/seg0/cor.hex $(STALL_BUILD)/flipped/queue_stall/seg0/cor.hex
+	$(call expect_four_state_failure,$(STALL_BUILD)/flipped/sim.log,ufd_tb,$(STALL_BENCH) +cases=$(STALL_BUILD)/flipped,$(STALL_FLIPPED_ERROR))
+	$(call expect_four_state_failure,$(STALL_BUILD)/short/sim.log,ufd_tb,$(STALL_BENCH) +stall_rounds=10,$(STALL_SHORT_ERROR))
+	$(call expect_four_state_failure,$(STALL_BUILD)/untimed/sim.log,ufd_tb,$(STALL_BENCH) +limit=65535,$(STALL_UNTIMED_ERROR))

@@ -116,6 +116,13 @@ Runs
        ENABLE set the correction log must fill and hold while the queue keeps the rest. Then cor_ready is released and
        all 270 records must be correct. Afterwards, under a LIMIT of one cycle, every record must carry LATE,
        LATE_COUNT must rise by the number of steps, and the LATE interrupt must work (DR-5).
+   * - queue_stall (outside CI, ``make bench-stall``)
+     - queue_stall
+     - ENABLE set and cor_ready low at the round rate until the correction log and then the queue fill and syn_ready
+       falls. syn_ready must stay low for at least 20 rounds (18,000 cycles) with ENABLE set and no beat or record
+       moving, after which egress is released at 90% ready. All 400 records must match the model, the records of the
+       four rounds timed through the stall must carry LATE and the earlier ones must not, and LATE_COUNT must equal
+       the records flagged LATE.
    * - stamp_wrap
      - stamp_wrap
      - 270 rounds, so the stamp wraps, with random gaps and cor_ready at random.
@@ -266,8 +273,8 @@ Not covered
   reach no output of ufd_top.
 * A FLUSH written with ENABLE at 0 while rounds are queued is only seen to complete after ENABLE is set. Whether the
   decoder drains the queue before that is not checked.
-* Queue and correction log full at once with decoding enabled throughout. The longest case has 270 rounds, fewer than
-  the roughly 324 that this needs, so the backpressure run fills the queue with ENABLE clear instead.
+* Queue and correction log full at once with decoding enabled throughout, in CI. The backpressure run fills the
+  queue with ENABLE clear. The queue_stall run below covers the case with decoding on, outside CI.
 * The worst round over a long workload. The dense case has 24 rounds, of which 20 are timed, so the figure is the worst
   of 20 rounds.
 * The value of MAX_CYCLES, which is only checked to be non-zero after decoding and zero after a clearing read.

@@ -234,7 +234,7 @@ def edge_sweep(distance=15):
     for parity in (0, 1):
         timelike.add_round([], [v for v in patch.positions if sum(v) % 2 == parity])
         timelike.quiet(3)
-    return [Segment(pairs), boundary_sweep(distance), Segment(timelike), lone_east(11)]
+    return [Segment(pairs), boundary_sweep(distance), Segment(timelike), lone_east(11), lone_east(9), lone_east(7)]
 
 
 def boundary_sweep(distance):
@@ -285,6 +285,7 @@ CASES = {
     "distances": distances,
     "mixed": mixed,
     "edge_sweep": edge_sweep,
+    "queue_stall": lambda: [Segment(dense(400))],
 }
 
 

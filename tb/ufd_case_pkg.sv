@@ -11,6 +11,9 @@ package ufd_case_pkg;
   int records;
   string folder;
 
+  // folder of the cases
+  string root = "tests/cases";
+
   logic [31:0] config_words [0:4];
   logic [127:0] syndrome [0:MAX_BEATS-1];
   logic [127:0] model_beats [0:4*MAX_RECORDS-1];
@@ -25,12 +28,12 @@ package ufd_case_pkg;
   endfunction
 
   function automatic bit segment_exists(string name, int segment);
-    return file_exists($sformatf("tests/cases/%s/seg%0d/config.hex", name, segment));
+    return file_exists($sformatf("%s/%s/seg%0d/config.hex", root, name, segment));
   endfunction
 
   // returns 0 when the segment is missing or inconsistent with itself
   function automatic bit load(string name, int segment);
-    folder = $sformatf("tests/cases/%s/seg%0d", name, segment);
+    folder = $sformatf("%s/%s/seg%0d", root, name, segment);
     if (!file_exists({folder, "/config.hex"}))
       return 0;
     foreach (config_words[i])

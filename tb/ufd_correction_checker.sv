@@ -20,8 +20,10 @@ module ufd_correction_checker (
   int ready_percent = 100;
 
   // 0 LATE must be clear, 1 LATE must be set, 2 either: a round that waits
-  // behind others in the queue may run late by design
+  // behind others in the queue may run late by design; 3 takes the rule of
+  // each record from late_rule
   int late_mode = 2;
+  int late_rule [0:ufd_case_pkg::MAX_RECORDS-1];
 
   // segment expectations
   bit active = 0;
@@ -104,6 +106,7 @@ module ufd_correction_checker (
     logic [7:0] stamp;
     int index;
     int failures;
+    int late_expected;
     string first;
 
     if (discard)
@@ -148,10 +151,11 @@ module ufd_correction_checker (
     end
 
     // late flag
-    if (late_mode == 0 && beat[0][9])
+    late_expected = late_mode == 3 ? late_rule[index] : late_mode;
+    if (late_expected == 0 && beat[0][9])
       report($sformatf("record %0d (stamp %0d) is flagged LATE", index, beat[0][7:0]));
-    if (late_mode == 1 && !beat[0][9])
-      report($sformatf("record %0d (stamp %0d) is not flagged LATE under a low LIMIT", index, beat[0][7:0]));
+    if (late_expected == 1 && !beat[0][9])
+      report($sformatf("record %0d (stamp %0d) is not flagged LATE", index, beat[0][7:0]));
 
     // flush flag from the segment's own shape
     if (beat[0][11] !== (index >= flush_from))

@@ -21,6 +21,10 @@ module ufd_tb;
   localparam logic [11:0] REG_RBUF_ADDR = 12'h040;
   localparam logic [11:0] REG_RBUF_DATA0 = 12'h044;
 
+  // one round of 1.0 us, and the shortest stall of the queue_stall run
+  localparam int ROUND_CYCLES = 900;
+  localparam int STALL_ROUNDS = 20;
+
   localparam logic [31:0] ID_VALUE = 32'h1F5D_0001;
   localparam logic [31:0] IDCODE_VALUE = 32'h1F5D_A001;
 
@@ -109,8 +113,11 @@ module ufd_tb;
   int core_reset_cycles = 0;
 
   initial begin
+    string case_root;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 1.1111;
+    if ($value$plusargs("cases=%s", case_root))
+      ufd_case_pkg::root = case_root;
   end
 
   // odd phase offsets keep the three clocks from sharing edges
@@ -237,6 +244,22 @@ module ufd_tb;
       core_reset_seen = 1;
     if (core_reset_seen && clamped && !test_mode && scan_out[15:8] !== 8'h00)
       report($sformatf("clamped scan outputs of tiles 4..7 read %02h", scan_out[15:8]));
+  end
+
+  // longest time with syn_ready low while decoding is enabled, sampled
+  // between edges so that the count does not depend on the order of events
+  longint clk_count = 0;
+  longint ready_low = 0;
+  longint ready_low_longest = 0;
+
+  always @(negedge clk) begin
+    clk_count++;
+    if (rst_n && enabled && !syn_ready)
+      ready_low++;
+    else
+      ready_low = 0;
+    if (ready_low > ready_low_longest)
+      ready_low_longest = ready_low;
   end
 
   task automatic clk_cycles(input int count);
@@ -591,6 +614,108 @@ module ufd_tb;
     settle_irq();
     if (ahb_irq)
       report("ahb_irq is high after the late bit was cleared");
+  endtask
+
+  // Rounds arrive at the round rate with cor_ready held low and decoding
+  // enabled, so the correction log fills and then the queue. syn_ready must
+  // stay low while the egress is held, then everything drains. LIMIT is one
+  // round, its reset value.
+  task automatic run_queue_stall();
+    logic [31:0] status;
+    logic [31:0] data;
+    int hold_rounds;
+    int limit;
+    int taken;
+    int started;
+    int first_timed;
+    longint held_from;
+    longint timed_by;
+    longint released;
+    longint shortest_count;
+    if (!$value$plusargs("stall_rounds=%d", hold_rounds))
+      hold_rounds = STALL_ROUNDS;
+    if (!$value$plusargs("limit=%d", limit))
+      limit = ROUND_CYCLES;
+    start_up();
+    u_ahb.write(REG_LIMIT, limit);
+    u_checker.ready_mode = 2;
+    u_checker.late_mode = 3;
+    if (!load_case("queue_stall", 0))
+      return;
+    configure(ufd_case_pkg::distance, ufd_case_pkg::row_active != 0, 1);
+    expect_segment();
+    foreach (u_checker.late_rule[i])
+      u_checker.late_rule[i] = 0;
+    u_source.start(ufd_case_pkg::beats, ROUND_CYCLES, 0);
+
+    // the log fills first, and the queue then takes rounds until syn_ready falls
+    while (syn_ready && !u_source.done())
+      @(posedge clk);
+    if (u_source.done()) begin
+      report($sformatf("all %0d beats were taken before the queue was full", u_source.sent));
+      u_checker.ready_mode = 0;
+      finish_segment(0);
+      return;
+    end
+    held_from = clk_count;
+    taken = u_source.sent;
+    read_status(status);
+    timed_by = clk_count;
+    started = taken - int'(status[9:1]);
+    $display("%t syn_ready low: %0d beats taken, %0d rounds queued, %0d steps started, correction log full %0d",
+             $realtime, taken, status[9:1], started, status[STATUS_CLOG_FULL]);
+    if (status[9:1] != 256)
+      report($sformatf("queue count reads %0d when syn_ready falls, expected 256", status[9:1]));
+    if (!status[STATUS_CLOG_FULL])
+      report("STATUS.CLOG_FULL is clear when the queue is full with cor_ready low");
+    if (started < WINDOW - 1 + 64)
+      report($sformatf("%0d steps started before the stall, fewer than the log's 64 records need", started));
+
+    // The four oldest waiting rounds are timed through the stall, so their
+    // steps must end LATE. Later rounds start their count after the release
+    // and may or may not run over.
+    first_timed = started > WINDOW - 1 ? started - (WINDOW - 1) : 0;
+    for (int i = first_timed; i < ufd_case_pkg::records; i++)
+      u_checker.late_rule[i] = i < first_timed + 4 ? 1 : 2;
+    $display("%t records 0 to %0d must be on time, %0d to %0d LATE", $realtime, first_timed - 1, first_timed,
+             first_timed + 3);
+
+    // nothing moves while the egress is held
+    while (clk_count - held_from < longint'(hold_rounds) * ROUND_CYCLES) begin
+      clk_cycles(ROUND_CYCLES / 2);
+      read_status(status);
+      if (status[9:1] != 256 || !status[STATUS_CLOG_FULL] || u_source.sent != taken || u_checker.received != 0)
+        report($sformatf("during the stall: queue %0d, log full %0d, %0d beats taken, %0d records", status[9:1],
+                         status[STATUS_CLOG_FULL], u_source.sent, u_checker.received));
+    end
+    u_ahb.expect_read(REG_CTRL, CTRL_ENABLE, 32'hFFFF_FFFF, "CTRL during the stall");
+    if (syn_valid !== 1'b1)
+      report("the source offers no beat at the end of the stall");
+    u_ahb.expect_read(REG_LATE_COUNT, 32'h0, 32'hFFFF_FFFF, "LATE_COUNT before the release");
+    released = clk_count;
+    u_checker.ready_percent = 90;
+    u_checker.ready_mode = 1;
+    $display("%t cor_ready released after %0d cycles with syn_ready low", $realtime, released - held_from);
+    finish_segment(0);
+
+    // the stall, the counters and the longest step
+    $display("%t syn_ready low for at most %0d cycles (%0d rounds) with ENABLE set", $realtime, ready_low_longest,
+             ready_low_longest / ROUND_CYCLES);
+    if (ready_low_longest < longint'(STALL_ROUNDS) * ROUND_CYCLES)
+      report($sformatf("syn_ready was low for at most %0d cycles, fewer than %0d rounds", ready_low_longest,
+                       STALL_ROUNDS));
+    check_counters(0);
+
+    // every step after the first WINDOW-1 writes a record
+    u_ahb.expect_read(REG_LATE_COUNT, u_checker.late_since_reset, 32'hFFFF_FFFF, "LATE_COUNT against LATE records");
+    u_ahb.expect_read(REG_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS after the stall");
+    shortest_count = released - timed_by;
+    if (shortest_count > 65535)
+      shortest_count = 65535;
+    u_ahb.read(REG_MAX_CYCLES, data);
+    $display("%t MAX_CYCLES %0d, at least %0d expected", $realtime, data, shortest_count);
+    if (longint'(data) < shortest_count || data > 32'hFFFF)
+      report($sformatf("MAX_CYCLES reads %0d after a stall of %0d cycles", data, shortest_count));
   endtask
 
   task automatic run_stamp_wrap();
@@ -1264,6 +1389,7 @@ module ufd_tb;
       "d9_swoff": watchdog_cycles = 200_000;
       "directed": watchdog_cycles = 200_000;
       "backpressure": watchdog_cycles = 1_000_000;
+      "queue_stall": watchdog_cycles = 1_000_000;
       "stamp_wrap": watchdog_cycles = 600_000;
       "reset_core": watchdog_cycles = 200_000;
       "reset_ahb": watchdog_cycles = 200_000;
@@ -1280,6 +1406,7 @@ module ufd_tb;
       "d9_swoff": run_d9_swoff();
       "directed": run_directed();
       "backpressure": run_backpressure();
+      "queue_stall": run_queue_stall();
       "stamp_wrap": run_stamp_wrap();
       "reset_core": run_reset_core();
       "reset_ahb": run_reset_ahb();
