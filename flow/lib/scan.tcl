@@ -111,10 +111,35 @@ proc serpentine {flops band_height} {
     return $ordered
 }
 
+# the clock gate that drives a register's clock pin, or "" for an ungated one
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
+# Registers behind one clock gate stay together, in serpentine order, and the
+# groups follow one another in the order of their first register. Each branch
+# of the tree then has its own stretch of chain, so that a shift link crosses
+# between branches, whose latencies differ most, once for each gate.
+proc group_by_clock_gate {flops} {
+    set groups [dict create]
+    foreach inst $flops { dict lappend groups [clock_gate_of $inst] $inst }
+    set ordered {}
+    dict for {gate members} $groups { lappend ordered {*}$members }
+    return $ordered
+}
+
 # Chains of one clock domain: the flops are cut into vertical stripes of equal
-# count, one a chain, and each stripe is linked in serpentine order.
+# count, one a chain, and each stripe is linked in serpentine order, with the
+# registers of each clock gate together where by_gate is set.
 # The chain never ends on an instance that avoid_end matches.
-proc stitch_domain {block root scan_ins scan_outs band_height {avoid_end {}}} {
+proc stitch_domain {block root scan_ins scan_outs band_height {avoid_end {}} {by_gate 0}} {
     set flops [scan_flops $block $root]
     set count [llength $flops]
     set chains [llength $scan_ins]
@@ -129,6 +154,7 @@ proc stitch_domain {block root scan_ins scan_outs band_height {avoid_end {}}} {
         set first [expr {$chain * $count / $chains}]
         set last [expr {($chain + 1) * $count / $chains - 1}]
         set members [serpentine [lrange $by_x $first $last] $band_height]
+        if {$by_gate} { set members [group_by_clock_gate $members] }
         while {[llength $avoid_end] && [string match $avoid_end [[lindex $members end] getName]]} {
             set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
         }

@@ -14,7 +14,7 @@ global_placement -timing_driven -density [flow_setting TOP_PLACE_DENSITY 0.6] \
 # ends on a synchronizer's first stage.
 set row_band [expr {4 * 270}]
 set lengths {}
-lappend lengths {*}[stitch_domain $block clk {scan_in[16] scan_in[17]} {scan_out[16] scan_out[17]} $row_band *_sync*first*]
+lappend lengths {*}[stitch_domain $block clk {scan_in[16] scan_in[17]} {scan_out[16] scan_out[17]} $row_band *_sync*first* 1]
 lappend lengths {*}[stitch_domain $block hclk {scan_in[18]} {scan_out[18]} $row_band *_sync*first*]
 lappend lengths {*}[stitch_domain $block tck {scan_in[19]} {scan_out[19]} $row_band *_sync*first*]
 puts "scan chains: $lengths"
