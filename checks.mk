@@ -31,9 +31,9 @@ CHECK_SWOFF_BENCH = $(CHECK_BENCH_PARTS) $(CHECK_CASE_PARTS) tests/xprop/ufd_swi
 .PHONY: check-xprop check-xprop-fails check-swoff-rtl check-swoff check-swoff-fails check-bist-rtl check-bist
 .PHONY: check-bist-fails check-scan check-scan-fails check-clocks check-clocks-fails
 
-checks: check-upf check-slvt check-clocks check-xprop check-swoff check-bist check-scan check-ir-split
+checks: check-upf check-slvt check-clocks check-xprop check-swoff check-bist check-scan check-ir-split check-register-states
 checks-fail: check-upf-fails check-slvt-fails check-clocks-fails check-xprop-fails check-swoff-fails check-bist-fails check-scan-fails \
-	check-ir-split-fails
+	check-ir-split-fails check-register-states-fails
 
 # Power intent, on the synthesized top and then on its final netlist. The
 # final netlist is flat, so its run finds each isolation signal through the
@@ -218,3 +218,24 @@ bench-stall-fails: $(CHECK_CELL_FILES)
 	$(call expect_four_state_failure,$(STALL_BUILD)/flipped/sim.log,ufd_tb,$(STALL_BENCH) +cases=$(STALL_BUILD)/flipped,$(STALL_FLIPPED_ERROR))
 	$(call expect_four_state_failure,$(STALL_BUILD)/short/sim.log,ufd_tb,$(STALL_BENCH) +stall_rounds=10,$(STALL_SHORT_ERROR))
 	$(call expect_four_state_failure,$(STALL_BUILD)/untimed/sim.log,ufd_tb,$(STALL_BENCH) +limit=65535,$(STALL_UNTIMED_ERROR))
+
+# The loader's east_boundary, which the sign-off's rtl item reports, against
+# the RTL for every value of the registers that feed it (tile_index and
+# distance) with the reset low and high. It stands in for that item.
+REGISTER_STATES = --netlist $(CHECK_TILE_NETLIST) --top ufd_tile --module ufd_loader --scope u_loader \
+	--source tile_index --source distance --target east_boundary --next east_boundary_next
+.PHONY: check-register-states check-register-states-fails
+check-register-states: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_TILE_NETLIST))
+	@mkdir -p $(CHECK_BUILD)/register_states
+	$(PYTHON) scripts/register_states.py $(REGISTER_STATES) --out $(CHECK_BUILD)/register_states/tb.sv
+	$(call run_four_state,$(CHECK_BUILD)/register_states/sim.log,ufd_register_states_tb,rtl/ufd_pkg.sv rtl/ufd_loader.sv \
+		$(CHECK_TILE_NETLIST) $(CHECK_BUILD)/register_states/tb.sv,REGISTER STATES PASS)
+
+# the same with two of the netlist's bits swapped
+check-register-states-fails: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_TILE_NETLIST))
+	@mkdir -p $(CHECK_BUILD)/register_states_swapped
+	$(PYTHON) scripts/register_states.py $(REGISTER_STATES) --swap 0 2 --out $(CHECK_BUILD)/register_states_swapped/tb.sv
+	$(call expect_four_state_failure,$(CHECK_BUILD)/register_states_swapped/sim.log,ufd_register_states_tb,rtl/ufd_pkg.sv \
+		rtl/ufd_loader.sv $(CHECK_TILE_NETLIST) $(CHECK_BUILD)/register_states_swapped/tb.sv,ERROR east_boundary: reset 1)

@@ -48,6 +48,12 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
    * - flat-timing (flow/views.mk)
      - the final netlists and SPEF of both levels, every mode at SS and FF
      - no setup or hold path fails, every loaded net is annotated and every SDC name matches
+   * - check-register-states
+     - the RTL loader and the tile's final netlist
+     - the loader's east_boundary takes the RTL's next state in every start state of the registers that feed it
+   * - bench-stall
+     - the RTL and the testbench's queue_stall run (outside ``make checks``)
+     - the run prints BENCH PASS (runs/bench_stall.rst)
 
 Power intent
 ------------
@@ -160,6 +166,17 @@ the clamps are opened by the TAP's CLAMP_TEST_RELEASE bit and all 20 chains are 
 outputs of u_tile_4 to u_tile_7 are unknown and the clamps stay closed, so chains 8 to 15 must read zero and the other
 twelve are shifted.
 
+Register states
+---------------
+
+The sign-off's rtl item reports the loader's east_boundary register as different from the RTL without printing the
+state it started from, so check-register-states covers all of them. scripts/register_states.py writes a testbench
+that instantiates the RTL loader and the tile's final netlist side by side, forces every value of the registers that
+feed east_boundary (tile_index and distance, 128 values) into both, the netlist's through the QN pins of its
+flip-flops, which hold the complement, and compares the RTL's next state with the D pins of the sixteen east_boundary
+flip-flops, with rst_n low and high. The fan-in was traced through the final netlist and holds only these seven
+flip-flops and rst_n.
+
 IR split
 --------
 
@@ -203,6 +220,12 @@ Bad inputs
    * - flat-timing-fails
      - the tile's SPEF cut down to its first net
      - 242,136 loaded drivers without parasitics
+   * - check-register-states-fails
+     - the generated testbench with the netlist's east_boundary bits 0 and 2 swapped
+     - ``ERROR east_boundary: reset 1, tile_index 0, distance 2: ...`` and 9 more start states
+   * - bench-stall-fails
+     - a flipped bit of record 64 in a copy of the vectors, a ten-round stall, LIMIT at 65,535
+     - the three lines of runs/bench_stall.rst
    * - check-ir-split-fails
      - tests/cases/checks/ir_top_over.json (VDD_SW at 2.21%, 2.52% with the tile), ir_top_rail_missing.json, a missing report
      - ``VDD_SW ... over``, no ir_drop_pct, a missing file

@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+"""Write a testbench that compares one register's next state in a final
+netlist with the RTL's, for every value of the registers that feed it and
+with the reset both low and high. The RTL module stands alone; the netlist's
+flip-flops hold the complement of the register on their QN pins."""
+import argparse
+import re
+import sys
+
+
+def flop_pins(netlist, instance):
+    match = re.search(r"\\" + re.escape(instance) + r"\s*\((.*?)\);", netlist, re.S)
+    if match is None:
+        sys.exit("register_states: no instance %s in the netlist" % instance)
+    pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(1))}
+    if "QN" not in pins or "D" not in pins or "Q" in pins:
+        sys.exit("register_states: %s is not a flip-flop with QN alone" % instance)
+    return pins
+
+
+def register_bits(netlist, scope, name):
+    bits = {}
+    for index, suffix in re.findall(r"\\" + re.escape(scope) + "/" + re.escape(name) + r"\[(\d+)\](\$\S+)\s*\(", netlist):
+        bits[int(index)] = scope + "/" + name + "[" + index + "]" + suffix
+    if not bits or sorted(bits) != list(range(len(bits))):
+        sys.exit("register_states: register %s/%s has bits %s" % (scope, name, sorted(bits)))
+    return [bits[index] for index in range(len(bits))]
+
+
+def reference(net):
+    return net + " " if net.startswith("\\") else net
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", required=True, help="module of the netlist")
+    parser.add_argument("--module", required=True, help="RTL module that holds the registers")
+    parser.add_argument("--scope", required=True, help="its instance in the netlist")
+    parser.add_argument("--source", action="append", required=True, help="a register that feeds the target")
+    parser.add_argument("--target", required=True, help="the register compared")
+    parser.add_argument("--next", required=True, help="the RTL's signal of the target's next state")
+    parser.add_argument("--swap", nargs=2, type=int, help="swap two bits of the netlist's target (a bad input)")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    netlist = open(args.netlist).read()
+    sources = [(name, register_bits(netlist, args.scope, name)) for name in args.source]
+    target = register_bits(netlist, args.scope, args.target)
+    data = [flop_pins(netlist, flop)["D"] for flop in target]
+    if args.swap:
+        first, second = args.swap
+        data[first], data[second] = data[second], data[first]
+    width = sum(len(bits) for _, bits in sources)
+
+    lines = [
+        "module ufd_register_states_tb;",
+        "  logic clk = 0;",
+        "  logic rst_n;",
+        "  logic [%d:0] state;" % (width - 1),
+        "  logic [%d:0] expected;" % (len(target) - 1),
+        "  logic [%d:0] netlist_next;" % (len(target) - 1),
+        "  int errors = 0;",
+        "",
+        "  %s rtl (.clk(clk), .rst_n(rst_n));" % args.module,
+        "  %s gates (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .test_mode(1'b0));" % args.top,
+        "",
+        "  assign netlist_next = {%s};" % ", ".join("gates.%s" % reference(net) for net in reversed(data)),
+        "",
+        "  initial begin",
+        "    for (int reset = 0; reset < 2; reset++) begin",
+        "      for (int value = 0; value < %d; value++) begin" % (1 << width),
+        "        rst_n = reset[0];",
+        "        state = value[%d:0];" % (width - 1),
+    ]
+    offset = 0
+    for name, bits in sources:
+        lines.append("        force rtl.%s = state[%d:%d];" % (name, offset + len(bits) - 1, offset))
+        for index, flop in enumerate(bits):
+            lines.append("        force gates.%s = !state[%d];" % (reference(flop_pins(netlist, flop)["QN"]), offset + index))
+        offset += len(bits)
+    slices = []
+    offset = 0
+    for name, bits in sources:
+        slices.append("state[%d:%d]" % (offset + len(bits) - 1, offset))
+        offset += len(bits)
+    lines += [
+        "        #1;",
+        "        expected = rst_n ? rtl.%s : '0;" % args.next,
+        "        if (netlist_next !== expected) begin",
+        "          errors++;",
+        "          $display(\"ERROR %s: reset %%0d, %s: netlist %%b, RTL %%b\", rst_n, %s, netlist_next, expected);"
+        % (args.target, ", ".join("%s %%0d" % name for name, _ in sources), ", ".join(slices)),
+        "        end",
+        "      end",
+        "    end",
+        "    $display(\"%s: %%0d of %d start states differ\", errors);" % (args.target, 2 << width),
+        "    if (errors == 0)",
+        "      $display(\"REGISTER STATES PASS\");",
+        "    else",
+        "      $error(\"%s differs from the RTL\");" % args.target,
+        "    $finish;",
+        "  end",
+        "",
+        "endmodule",
+    ]
+    with open(args.out, "w") as out:
+        out.write("// generated by scripts/register_states.py from %s\n" % args.netlist)
+        out.write("\n".join(lines) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
