@@ -18,6 +18,9 @@ memory BIST behind a test access port.
      - every port of ufd_top and ufd_tile, the register map, the TAP, record, halo and merge formats, resets
    * - `Integration notes <integration.rst>`_
      - views, pins, supplies and bumps, power sequencing, clamps, clocks, constraints per mode, scan chains
+   * - `Hand-off <handoff.rst>`_
+     - the files that make handoff collects, the bump map and IR drop per rail, scan chain lengths, the BIST procedure
+       and what the sign-off did not check
    * - `Design review <design_review.rst>`_
      - faults found by review, their fixes and the tests that cover them
    * - `Physical design <physical.rst>`_
@@ -34,3 +37,6 @@ memory BIST behind a test access port.
      - the reference model and its workload statistics
    * - `Verification <verification.rst>`_
      - the testbench, its runs and what they check
+   * - `Project checks <checks.rst>`_
+     - the checks beyond the sign-off command (power intent, SLVT share, clock trees, flat timing, reset state, d = 9
+       with the switched row off, memory test, scan shift, IR split), their bad inputs and results

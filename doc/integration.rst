@@ -10,39 +10,19 @@ specified in `the interface <interface.rst>`_, and the floorplan and budgets in 
 Views
 -----
 
-The Makefile builds every view from a checkout with the installed tools (see tools/README.rst). Figures that rest on
-the SRAM's typical-only view are estimates.
+The Makefile builds every view from a checkout with the installed tools (see tools/README.rst), and ``make handoff``
+collects the views of both levels from their final databases. The files, with their corners and modes, are listed in
+`Hand-off <handoff.rst>`_, Views. Figures that rest on the SRAM's typical-only view are estimates.
 
-.. list-table::
-   :header-rows: 1
+ufd_top carries the bumps and is the chip's top level, so no LEF or Liberty view of it is written. It is timed
+through the tile's Liberty views or flat, with the tile's netlist and SPEF read under each of the instance paths
+u_tile_0 to u_tile_7, because the top's SPEF holds the top's own nets alone. The tile's LEF (signal pins on M5, supply
+pins on M6, obstructions on M1 to M6) and its Liberty views at SS, TT and FF are written from the routed block, the
+Liberty views with its extracted wires.
 
-   * - view
-     - ufd_tile
-     - ufd_top
-   * - layout
-     - GDS
-     - GDS, with the tiles and SRAMs merged in
-   * - abstract
-     - LEF (pins on M5, supplies on M6, obstructions M1 to M6)
-     - LEF (signal pins on the die edges, supplies at the bumps)
-   * - timing
-     - Liberty at SS, TT and FF, from the placed block
-     - Liberty at SS, TT and FF
-   * - netlist
-     - Verilog, with scan stitched
-     - Verilog, with scan stitched and the tiles as instances
-   * - parasitics
-     - SPEF per corner
-     - SPEF per corner, the tiles' own under their instance paths
-   * - constraints
-     - SDC for func and scan_shift
-     - SDC for func, func_swoff, scan_shift and mbist
-   * - power intent
-     -
-     - UPF with PD_AO and PD_SW
-   * - bumps
-     -
-     - bump map (name, supply, x, y), also the sign-off's list of power sources
+The top's GDS contains the tile's layout at its eight placements. The SRAMs are the kit's fakeram_256x128, for which
+the kit has a LEF, a Liberty view and a Verilog model but no layout, so the GDS holds two empty fakeram_256x128 cells
+at the macros' positions and no shape of either SRAM. The chip takes the SRAM's LEF and Liberty from the kit.
 
 Pins
 ----
@@ -84,16 +64,19 @@ Supplies and bumps
      - bumps
    * - VDD_AO
      - the top's logic, both SRAMs, the clamps, u_tile_0 to u_tile_3
-     - the spine row and the lower row, alternating with VSS
+     - 13, in the lower row and the spine row alternating with VSS, and at the two ends of the upper row (B2_0,
+       B2_10)
    * - VDD_SW
      - u_tile_4 to u_tile_7 (the upper row)
-     - the upper row, alternating with VSS
+     - 4, in the upper row over its tiles (B2_2, B2_4, B2_6, B2_8), alternating with VSS
    * - VSS
      - everything
-     - every row, and each column alternates
+     - 16, in every row, and each column alternates
 
-The top's grid is an M8 and M9 mesh. Over the upper row it carries VDD_SW and VSS, and elsewhere VDD_AO and VSS. M8 and
-M9 carry no signals. Both supplies are at the kit's nominal 0.7 V and need no level shifters.
+The top's grid is an M8 and M9 mesh. Its M9 straps carry VDD_SW and VSS over the upper row's tiles, and VDD_AO and VSS
+elsewhere, the ends of the upper row included. M8 carries VDD_AO and VSS over the whole die, and over the upper row
+every third strap is VDD_SW. M8 and M9 carry no signals. The bump map (Hand-off, Supplies, bumps and IR drop) gives
+each bump's name, net and position. Both supplies are at the kit's nominal 0.7 V and need no level shifters.
 
 The static-drop limit is 3% per rail at 1.25 times the dense workload's power with all eight tiles decoding, each SRAM
 counted at 3 mW. At the workload's own power that is 2.4%, shared as 2.0% in the top's grid (bumps to tile and cell

@@ -543,7 +543,7 @@ tracks repeat, so that the tiles' pins keep their tracks::
    die width    = 2 x 2.16 + 2 x 32.83 + 4 x 117.07 + 3 x 4.32        = 551.23 um
    die height   = 2 x 2.16 + 2 x 59.94 + 56.97 (spine, derived below) = 181.17 um
 
-The channels carry no signal, since every tile pin faces the spine, and hold no cells. Their 4.32 um keep the tiles'
+The channels hold no cells, and no tile pin faces one, so no net needs a channel. Their 4.32 um keep the tiles'
 straps and edge pins apart and leave room for the top grid's vias, within the 12 um limit. The logic width of an end
 region is the area of its units at half density over the core's height, with 8 um at least, which the estimate of about
 4,000 instances at the west end does not exceed. The halo of 4 um around each SRAM is room for its pin escape and for
@@ -794,14 +794,27 @@ Power grid, bumps and IR drop
 
 The tile's grid has M1 and M2 rails on every row, vertical M5 straps and horizontal M6 straps. The M6 straps are the
 tile's supply pins, which the top reaches with via stacks. The top's grid is an M8 and M9 mesh with via stacks down to
-the tiles' M6 pins, the SRAMs' M4 supply stripes and its own cells' rails. Over the upper row the mesh carries VDD_SW
-and VSS, and elsewhere VDD_AO and VSS.
+the tiles' M6 pins, the SRAMs' M4 supply stripes and its own cells' rails. Over the upper row's tiles the M9 straps
+carry VDD_SW and VSS, and M8 gives every third strap to VDD_SW beside VDD_AO and VSS. Elsewhere the mesh carries VDD_AO
+and VSS, over the ends of the upper row too.
 
-Bumps sit on a 50 um grid centred on the die, eleven columns (x = 25.6 to 525.6 um) by three rows (y = 40.59, 90.59
-and 140.59 um), one row over each tile row and one over the spine. Over the upper row VDD_SW and VSS alternate, and in
-the other two rows VDD_AO and VSS alternate, offset so that each column alternates too. Each tile sits under two or
-three bumps of its own row, at least one of them its supply. The bump map is a generated file in the project and is
-also the sign-off's list of power sources.
+Bumps sit on a 50 um grid centred on the die. The grid has as many columns as whole pitches fit in the die's width
+and as many rows as fit in its height, and the space left over is split evenly between opposite edges. On the built die
+of 562.032 x 183.87 um (Physical design, Top floorplan) that gives::
+
+   columns   = floor(562.032 / 50)          = 11
+   rows      = floor(183.87 / 50)           = 3
+   first x   = (562.032 - 10 x 50) / 2      = 31.016 um
+   first y   = (183.87 - 2 x 50) / 2        = 41.935 um
+
+The columns stand at x = 31.016 to 531.016 um and the rows at y = 41.935, 91.935 and 141.935 um, one row over each
+tile row and one over the spine. Supply and VSS bumps alternate along every row and every column, with a supply bump
+in the south-west corner. A bump lands on the M9 straps under its pad, so a supply bump whose centre lies
+over the switched tiles is VDD_SW and every other one is VDD_AO. The upper row therefore has VDD_SW and VSS alternating
+over its tiles and a VDD_AO bump at each end (B2_0 and B2_10 of the map), where it stands over an end region beyond the
+tiles. The map holds 13 VDD_AO, 4 VDD_SW and 16 VSS bumps. Each tile sits under two or three bumps of its own row, at
+least one of them its supply. The bump map is a generated file in the project and is also the sign-off's list of power
+sources.
 
 The static-drop limit is 3% per rail at 1.25 times the dense workload's power with all eight tiles decoding, each SRAM
 counted at 3 mW on top of its Liberty figure. Static drop scales with power, and the drops of the two levels add::

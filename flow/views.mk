@@ -87,3 +87,39 @@ flat-timing-fails: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES)
 	awk '/^\*D_NET/ { nets++ } nets < 2' $(TILE_VIEWS_DIR)/ufd_tile_ss.spef > $(FLAT_BUILD)/fails/ufd_tile_ss.spef
 	$(call flat_session,func_ss,$(FLAT_BUILD)/fails,$(FLAT_BUILD)/fails)
 	grep FAIL $(FLAT_BUILD)/fails/func_ss.summary
+
+# hand-off folders: the views of each level with the power intent, the bump
+# map, the scan chains and the SRAM's simulation model, and a manifest of
+# every file; a missing or empty file fails
+HANDOFF_DIR := build/handoff
+TILE_HANDOFF_FILES := ufd_tile.gds ufd_tile.lef ufd_tile.v \
+	$(foreach corner,$(VIEW_CORNERS),ufd_tile_$(corner).lib ufd_tile_$(corner).spef) \
+	$(foreach mode,$(TILE_MODES),ufd_tile_$(mode).sdc) ufd_tile_chains.txt
+TOP_HANDOFF_FILES := ufd_top.gds ufd_top.v \
+	$(foreach corner,$(VIEW_CORNERS),ufd_top_$(corner).spef) \
+	$(foreach mode,$(TOP_MODES),ufd_top_$(mode).sdc) \
+	ufd_top.upf bumps.csv bumps.toml ufd_top_chains.txt fakeram_256x128.v
+
+.PHONY: handoff handoff-fails
+handoff: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES) bumps
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/ufd_tile $(HANDOFF_DIR)/ufd_top
+	cp $(TILE_VIEW_FILES) $(HANDOFF_DIR)/ufd_tile/
+	cp $(TOP_VIEW_FILES) $(HANDOFF_DIR)/ufd_top/
+	cp upf/ufd_top.upf flow/ufd_top/bumps.csv flow/ufd_top/bumps.toml sim/fakeram_256x128.v $(HANDOFF_DIR)/ufd_top/
+	cp $(TILE_BUILD)/chains.txt $(HANDOFF_DIR)/ufd_tile/ufd_tile_chains.txt
+	cp $(TOP_BUILD)/chains.txt $(HANDOFF_DIR)/ufd_top/ufd_top_chains.txt
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/ufd_tile \
+		--manifest $(HANDOFF_DIR)/ufd_tile/manifest.tsv $(TILE_HANDOFF_FILES)
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/ufd_top \
+		--manifest $(HANDOFF_DIR)/ufd_top/manifest.tsv $(TOP_HANDOFF_FILES)
+
+# the manifest refuses a folder with an empty view
+handoff-fails:
+	rm -rf $(HANDOFF_DIR)/fails
+	mkdir -p $(HANDOFF_DIR)/fails
+	cp upf/ufd_top.upf $(HANDOFF_DIR)/fails/
+	: > $(HANDOFF_DIR)/fails/ufd_top.v
+	! $(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/fails \
+		--manifest $(HANDOFF_DIR)/fails/manifest.tsv ufd_top.upf ufd_top.v > $(HANDOFF_DIR)/fails/run.log
+	grep 'FAIL .*ufd_top.v is empty' $(HANDOFF_DIR)/fails/run.log

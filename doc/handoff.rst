@@ -1,0 +1,345 @@
+Hand-off
+========
+
+longspur-ufd goes to chip integration as two levels of layout. ufd_top is the decoder with its spine, periphery, two
+SRAMs and eight placements of ufd_tile, and ufd_tile is the hardened tile. ``make handoff`` takes the views of both
+levels from their final databases and collects them in build/handoff/ufd_tile and build/handoff/ufd_top, each folder
+with a manifest. The ports and registers are specified in `the interface <interface.rst>`_, and the pins, clamps,
+clocks and constraints are described in `the integration notes <integration.rst>`_. Neither level is signed off, as
+the last section says, and the figures of the release are those of the README's table of targets and measured
+results.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - corners or modes
+   * - ufd_tile/ufd_tile.gds
+     - the routed tile with the kit's standard cells merged in
+     -
+   * - ufd_tile/ufd_tile.lef
+     - abstract of the routed tile, signal pins on M5 along the north edge, supply pins on the M6 straps,
+       obstructions on M1 to M6
+     -
+   * - ufd_tile/ufd_tile_ss.lib, ufd_tile_tt.lib, ufd_tile_ff.lib
+     - timing model of the routed tile with its extracted wires, written from the functional constraints without their
+       port drivers
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), each in func
+   * - ufd_tile/ufd_tile.v
+     - final netlist, flat, with the scan chains stitched
+     -
+   * - ufd_tile/ufd_tile_ss.spef, ufd_tile_tt.spef, ufd_tile_ff.spef
+     - extracted wires of the final layout
+     - SS, TT, FF
+   * - ufd_tile/ufd_tile_func.sdc, ufd_tile_scan_shift.sdc
+     - constraints of each mode, as the timer read them over the SS parasitics
+     - func, scan_shift
+   * - ufd_top/ufd_top.gds
+     - the routed top with the tile's GDS merged in at its eight placements and the kit's standard cells; the two SRAMs
+       are empty cells
+     -
+   * - ufd_top/ufd_top.v
+     - final netlist, flat, with u_tile_0 to u_tile_7 as ufd_tile instances and the SRAMs as fakeram_256x128 instances
+       (``\u_rbuf/u_macro`` and ``\u_clog/u_macro``)
+     -
+   * - ufd_top/ufd_top_ss.spef, ufd_top_tt.spef, ufd_top_ff.spef
+     - extracted wires of the top's own nets
+     - SS, TT, FF
+   * - ufd_top/ufd_top_func.sdc, ufd_top_func_swoff.sdc, ufd_top_scan_shift.sdc, ufd_top_mbist.sdc
+     - constraints of each mode, as the timer read them over the SS parasitics
+     - func, func_swoff, scan_shift, mbist
+   * - ufd_top/ufd_top.upf
+     - the power intent, PD_AO and PD_SW with the clamps' isolation strategies
+     - power states all_on and switched_off
+   * - ufd_top/bumps.csv
+     - the bump map, one bump a line
+     -
+   * - ufd_top/bumps.toml
+     - the M9 feed points of each bump, which the sign-off reads as its supply sources
+     -
+   * - ufd_tile/ufd_tile_chains.txt, ufd_top/ufd_top_chains.txt
+     - the scan chains of each level, one line a chain with its pins, clock, length and flip-flops in shift order
+     -
+   * - ufd_top/fakeram_256x128.v
+     - the project's simulation model of the SRAM macro
+     -
+   * - manifest.tsv, in each folder
+     - name, size in bytes, SHA-256 and commit of every other file of the folder
+     -
+
+The SRAMs are the kit's fakeram_256x128, which has a LEF, a Liberty view at the typical corner only and a Verilog
+model, but no layout. The top's GDS is written with that cell allowed to be empty, so it holds two instances of an
+empty fakeram_256x128 cell at the macros' positions and no shape of either SRAM. The chip takes the SRAM's LEF and
+Liberty from the kit. Simulation of the netlists needs the project's own model of the macro, which the folder holds, because the kit's
+model does not serve (Periphery, SRAM model).
+
+No LEF or Liberty of ufd_top is written. The top is handed over as layout, netlist, parasitics and constraints. It is
+timed either through the tile's Liberty views or flat, with the tile's netlist and SPEF. The top's SPEF holds the top's
+own nets alone, so a flat timing run reads the tile's SPEF of the same corner under each of the instance paths
+u_tile_0 to u_tile_7, as the project's flat timing check does (Project checks, Flat timing). The kit has one set of
+extraction rules, so the three SPEF files of a level carry the same resistances and capacitances to within rounding,
+and the corners differ in the cells' Liberty views alone.
+
+Each SDC is the committed constraint file of the mode, read over the SS parasitics of the final layout and written
+back. The procedure that counts port delays from the mean clock arrival is resolved in the written file, where each port
+delay names the clock pin of a reference register with ``-reference_pin``, so the file sources nothing. Its times
+are in picoseconds. The GDS is at drawn size, with a database unit of 0.25 nm, and the LEF at 1,000 units a micron.
+
+Manifest
+--------
+
+Each folder has a manifest.tsv with one line for each file: its name, its size in bytes, its SHA-256 and the commit of
+the checkout that ran ``make handoff``. A commit that ends in ``-modified`` means that tracked files differed from
+that commit, and such a folder is no release. ``make handoff`` first requires the committed bump map to equal the one
+that the floorplan gives (``make bumps``), and it fails when a view is missing or empty. ``make handoff-fails`` shows
+the manifest refusing a folder with an empty netlist.
+
+Supplies, bumps and IR drop
+---------------------------
+
+VDD_AO and VDD_SW are both at the kit's nominal 0.7 V and share VSS. The UPF's power states are all_on and
+switched_off, in which VDD_SW alone is off. What each supply feeds, and how the static-drop limit is shared between the
+top's grid and the tiles, are given in Integration notes, Supplies and bumps.
+
+bumps.csv lists 33 bumps on a 50 um grid centred on the die, 11 columns at x = 31.016 to 531.016 um by 3 rows at
+y = 41.935 um (over the lower row of tiles), 91.935 um (over the spine) and 141.935 um (over the upper row), each with
+a 24 um pad. A bump is named B<row>_<column>, with row 0 in the south and column 0 in the west. Supply and VSS bumps
+alternate along every row and every column. A supply bump over the upper row is VDD_SW, except the two at its ends
+(B2_0 and B2_10), which stand over the SRAM end regions and are VDD_AO. Each line gives the bump's net, centre, pad,
+the number of M9 feed points under its pad and the reach of its landing, which is half the pad. B2_10 alone has no
+strap of its net under its pad, and its landing must reach the strap 13.14 um from its centre.
+
+The drops below are static, at the dense workload's own power, with each SRAM counted at 3 mW. The top's figures come
+from run top-4 and the tile's from run tile-4 and ``make check-ir-split``, all on the layouts of commit 9ef790c
+(Whole sign-off of ufd_top, Whole sign-off of ufd_tile, and the README's table of targets and measured results). The
+tile's VDD drop adds to the top's VDD_AO and VDD_SW drops, and its VSS drop to the top's VSS drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - M9 feed points
+     - drop in the top's grid
+     - drop inside a tile
+   * - VDD_AO
+     - 13
+     - 58
+     - 1.19%
+     - 0.14% (the tile's VDD, tiles 0 to 3)
+   * - VDD_SW
+     - 4
+     - 30
+     - 1.52%
+     - 0.14% (the tile's VDD, tiles 4 to 7)
+   * - VSS
+     - 16
+     - 93
+     - 1.19%
+     - 0.20%
+
+The largest sum is on VDD_SW, 1.66% at the workload's power and 2.07% at 1.25 times that power, against the
+specification's 3% (Project checks, Results). Where a later run changes these figures, the README's table gives the current ones.
+
+Switching VDD_SW
+----------------
+
+The board and software switch the upper row together, in the order of the table in Integration notes, Power-up and
+power-down, whose register steps are specified in Interface, Switched row. VDD_AO must stay on whenever the block is used. VDD_SW
+may change only while POWER reads 0, with the row clock off, the row's reset held and the clamps closed, which is the
+state after a core reset and after the last register step of a power-down.
+
+The clamps and their enables are described in Integration notes, Clamps. In the UPF, strategy iso_sw_N names
+``u_power/clamp_enable[N-4]`` as the isolation signal of u_tile_N, with clamp value 0, the enable low to isolate and
+the clamps in the parent domain. The strategies describe clamps that are already in the netlist and must not be
+implemented again. In the flat final netlist an enable is no longer a pin but the net that flattening named after the
+parent's net, and the project's UPF check records that net and its driving cell for each enable (Project checks, Power
+intent).
+
+Scan chains
+-----------
+
+Chain n runs from scan_in[n] to scan_out[n], and both pins are timed against the clock of the chain. How the chains
+are shifted, with VDD_SW on and off, is described in Integration notes, Scan chains, and their constraints in
+Integration notes, Constraints per mode. Every scan flip-flop has an inverted output only, so a chain of odd length
+returns its pattern inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - contents
+     - length
+     - clock
+     - domain
+     - pattern at scan_out
+   * - 0, 2, 4, 6
+     - chain 0 of u_tile_0 to u_tile_3
+     - 1,728
+     - clk
+     - PD_AO
+     - as shifted in
+   * - 1, 3, 5, 7
+     - chain 1 of u_tile_0 to u_tile_3
+     - 1,729
+     - clk
+     - PD_AO
+     - inverted
+   * - 8, 10, 12, 14
+     - chain 0 of u_tile_4 to u_tile_7, out through the clamps
+     - 1,728
+     - clk through the row clock gate
+     - PD_SW
+     - as shifted in
+   * - 9, 11, 13, 15
+     - chain 1 of u_tile_4 to u_tile_7, out through the clamps
+     - 1,729
+     - clk through the row clock gate
+     - PD_SW
+     - inverted
+   * - 16, 17
+     - the top's clk logic
+     - 3,903 each
+     - clk
+     - PD_AO
+     - inverted
+   * - 18
+     - the top's hclk logic
+     - 72
+     - hclk
+     - PD_AO
+     - as shifted in
+   * - 19
+     - the top's tck logic
+     - 48
+     - tck
+     - PD_AO
+     - as shifted in
+
+The lengths are those of the chain lists that placement writes, build/ufd_tile/chains.txt and
+build/ufd_top/chains.txt. Each line of a list gives the scan input, the scan output, the clock, the length and the
+flip-flops from scan input to scan output. Tile chain i of u_tile_k is top chain 2k + i. The chain lists are not part of
+the hand-off folders.
+
+Test access port and memory BIST
+--------------------------------
+
+The TAP's instructions and registers are specified in Interface, Test access port, and the conditions, order and
+length of a BIST run in Interface, Memory BIST and in Periphery, Memory BIST. The procedure below tests both SRAMs. It
+is the one that ``make check-bist`` runs on the final netlists (Project checks, Memory test).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - port
+     - action
+     - expected
+   * - 1
+     - syndrome, correction
+     - stop the syndrome stream and let every record leave
+     - STATUS.IDLE 1 and STATUS.COUNT 0
+   * - 2
+     - AHB
+     - write BIST_CTRL = 0x1 (CORE_ENABLE)
+     - BIST_CTRL reads 0x1
+   * - 3
+     - TAP
+     - Test-Logic-Reset, instruction 0x2 (MBIST_CTRL), shift 0x7 (START, SELECT_RBUF and SELECT_CLOG)
+     -
+   * - 4
+     - TAP
+     - instruction 0x3 (MBIST_STATUS), shift its 8 bits until done (bit 1) reads 1
+     - busy (bit 0) is 1 for 5,650 clk cycles
+   * - 5
+     - TAP
+     - the last status shifted out
+     - 0x16: done, pass rbuf and pass clog at 1, busy and both fail bits at 0
+   * - 6
+     - AHB
+     - read STATUS
+     - BIST_BUSY 0, BIST_PASS 1, BIST_FAIL 0
+   * - 7
+     - TAP
+     - shift MBIST_CTRL = 0x0 before a further run
+     -
+
+A fail bit at 1 marks a mismatch in that SRAM. STATUS.BIST_FAIL is then 1 and BIST_PASS 0.
+
+Resets
+------
+
+Each clock domain has its own reset and can be reset alone. What each reset does, when it takes hold and the first
+transfer after it are specified in the sections that the table names, together with what the chip must do at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - specified in
+   * - rst_n
+     - clk: the tiles, the core, the register file, the BIST engine and the power control
+     - Interface, Resets
+   * - hresetn
+     - hclk: the AHB slave and the interrupt synchronizer
+     - Interface, Resets, and Periphery, Resets and the first transfer after them
+   * - trst_n, or five tck cycles with tms at 1
+     - tck: the TAP controller, its instruction register and MBIST_CTRL
+     - Interface, Resets, and Integration notes, Clocks
+   * - POWER bits 0 and 1
+     - the gated row clock: u_tile_4 to u_tile_7
+     - Interface, Switched row, and Periphery, Power control and clamps
+
+Sign-off
+--------
+
+The last whole sign-off runs, tile-4 and top-4 on the layouts of commit 9ef790c, give SIGNOFF OPEN at both levels
+(Whole sign-off of ufd_tile, Whole sign-off of ufd_top). The table lists what they and the project's checks covered and
+what they left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - checked
+     - not checked, or an estimate
+   * - timing
+     - every mode of each level, setup and hold at SS, TT and FF, with extracted wires and 5% derate; the top flat
+       across the hierarchy at SS and FF
+     - The slow and fast corners share one set of wire resistances and capacitances, since the kit has one set of
+       extraction rules. The SRAM paths rest on the typical-only view with 10% derate and are estimates. The sign-off
+       times the top through the tile's Liberty views, and the flat check through its netlist and SPEF.
+   * - power and IR
+     - power of the dense workload at TT from the final netlists, and the static drop of each rail fed from the bump
+       map
+     - Each SRAM is counted at the specification's 3 mW beside its Liberty figure, so the SRAMs' power and their share
+       of the drop are estimates. No dynamic drop or electromigration is analysed.
+   * - DRC
+     - the GDS against the database, and the flow's deck on the windows that the command draws: 36 of the tile's 84
+       windows and 217 of the top's 1,083
+     - The other windows were not checked. Markers in the rules that stock ASAP7 blocks also break (11 rules at the
+       tile, 16 at the top) are counted and not judged.
+   * - LVS
+     - the metal and vias of the GDS traced to every pin and port, with opens, shorts and well taps
+     - No device is extracted, since the kit has no LVS deck. The SRAMs are black boxes taken as their LEF pins, and at
+       the top each tile is traced to its pins and checked at its own level.
+   * - antennas
+     -
+     - Not judged, since the kit has no antenna rules.
+   * - equivalence
+     - the final netlists against the RTL with scan held off, every register of the top proved
+     - The tile's register item is open as a fault of the command, with ``make equiv-tile-final`` standing in. The scan
+       paths are covered by the scan shift simulation.
+   * - project checks
+     - power intent, SLVT share, clock windows, reset state, d = 9 with the row off, BIST, scan shift, flat timing and
+       the IR split, all passing (Project checks, Results)
+     -
+
+signoff/pending holds one row, ``ufd_tile:rtl:registers``, the open register item above. The other open points and
+known limits, among them the mutant survivors and the backpressure run's fill with ENABLE clear, are listed in the
+README.
