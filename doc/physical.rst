@@ -156,7 +156,7 @@ lies inside one clock but the one on the scan inputs in the functional modes, wh
      - with scan_en held low every scan flip-flop takes D. The kit's SDFH selects SI only while SE is high, and every SE
        pin of the design is driven from scan_en through buffers alone, so no register loads a scan input in these modes.
        Hold stays checked.
-   * - set_case_analysis 0 on the clamp cells' enable pins (u_clamp/*/B)
+   * - set_case_analysis 0 on the clamp cells' enable pins (``u_clamp/*/B``)
      - func_swoff
      - with VDD_SW off the clamp enable rests at zero, so the outputs of tiles 4 to 7 reach the always-on logic as
        constant zero
@@ -297,7 +297,8 @@ sites (0.054 um) and the M5 tracks (0.048 um) repeat, so that the tiles' pins ke
    die width     = 2 x 2.16 + 2 x 32.83 + 4 x 119.718 + 3 x 4.32            = 562.03 um
    die height    = 2 x 2.16 + 2 x 61.29 + 56.97                             = 183.87 um
 
-The channels hold no cells (placement blockages) and carry no signal, since every tile pin faces the spine; their
+The channels hold no cells (placement blockages). No tile pin faces a channel, but the router may take the top's
+wires through one, since no routing blockage is set there (the routed top-4 has wires of M2 to M7 in them). Their
 4.32 um keep the tiles' straps and edge pins apart and leave room for the grid's vias, within the 12 um limit. The logic
 of an end region is the cell area of its units (the ingress, register file, TAP, BIST engine and round-buffer collar in
 the west, the egress and correction-log collar in the east) at half density over the core's height, with 8 um at least,
@@ -564,12 +565,13 @@ The congestion lies between slots 2 and 3 of the spine, where the plan's count o
 .. figure:: figures/ufd_tile_place.png
 
    Placed ufd_tile, 119.7 x 61.3 um, pin edge at the top: the four halo banks in their strips along the edges and the
-   vertex array between them. Run of the flow on the RTL beside commit 699f96e, WINDOW 4.
+   vertex array between them. Placement of the layout of commit ffc008d (``make images``).
 
 .. figure:: figures/ufd_top_place.png
 
    Placed ufd_top, 562.0 x 183.9 um: the lower row at R0 and the upper row at MX facing the spine, u_rbuf in the west
-   end and u_clog in the east end, and the merge arbiter's cells at the spine's centre. Same run.
+   end and u_clog in the east end, and the merge arbiter's cells at the spine's centre. Placement of the layout of
+   commit ffc008d.
 
 Results of the routed layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -583,3 +585,30 @@ Results of the routed layouts
   VDD_AO and VSS 1.19%), with the bumps of flow/ufd_top/bumps.csv as the sources.
 - One VDD_AO bump over the east end (B2_10) finds its strap 13.1 um from its centre, just past its pad.
 - The equivalence proof of the routed tile takes seconds; it needs the reset (rst_n).
+
+``make images`` draws the routed layouts below from each level's final DEF with KLayout (flow/picture.py). Standard
+cells are filled in the colour of their unit, found by instance name, and the tiles and SRAMs are drawn as outlines
+with their signal pins. The whole-level pictures draw the signal wires under the cells, and the close views draw each
+routing layer in its own colour over the dimmed cells. Filler, decap and tap cells are left out, and each legend names
+the colours.
+
+.. figure:: figures/ufd_tile_final.png
+
+   Routed ufd_tile, 119.7 x 61.3 um, pin edge at the top: the vertex array, the four halo banks in their strips along
+   the edges (outlined), and the signal pins on M5. Layout of commit ffc008d.
+
+.. figure:: figures/ufd_tile_pins.png
+
+   The north-west corner of the routed ufd_tile (x 0 to 14 um, y 54 to 62 um): the signal pins on M5 at the edge,
+   reached from the core on M5 over the halo_w and halo_n strips. Layout of commit ffc008d.
+
+.. figure:: figures/ufd_top_final.png
+
+   Routed ufd_top, 562.0 x 183.9 um: the tiles and SRAMs with their signal pins facing the spine, the channels
+   between the tiles (hatched), and the top's cells by unit, with the merge arbiter at the spine's centre. Layout of
+   commit ffc008d.
+
+.. figure:: figures/ufd_top_spine.png
+
+   The spine under the channel between u_tile_6 and u_tile_7 (x 149 to 165 um, y 113.5 to 123 um): the upper row's
+   signal pins on M5, and the spine's wires on M2 to M7 over its cells. Layout of commit ffc008d.

@@ -154,9 +154,18 @@ equiv-tile-final: $(TILE_BUILD)/final.odb
 equiv-top: $(TOP_BUILD)/place.odb
 	$(call run_equivalence,ufd_top,$(TOP_BUILD)/place.v,$(TOP_BUILD)/synth/stages,$(TOP_BUILD)/equivalence,clk hclk tck,rst_n hresetn trst_n,ufd_tile,$(TILE_BUILD)/ufd_tile_ss.lib $(KIT_NLDM)/fakeram_256x128.lib,$(RTL_FILES))
 
-# pictures of the final levels for the documents
-images: $(TILE_BUILD)/final.def $(TOP_BUILD)/final.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_BUILD)/final.def PICTURE_OUT=doc/figures/ufd_tile_final.png \
-		PICTURE_RESOLUTION=0.06 openroad -exit flow/picture.tcl > $(TILE_BUILD)/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_LEFS=$(TILE_BUILD)/ufd_tile.lef \
-		PICTURE_OUT=doc/figures/ufd_top_final.png PICTURE_RESOLUTION=0.4 openroad -exit flow/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+# pictures of the placed and final levels for the documents, each final one
+# with a view of its pin edge
+images: $(TILE_BUILD)/place.def $(TILE_BUILD)/final.def $(TILE_BUILD)/ufd_tile.lef $(TOP_BUILD)/place.def $(TOP_BUILD)/final.def
+	$(PYTHON) flow/picture.py --def $(TILE_BUILD)/place.def --placed --out doc/figures/ufd_tile_place.png \
+		> $(TILE_BUILD)/picture_place.log 2>&1
+	$(PYTHON) flow/picture.py --def $(TOP_BUILD)/place.def --placed --lef $(TILE_BUILD)/ufd_tile.lef \
+		--out doc/figures/ufd_top_place.png > $(TOP_BUILD)/picture_place.log 2>&1
+	$(PYTHON) flow/picture.py --def $(TILE_BUILD)/final.def --out doc/figures/ufd_tile_final.png \
+		> $(TILE_BUILD)/picture.log 2>&1
+	$(PYTHON) flow/picture.py --def $(TILE_BUILD)/final.def --out doc/figures/ufd_tile_pins.png \
+		--detail --area 0 54 14 62 >> $(TILE_BUILD)/picture.log 2>&1
+	$(PYTHON) flow/picture.py --def $(TOP_BUILD)/final.def --lef $(TILE_BUILD)/ufd_tile.lef \
+		--out doc/figures/ufd_top_final.png > $(TOP_BUILD)/picture.log 2>&1
+	$(PYTHON) flow/picture.py --def $(TOP_BUILD)/final.def --lef $(TILE_BUILD)/ufd_tile.lef \
+		--out doc/figures/ufd_top_spine.png --detail --area 149 113.5 165 123 >> $(TOP_BUILD)/picture.log 2>&1
