@@ -52,13 +52,14 @@ ci-flow:
 	$(MAKE) place-tile equiv-tile check-floorplan check-floorplan-fails early-tile early-top
 	$(MAKE) check-xprop check-xprop-fails check-slvt-fails check-ir-split-fails check-clocks-fails
 
-# every level from its sources to GDS, the whole sign-off of each level, and
-# the project's own checks; outside CI, and a failure stops none of the rest
+# every level from its sources to GDS, the whole sign-off of each level with
+# its figures written to runs/signoff.csv, and the project's own checks;
+# outside CI, and a failure stops none of the rest
 signoff:
 	$(MAKE) final-tile abstract-tile final-top views
 	status=0; \
-	signoff run signoff/ufd_tile.toml || status=1; \
-	signoff run signoff/ufd_top.toml || status=1; \
+	signoff run signoff/ufd_tile.toml --record || status=1; \
+	signoff run signoff/ufd_top.toml --record || status=1; \
 	$(MAKE) -k equiv-tile-final check-floorplan check-floorplan-fails checks checks-fail flat-timing flat-timing-fails \
 		|| status=1; \
 	exit $$status

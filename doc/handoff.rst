@@ -93,8 +93,9 @@ Manifest
 --------
 
 Each folder has a manifest.tsv with one line for each file: its name, its size in bytes, its SHA-256 and the commit of
-the checkout that ran ``make handoff``. A commit that ends in ``-modified`` means that tracked files differed from
-that commit, and such a folder is no release. ``make handoff`` first requires the committed bump map to equal the one
+the checkout that ran ``make handoff``. A commit that ends in ``-modified`` means that tracked files outside runs/
+differed from that commit, and such a folder is no release. The run records in runs/ build nothing, and ``make
+signoff`` writes its figures there. ``make handoff`` first requires the committed bump map to equal the one
 that the floorplan gives (``make bumps``), and it fails when a view is missing or empty. ``make handoff-fails`` shows
 the manifest refusing a folder with an empty netlist.
 

@@ -69,3 +69,39 @@ The tile's own clock tree, measured by ``make check-clocks``, has 287.6 ps of me
 SS (145.9 ps and 24.8 ps at FF), and every port register lies within 29.2 ps of the mean, inside the 55.6 ps window.
 The DRC deck ran on 36 of the tile's 84 windows, which the command draws; the other windows were not checked. 19,073
 markers lie in 11 rules that stock blocks also break, which the command does not judge.
+
+The rtl item
+------------
+
+The whole run on the layout of 9ef790c reports, and the check's folder (build/signoff/ufd_tile/rtl) holds::
+
+   OPEN  rtl          4 of 5 items passed
+           fail registers: 1 of 3312 registers' next states differ from the RTL: east_boundary
+   points.txt:   differs registers east_boundary
+   abc.log:      ABC command line "&r abc.aig; &st; &fraig -x -C 100; &sat -a -z -C 100; &w abc.rest.aig; &put;
+                 write_cex abc.cases"
+   abc.cases:    # DONE
+
+The check prints no register bit, no start state and no next states. Its counterexample file holds no case, and the
+miter that its proof leaves (abc.rest.aig, 1,468 inputs and 116 outputs) has every output at the constant 0. So no
+single state could be taken from it.
+
+Every start state was simulated instead. In the final netlist the next state of the sixteen east_boundary flip-flops
+depends on seven flip-flops, tile_index[2:0] and distance[3:0], and on rst_n (traced through the netlist from their
+D pins). ``make check-register-states`` forces each of the 128 values of these seven registers into the RTL loader and
+into the netlist's flip-flops, through their QN pins, with rst_n low and high, and compares the RTL's next state with
+the D pins: all 256 start states give the same next state. Its twin, with two of the netlist's bits swapped, fails on
+10 of them.
+
+One cause was tried. Six pairs of the sixteen flags have the same next state for every tile index and distance (bits
+1 and 5, 2 and 6, 4 and 8, 7 and 11, 9 and 13, 10 and 14), synthesis drives two of the pairs from one gate, and a
+register-paired run of the equivalence checker listed east_boundary flip-flops as merged with one another
+(tools/log_excerpts.rst). A loader that registered the four row terms and the four column terms instead, with each
+flag the AND of its two, has no such twins. Its tile passed 27 checks in a whole run and reported::
+
+   fail registers: 1 of 3321 registers' next states differ from the RTL: u_loader.column_east
+
+column_east[c] is ``{tile_x, c} + 2 == distance`` and has no twin. A simulation of all 128 values of its sources gave
+the RTL's next state in the netlist as well. The report followed the comparison with the distance to the new register,
+and no netlist fault was found, so the change was taken back and the RTL stays as frozen at 512d5e8. The item stays in
+signoff/pending with a reason that starts with 'tool:', and ``make check-register-states`` stands in for it.

@@ -12,7 +12,8 @@ def commit_of(root):
     head = subprocess.run(["git", "-C", root, "rev-parse", "HEAD"], capture_output=True, text=True)
     if head.returncode != 0:
         return None
-    state = subprocess.run(["git", "-C", root, "status", "--porcelain", "--untracked-files=no"],
+    # The sign-off writes its figures into runs/, which builds nothing.
+    state = subprocess.run(["git", "-C", root, "status", "--porcelain", "--untracked-files=no", "--", ".", ":!runs"],
                            capture_output=True, text=True)
     dirty = state.returncode != 0 or state.stdout.strip() != ""
     return head.stdout.strip() + ("-modified" if dirty else "")
