@@ -233,8 +233,8 @@ Bad inputs
 Results
 -------
 
-Run on the final layouts of commit 9ef790c (``make checks checks-fail``, ``make flat-timing flat-timing-fails``). The
-IR split reads the whole sign-off reports of both levels from the same commit.
+Run by ``make signoff`` on clean checkouts of commits aa5eabe and 1d8a451, on the final layouts that both build, with
+the IR split reading the whole sign-off reports of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -242,12 +242,13 @@ IR split reads the whole sign-off reports of both levels from the same commit.
    * - check
      - result
    * - check-upf
-     - passed: 2 domains, 2 power states, 1,400 clamp cells on the 4 x 350 outputs of the switched row
+     - passed on the synthesized and the final netlist: 2 domains, 2 power states, 4 strategies of 350 clamp cells each,
+       each clamp enabled by its strategy's signal
    * - check-slvt
-     - passed: 0.00% of 30,692 cells in the tile and of 57,610 in the top
+     - passed: 0.00% in both levels
    * - check-clocks
-     - passed: tile 44.8 ps of skew at SS and 24.8 ps at FF, worst port register 29.2 ps from the mean; top clk 47.4 ps
-       at SS with its tiles' registers, worst port register 22.1 ps from the mean
+     - passed: tile 44.8 ps of skew at SS and 24.8 ps at FF, worst port register 29.2 ps from the mean; top clk 47.5 ps
+       at SS with its tiles' registers (598.6 ps mean insertion), worst port register 28.0 ps from the mean
    * - check-xprop
      - passed: 854 clk cycles, no unknown control output
    * - check-swoff
@@ -256,7 +257,13 @@ IR split reads the whole sign-off reports of both levels from the same commit.
      - passed on both SRAMs; the stuck-cell model fails u_rbuf alone
    * - check-scan
      - passed: 20 chains with the row on, 12 chains and 8 clamped with it off
+   * - check-register-states
+     - passed: east_boundary takes the RTL's next state in all 256 start states
    * - flat-timing
-     - passed in all four modes at SS and FF (runs/flat_timing.rst)
+     - passed in all four modes at SS and FF, worst setup +20.6 ps and hold +8.1 ps (runs/flat_timing.rst)
    * - check-ir-split
      - passed: worst sum 1.66% on VDD_SW (top 1.52%, tile 0.14%), 2.07% at 1.25 times the power
+   * - bench-stall
+     - passed on the RTL of 5eb179c (runs/bench_stall.rst)
+
+Every twin failed as the table of bad inputs says.

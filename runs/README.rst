@@ -16,6 +16,7 @@ named, with the sign-off's own extraction. Setup is the worst over the modes at 
      - overflow
      - router DRC
      - cells
+     - area (um2)
    * - tile-1
      - route
      - +14.0
@@ -24,6 +25,7 @@ named, with the sign-off's own extraction. Setup is the worst over the modes at 
      - 0
      - 0
      - 29,426 placed, 28,507 synthesized
+     - not kept
    * - top-1
      - route
      - +35.1
@@ -32,6 +34,7 @@ named, with the sign-off's own extraction. Setup is the worst over the modes at 
      - 0
      - 0
      - 48,216 placed, 32,428 synthesized
+     - not kept
 
    * - tile-2, ec1fe3b
      - sign-off, FAIL
@@ -41,6 +44,7 @@ named, with the sign-off's own extraction. Setup is the worst over the modes at 
      - 0
      - 0
      - 28,507 synthesized
+     - not kept
    * - tile-3, 711e4ac
      - sign-off, FAIL
      - +8.1
@@ -49,6 +53,7 @@ named, with the sign-off's own extraction. Setup is the worst over the modes at 
      - 0
      - 0
      - 28,507 synthesized
+     - not kept
    * - top-2, 711e4ac
      - sign-off, FAIL
      - -1927 (scan_shift), +54.9 (func)
@@ -57,6 +62,7 @@ named, with the sign-off's own extraction. Setup is the worst over the modes at 
      - 0
      - 0
      - 31,712 synthesized
+     - not kept
    * - top-3, 8115005
      - sign-off, stopped after ir
      - passed, figure not kept
@@ -65,6 +71,7 @@ named, with the sign-off's own extraction. Setup is the worst over the modes at 
      - 0
      - 0
      - 60,435 placed
+     - not kept
    * - tile-4, 9ef790c
      - sign-off, OPEN
      - +8.1
@@ -73,6 +80,7 @@ named, with the sign-off's own extraction. Setup is the worst over the modes at 
      - 0
      - 0
      - 30,692 placed, 28,507 synthesized
+     - 7,338 die, 3,788 cells
    * - top-4, 9ef790c
      - sign-off, OPEN
      - +62.4
@@ -81,8 +89,46 @@ named, with the sign-off's own extraction. Setup is the worst over the modes at 
      - 0
      - 0
      - 57,610 placed, 31,753 synthesized
+     - 103,341 die, 7,638 cells
+   * - tile-5, aa5eabe
+     - sign-off, OPEN
+     - +8.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 30,692 placed, 28,507 synthesized
+     - 7,338 die, 3,788 cells
+   * - top-5, aa5eabe
+     - sign-off, FAIL (record)
+     - +70.0
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 58,447 placed, 31,753 synthesized
+     - 103,341 die, 7,651 cells
+   * - tile-6, 1d8a451
+     - sign-off, OPEN
+     - +8.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 30,692 placed, 28,507 synthesized
+     - 7,338 die, 3,788 cells
+   * - top-6, 1d8a451
+     - sign-off, OPEN
+     - +70.0
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 58,447 placed, 31,753 synthesized
+     - 103,341 die, 7,651 cells
 
 Records of the runs that decided something: `the window depth <window.rst>`_, `the spine height <spine.rst>`_, `the
 mutant draws <mutants.rst>`_, `the whole sign-off of ufd_tile <signoff_tile.rst>`_, `the whole sign-off of ufd_top
-<signoff_top.rst>`_ and `flat timing across the hierarchy <flat_timing.rst>`_. The figures of the last sign-off run
-of each level are in signoff.csv, which the command writes with ``--record``.
+<signoff_top.rst>`_, `flat timing across the hierarchy <flat_timing.rst>`_, `the cells that the top's layout adds
+<top_cells.rst>`_, `the full queue while decoding <bench_stall.rst>`_ and `the release run <release.rst>`_. The
+figures of the last sign-off run of each level are in signoff.csv, which the command writes with ``--record``.

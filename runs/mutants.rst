@@ -92,3 +92,13 @@ u_ctrl.answer_load stuck at 1. None of the new cases reaches them, and both bars
 The pending row ufd_top:mutants was removed with these tests (commit 512d5e8). The bench itself passes on the
 RTL at both levels (``--only lock,design,bench``, 22.1 s for the twelve runs at the top and 22.3 s at the tile), and
 coverage stays at 98.6% of lines and 95.9% of branches at the top and at 98.8% and 97.8% at the tile.
+
+Third draw
+----------
+
+The RTL is unchanged, so the draw is the same. A loader variant that was tried for the rtl item (runs/signoff_tile.rst)
+left one new survivor at the top, its row term of u_tile_2 stuck at 0, because no case placed an event on the east
+boundary of tiles 2 and 3 (d = 7 and 9 in row 0). The case edge_sweep now also puts lone events on the east boundary
+at d = 9 and 7 in every row (commit 5eb179c); the variant was taken back, and the test stays. The whole runs tile-5 and
+top-5 (aa5eabe) and tile-6 and top-6 (1d8a451) give the same figures as the second draw: 28 of 30 and 17 of 20 at the
+top, 27 of 30 and 16 of 20 at the tile, with the survivors listed above.

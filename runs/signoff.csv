@@ -13,16 +13,16 @@ ufd_tile,synth_cells,28507
 ufd_tile,timed_endpoints,14304
 ufd_tile,wire_length_um,205386
 ufd_top,bench_round_cycles,508
-ufd_top,cell_area_um2,7638.33
+ufd_top,cell_area_um2,7650.64
 ufd_top,core_area_um2,100137
 ufd_top,die_area_um2,103341
 ufd_top,excepted_endpoints,7764
 ufd_top,exceptions,22
-ufd_top,hold_slack_ns,0.008133
+ufd_top,hold_slack_ns,0.011567
 ufd_top,max_delays_ns,1.1111
 ufd_top,period_ns,1.1111
-ufd_top,power_mw,53.3024
-ufd_top,setup_slack_ns,0.06238
+ufd_top,power_mw,53.443
+ufd_top,setup_slack_ns,0.069987
 ufd_top,synth_cells,31753
 ufd_top,timed_endpoints,73534
-ufd_top,wire_length_um,746767
+ufd_top,wire_length_um,776610

@@ -105,3 +105,8 @@ column_east[c] is ``{tile_x, c} + 2 == distance`` and has no twin. A simulation 
 the RTL's next state in the netlist as well. The report followed the comparison with the distance to the new register,
 and no netlist fault was found, so the change was taken back and the RTL stays as frozen at 512d5e8. The item stays in
 signoff/pending with a reason that starts with 'tool:', and ``make check-register-states`` stands in for it.
+
+The tile's layout inputs have not changed since 9ef790c, and runs tile-5 (aa5eabe) and tile-6 (1d8a451), each from a
+clean checkout, rebuilt the same tile with the same figures: SIGNOFF OPEN with only this item open, setup +8.1 ps,
+hold +7.0 ps, 7,337.5 um2 of die against the goal of 7,410 um2. ``signoff run --release`` on tile-6 fails this item
+alone, as it must while the item is open (runs/release.rst).

@@ -1,0 +1,66 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 1d8a451. A fresh clone of it, with an empty build folder, ran ``make signoff`` and then ``make
+handoff`` on 15 cores. The layout stages ran with 8 threads (``FLOW_THREADS``), the four-state runs with 4, and the
+sign-off command with its own. For the first 13 minutes CI (``.ci/run``) ran beside it on a second clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make signoff``: both levels to GDS and views, the whole sign-off of each, the project's checks
+     - 53 min 38 s
+     - exit 0; ufd_tile SIGNOFF OPEN (25 passed, rtl open), ufd_top SIGNOFF OPEN (27 passed, levels open); every
+       project check passed and every failing twin failed (5 of 5 runs that must fail, and the twins' greps)
+   * - ``make handoff``
+     - 3 s
+     - 14 files in build/handoff/ufd_tile and 16 in build/handoff/ufd_top, each folder with its manifest, commit
+       1d8a451 unmodified
+
+Both verdicts are open for the one reason that README gives: the tile's rtl item, which stands in signoff/pending as
+a fault of the command, and the top's levels item, which follows it. The record item is not applicable because the
+run writes its figures (runs/signoff.csv). The lock item is not applicable in a clone outside the project's folder,
+where the locked files cannot be compared; ``make lock`` in the project's folder passes.
+
+Against the figures before it
+-----------------------------
+
+README's table was first filled from runs tile-5 and top-5, ``make signoff`` on a clean clone of aa5eabe, whose layout
+inputs are those of 1d8a451. Every figure of the table is the same in the release run: setup and hold of both levels,
+cells, areas, power, static drop, clock skew, flat timing, mutants, coverage and the project's checks. The hand-off
+files of the two runs are equal byte for byte (the manifests' sizes and SHA-256 agree for all 28 files), and the final
+DEF files equal those of the working build from which the pictures were drawn.
+
+The only differences are in the sign-off's record item. Top-5 failed it against the figures recorded from top-4
+(``wire_length_um: 7.7661e+05, recorded as 7.4677e+05``), since that make target did not yet pass ``--record``; the
+release run writes the figures instead, and runs/signoff.csv now holds them.
+
+The release bars
+----------------
+
+``signoff run --release`` at each level, on the release layouts in the same clone, one level at a time:
+
+RELEASE_BARS
+
+Results on the final netlists
+-----------------------------
+
+These are the results that chip integration receives with the views, from the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - figure
+   * - d = 9 with every switched-tile output unknown (``make check-swoff``)
+     - 16 records equal to the model, 21,799 always-on flip-flops watched, none unknown
+   * - static drop at 1.25 times the dense workload, SRAMs at 3 mW each (``make check-ir-split``)
+     - VDD_AO 1.66%, VDD_SW 2.07%, VSS 1.74%, against 3%
+   * - BIST through the TAP on both SRAMs (``make check-bist``)
+     - status 0x16, rbuf and clog pass; with one stuck cell in u_rbuf's model, u_rbuf fails and u_clog passes
+
+The SRAM figures rest on the kit's typical-only view and the specification's 3 mW per SRAM, and are estimates. The DRC
+deck ran on the windows that the command draws, 217 of 1,083 at the top and 36 of 84 at the tile.
