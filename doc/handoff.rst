@@ -115,7 +115,7 @@ the number of M9 feed points under its pad and the reach of its landing, which i
 strap of its net under its pad, and its landing must reach the strap 13.14 um from its centre.
 
 The drops below are static, at the dense workload's own power, with each SRAM counted at 3 mW. The top's figures come
-from run top-4 and the tile's from run tile-4 and ``make check-ir-split``, all on the layouts of commit 9ef790c
+from run top-6 and the tile's from run tile-6 and ``make check-ir-split``, all on the layouts of commit 1d8a451
 (Whole sign-off of ufd_top, Whole sign-off of ufd_tile, and the README's table of targets and measured results). The
 tile's VDD drop adds to the top's VDD_AO and VDD_SW drops, and its VSS drop to the top's VSS drop.
 
@@ -144,7 +144,8 @@ tile's VDD drop adds to the top's VDD_AO and VDD_SW drops, and its VSS drop to t
      - 0.20%
 
 The largest sum is on VDD_SW, 1.66% at the workload's power and 2.07% at 1.25 times that power, against the
-specification's 3% (Project checks, Results). Where a later run changes these figures, the README's table gives the current ones.
+specification's 3% (Project checks, Results). Where a later run changes these figures, the README's table gives the
+current ones.
 
 Switching VDD_SW
 ----------------
@@ -180,25 +181,25 @@ returns its pattern inverted.
      - pattern at scan_out
    * - 0, 2, 4, 6
      - chain 0 of u_tile_0 to u_tile_3
-     - 1,728
+     - 1,732
      - clk
      - PD_AO
      - as shifted in
    * - 1, 3, 5, 7
      - chain 1 of u_tile_0 to u_tile_3
-     - 1,729
+     - 1,733
      - clk
      - PD_AO
      - inverted
    * - 8, 10, 12, 14
      - chain 0 of u_tile_4 to u_tile_7, out through the clamps
-     - 1,728
+     - 1,732
      - clk through the row clock gate
      - PD_SW
      - as shifted in
    * - 9, 11, 13, 15
      - chain 1 of u_tile_4 to u_tile_7, out through the clamps
-     - 1,729
+     - 1,733
      - clk through the row clock gate
      - PD_SW
      - inverted
@@ -299,7 +300,7 @@ transfer after it are specified in the sections that the table names, together w
 Sign-off
 --------
 
-The last whole sign-off runs, tile-4 and top-4 on the layouts of commit 9ef790c, give SIGNOFF OPEN at both levels
+The release's whole sign-off runs, tile-6 and top-6 on the layouts of commit 1d8a451, give SIGNOFF OPEN at both levels
 (Whole sign-off of ufd_tile, Whole sign-off of ufd_top). The table lists what they and the project's checks covered and
 what they left out.
 

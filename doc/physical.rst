@@ -65,7 +65,7 @@ Times are in picoseconds and capacitances in femtofarads, the kit's units. Every
 hold uncertainty on every clock, derates of 5% early and late on cells and nets, and 10% on the SRAM, whose Liberty
 view is typical only. Every port of the top is driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF, clocks and resets
 included. Port delays count from the mean clock arrival at the registers (``at_mean_arrival`` of the sign-off's
-helper), which before the clock tree is the clock itself.
+SDC procedures), which before the clock tree is the clock itself.
 
 .. list-table::
    :header-rows: 1

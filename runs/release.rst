@@ -43,7 +43,26 @@ The release bars
 
 ``signoff run --release`` at each level, on the release layouts in the same clone, one level at a time:
 
-RELEASE_BARS
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - time
+     - failed items
+   * - ufd_tile
+     - SIGNOFF FAIL, 26 passed
+     - 8 min
+     - ``rtl``: ``1 of 3312 registers' next states differ from the RTL: east_boundary``
+   * - ufd_top
+     - SIGNOFF FAIL, 28 passed
+     - 25 min
+     - ``levels``: ``ufd_tile: build/release/ufd_tile/report.json says FAIL``
+
+Every other check and bar passes at both levels, the record item included. Under ``--release`` the pending list does
+not apply, so the tile's rtl item, which stands in signoff/pending as a fault of the command, fails, and the top's
+levels item follows the tile's report. No release bar fails for any other reason. The item's evidence is in
+runs/signoff_tile.rst (the rtl item) and ``make check-register-states`` stands in for it.
 
 Results on the final netlists
 -----------------------------
