@@ -28,7 +28,23 @@ top-4, by kind and stage:
       864  scan_en
       283  scan_in[*]
 
-The tile (tile-4) adds less: 30,692 placed cells against 28,507 synthesized, mostly taps, end caps and the clock tree.
+The tile adds far less. Its counts for the release layout, which equals tile-4's:
+
+.. code-block:: text
+
+   kind                       floorplan       place         cts       route       final
+   taps and end caps                880         880         880         880         880
+   port buffers                       0         539         539         539         539
+   clock tree                         0           0         368         368         368
+   hold buffers                       0           0         430         697         697
+   electrical repair                  0           0           0           0           0
+   setup repair                       0        1662        1559        1604        1604
+   synthesized or renamed         28503       27563       27539       27484       27484
+   placed, no fill                29383       30644       31315       31572       31572
+
+Its 2,840 buffers lie on 1,656 nets, most of them one or two a net; scan_en takes 144 and the west and north halo
+inputs 85 and 76. The tile's own nets are short, and it holds no hardened block whose nets the router's repair would
+sharpen, so that repair adds no electrical buffers there. The sign-off's count of placed cells leaves out the taps (30,692 at the tile).
 
 Where the cells go
 ------------------
