@@ -114,7 +114,8 @@ argument.
      - A full round buffer overwrote the previous round that the next events were formed against.
      - medium
      - The round controller keeps the previous syndrome in a register and never reads the buffer for it.
-     - bench run backpressure (cor_ready held low until the queue fills)
+     - bench run backpressure (cor_ready held low until the queue fills with ENABLE clear), and ``make bench-stall``
+       (queue_stall: the log and the queue full with decoding on, syn_ready low for 20 rounds, runs/bench_stall.rst)
    * - SR-5
      - The slot rule gave no slot to a cluster growing into a quiet vertex of the next tile, so its union was never
        sent.

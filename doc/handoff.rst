@@ -335,13 +335,14 @@ what they left out.
      - Not judged, since the kit has no antenna rules.
    * - equivalence
      - the final netlists against the RTL with scan held off, every register of the top proved
-     - The tile's register item is open as a fault of the command, with ``make equiv-tile-final`` standing in. The scan
-       paths are covered by the scan shift simulation.
+     - The tile's register item is open as a fault of the command, with ``make check-register-states`` standing in
+       (every start state of the reported register's fan-in) beside ``make equiv-tile-final`` (equality from reset).
+       The scan paths are covered by the scan shift simulation.
    * - project checks
-     - power intent, SLVT share, clock windows, reset state, d = 9 with the row off, BIST, scan shift, flat timing and
-       the IR split, all passing (Project checks, Results)
+     - power intent, SLVT share, clock windows, reset state, d = 9 with the row off, BIST, scan shift, register states,
+       flat timing and the IR split, all passing (Project checks, Results)
      -
 
-signoff/pending holds one row, ``ufd_tile:rtl:registers``, the open register item above. The other open points and
-known limits, among them the mutant survivors and the backpressure run's fill with ENABLE clear, are listed in the
-README.
+signoff/pending holds one row, ``ufd_tile:rtl:registers``, the open register item above, and ``signoff run
+--release`` fails on that item alone at the tile and on the top's levels item that follows it (Release 1.0 in the run
+records). The other open points and known limits, among them the mutant survivors, are listed in the README.
