@@ -39,3 +39,9 @@ define expect_four_state_failure
 	@grep -qE '$(4)' $(1) || (tail -30 $(1); echo "$(1): the run failed, but not as expected"; exit 1)
 	@echo "$(1): failed as expected"
 endef
+
+# A run for activity: the design in two states from a random start, as in the
+# sign-off's activity run, so that a register without reset counts from its
+# start value there too. Unpacked arrays go into the dump as well, so that
+# every register of the synthesis record is found in it.
+CHECK_ACTIVITY_RUN := --two-state=random:1 --two-state-module ufd_top +vcd_arrays
