@@ -239,3 +239,72 @@ check-register-states-fails: $(CHECK_CELL_FILES)
 	$(PYTHON) scripts/register_states.py $(REGISTER_STATES) --swap 0 2 --out $(CHECK_BUILD)/register_states_swapped/tb.sv
 	$(call expect_four_state_failure,$(CHECK_BUILD)/register_states_swapped/sim.log,ufd_register_states_tb,rtl/ufd_pkg.sv \
 		rtl/ufd_loader.sv $(CHECK_TILE_NETLIST) $(CHECK_BUILD)/register_states_swapped/tb.sv,ERROR east_boundary: reset 1)
+
+# Power of each unit by kind of cell, from the sign-off's power tables of both
+# levels, and the hold shares of the units' registers on the dense workload,
+# from the RTL with two tiles and the top's units dumped. The top adds each
+# tile's power from the tile's own report and each SRAM's from the limits.
+POWER_BUILD := $(CHECK_BUILD)/power
+POWER_TILE_SIGNOFF ?= build/signoff/ufd_tile
+POWER_TOP_SIGNOFF ?= build/signoff/ufd_top
+POWER_TILE_REGISTERS ?= build/ufd_tile/synth/registers.tsv
+POWER_TOP_REGISTERS ?= build/ufd_top/synth/registers.tsv
+POWER_INPUTS = $(foreach level,$(POWER_TILE_SIGNOFF) $(POWER_TOP_SIGNOFF),$(level)/power/instances.tsv $(level)/report.json) \
+	$(POWER_TILE_REGISTERS) $(POWER_TOP_REGISTERS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
+POWER_BENCH = $(CHECK_RTL) $(CHECK_SRAM) $(CHECK_CASE_PARTS) $(CHECK_BENCH_PARTS) tb/ufd_tb.sv tests/power/ufd_power_tb.sv
+POWER_SCOPE := ufd_power_tb.ufd_tb
+POWER_TOP_ADDED = --macro-report ufd_tile=$(POWER_TILE_SIGNOFF)/report.json --limits signoff/ufd_top.limits.toml
+
+# u_tile_3 is the tile whose activity the sign-off takes for the tile's power
+POWER_TILES := u_tile_0 u_tile_3
+hold_shares = $(PYTHON) scripts/hold_shares.py $(POWER_BUILD)/dense.vcd \
+	$(foreach tile,$(POWER_TILES),--registers $(POWER_SCOPE).dut.$(tile) $(1) $(CHECK_TILE_NETLIST)) \
+	--registers $(POWER_SCOPE).dut $(POWER_TOP_REGISTERS) $(CHECK_TOP_NETLIST) \
+	--clock clk=$(POWER_SCOPE).clk --clock hclk=$(POWER_SCOPE).hclk --clock tck=$(POWER_SCOPE).tck --reset $(POWER_SCOPE).rst_n \
+	$(foreach tile,$(POWER_TILES),--phase $(POWER_SCOPE).dut.$(tile).u_ctrl.phase rtl/ufd_tile_ctrl.sv:phase_t) \
+	--pins $(POWER_SCOPE).dut.u_rbuf --pins $(POWER_SCOPE).dut.u_clog > $(2)
+
+# units of one level by name alone, and with the clock tree shared out by
+# the netlist
+define power_units
+	$(PYTHON) scripts/power_units.py $(1)/power/instances.tsv --report $(1)/report.json $(3) > $(POWER_BUILD)/$(2).txt \
+		|| (cat $(POWER_BUILD)/$(2).txt; exit 1)
+	$(PYTHON) scripts/power_units.py $(1)/power/instances.tsv --report $(1)/report.json $(3) --netlist $(4) \
+		> $(POWER_BUILD)/$(2)_tree.txt || (cat $(POWER_BUILD)/$(2)_tree.txt; exit 1)
+endef
+
+.PHONY: power-analysis power-analysis-fails
+power-analysis: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(POWER_INPUTS))
+	@mkdir -p $(POWER_BUILD)
+	$(call power_units,$(POWER_TILE_SIGNOFF),tile_units,,$(CHECK_TILE_NETLIST))
+	$(call power_units,$(POWER_TOP_SIGNOFF),top_units,$(POWER_TOP_ADDED),$(CHECK_TOP_NETLIST))
+	$(call run_four_state,$(POWER_BUILD)/dense.log,ufd_power_tb,$(POWER_BENCH) +test=dense_workload \
+		+dump=$(POWER_BUILD)/dense.vcd,BENCH PASS,$(CHECK_ACTIVITY_RUN))
+	$(call hold_shares,$(POWER_TILE_REGISTERS),$(POWER_BUILD)/hold_shares.txt) || (cat $(POWER_BUILD)/hold_shares.txt; exit 1)
+	@cat $(foreach name,tile_units_tree top_units_tree hold_shares,$(POWER_BUILD)/$(name).txt)
+
+# a table with a cell of no known kind, a table cut off inside a row, a
+# report whose power_mw is 1% higher, and a register record that names a
+# register the dump lacks
+POWER_BAD := $(POWER_BUILD)/bad
+power-analysis-fails:
+	$(call check_inputs,$(POWER_INPUTS) $(POWER_BUILD)/dense.vcd)
+	@mkdir -p $(POWER_BAD)
+	awk -F'\t' -v OFS='\t' 'NR == 2 { $$2 = "LATCHx1_ASAP7_75t_R" } { print }' $(POWER_TILE_SIGNOFF)/power/instances.tsv \
+		> $(POWER_BAD)/unknown_cell.tsv
+	! $(PYTHON) scripts/power_units.py $(POWER_BAD)/unknown_cell.tsv > $(POWER_BAD)/unknown_cell.txt
+	grep 'ERROR .*: cell LATCHx1_ASAP7_75t_R is of no known kind' $(POWER_BAD)/unknown_cell.txt
+	head -1000 $(POWER_TILE_SIGNOFF)/power/instances.tsv | sed '$$s/\t[^\t]*$$//' > $(POWER_BAD)/short_row.tsv
+	! $(PYTHON) scripts/power_units.py $(POWER_BAD)/short_row.tsv > $(POWER_BAD)/short_row.txt
+	grep 'short_row.tsv:1000: cannot parse' $(POWER_BAD)/short_row.txt
+	$(PYTHON) -c "import json, sys; report = json.load(open(sys.argv[1])); report['figures']['power_mw'] *= 1.01; \
+		json.dump(report, open(sys.argv[2], 'w'))" $(POWER_TILE_SIGNOFF)/report.json $(POWER_BAD)/report.json
+	! $(PYTHON) scripts/power_units.py $(POWER_TILE_SIGNOFF)/power/instances.tsv --report $(POWER_BAD)/report.json \
+		> $(POWER_BAD)/report.txt
+	grep 'ERROR total .* against power_mw' $(POWER_BAD)/report.txt
+	awk -F'\t' -v OFS='\t' '$$1 == "u_ctrl/phase[0]" { $$1 = "u_ctrl/phase_q[0]" } { print }' $(POWER_TILE_REGISTERS) \
+		> $(POWER_BAD)/registers.tsv
+	! cmp -s $(POWER_TILE_REGISTERS) $(POWER_BAD)/registers.tsv
+	! $(call hold_shares,$(POWER_BAD)/registers.tsv,$(POWER_BAD)/hold_shares.txt)
+	grep 'ERROR register .*u_ctrl.phase_q\[0\] is not in the dump' $(POWER_BAD)/hold_shares.txt
