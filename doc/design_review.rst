@@ -181,3 +181,75 @@ argument.
      - low
      - None to the design: both counts are specified to the commit, and the bench's figure to the last beat.
      - bench run dense_workload
+
+Clock gating
+------------
+
+The clock-gating plan of release 1.1 (the plan, section Clock gating) was reviewed before its RTL, against the
+requirements and the specification alone. Rows CG-1 to CG-8 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CG-1
+     - A vertex and its timelike neighbours sit behind different slice gates, so the label loop's T- and T+ paths
+       cross gated branches. With 14 ps of setup slack in release 1.0, 5% OCV on 120 to 170 ps of unshared tree or the
+       skew between branches could each use it up, and short paths could miss hold at FF.
+     - high
+     - None to the gates: the routed tile with slice gates has +32.5 ps of setup and +11.0 ps of hold at sign-off with
+       5% OCV. The plan now states the crossing.
+     - the tile's sign-off slack and clocks items, make check-clocks
+   * - CG-2
+     - The arbiter's gate was described as closing when the pass ends, while the forest runs after the pass drains,
+       so MARK_END would never be sent, and in ITER the PARITY valid would not fall.
+     - high
+     - The enable follows the arbiter's pass_active, which lasts through the forest to MARK_END, one cycle late, so
+       the edge that returns the answer valid to 0 is clocked. The plan now says so.
+     - make check-gating (every bench test, FINAL with and without unions in the directed run)
+   * - CG-3
+     - A core reset of one cycle opens the gates at its edge but reaches no register behind a gate that was closed.
+       The interface gave no minimum width.
+     - medium
+     - The interface asks for rst_n low for at least three clk cycles, and the tile's rst_n for two. The BIST's
+       state, done, pass and fail flags stay on the free clock, so its status clears at once.
+     - bench runs reset_core and reset_tap under make check-gating
+   * - CG-4
+     - A PARITY or MARK that a tile does not wait for must set sts_error, which fails if the merge input register is
+       behind the peel unit's gate.
+     - medium
+     - None needed: the merge input register and the beat decode are in the control unit on the free clock. The tile
+       document's phase table now says where each lies.
+     - make check-gating
+   * - CG-5
+     - The tile's chains were stitched by placement alone, so shift links cross between the new gated branches at
+       nearly every link, which costs hold buffers.
+     - medium
+     - The tile's chains keep the registers of each clock gate together, as the top's do. Hold buffers of the trial
+       tile fell from 1,006 to 234 (573 in release 1.0).
+     - make check-scan, the tile's sign-off slack item
+   * - CG-6
+     - One BIST gate clocks both collars, about 500 um apart, while each SRAM has a gate of its own, so skew can
+       appear on the collar to macro paths.
+     - low
+     - None: the tree builder balances the gated branches, and the top's mbist mode is timed at sign-off.
+     - the top's sign-off slack item (mode mbist), make check-clocks
+   * - CG-7
+     - The plan named phase states that the tile document did not define, gave the enable rule in two forms, and
+       claimed that needs_slot was the only register to differ.
+     - low
+     - The tile document lists the phase register's states with each gate's column, the plan gives one rule (open in
+       the next phase or in this one), and the claim now covers only registers read before the next open phase.
+     - make check-gating
+   * - CG-8
+     - The top's power parts did not add up to 12.15 mW, no figure after gating was given, and a backlog drain runs
+       steps back to back at about 1.46 times the round rate.
+     - low
+     - runs/power.rst splits the 12.15 mW in full, and the plan gives the measured power after gating. The IR limit
+       is taken at 1.25 times the dense workload's power, as the requirements state.
+     - the sign-off power items of both levels

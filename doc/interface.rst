@@ -30,7 +30,7 @@ Ports of ufd_top
      - in
      - 1
      - asynchronous
-     - core reset, active low, synchronized in clk
+     - core reset, active low, synchronized in clk; held low for at least three clk cycles
    * - syn_valid
      - in
      - 1
@@ -502,7 +502,9 @@ in reset, and the tiles of the switched row are clamped whenever their reset is 
      - at the ports
      - first transfer after it
    * - rst_n (core)
-     - at the third rising edge of clk after rst_n falls (one later for a fall close to an edge), with clk running
+     - at the third rising edge of clk after rst_n falls (one later for a fall close to an edge), with clk running.
+       rst_n must stay low for at least three clk cycles, so that the synchronized reset lasts at least two: the clock
+       gates open at its first edge, and the registers behind them take the reset at the second.
      - every clk register: tiles, spine, arbiter, round controller, ingress, egress, register file, BIST engine and
        power control (switched row clock off, reset held, clamps closed, ROW_ACTIVE 0). The SRAM contents stay but are
        no longer in use: the queue and the correction log are empty, the window is empty, the first-round flag is set
@@ -555,7 +557,7 @@ higher rows, w faces column 0 and e faces higher columns. All ports are clocked 
    * - rst_n
      - in
      - 1
-     - synchronous reset, active low
+     - synchronous reset, active low, held for at least two cycles
    * - tile_id
      - in
      - 3

@@ -400,6 +400,179 @@ is specified in the interface.
    * - ufd_tile
      - func, scan_shift
 
+Clock gating
+------------
+
+Release 1.0 spent almost all of its power on clock. At TT on the dense workload the tile's 4.41 mW was 2.13 mW in the
+2,016 flip-flops of the vertex array, 1.62 mW in the clock tree and 0.25 mW in the 320 flip-flops of the peel unit,
+against 0.11 mW of combinational logic (runs/power.rst). On the dense workload the array holds in 90% of the cycles
+and the peel unit in 94%, and both take new values only while the phase sequence moves them, so both are clock-gated
+from the phase sequence. Closed in IDLE, EXCHANGE, MERGE, MARKS and EMIT, the array's gates pass about one edge in
+seven. Synthesis keeps inferring its own clock gates for register groups of eight bits
+or more with a common enable, which already hold the halo banks, the loader's window and most of the union unit, and
+those now sit behind the unit gates where they exist.
+
+Every gate is a ufd_clock_gate (ICGx1) with SE on scan_en, so that every gate is transparent in scan shift and the
+chains reach every flip-flop. Every enable is the output of a flip-flop clocked by the free clk, with no logic between
+that flip-flop and the gate, so the gate's enable check at SS has nearly the whole cycle. Each enable register is set
+while its domain's reset is asserted, so a gate is open from the first reset edge on, and the registers behind it take
+the reset at the second edge. The interface therefore asks a core reset to hold rst_n low for at least three clk
+cycles, which makes the synchronized reset at least two cycles long, and the switched row's reset lasts at least 16
+row clocks by its power sequence.
+
+A gate must open in the cycle in which its registers would first take a new value, and may close one cycle after the
+last one. A tile's enable register therefore loads open(next phase) OR open(phase), where the next phase is the phase
+register's own next value and open() is the state's column in the tile document's phase table. The gate then opens
+in the first cycle of an open state and closes one cycle after it. Gating changes no cycle at any port, which is
+checked by running the gated RTL in lockstep with a copy in which every gate is transparent (make check-gating).
+
+Tile gates
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 20 30
+
+   * - gate
+     - clocks
+     - enable register
+     - open in the phases
+   * - g_slice[s].u_slice_gate (four)
+     - the 16 vertices of slice s, about 504 flip-flops each
+     - u_ctrl.array_on[s]
+     - RESET, SETTLE, PIECES, FLOOD, APPLY, WAVE, STRIP, CAPTURE
+   * - u_peel_gate
+     - ufd_peel, 320 flip-flops
+     - u_ctrl.peel_on
+     - every phase but IDLE and SETTLE
+
+The four array enables are equal registers, one beside each gate, so that no enable wire crosses the tile, and
+synthesis keeps them apart because it keeps every register. A vertex and its timelike neighbours now sit on different
+gated branches, so the label loop's T- and T+ inputs cross between branches of the tree. The tree builder balances the
+branches, and the routed tile keeps its setup and hold slack at sign-off with 5% OCV. The scan chains keep the
+registers of each gate together, so that few shift links cross between branches. The array is closed in IDLE,
+EXCHANGE, MERGE, MARKS and EMIT. In those phases no vertex register that is read changes:
+
+- IDLE and EMIT follow the end of a command, when the labels, parents, growth, flags and stripping state are settled.
+- In EXCHANGE the labels hold the slots of the flood, and the halo banks, not the vertices, take the beats. The parity
+  answer is taken by the peel unit and applied to the vertices in APPLY.
+- In MERGE of FINAL the union unit reads the slots and halves, which do not change.
+- In MARKS the MARK beats set the peel unit's joining marks, and the vertices read them only in STRIP.
+
+In the free-running tile of release 1.0 the array changes in these phases at about one edge a round in IDLE, in the
+cycle after a command ends, and in EXCHANGE only needs_slot changes (runs/power.rst). needs_slot ORs in the vertex's
+own cross-tile activity every cycle, so a beat received in EXCHANGE can raise it at a boundary vertex. With the array
+closed it rises in the first cycle of APPLY instead, and it is read only in PIECES of the next iteration, after a grow
+and a settle of S + 4 cycles, over which it spreads over its piece as before. No register that is read before the
+next open phase differs between the gated and the free-running tile, and no port shows a difference.
+
+The next value of array_on is 1 when the phase sequence enters or stays in one of the open phases, which are the
+commands LOAD, CLEAR and ITER in IDLE, the end of the exchange (PARITY seen, both halo directions done), the end of the
+merge (END sent), the end of the marks (MARK_END seen), and every cycle of an open phase. FINAL and NOP leave the array
+closed. Wake-up thus costs no cycle: the first cycle of RESET, SETTLE, APPLY, WAVE and STRIP is clocked. The peel unit
+holds in IDLE and SETTLE, since its slot assignment starts with PIECES, and it wakes with RESET (clear_state) and with
+PIECES (assign_start).
+
+The cases at the edges:
+
+- The first beat of the next round: LOAD reaches the phase sequence as a command in IDLE, which opens the array for
+  RESET, whose clear_state the vertices take in their first clocked cycle.
+- A halo beat at a bank: the banks are not behind a unit gate, so a beat arriving while the array is closed is taken
+  as before. Beats are accepted only while a bank's ready is high, inside EXCHANGE.
+- A flush: ctl_flush is taken by the loader's input register, which is free-running, and reaches the array only through
+  the window at the next LOAD.
+- A distance change: the distance is taken by the loader every cycle, and the array sees it at the CLEAR that the
+  register file issues with the change, with the array open.
+- The switched row's power-up: its reset is held for 16 or more row clocks, so every enable register is 1 and every
+  vertex and the peel unit are reset before the reset ends. The row's own gate stays as it is, and the tile gates sit
+  below it.
+- Scan shift opens every gate through SE. In capture the gates follow their scanned enable registers.
+- The memory BIST runs while the decoder is idle, with every tile in IDLE and its array closed.
+
+The union unit (114 flip-flops, 0.06 mW) and the halo banks (708 flip-flops, 0.05 mW behind 88 inferred gates) are
+left without a unit gate, because a gate of their own would save under 0.05 mW each. The loader's input registers
+(about 70 flip-flops) sample the command and syndrome ports in every cycle and cannot be gated from a register without
+adding a cycle at the port. The control unit runs in every cycle.
+
+Top gates
+~~~~~~~~~
+
+The top's own netlist drew 12.15 mW in release 1.0: 4.84 mW at the two SRAMs' clock pins, 3.81 mW in the clock trees,
+2.65 mW in flip-flops and 0.29 mW in clock gates, against 0.30 mW of logic. The sign-off adds 3 mW to each SRAM's
+Liberty figure (6.0 mW in all), which no gate changes. The SRAM model's clock pin takes 1.345 pJ at each edge whatever
+ce_in is, and an edge with ce_in at 0 changes neither the array nor rd_out (see the periphery, section SRAM model), so a
+gate that removes edges without an access changes nothing at the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - gate
+     - clocks
+     - enable register and its next value
+   * - u_rbuf_gate (ufd_top)
+     - the round buffer u_rbuf
+     - ufd_ingress rbuf_on: a beat accepted, a round queued (count not 0), the BIST owning the buffer (rbuf_owned), or
+       the register window's read request set or about to be set
+   * - u_clog_gate (ufd_top)
+     - the correction log u_clog
+     - ufd_egress clog_on: the record writer not idle, an unread row in the log, or the BIST owning the log
+       (clog_owned)
+   * - u_merge_gate (ufd_merge)
+     - the root table, the forest, the input buffers' data and type registers and the answer registers, about 4,360
+       flip-flops
+     - ufd_merge merge_on: the controller's pass_start, the arbiter's start, or the arbiter's pass active, which
+       lasts through the union pipeline and, in FINAL, through the forest to MARK_END
+   * - u_queue_gate (ufd_egress)
+     - the output queue's data (fifo_data), 384 flip-flops
+     - ufd_egress queue_on: a read of the log issued or in flight, or the queue not empty
+   * - u_bist_gate (ufd_top)
+     - the BIST engine's march registers and both collars, about 100 flip-flops
+     - ufd_mbist bist_on: a start accepted, a run busy, or a compare still in either collar's pipeline
+
+Each access has at least one cycle of notice in a register, which is what the enable register needs:
+
+- A beat accepted at cycle t is written to the round buffer at t + 1. The head row is read only while rounds are
+  queued. A register-window read can be granted in the first cycle its request is set, so ufd_ahb_regs gives the
+  request's next value to the ingress.
+- A record row is written only in the writer's states after WRITE_GATHER, and a row is read only while it is unread.
+- The arbiter's table and forest clear at the third edge after ITER or FINAL is issued (pass_start, start, then the
+  pass), and a tile's first REG beat comes at least six cycles after the command. The arbiter's pass_active falls
+  with PARITY in ITER and with MARK_END in FINAL, after the forest, and merge_on follows it one cycle late, so the
+  edge that returns the answer valid to 0 is clocked. Outside a pass the table and the forest rest, and a merge beat
+  is a protocol error. The input buffers' valid flags stay on clk, so a beat outside a pass is still dropped and
+  flagged as before.
+- A row enters the output queue the cycle after its read is issued. cor_valid is decoded from the occupancy, which
+  stays on clk, and so do the three fifo_last flags: behind the gate they would take a core reset one edge late, and
+  a stale flag could show at cor_last for a cycle.
+- A BIST start is known in the cycle it is accepted, and the march registers first change at the end of the next
+  cycle. A run that is stopped (START or CORE_ENABLE falling, or a TAP reset) drops busy while compares can still be
+  in a collar's four-stage compare pipeline, so the enable holds the gate open until each collar's pipeline is empty
+  and its mismatch flag is 0. A gate on busy alone would leave a stale compare that the next run could report as a
+  failure. The engine's state, busy, done, pass and fail flags and rbuf_owned and clog_owned stay on clk, so that a
+  core reset clears the status at once.
+
+The cases at the edges:
+
+- Back-pressure: syn_ready at 0 stops writes to the round buffer. With cor_ready at 0 the output queue keeps its
+  beats with its gate open, and unread rows keep the log's gate open. Such a state is correct and saves nothing.
+- A flush writes no log rows for a commit slice that was never filled. A distance change issues CLEAR, which starts
+  no pass and accesses no SRAM.
+- The memory BIST opens the SRAM gates through rbuf_owned and clog_owned, which rise before the first march access
+  and fall one cycle after the collar releases the macro. The decoder is idle, so the arbiter's gate stays closed.
+- The switched row's power-up changes no enable: the registers behind the new gates see 0 from the clamps or from
+  the tiles in reset.
+- Scan shift opens every gate through SE, and the enable registers are ordinary clk flip-flops on the clk chains.
+- The AHB and TAP resets change no enable, except that a TAP reset ends a BIST run as above.
+
+Gates on the spine's link stages (about 1.0 mW), the spine's event stage (0.26 mW) and the egress's held correction
+beats (0.43 mW) were considered and are not used. A tile's halo, merge and correction beats leave its flip-flops with
+no earlier signal that the top could register, so such a gate would rest on the tile keeping to its command sequence
+rather than on a register of the top, and the top meets the goal of its sign-off configuration (45.0 mW) without
+them. The ingress registers take a beat in
+any cycle with syn_ready at 1, and the command, status and register-file copies follow the core with no notice, so
+they stay on the free clock.
+
 Ports in summary
 ----------------
 

@@ -177,6 +177,77 @@ ctl_valid, through the input register and the decode.
 On the dense workload at distance 15 and WINDOW 4, S averages about 5, and a tile's own share of an iteration, without
 the wait for the other tiles and the arbiter, is about 45 cycles, of which the exchange is about 11.
 
+Phase register
+~~~~~~~~~~~~~~
+
+The phases above are the states of the control unit's phase register. The last two columns say whether the clock gates
+of the vertex array and of the peel unit are open in each state (see the plan, section Clock gating).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 10 10
+
+   * - state
+     - covers
+     - array
+     - peel
+   * - IDLE
+     - waiting for a command; NOP answers at once
+     - closed
+     - closed
+   * - RESET
+     - LOAD and CLEAR after the window has moved
+     - open
+     - open
+   * - SETTLE
+     - grow and settle of ITER
+     - open
+     - closed
+   * - PIECES
+     - pieces and slots
+     - open
+     - open
+   * - FLOOD
+     - flood
+     - open
+     - open
+   * - EXCHANGE
+     - halo exchange, registration and unions, wait for PARITY
+     - closed
+     - open
+   * - APPLY
+     - the parity answer applied
+     - open
+     - open
+   * - MERGE
+     - FINAL merge (REG, unions, END)
+     - closed
+     - open
+   * - WAVE
+     - wave of FINAL
+     - open
+     - open
+   * - MARKS
+     - wait for MARK_END
+     - closed
+     - open
+   * - STRIP
+     - strip of FINAL
+     - open
+     - open
+   * - CAPTURE
+     - the correction beat registered
+     - open
+     - open
+   * - EMIT
+     - the correction beat held until taken
+     - closed
+     - open
+
+The merge input register, the decode of the beats that the tile waits for and sts_error are in the control unit on the
+free clock. A PARITY, MARK or MARK_END beat that the tile does not wait for sets sts_error and changes nothing else.
+The peel unit takes PARITY only in EXCHANGE and MARK only from the end of the merge to MARK_END, when its gate is open.
+
 Decoding rules
 --------------
 
