@@ -31,9 +31,10 @@ CHECK_SWOFF_BENCH = $(CHECK_BENCH_PARTS) $(CHECK_CASE_PARTS) tests/xprop/ufd_swi
 .PHONY: check-xprop check-xprop-fails check-swoff-rtl check-swoff check-swoff-fails check-bist-rtl check-bist
 .PHONY: check-bist-fails check-scan check-scan-fails check-clocks check-clocks-fails
 
-checks: check-upf check-slvt check-clocks check-xprop check-swoff check-bist check-scan check-ir-split check-register-states
+checks: check-upf check-slvt check-clocks check-xprop check-swoff check-bist check-scan check-ir-split check-register-states \
+	check-gating
 checks-fail: check-upf-fails check-slvt-fails check-clocks-fails check-xprop-fails check-swoff-fails check-bist-fails check-scan-fails \
-	check-ir-split-fails check-register-states-fails
+	check-ir-split-fails check-register-states-fails check-gating-fails
 
 # Power intent, on the synthesized top and then on its final netlist. The
 # final netlist is flat, so its run finds each isolation signal through the
@@ -239,6 +240,49 @@ check-register-states-fails: $(CHECK_CELL_FILES)
 	$(PYTHON) scripts/register_states.py $(REGISTER_STATES) --swap 0 2 --out $(CHECK_BUILD)/register_states_swapped/tb.sv
 	$(call expect_four_state_failure,$(CHECK_BUILD)/register_states_swapped/sim.log,ufd_register_states_tb,rtl/ufd_pkg.sv \
 		rtl/ufd_loader.sv $(CHECK_TILE_NETLIST) $(CHECK_BUILD)/register_states_swapped/tb.sv,ERROR east_boundary: reset 1)
+
+# The design in lockstep with a copy of its own RTL whose clock gates are
+# transparent, on every test that the testbench offers. The copy's modules take
+# the suffix _free, and the package stays shared.
+GATING_BUILD = $(CHECK_BUILD)/gating
+GATING_FREE = $(GATING_BUILD)/free
+GATING_TESTS ?= $(shell sed -n 's/^ *"\([a-z0-9_]*\)": run_[a-z0-9_]*();$$/\1/p' tb/ufd_tb.sv)
+GATING_COPIED = $(filter-out rtl/ufd_pkg.sv rtl/ufd_clock_gate.sv,$(CHECK_RTL))
+GATING_BENCH = $(addprefix $(GATING_FREE)/,$(notdir $(GATING_COPIED))) tests/gating/ufd_clock_gate_free.sv $(CHECK_SRAM) \
+	$(CHECK_CASE_PARTS) $(CHECK_BENCH_PARTS) tb/ufd_tb.sv tests/gating/ufd_gating_tb.sv
+GATING_DIFFERENCE := gating: [a-z_]+ differs at
+
+# Every module of rtl/ is renamed and none is left under its own name. The
+# bench must compare exactly the outputs of ufd_top.
+define gating_copy
+	@test -n "$(GATING_TESTS)" || { echo "cannot run: no test found in tb/ufd_tb.sv"; exit 1; }
+	@outputs=$$(sed -nE 's/^ *output +logic( +\[[^]]*\])? +(\w+),?$$/\2/p' rtl/ufd_top.sv | sort); \
+	compared=$$(sed -nE 's/^ *`GATING_COMPARE\((\w+)\)$$/\1/p' tests/gating/ufd_gating_tb.sv | sort); \
+	test -n "$$outputs" && test "$$outputs" = "$$compared" || { echo "cannot run: the outputs of ufd_top are not those that" \
+		"tests/gating/ufd_gating_tb.sv compares"; exit 1; }
+	rm -rf $(GATING_FREE) && mkdir -p $(GATING_FREE)
+	modules=$$(sed -En 's/^module +(\w+).*/\1/p' rtl/*.sv | paste -sd '|'); test -n "$$modules"; \
+	for source in $(GATING_COPIED); do sed -E "s/\b($$modules)\b/\1_free/g" $$source > $(GATING_FREE)/$$(basename $$source); done; \
+	! grep -nwE "$$modules" $(GATING_FREE)/*.sv
+endef
+
+define gating_run
+	$(call run_four_state,$(GATING_BUILD)/$(1).log,ufd_gating_tb,$(CHECK_RTL) $(GATING_BENCH) +test=$(1),GATING PASS)
+
+endef
+
+.PHONY: check-gating check-gating-fails
+check-gating: $(CHECK_CELL_FILES)
+	$(gating_copy)
+	$(foreach test,$(GATING_TESTS),$(call gating_run,$(test)))
+
+# the design's gates opening one cycle late, on a test that decodes with the
+# switched row powered up
+GATING_LATE_TEST ?= power_cycle
+check-gating-fails: $(CHECK_CELL_FILES)
+	$(gating_copy)
+	$(call expect_four_state_failure,$(GATING_BUILD)/late/$(GATING_LATE_TEST).log,ufd_gating_tb,$(filter-out rtl/ufd_clock_gate.sv,$(CHECK_RTL)) \
+		tests/gating/ufd_clock_gate_late.sv $(GATING_BENCH) +test=$(GATING_LATE_TEST),$(GATING_DIFFERENCE))
 
 # Power of each unit by kind of cell, from the sign-off's power tables of both
 # levels, and the hold shares of the units' registers on the dense workload,

@@ -9,7 +9,8 @@
     "rtl/ufd_halo.sv",
     "rtl/ufd_halo_bank.sv",
     "rtl/ufd_tile_union.sv",
-    "rtl/ufd_peel.sv"
+    "rtl/ufd_peel.sv",
+    "rtl/ufd_clock_gate.sv"
   ],
   "inc": [],
   "clocks": [
@@ -28,7 +29,6 @@
     "top": "ufd_tb",
     "files": [
       "rtl/ufd_sync.sv",
-      "rtl/ufd_clock_gate.sv",
       "rtl/ufd_iso_and.sv",
       "rtl/ufd_sram_256x128.sv",
       "rtl/ufd_ahb_regs.sv",

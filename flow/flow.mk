@@ -3,7 +3,7 @@ include tools/tools.mk
 TILE_BUILD := build/ufd_tile
 TOP_BUILD := build/ufd_top
 RTL_FILES = rtl/ufd_pkg.sv $(filter-out rtl/ufd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-TILE_RTL = rtl/ufd_pkg.sv $(sort $(wildcard rtl/ufd_tile*.sv rtl/ufd_loader*.sv rtl/ufd_peel*.sv rtl/ufd_vertex*.sv rtl/ufd_halo*.sv))
+TILE_RTL = rtl/ufd_pkg.sv rtl/ufd_clock_gate.sv $(sort $(wildcard rtl/ufd_tile*.sv rtl/ufd_loader*.sv rtl/ufd_peel*.sv rtl/ufd_vertex*.sv rtl/ufd_halo*.sv))
 FLOW_LIBRARY = $(sort $(wildcard flow/lib/*.tcl))
 KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 

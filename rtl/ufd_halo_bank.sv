@@ -83,18 +83,31 @@ module ufd_halo_bank
 
   assign in_done = (in_count == COUNT_W'(WINDOW));
 
-  // halves, and on the owner sides the slots, of the last exchange
+  // halves of the last exchange
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       other_growth <= '0;
-      other_slotted <= '0;
-      other_slot <= '0;
     end else if (take) begin
       for (int s = 0; s < WINDOW; s++) begin
         if (in_count == COUNT_W'(s)) begin
           for (int p = 0; p < 4; p++) begin
             other_growth[s][p] <= i_data[p * HALO_FIELD_W +: 2];
-            if (OWNER) begin
+          end
+        end
+      end
+    end
+  end
+
+  // slots of the last exchange, on the owner sides only
+  if (OWNER) begin : g_slots
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        other_slotted <= '0;
+        other_slot <= '0;
+      end else if (take) begin
+        for (int s = 0; s < WINDOW; s++) begin
+          if (in_count == COUNT_W'(s)) begin
+            for (int p = 0; p < 4; p++) begin
               other_slotted[s][p] <= i_data[p * HALO_FIELD_W + 9];
               other_slot[s][p] <= i_data[p * HALO_FIELD_W + 2 +: 4];
             end
@@ -102,6 +115,9 @@ module ufd_halo_bank
         end
       end
     end
+  end else begin : g_no_slots
+    assign other_slotted = '0;
+    assign other_slot = '0;
   end
 
   // stamp and active bits against this tile's own view of the slice

@@ -25,7 +25,7 @@ module ufd_loader
   output logic                         north_cross,
   output logic                         east_cross,
   output logic                         south_cross,
-  output logic [SLICE_VERTS-1:0]       east_boundary
+  output logic [TILE_ROWS*2-1:0]       east_boundary
 );
 
   logic [3:0]                          distance;
@@ -36,7 +36,7 @@ module ufd_loader
   logic [SLICE_VERTS-1:0]              carry;
   logic [SLICE_VERTS-1:0]              position_active;
   logic [SLICE_VERTS-1:0]              position_active_next;
-  logic [SLICE_VERTS-1:0]              east_boundary_next;
+  logic [TILE_ROWS*2-1:0]              east_boundary_next;
   logic [1:0]                          tile_x;
   logic                                tile_y;
   logic [WINDOW-1:0][SLICE_VERTS-1:0]  slice_events;
@@ -73,7 +73,19 @@ module ufd_loader
         row = 5'({tile_y, 2'(lr)});
         column = 5'({tile_x, 2'(lc)});
         position_active_next[lr * TILE_COLS + lc] = ({row, 1'b1} <= {2'b0, distance}) && ((column + 5'd1) < {1'b0, distance});
-        east_boundary_next[lr * TILE_COLS + lc] = ({row, 1'b1} <= {2'b0, distance}) && ((column + 5'd2) == {1'b0, distance});
+      end
+    end
+  end
+
+  // east boundary edges, owned by the vertices of columns 1 and 3
+  always_comb begin
+    for (int lr = 0; lr < TILE_ROWS; lr++) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [4:0] row;
+        logic [4:0] column;
+        row = 5'({tile_y, 2'(lr)});
+        column = 5'({tile_x, 2'(half * 2 + 1)});
+        east_boundary_next[lr * 2 + half] = ({row, 1'b1} <= {2'b0, distance}) && ((column + 5'd2) == {1'b0, distance});
       end
     end
   end

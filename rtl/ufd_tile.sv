@@ -101,6 +101,9 @@ module ufd_tile
   logic                                answer_load;
   logic                                mark_load;
   logic                                cor_capture;
+  logic [WINDOW-1:0]                   array_on;
+  logic                                peel_on;
+  logic                                peel_clk;
   logic [15:0]                         merge_data;
   logic                                exchange_start;
   logic                                union_start;
@@ -120,7 +123,7 @@ module ufd_tile
   logic                                north_cross;
   logic                                east_cross;
   logic                                south_cross;
-  logic [SLICE_VERTS-1:0]              east_boundary;
+  logic [TILE_ROWS*2-1:0]              east_boundary;
 
   // peel
   logic [WINDOW-1:0]                   assign_load;
@@ -221,6 +224,8 @@ module ufd_tile
     .answer_load                      (answer_load),
     .mark_load                        (mark_load),
     .cor_capture                      (cor_capture),
+    .array_on                         (array_on),
+    .peel_on                          (peel_on),
     .sts_done                         (sts_done),
     .sts_odd                          (sts_odd),
     .sts_overflow                     (sts_overflow),
@@ -256,8 +261,15 @@ module ufd_tile
     .east_boundary                    (east_boundary)
   );
 
-  ufd_peel u_peel (
+  ufd_clock_gate u_peel_gate (
     .clk                              (clk),
+    .enable                           (peel_on),
+    .scan_enable                      (scan_en),
+    .gated_clk                        (peel_clk)
+  );
+
+  ufd_peel u_peel (
+    .clk                              (peel_clk),
     .rst_n                            (rst_n),
     .clear_state                      (clear_state),
     .assign_start                     (assign_start),
@@ -297,6 +309,15 @@ module ufd_tile
 
   // vertex array, index slice * 16 + row * 4 + column
   for (genvar s = 0; s < WINDOW; s++) begin : g_slice
+    logic slice_clk;
+
+    ufd_clock_gate u_slice_gate (
+      .clk                            (clk),
+      .enable                         (array_on[s]),
+      .scan_enable                    (scan_en),
+      .gated_clk                      (slice_clk)
+    );
+
     for (genvar lr = 0; lr < TILE_ROWS; lr++) begin : g_row
       for (genvar lc = 0; lc < TILE_COLS; lc++) begin : g_col
         localparam int V = s * SLICE_VERTS + lr * TILE_COLS + lc;
@@ -340,7 +361,7 @@ module ufd_tile
           .ROW                        (lr),
           .COL                        (lc)
         ) u_vertex (
-          .clk                        (clk),
+          .clk                        (slice_clk),
           .rst_n                      (rst_n),
           .clear_state                (clear_state),
           .grow                       (grow),
@@ -362,7 +383,7 @@ module ufd_tile
           .joined_mark                (joined_mark[V]),
           .west_cross                 (west_cross),
           .north_cross                (north_cross),
-          .east_boundary              (east_boundary[P]),
+          .east_boundary              ((lc % 2 == 1) ? east_boundary[lr * 2 + lc / 2] : 1'b0),
           .east_cross                 (east_cross),
           .south_cross                (south_cross),
           .future_boundary            (future_boundary),

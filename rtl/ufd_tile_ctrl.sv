@@ -51,6 +51,9 @@ module ufd_tile_ctrl
   output logic                         mark_load,
   output logic                         cor_capture,
 
+  output logic [WINDOW-1:0]            array_on,
+  output logic                         peel_on,
+
   output logic                         sts_done,
   output logic                         sts_odd,
   output logic                         sts_overflow,
@@ -111,6 +114,11 @@ module ufd_tile_ctrl
   logic                                mark_beat;
   logic                                mark_end_beat;
   logic                                beat_expected;
+  logic                                settle_end;
+  logic                                exchange_end;
+  logic                                merge_end;
+  logic                                array_next;
+  logic                                peel_next;
 
   // input registers
   always_ff @(posedge clk) begin
@@ -153,6 +161,11 @@ module ufd_tile_ctrl
                              || (final_pass && (mark_beat || mark_end_beat) && !mark_end_seen));
   assign answer_load = beat_expected && parity_beat;
   assign mark_load = beat_expected && mark_beat;
+
+  // phase transitions shared with the clock enables
+  assign settle_end = (steps >= STEPS_W'(3)) && !any_changed;
+  assign exchange_end = !exchange_start && parity_seen && halo_out_done && halo_in_done;
+  assign merge_end = !out_start && (out_state == OUT_SENT);
 
   // phase sequence
   always_ff @(posedge clk) begin
@@ -245,7 +258,7 @@ module ufd_tile_ctrl
           if (steps != '1) begin
             steps <= steps + 1'b1;
           end
-          if ((steps >= STEPS_W'(3)) && !any_changed) begin
+          if (settle_end) begin
             phase <= PHASE_PIECES;
             settle_steps <= steps - STEPS_W'(3);
             capture <= 1'b0;
@@ -282,7 +295,7 @@ module ufd_tile_ctrl
         end
 
         PHASE_EXCHANGE: begin
-          if (!exchange_start && parity_seen && halo_out_done && halo_in_done) begin
+          if (exchange_end) begin
             phase <= PHASE_APPLY;
             odd_apply <= 1'b1;
             odd_chunk <= '0;
@@ -301,7 +314,7 @@ module ufd_tile_ctrl
 
         // final pass: the wave may start once the unions have read the slots
         PHASE_MERGE: begin
-          if (!out_start && (out_state == OUT_SENT)) begin
+          if (merge_end) begin
             phase <= PHASE_WAVE;
             bfs_init <= 1'b1;
             capture <= 1'b1;
@@ -313,7 +326,7 @@ module ufd_tile_ctrl
           if (steps != '1) begin
             steps <= steps + 1'b1;
           end
-          if ((steps >= STEPS_W'(3)) && !any_changed) begin
+          if (settle_end) begin
             phase <= PHASE_MARKS;
             capture <= 1'b0;
           end
@@ -348,6 +361,38 @@ module ufd_tile_ctrl
           phase <= PHASE_IDLE;
         end
       endcase
+    end
+  end
+
+  // clock enables of the vertex array and the peel unit
+  // Each enable is the phase that the next cycle will have, so a gate opens
+  // in the first cycle of an open phase and closes one cycle after the last.
+  always_comb begin
+    case (phase)
+      PHASE_IDLE: array_next = command && ((ctl_op_q == OP_LOAD) || (ctl_op_q == OP_CLEAR) || (ctl_op_q == OP_ITER));
+      PHASE_EXCHANGE: array_next = exchange_end;
+      PHASE_MERGE: array_next = merge_end;
+      PHASE_MARKS: array_next = mark_end_seen;
+      PHASE_EMIT: array_next = 1'b0;
+      default: array_next = 1'b1;
+    endcase
+  end
+
+  always_comb begin
+    case (phase)
+      PHASE_IDLE: peel_next = command && ((ctl_op_q == OP_LOAD) || (ctl_op_q == OP_CLEAR) || (ctl_op_q == OP_FINAL));
+      PHASE_SETTLE: peel_next = settle_end;
+      default: peel_next = 1'b1;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      array_on <= '1;
+      peel_on <= 1'b1;
+    end else begin
+      array_on <= {WINDOW{array_next}};
+      peel_on <= peel_next;
     end
   end
 

@@ -10,9 +10,10 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 global_placement -timing_driven -density [flow_setting TILE_PLACE_DENSITY 0.62] \
     -random_seed [flow_setting FLOW_SEED 1]
 
-# two chains of the one clock domain, stitched by location
+# two chains of the one clock domain, stitched by location, with the
+# registers of each clock gate together
 set row_band [expr {4 * 270}]
-set lengths [stitch_domain $block clk {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]} $row_band]
+set lengths [stitch_domain $block clk {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]} $row_band {} 1]
 puts "scan chains: $lengths"
 write_chains $block $::build_dir/chains.txt {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
 
