@@ -32,6 +32,7 @@ module ufd_ahb_regs (
   input  logic         evt_round_end,
   input  logic [15:0]  evt_round_cycles,
   output logic         rbuf_read_request,
+  output logic         rbuf_read_request_next,
   output logic [7:0]   rbuf_read_row,
   input  logic         rbuf_read_done,
   input  logic [127:0] rbuf_read_data,
@@ -487,6 +488,9 @@ module ufd_ahb_regs (
   end
 
   // round buffer read window
+  assign rbuf_read_request_next = (write_strobe && register_index == REG_RBUF_ADDR && !rbuf_read_request)
+                               || (rbuf_read_request && !rbuf_read_done);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rbuf_read_request <= 1'b0;

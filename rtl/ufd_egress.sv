@@ -4,6 +4,7 @@ module ufd_egress
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               bist_hold,
+  input  logic                               scan_en,
 
   input  logic [NUM_TILES-1:0]               tile_cor_valid,
   output logic [NUM_TILES-1:0]               tile_cor_ready,
@@ -31,6 +32,7 @@ module ufd_egress
   output logic [7:0]                         clog_addr,
   output logic [BEAT_W-1:0]                  clog_wdata,
   input  logic [BEAT_W-1:0]                  clog_rdata,
+  output logic                               clog_on,
 
   output logic                               cor_valid,
   input  logic                               cor_ready,
@@ -76,6 +78,8 @@ module ufd_egress
   logic [BEAT_W-1:0]         fifo_data [FIFO_DEPTH];
   logic [FIFO_DEPTH-1:0]     fifo_last;
   logic [1:0]                fill_index;
+  logic                      queue_on;
+  logic                      queue_clk;
 
   // one correction beat per tile and step, held until the record is written
   always_ff @(posedge clk) begin
@@ -262,6 +266,15 @@ module ufd_egress
     end
   end
 
+  // correction log clock enable
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clog_on <= 1'b1;
+    end else begin
+      clog_on <= (write_state != WRITE_IDLE) || (read_row != {write_record, 2'd0}) || bist_hold;
+    end
+  end
+
   assign clog_ce = write_now || read_issue;
   assign clog_we = write_now;
   assign clog_addr = write_now ? {write_record[5:0], write_beat} : read_row[7:0];
@@ -271,6 +284,22 @@ module ufd_egress
   assign pop = cor_valid && cor_ready;
   assign fill_index = occupancy - {1'b0, pop};
 
+  // output queue clock
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_on <= 1'b1;
+    end else begin
+      queue_on <= read_issue || read_inflight || (occupancy != '0);
+    end
+  end
+
+  ufd_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(queue_on),
+    .scan_enable(scan_en),
+    .gated_clk(queue_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy <= '0;
@@ -279,7 +308,7 @@ module ufd_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     for (int i = 0; i < FIFO_DEPTH; i++) begin
       if (read_inflight && (fill_index == 2'(i))) begin
         fifo_data[i] <= clog_rdata;
@@ -289,7 +318,8 @@ module ufd_egress
     end
   end
 
-  // cor_last is a control output, so its queue resets
+  // cor_last is a control output, so its queue resets. It stays on clk, because
+  // a reset gives the gate no notice and cor_last must fall at its first edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_last <= '0;

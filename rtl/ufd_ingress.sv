@@ -17,13 +17,15 @@ module ufd_ingress
   output logic [15:0]           take_age,
 
   input  logic                  row_read_request,
+  input  logic                  row_read_next,
   input  logic [STAMP_W-1:0]    row_read_address,
   output logic                  row_read_valid,
 
   output logic                  rbuf_ce,
   output logic                  rbuf_we,
   output logic [STAMP_W-1:0]    rbuf_addr,
-  output logic [BEAT_W-1:0]     rbuf_wdata
+  output logic [BEAT_W-1:0]     rbuf_wdata,
+  output logic                  rbuf_on
 );
 
   localparam int AGE_DEPTH = 4;
@@ -85,6 +87,17 @@ module ufd_ingress
       rbuf_addr = write_stamp;
     end else if (take_grant) begin
       rbuf_addr = head_stamp;
+    end
+  end
+
+  // round buffer clock enable
+  // A register read can be granted in the first cycle of its request, so the
+  // enable takes the request's next value.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rbuf_on <= 1'b1;
+    end else begin
+      rbuf_on <= accept || (count != '0) || bist_hold || row_read_next;
     end
   end
 

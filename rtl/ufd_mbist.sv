@@ -1,5 +1,6 @@
 module ufd_mbist (
   input  logic       clk,
+  input  logic       bist_clk,
   input  logic       rst_n,
   input  logic       core_enable,
   input  logic       decoder_idle,
@@ -18,6 +19,9 @@ module ufd_mbist (
   output logic       bist_check,
   input  logic       bist_mismatch_rbuf,
   input  logic       bist_mismatch_clog,
+  input  logic       rbuf_compare_busy,
+  input  logic       clog_compare_busy,
+  output logic       bist_on,
   output logic       busy,
   output logic       done,
   output logic       pass_rbuf,
@@ -131,24 +135,10 @@ module ufd_mbist (
     end
   end
 
+  // run control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      test_rbuf <= 1'b0;
-      test_clog <= 1'b0;
-      target_clog <= 1'b0;
-      element <= '0;
-      operation <= '0;
-      address <= '0;
-      drain_count <= '0;
-      bist_select_rbuf <= 1'b0;
-      bist_select_clog <= 1'b0;
-      bist_ce_rbuf <= 1'b0;
-      bist_ce_clog <= 1'b0;
-      bist_we <= 1'b0;
-      bist_addr <= '0;
-      bist_data <= 1'b0;
-      bist_check <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
       pass_rbuf <= 1'b0;
@@ -157,11 +147,6 @@ module ufd_mbist (
       fail_clog <= 1'b0;
     end else if (stop) begin
       state <= IDLE;
-      bist_select_rbuf <= 1'b0;
-      bist_select_clog <= 1'b0;
-      bist_ce_rbuf <= 1'b0;
-      bist_ce_clog <= 1'b0;
-      bist_check <= 1'b0;
       busy <= 1'b0;
     end else begin
       if (busy) begin
@@ -182,6 +167,65 @@ module ufd_mbist (
           end
         end
 
+        ARM: begin
+          state <= select_rbuf || select_clog ? MARCH : FINISH;
+        end
+
+        MARCH: begin
+          if (last_operation && (address == 8'hFF) && (element == 3'd4)) begin
+            state <= DRAIN;
+          end
+        end
+
+        DRAIN: begin
+          if (drain_count == DRAIN_CYCLES) begin
+            state <= !target_clog && test_clog ? MARCH : FINISH;
+          end
+        end
+
+        FINISH: begin
+          pass_rbuf <= test_rbuf && !fail_rbuf;
+          pass_clog <= test_clog && !fail_clog;
+          state <= REPORT;
+        end
+
+        REPORT: begin
+          busy <= 1'b0;
+          done <= 1'b1;
+          state <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // march registers, on the gated clock
+  always_ff @(posedge bist_clk) begin
+    if (!rst_n) begin
+      test_rbuf <= 1'b0;
+      test_clog <= 1'b0;
+      target_clog <= 1'b0;
+      element <= '0;
+      operation <= '0;
+      address <= '0;
+      drain_count <= '0;
+      bist_select_rbuf <= 1'b0;
+      bist_select_clog <= 1'b0;
+      bist_ce_rbuf <= 1'b0;
+      bist_ce_clog <= 1'b0;
+      bist_we <= 1'b0;
+      bist_addr <= '0;
+      bist_data <= 1'b0;
+      bist_check <= 1'b0;
+    end else if (stop) begin
+      bist_select_rbuf <= 1'b0;
+      bist_select_clog <= 1'b0;
+      bist_ce_rbuf <= 1'b0;
+      bist_ce_clog <= 1'b0;
+      bist_check <= 1'b0;
+    end else begin
+      case (state)
         // The selects were written with start and may reach clk one cycle later.
         ARM: begin
           test_rbuf <= select_rbuf;
@@ -192,7 +236,6 @@ module ufd_mbist (
           element <= '0;
           operation <= '0;
           address <= '0;
-          state <= select_rbuf || select_clog ? MARCH : FINISH;
         end
 
         MARCH: begin
@@ -211,7 +254,6 @@ module ufd_mbist (
               if (element == 3'd4) begin
                 element <= '0;
                 drain_count <= '0;
-                state <= DRAIN;
               end else begin
                 element <= element + 3'd1;
               end
@@ -224,32 +266,30 @@ module ufd_mbist (
           bist_ce_clog <= 1'b0;
           bist_check <= 1'b0;
           drain_count <= drain_count + 3'd1;
-          if (drain_count == DRAIN_CYCLES) begin
-            if (!target_clog && test_clog) begin
-              target_clog <= 1'b1;
-              state <= MARCH;
-            end else begin
-              state <= FINISH;
-            end
+          if ((drain_count == DRAIN_CYCLES) && !target_clog && test_clog) begin
+            target_clog <= 1'b1;
           end
         end
 
         FINISH: begin
           bist_select_rbuf <= 1'b0;
           bist_select_clog <= 1'b0;
-          pass_rbuf <= test_rbuf && !fail_rbuf;
-          pass_clog <= test_clog && !fail_clog;
-          state <= REPORT;
         end
 
-        REPORT: begin
-          busy <= 1'b0;
-          done <= 1'b1;
-          state <= IDLE;
-        end
-
-        default: state <= IDLE;
+        default: ;
       endcase
+    end
+  end
+
+  // march and collar clock enable
+  // A stopped run drops busy with compares still in the collars, so the gate
+  // stays open until they have passed. A compare left frozen there could be
+  // reported as a failure by the next run.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_on <= 1'b1;
+    end else begin
+      bist_on <= accept || busy || rbuf_compare_busy || clog_compare_busy;
     end
   end
 

@@ -13,6 +13,7 @@ module ufd_mbist_collar (
   input  logic         bist_data,
   input  logic         bist_check,
   output logic         bist_mismatch,
+  output logic         compare_busy,
   output logic         sram_ce,
   output logic         sram_we,
   output logic [7:0]   sram_addr,
@@ -72,5 +73,7 @@ module ufd_mbist_collar (
       bist_mismatch <= |group_mismatch;
     end
   end
+
+  assign compare_busy = check_q || compare || (group_mismatch != '0) || bist_mismatch;
 
 endmodule

@@ -3,6 +3,7 @@ module ufd_merge
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic [NUM_TILES-1:0]                tiles,
   input  logic                                pass_start,
   input  logic                                pass_final,
@@ -30,6 +31,8 @@ module ufd_merge
   logic                         forest_started;
   logic [NUM_TILES-1:0]         reg_done;
   logic [NUM_TILES-1:0]         got_end;
+  logic                         merge_on;
+  logic                         merge_clk;
 
   // input buffers, two entries per tile, only the head can hold a REG
   logic [NUM_TILES-1:0]         head_valid;
@@ -118,6 +121,24 @@ module ufd_merge
 
   assign merge_idle = !pass_active && !start;
 
+  // pass clock
+  // A beat outside a pass is still dropped and flagged through the valid flags,
+  // which stay on clk, but its type and data are not kept.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_on <= 1'b1;
+    end else begin
+      merge_on <= pass_start || start || pass_active;
+    end
+  end
+
+  ufd_clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(merge_on),
+    .scan_enable(scan_en),
+    .gated_clk(merge_clk)
+  );
+
   // input buffers
   assign take_in = tile_mrg_o_valid & tile_mrg_o_ready;
 
@@ -136,7 +157,7 @@ module ufd_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     for (int k = 0; k < NUM_TILES; k++) begin
       if (pop[k] && second_valid[k]) begin
         head_type[k] <= second_type[k];
@@ -256,7 +277,7 @@ module ufd_merge
 
   // root table: read and update stages
   ufd_merge_table u_table (
-    .clk(clk),
+    .clk(merge_clk),
     .rst_n(rst_n),
     .clear(start),
     .reg_valid(take_reg),
@@ -285,7 +306,7 @@ module ufd_merge
 
   // forest of joining edges in the final pass
   ufd_merge_forest u_forest (
-    .clk(clk),
+    .clk(merge_clk),
     .rst_n(rst_n),
     .clear(start),
     .record(final_pass),
@@ -319,7 +340,7 @@ module ufd_merge
   assign owner_tile = (mark_child_tile > mark_parent_tile) ? mark_child_tile : mark_parent_tile;
   assign other_tile = (mark_child_tile > mark_parent_tile) ? mark_parent_tile : mark_child_tile;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     for (int k = 0; k < NUM_TILES; k++) begin
       if (!rst_n) begin
         tile_mrg_i_valid[k] <= 1'b0;

@@ -93,6 +93,10 @@ module ufd_top
   logic                                bist_fail_rbuf;
   logic                                bist_pass_clog;
   logic                                bist_fail_clog;
+  logic                                rbuf_compare_busy;
+  logic                                clog_compare_busy;
+  logic                                bist_on;
+  logic                                bist_clk;
 
   // round buffer
   logic [8:0]                          queue_count;
@@ -101,6 +105,7 @@ module ufd_top
   logic [STAMP_W-1:0]                  take_stamp;
   logic [15:0]                         take_age;
   logic                                rbuf_read_request;
+  logic                                rbuf_read_request_next;
   logic [STAMP_W-1:0]                  rbuf_read_row;
   logic                                rbuf_read_done;
   logic                                rbuf_func_ce;
@@ -113,6 +118,8 @@ module ufd_top
   logic [7:0]                          rbuf_sram_addr;
   logic [BEAT_W-1:0]                   rbuf_sram_wdata;
   logic [BEAT_W-1:0]                   rbuf_sram_rdata;
+  logic                                rbuf_on;
+  logic                                rbuf_clk;
 
   // correction log
   logic                                clog_func_ce;
@@ -125,6 +132,8 @@ module ufd_top
   logic [7:0]                          clog_sram_addr;
   logic [BEAT_W-1:0]                   clog_sram_wdata;
   logic [BEAT_W-1:0]                   clog_sram_rdata;
+  logic                                clog_on;
+  logic                                clog_clk;
   logic                                log_room;
   logic                                log_empty;
 
@@ -294,6 +303,7 @@ module ufd_top
     .evt_round_end(event_round_end),
     .evt_round_cycles(event_round_cycles),
     .rbuf_read_request(rbuf_read_request),
+    .rbuf_read_request_next(rbuf_read_request_next),
     .rbuf_read_row(rbuf_read_row),
     .rbuf_read_done(rbuf_read_done),
     .rbuf_read_data(rbuf_func_rdata),
@@ -326,8 +336,16 @@ module ufd_top
   assign decoder_idle = round_idle && (queue_count == '0) && log_empty;
   assign bist_hold = rbuf_owned || clog_owned;
 
+  ufd_clock_gate u_bist_gate (
+    .clk(clk),
+    .enable(bist_on),
+    .scan_enable(scan_en),
+    .gated_clk(bist_clk)
+  );
+
   ufd_mbist u_mbist (
     .clk(clk),
+    .bist_clk(bist_clk),
     .rst_n(core_rst_n),
     .core_enable(cfg_bist_enable),
     .decoder_idle(decoder_idle),
@@ -346,6 +364,9 @@ module ufd_top
     .bist_check(bist_check),
     .bist_mismatch_rbuf(bist_mismatch_rbuf),
     .bist_mismatch_clog(bist_mismatch_clog),
+    .rbuf_compare_busy(rbuf_compare_busy),
+    .clog_compare_busy(clog_compare_busy),
+    .bist_on(bist_on),
     .busy(bist_busy),
     .done(bist_done),
     .pass_rbuf(bist_pass_rbuf),
@@ -356,7 +377,7 @@ module ufd_top
 
   // round buffer
   ufd_mbist_collar u_rbuf_collar (
-    .clk(clk),
+    .clk(bist_clk),
     .rst_n(core_rst_n),
     .func_ce(rbuf_func_ce),
     .func_we(rbuf_func_we),
@@ -370,6 +391,7 @@ module ufd_top
     .bist_data(bist_data),
     .bist_check(bist_check),
     .bist_mismatch(bist_mismatch_rbuf),
+    .compare_busy(rbuf_compare_busy),
     .sram_ce(rbuf_sram_ce),
     .sram_we(rbuf_sram_we),
     .sram_addr(rbuf_sram_addr),
@@ -377,8 +399,15 @@ module ufd_top
     .sram_rdata(rbuf_sram_rdata)
   );
 
-  ufd_sram_256x128 u_rbuf (
+  ufd_clock_gate u_rbuf_gate (
     .clk(clk),
+    .enable(rbuf_on),
+    .scan_enable(scan_en),
+    .gated_clk(rbuf_clk)
+  );
+
+  ufd_sram_256x128 u_rbuf (
+    .clk(rbuf_clk),
     .ce(rbuf_sram_ce),
     .we(rbuf_sram_we),
     .addr(rbuf_sram_addr),
@@ -388,7 +417,7 @@ module ufd_top
 
   // correction log
   ufd_mbist_collar u_clog_collar (
-    .clk(clk),
+    .clk(bist_clk),
     .rst_n(core_rst_n),
     .func_ce(clog_func_ce),
     .func_we(clog_func_we),
@@ -402,6 +431,7 @@ module ufd_top
     .bist_data(bist_data),
     .bist_check(bist_check),
     .bist_mismatch(bist_mismatch_clog),
+    .compare_busy(clog_compare_busy),
     .sram_ce(clog_sram_ce),
     .sram_we(clog_sram_we),
     .sram_addr(clog_sram_addr),
@@ -409,8 +439,15 @@ module ufd_top
     .sram_rdata(clog_sram_rdata)
   );
 
-  ufd_sram_256x128 u_clog (
+  ufd_clock_gate u_clog_gate (
     .clk(clk),
+    .enable(clog_on),
+    .scan_enable(scan_en),
+    .gated_clk(clog_clk)
+  );
+
+  ufd_sram_256x128 u_clog (
+    .clk(clog_clk),
     .ce(clog_sram_ce),
     .we(clog_sram_we),
     .addr(clog_sram_addr),
@@ -432,12 +469,14 @@ module ufd_top
     .take_stamp(take_stamp),
     .take_age(take_age),
     .row_read_request(rbuf_read_request),
+    .row_read_next(rbuf_read_request_next),
     .row_read_address(rbuf_read_row),
     .row_read_valid(rbuf_read_done),
     .rbuf_ce(rbuf_func_ce),
     .rbuf_we(rbuf_func_we),
     .rbuf_addr(rbuf_func_addr),
-    .rbuf_wdata(rbuf_func_wdata)
+    .rbuf_wdata(rbuf_func_wdata),
+    .rbuf_on(rbuf_on)
   );
 
   // round controller
@@ -499,6 +538,7 @@ module ufd_top
   ufd_merge u_merge (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .tiles(ctl_tiles),
     .pass_start(pass_start),
     .pass_final(pass_final),
@@ -519,6 +559,7 @@ module ufd_top
     .clk(clk),
     .rst_n(core_rst_n),
     .bist_hold(clog_owned),
+    .scan_en(scan_en),
     .tile_cor_valid(core_cor_valid),
     .tile_cor_ready(tile_cor_ready),
     .tile_cor_data(core_cor_data),
@@ -542,6 +583,7 @@ module ufd_top
     .clog_addr(clog_func_addr),
     .clog_wdata(clog_func_wdata),
     .clog_rdata(clog_func_rdata),
+    .clog_on(clog_on),
     .cor_valid(cor_valid),
     .cor_ready(cor_ready),
     .cor_data(cor_data),
