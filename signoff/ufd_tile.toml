@@ -1,10 +1,14 @@
 include = "signoff/ufd_tile.limits.toml"
 design = "designs/ufd_tile.json"
 
+# a trial layout is judged from its own folder with -D tile_build=FOLDER
+[vars]
+tile_build = "build/ufd_tile"
+
 [files]
-synth = "build/ufd_tile/synth.v"
-def = "build/ufd_tile/final.def"
-gds = "build/ufd_tile/final.gds"
+synth = "$tile_build/synth.v"
+def = "$tile_build/final.def"
+gds = "$tile_build/final.gds"
 
 [[mode]]
 name = "func"
@@ -77,3 +81,8 @@ reason = "a west or north neighbour's slot is stored as its local slot, since it
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile's clock gates take scan_en, so no logic inside the tile depends on test_mode, which the top drives for its clamps"
+
+# release 1.1: dense-workload power at TT after clock gating (4.41 mW in release 1.0)
+[[goal]]
+figure = "power_mw"
+max = 3.30

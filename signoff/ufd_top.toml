@@ -106,3 +106,8 @@ scheme = "reset"
 from = ["hresetn"]
 to = ["u_regs.u_hreset_sync.first"]
 reason = "hresetn asserts at once and is released through the slave's reset synchronizer"
+
+# release 1.1: dense-workload power at TT after clock gating (53.4 mW in release 1.0)
+[[goal]]
+figure = "power_mw"
+max = 45.0
