@@ -284,6 +284,38 @@ check-gating-fails: $(CHECK_CELL_FILES)
 	$(call expect_four_state_failure,$(GATING_BUILD)/late/$(GATING_LATE_TEST).log,ufd_gating_tb,$(filter-out rtl/ufd_clock_gate.sv,$(CHECK_RTL)) \
 		tests/gating/ufd_clock_gate_late.sv $(GATING_BENCH) +test=$(GATING_LATE_TEST),$(GATING_DIFFERENCE))
 
+# The loader's east_boundary as each read of the sign-off's rtl item takes the
+# RTL, against the final netlist, for every value of tile_index and distance.
+# The reads must see the sources that the sign-off run recorded, so
+# EAST_BOUNDARY_ROOT can name a copy of them other than the checkout.
+EAST_BOUNDARY_CHECK ?= build/signoff/ufd_tile
+EAST_BOUNDARY_ROOT ?=
+EAST_BOUNDARY_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+	OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib,$(KIT_NLDM)/asap7sc7p5t_$(family)))
+EAST_BOUNDARY_VARIANTS = read_slang-written read_slang-optimised
+EAST_BOUNDARY_READS = --check $(EAST_BOUNDARY_CHECK)/rtl --report $(EAST_BOUNDARY_CHECK)/report.json \
+	$(addprefix --variant ,$(EAST_BOUNDARY_VARIANTS)) --netlist $(CHECK_TILE_NETLIST) --registers build/ufd_tile/synth/registers.tsv \
+	$(addprefix --liberty ,$(EAST_BOUNDARY_LIBS)) $(if $(EAST_BOUNDARY_ROOT),--root $(EAST_BOUNDARY_ROOT))
+
+.PHONY: check-east-boundary-reads check-east-boundary-reads-fails
+check-east-boundary-reads:
+	$(call check_inputs,$(CHECK_TILE_NETLIST) $(EAST_BOUNDARY_CHECK)/report.json build/ufd_tile/synth/registers.tsv)
+	@mkdir -p $(CHECK_BUILD)/east_boundary_reads
+	$(PYTHON) scripts/east_boundary_reads.py $(EAST_BOUNDARY_READS) --out $(CHECK_BUILD)/east_boundary_reads \
+		> $(CHECK_BUILD)/east_boundary_reads/result.txt 2>&1 || { cat $(CHECK_BUILD)/east_boundary_reads/result.txt; exit 1; }
+	@cat $(CHECK_BUILD)/east_boundary_reads/result.txt
+
+# tile_index bits 1 and 2 swapped in the netlist
+check-east-boundary-reads-fails:
+	$(call check_inputs,$(CHECK_TILE_NETLIST) $(EAST_BOUNDARY_CHECK)/report.json build/ufd_tile/synth/registers.tsv)
+	@mkdir -p $(CHECK_BUILD)/east_boundary_reads_swapped
+	! $(PYTHON) scripts/east_boundary_reads.py $(EAST_BOUNDARY_READS) --swap-tile-index 1 2 \
+		--out $(CHECK_BUILD)/east_boundary_reads_swapped > $(CHECK_BUILD)/east_boundary_reads_swapped/result.txt 2>&1
+	@for variant in $(EAST_BOUNDARY_VARIANTS); do \
+		grep -m 3 "^$$variant: tile_index [0-7] distance [0-9]*: RTL " $(CHECK_BUILD)/east_boundary_reads_swapped/result.txt \
+			|| { cat $(CHECK_BUILD)/east_boundary_reads_swapped/result.txt; echo "$$variant: failed, but not as expected"; exit 1; }; \
+	done
+
 # Power of each unit by kind of cell, from the sign-off's power tables of both
 # levels, and the hold shares of the units' registers on the dense workload,
 # from the RTL with two tiles and the top's units dumped. The top adds each
@@ -352,3 +384,57 @@ power-analysis-fails:
 	! cmp -s $(POWER_TILE_REGISTERS) $(POWER_BAD)/registers.tsv
 	! $(call hold_shares,$(POWER_BAD)/registers.tsv,$(POWER_BAD)/hold_shares.txt)
 	grep 'ERROR register .*u_ctrl.phase_q\[0\] is not in the dump' $(POWER_BAD)/hold_shares.txt
+
+# Sampled DRC. On ASAP7 the sign-off runs the deck on a draw of the die's
+# 10 um windows (36 of the tile's 84, 217 of the top's 1083), favouring
+# windows with more wires, and --seed draws others. Seeds 1, 2, ... are run
+# until the windows checked cover all of the tile and 90% of the top. A draw
+# whose passing report is newer than its GDS is kept, so a stopped target
+# resumes where it ended. The draw seldom takes windows with few wires, such
+# as the die's corners, so the caps allow many more draws than the coverage
+# alone would need.
+DRC_BUILD ?= build/drc
+DRC_TILE_BUILD ?= build/ufd_tile
+DRC_TILE_PERCENT ?= 100
+DRC_TOP_PERCENT ?= 90
+DRC_TILE_DRAWS ?= 40
+DRC_TOP_DRAWS ?= 60
+drc_passed = test $(1)/report.json -nt $(2) && $(PYTHON) -c 'import json, sys; \
+	sys.exit(json.load(open(sys.argv[1]))["checks"]["drc"]["status"] != "pass")' $(1)/report.json 2>/dev/null
+
+# level, GDS, coverage in percent, most draws, options of the run
+define drc_draws
+	$(call check_inputs,$(2))
+	@mkdir -p $(DRC_BUILD)
+	@folders=; for seed in $$(seq 1 $(4)); do \
+		out=$(DRC_BUILD)/$(1)-$$seed; folders="$$folders $$out"; \
+		$(call drc_passed,$$out,$(2)) || signoff run signoff/$(1).toml $(5) --only drc --seed $$seed --out $$out || exit 1; \
+		status=0; $(PYTHON) scripts/drc_windows.py $$folders --min-percent $(3) --csv $(DRC_BUILD)/$(1)-windows.csv \
+			--cache $(DRC_BUILD)/$(1)-windows.json > $(DRC_BUILD)/$(1)-windows.txt || status=$$?; \
+		grep '^coverage:' $(DRC_BUILD)/$(1)-windows.txt; \
+		case $$status in 0) cat $(DRC_BUILD)/$(1)-windows.txt; exit 0;; 3) ;; *) cat $(DRC_BUILD)/$(1)-windows.txt; exit 1;; esac; \
+	done; \
+	cat $(DRC_BUILD)/$(1)-windows.txt; echo "$(1): coverage short of $(3)% after $(4) draws"; exit 1
+endef
+
+.PHONY: drc-draws-tile drc-draws-top drc-windows-fails
+drc-draws-tile:
+	$(call drc_draws,ufd_tile,$(DRC_TILE_BUILD)/final.gds,$(DRC_TILE_PERCENT),$(DRC_TILE_DRAWS),-D tile_build=$(DRC_TILE_BUILD))
+
+drc-draws-top:
+	$(call drc_draws,ufd_top,build/ufd_top/final.gds,$(DRC_TOP_PERCENT),$(DRC_TOP_DRAWS))
+
+# the first tile draw alone, short of the whole tile, and the same draw with
+# its window 1 replaced by window 0
+drc-windows-fails:
+	$(call check_inputs,$(DRC_BUILD)/ufd_tile-1/report.json)
+	@mkdir -p $(DRC_BUILD)/bad
+	status=0; $(PYTHON) scripts/drc_windows.py $(DRC_BUILD)/ufd_tile-1 --min-percent 100 > $(DRC_BUILD)/bad/short.txt || status=$$?; \
+		test $$status = 3 || { cat $(DRC_BUILD)/bad/short.txt; echo "exit status $$status, not 3"; exit 1; }
+	grep '^coverage [0-9.]*% is short of 100%$$' $(DRC_BUILD)/bad/short.txt
+	rm -rf $(DRC_BUILD)/bad/ufd_tile-1 && mkdir -p $(DRC_BUILD)/bad/ufd_tile-1/drc
+	ln -s $(abspath $(DRC_BUILD)/ufd_tile-1/report.json) $(DRC_BUILD)/bad/ufd_tile-1/
+	ln -s $(abspath $(DRC_BUILD)/ufd_tile-1/drc)/* $(DRC_BUILD)/bad/ufd_tile-1/drc/
+	ln -sf $(abspath $(DRC_BUILD)/ufd_tile-1/drc/window0.gds) $(DRC_BUILD)/bad/ufd_tile-1/drc/window1.gds
+	! $(PYTHON) scripts/drc_windows.py $(DRC_BUILD)/bad/ufd_tile-1 --min-percent 0 > $(DRC_BUILD)/bad/repeated.txt
+	grep '^ERROR draw 1: windows fall more than once in cells ' $(DRC_BUILD)/bad/repeated.txt

@@ -54,6 +54,18 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
    * - bench-stall
      - the RTL and the testbench's queue_stall run (outside ``make checks``)
      - the run prints BENCH PASS (runs/bench_stall.rst)
+   * - check-gating
+     - the RTL, run in lockstep with a copy whose clock gates are transparent, on every test of the testbench
+     - every output of ufd_top is equal in both at every edge of clk, hclk and tck, and each test prints BENCH PASS
+   * - power-analysis
+     - the sign-off's power tables of both levels and a dense-workload run of the RTL (outside ``make checks``)
+     - each table parses and adds up to its report's power_mw (runs/power.rst)
+   * - drc-draws-tile, drc-draws-top
+     - further DRC draws of the sign-off on the final GDS of each level (outside ``make checks``)
+     - every draw passes and the windows checked cover the whole tile and 90% of the top
+   * - check-east-boundary-reads
+     - the sign-off rtl item's own reads of the RTL and the tile's final netlist (outside ``make checks``)
+     - both reads hold every bit of east_boundary and give the netlist's next state in all 128 start states
 
 Power intent
 ------------
@@ -229,6 +241,19 @@ Bad inputs
    * - check-ir-split-fails
      - tests/cases/checks/ir_top_over.json (VDD_SW at 2.21%, 2.52% with the tile), ir_top_rail_missing.json, a missing report
      - ``VDD_SW ... over``, no ir_drop_pct, a missing file
+   * - check-gating-fails
+     - the design's clock gates replaced by gates whose enable passes one more flip-flop, on the power_cycle test
+     - ``gating: cor_valid differs at 834.4 ns, falling edge of clk: gated 'h0, free 'h1``
+   * - power-analysis-fails
+     - a table with a cell of no known kind, a table cut off inside a row, a report whose power_mw is 1% higher, a
+       register record naming a register that the run lacks
+     - the four lines of runs/power.rst
+   * - drc-windows-fails
+     - the first tile draw alone, and the same draw with its window 1 replaced by window 0
+     - ``coverage 42.9% is short of 100%``, ``windows fall more than once in cells``
+   * - check-east-boundary-reads-fails
+     - the netlist's tile_index bits 1 and 2 swapped
+     - 14 of 128 start states differ in each read
 
 Results
 -------

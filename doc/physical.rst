@@ -174,7 +174,8 @@ Synthesis and scan
 Synthesis maps to the slow corner's LVT and RVT libraries. SLVT is loaded only for the placement's repair, which first
 repairs with LVT and RVT alone and then lets SLVT in, sizing and swapping thresholds only, where paths still miss.
 Registers keep their RTL names and polarity, so that the equivalence check pairs them with the RTL, and register
-enables of eight bits or more become ICGx1 clock gates. The tile keeps its units (ufd_loader, ufd_vertex, ufd_halo,
+enables of eight bits or more become ICGx1 clock gates. The unit gates of the RTL (ufd_clock_gate, see the plan's
+section Clock gating) stand as instances, and the gates that synthesis infers behind them are clocked through them. The tile keeps its units (ufd_loader, ufd_vertex, ufd_halo,
 ufd_peel, ufd_tile_ctrl, ufd_tile_union) as modules, which gives the cell count of each unit and lets the floorplan find
 the halo banks' cells by name. The top keeps each of its units likewise, and the tile is a black box with the tile's
 slow Liberty view.
@@ -182,7 +183,8 @@ slow Liberty view.
 Every flip-flop is a plain DFFHQN in the netlist. After the floorplan each is replaced under its own name by its SDFH
 twin of the same drive, with SE on scan_en, and the test enable of every clock gate that synthesis tied low is joined
 to scan_en too, so that shift reaches every register. After global placement the flip-flops of each clock domain are
-cut into vertical stripes of equal count, one a chain, and each stripe is linked in a serpentine over bands of four rows.
+cut into vertical stripes of equal count, one a chain, and each stripe is linked in a serpentine over bands of four rows,
+with the registers of each clock gate kept together.
 SDFH has QN only, so the shift data inverts at each stage. The tile has two chains on clk (scan_in[1:0] to
 scan_out[1:0]). The top's own logic has two chains on clk (16 and 17), one on hclk (18) and one on tck (19); no chain
 ends on a synchronizer's first stage. The TAP's asynchronous-reset flip-flops stay off the chains. The chains are
@@ -393,7 +395,8 @@ Clock plan
 Each level has one tree per clock, built from the clock pin after placement, with a BUFx12 root, BUFx4 to BUFx8 in the
 tree (regular threshold) and a skew target of 30 ps. The clock estimate uses M5's resistance, where the trunks are
 routed. Port delays are taken again from the tree's mean arrival after the tree is built. In the tile the tree
-reaches 3,465 flip-flops and 130 clock gates. In the top, clk reaches the tiles' clock pins (tiles 4 to 7 through the
+reaches 3,302 flip-flops through five unit gates (four vertex slices and the peel unit) and the gates that synthesis
+inferred. In the top the SRAMs' clock pins, the arbiter, the output queue and the BIST each hang behind a unit gate. In the top, clk reaches the tiles' clock pins (tiles 4 to 7 through the
 switched row's clock gate), the SRAMs and the top's registers, and its tree counts the latency inside the tiles that
 their views state; hclk and tck have small trees of their own.
 

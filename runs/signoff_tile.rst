@@ -110,3 +110,44 @@ The tile's layout inputs have not changed since 9ef790c, and runs tile-5 (aa5eab
 clean checkout, rebuilt the same tile with the same figures: SIGNOFF OPEN with only this item open, setup +8.1 ps,
 hold +7.0 ps, 7,337.5 um2 of die against the goal of 7,410 um2. ``signoff run --release`` on tile-6 fails this item
 alone, as it must while the item is open (runs/release.rst).
+
+Release 1.1
+~~~~~~~~~~~
+
+The check's folder holds the two scripts with which it reads the RTL, read_slang-written/read.ys and
+read_slang-optimised/read.ys. ``make check-east-boundary-reads`` (scripts/east_boundary_reads.py) runs each of them
+on the sources that the sign-off run recorded, with only its output file moved, and evaluates the next state of
+east_boundary in the result and in the final netlist, read with the kit's Liberty functions, for all 128 values of
+tile_index and distance. On run tile-7 (the layout and sources of e290493, whose RTL is release 1.0's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - read
+     - bits with a flip-flop
+     - agree with the netlist, rst_n high
+     - 0 with rst_n low
+   * - read_slang-written
+     - 8 of 16 (bits 1, 3, ..., 15)
+     - 128 of 128
+     - 128 of 128
+   * - read_slang-optimised
+     - 8 of 16 (bits 1, 3, ..., 15)
+     - 128 of 128
+     - 128 of 128
+
+Neither read holds the whole register. Only the vertices of columns 1 and 3 own an east boundary edge and read their
+bit, so the eight even flip-flops had no load. Each read splits the register into single bits, and its last
+opt_clean removes the unloaded ones, with no warning in either log. The final netlist kept all sixteen, because
+synthesis keeps every register so that registers pair by name, and the eight even ones drove only the scan input of
+the next flip-flop in the chain. In the written read east_boundary was the only register with part of its bits
+missing. The halo banks' other_slot and other_slotted in the east and south banks, which those banks never load, were
+also kept for scan alone and were missing entirely from both reads. The script fails while bits are missing, so on
+tile-7 it exits 2. Its twin, with tile_index bits 1 and 2 swapped in the netlist, fails on 14 of the 128 states in
+each read. The column_east register of the earlier attempt above had the same fault, since its columns 0 and 2 had no
+load either.
+
+Release 1.1 registers east_boundary for columns 1 and 3 alone (eight flip-flops), and the east and south banks no
+longer hold slots, 168 flip-flops fewer in all. The rtl item then passed on the first trial layout with these changes
+("nothing fails under the pending row ufd_tile:rtl:registers in signoff 1.6d: remove the row if its fault is
+mended"), and the row was removed from signoff/pending.
