@@ -193,16 +193,22 @@ written to chains.txt, from scan input to scan output.
 Tile floorplan
 --------------
 
-The floorplan script sizes the core from the synthesized netlist. It counts every flip-flop at the area of its SDFH
-twin, adds 1.5% for the tap cells, divides by the 52% target utilization and takes a core twice as wide as it is high,
-on whole rows (0.27 um) and sites (0.054 um). A margin of four rows (1.08 um) on every side keeps the pins and the
-straps clear of the rows. At WINDOW 4 this gives::
+The core was sized at RTL freeze from the synthesized netlist of release 1.0. Every flip-flop counts at the area of
+its SDFH twin, 1.5% is added for the tap cells, the sum is divided by the 52% target utilization, and the core is
+twice as wide as it is high, on whole rows (0.27 um) and sites (0.054 um). A margin of four rows (1.08 um) on every
+side keeps the pins and the straps clear of the rows. At WINDOW 4 this gave::
 
    cell area with scan twins   = 3,560.9 um2
    core area                   = 3,560.9 x 1.015 / 0.52       = 6,951 um2
    core height                 = sqrt(6,951 / 2) = 58.95 um   -> 219 rows  = 59.130 um
    core width                  = 6,951 / 59.130 = 117.55 um   -> 2,177 sites = 117.558 um
    outline                     = 119.718 x 61.290 um (aspect 1.95)
+
+The outline is frozen at these 219 rows of 2,177 sites, because the top's floorplan and its routing at the tiles'
+pin edges are built on it. Release 1.1's netlist, with 168 flip-flops fewer, fills it to 51.1%. Sized afresh, it
+would have shrunk to 7,213.8 um2 and moved the pin edge, and the top's router then left a short at a tile's east
+pins (runs/gating.rst). The floorplan script fails if the cells fill the frozen core by more than 53% or less than
+49%.
 
 The 646 signal pins stand on M5 along the north edge, the edge that faces the spine, in the spine's bit order. The
 script places them on the free M5 tracks between the core's short edges, evenly spread and in order, skipping the
