@@ -150,6 +150,12 @@ registered. The controller keeps the flag as STATUS.PROTOCOL_ERROR. When every p
 read and update stages are empty, the next cycle sends PARITY (parity AND NOT boundary flag of every slot) to every
 participating tile and latches the arbiter's odd flag, the OR of those bits.
 
+The table, the forest, the input buffers' type and data and the answer registers are clocked through the arbiter's
+clock gate (u_merge_gate), which is open from the controller's pass start until one cycle after the pass ends, with
+PARITY in ITER and with MARK_END in FINAL, after the forest. The pass control, the input buffers' valid flags, the
+ready registers, the odd flag and the error flag stay on clk, so that a beat outside a pass is still dropped and
+flagged.
+
 Forest of joining edges
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -102,3 +102,16 @@ boundary of tiles 2 and 3 (d = 7 and 9 in row 0). The case edge_sweep now also p
 at d = 9 and 7 in every row (commit 5eb179c); the variant was taken back, and the test stays. The whole runs tile-5 and
 top-5 (aa5eabe) and tile-6 and top-6 (1d8a451) give the same figures as the second draw: 28 of 30 and 17 of 20 at the
 top, 27 of 30 and 16 of 20 at the tile, with the survivors listed above.
+
+Fourth draw
+-----------
+
+Release 1.1 changed the RTL (clock gates at both levels, and the unloaded register bits of the tile taken out), so
+the draws are new. The whole runs tile-10 and top-9 (commit 069cc26) catch 27 of 30 and 16 of 20 at the tile and 29
+of 30 and 17 of 20 at the top. The survivors are the same faults as before under new numbers: at the tile the north
+half growth of (3,1,3) (11), the slot need terms of (1,0,0) (19) and (3,0,0) (91), the neighbour term of (0,0,3) (99),
+preset_q stuck at 0 and its reset value (23 and 100) and u_ctrl.answer_load stuck at 1 (98); at the top u_tile_4's
+west bank bit 16 before its clamp (17), the forest's token clear (101), the slot need of u_tile_6's vertex (2,3,0)
+(105) and ``!bflag`` in the piece parity of u_tile_4's vertex (3,3,2) (107), each for the reason given above. The
+row clock gate's SE pin is no longer drawn. No survivor lies in a clock-gate enable: the lockstep check
+(make check-gating) fails on a gate that opens one cycle late, which the bench alone would not see.
