@@ -233,11 +233,11 @@ check-register-states: $(CHECK_CELL_FILES)
 	$(call run_four_state,$(CHECK_BUILD)/register_states/sim.log,ufd_register_states_tb,rtl/ufd_pkg.sv rtl/ufd_loader.sv \
 		$(CHECK_TILE_NETLIST) $(CHECK_BUILD)/register_states/tb.sv,REGISTER STATES PASS)
 
-# the same with two of the netlist's bits swapped
+# the same with the netlist's bits of columns 1 and 3 of row 0 swapped
 check-register-states-fails: $(CHECK_CELL_FILES)
 	$(call check_inputs,$(CHECK_TILE_NETLIST))
 	@mkdir -p $(CHECK_BUILD)/register_states_swapped
-	$(PYTHON) scripts/register_states.py $(REGISTER_STATES) --swap 0 2 --out $(CHECK_BUILD)/register_states_swapped/tb.sv
+	$(PYTHON) scripts/register_states.py $(REGISTER_STATES) --swap 0 1 --out $(CHECK_BUILD)/register_states_swapped/tb.sv
 	$(call expect_four_state_failure,$(CHECK_BUILD)/register_states_swapped/sim.log,ufd_register_states_tb,rtl/ufd_pkg.sv \
 		rtl/ufd_loader.sv $(CHECK_TILE_NETLIST) $(CHECK_BUILD)/register_states_swapped/tb.sv,ERROR east_boundary: reset 1)
 
