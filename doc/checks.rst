@@ -181,12 +181,13 @@ twelve are shifted.
 Register states
 ---------------
 
-The sign-off's rtl item reports the loader's east_boundary register as different from the RTL without printing the
-state it started from, so check-register-states covers all of them. scripts/register_states.py writes a testbench
+In release 1.0 the sign-off's rtl item reported the loader's east_boundary register as different from the RTL
+without printing the state it started from, so check-register-states covers all of them. The item passes since
+release 1.1 (runs/signoff_tile.rst), and the check stays. scripts/register_states.py writes a testbench
 that instantiates the RTL loader and the tile's final netlist side by side, forces every value of the registers that
 feed east_boundary (tile_index and distance, 128 values) into both, the netlist's through the QN pins of its
-flip-flops, which hold the complement, and compares the RTL's next state with the D pins of the sixteen east_boundary
-flip-flops, with rst_n low and high. The fan-in was traced through the final netlist and holds only these seven
+flip-flops, which hold the complement, and compares the RTL's next state with the D pins of the eight east_boundary
+flip-flops (sixteen in release 1.0), with rst_n low and high. The fan-in was traced through the final netlist and holds only these seven
 flip-flops and rst_n.
 
 IR split
@@ -233,8 +234,8 @@ Bad inputs
      - the tile's SPEF cut down to its first net
      - 242,136 loaded drivers without parasitics
    * - check-register-states-fails
-     - the generated testbench with the netlist's east_boundary bits 0 and 2 swapped
-     - ``ERROR east_boundary: reset 1, tile_index 0, distance 2: ...`` and 9 more start states
+     - the generated testbench with the netlist's east_boundary bits 0 and 1 (columns 1 and 3 of row 0) swapped
+     - ``ERROR east_boundary: reset 1, tile_index 0, distance 3: ...`` and 10 more start states
    * - bench-stall-fails
      - a flipped bit of record 64 in a copy of the vectors, a ten-round stall, LIMIT at 65,535
      - the three lines of runs/bench_stall.rst
@@ -258,8 +259,9 @@ Bad inputs
 Results
 -------
 
-Run by ``make signoff`` on clean checkouts of commits aa5eabe and 1d8a451, on the final layouts that both build, with
-the IR split reading the whole sign-off reports of the same run.
+Run by ``make signoff`` on a clean checkout of commit 069cc26, and again, with the same build, on commit 761cc4d,
+which mends the register-state twin (runs/release.rst), with the IR split reading the whole sign-off reports of the
+same run.
 
 .. list-table::
    :header-rows: 1
@@ -272,23 +274,26 @@ the IR split reading the whole sign-off reports of the same run.
    * - check-slvt
      - passed: 0.00% in both levels
    * - check-clocks
-     - passed: tile 44.8 ps of skew at SS and 24.8 ps at FF, worst port register 29.2 ps from the mean; top clk 47.5 ps
-       at SS with its tiles' registers (598.6 ps mean insertion), worst port register 28.0 ps from the mean
+     - passed: tile 52.2 ps of skew at SS and 26.9 ps at FF, worst port register 33.5 ps from the mean; top clk 51.2 ps
+       at SS with its tiles' registers (628.7 ps mean insertion), worst port register 30.4 ps from the mean
    * - check-xprop
      - passed: 854 clk cycles, no unknown control output
    * - check-swoff
-     - passed: 16 records equal to the model, 21,799 always-on flip-flops watched and none unknown
+     - passed: 16 records equal to the model, 21,152 always-on flip-flops watched and none unknown, 2,099 of them not
+       clocked after the reset because their clock gates stayed closed
    * - check-bist
      - passed on both SRAMs; the stuck-cell model fails u_rbuf alone
    * - check-scan
      - passed: 20 chains with the row on, 12 chains and 8 clamped with it off
    * - check-register-states
-     - passed: east_boundary takes the RTL's next state in all 256 start states
+     - passed: east_boundary (eight flags) takes the RTL's next state in all 256 start states
+   * - check-gating
+     - passed: 13 testbench runs, every output equal to the ungated copy's at every clock edge
    * - flat-timing
-     - passed in all four modes at SS and FF, worst setup +20.6 ps and hold +8.1 ps (runs/flat_timing.rst)
+     - passed in all four modes at SS and FF, worst setup +21.1 ps and hold +7.0 ps
    * - check-ir-split
-     - passed: worst sum 1.66% on VDD_SW (top 1.52%, tile 0.14%), 2.07% at 1.25 times the power
+     - passed: worst sum 0.80% on VDD_AO (top 0.66%, tile 0.14%), 1.01% at 1.25 times the power
    * - bench-stall
-     - passed on the RTL of 5eb179c (runs/bench_stall.rst)
+     - passed on the RTL of 069cc26 (runs/bench_stall.rst)
 
-Every twin failed as the table of bad inputs says.
+Every twin failed as the table of bad inputs says, the register-state twin from 761cc4d on.

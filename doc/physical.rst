@@ -574,27 +574,29 @@ The congestion lies between slots 2 and 3 of the spine, where the plan's count o
 .. figure:: figures/ufd_tile_place.png
 
    Placed ufd_tile, 119.7 x 61.3 um, pin edge at the top: the four halo banks in their strips along the edges and the
-   vertex array between them. Placement of run tile-6, commit 1d8a451 (``make images``).
+   vertex array between them. Placement of run tile-10, commit 069cc26 (``make images``).
 
 .. figure:: figures/ufd_top_place.png
 
    Placed ufd_top, 562.0 x 183.9 um: the lower row at R0 and the upper row at MX facing the spine, u_rbuf in the west
-   end and u_clog in the east end, and the merge arbiter's cells at the spine's centre. Placement of run top-6,
-   commit 1d8a451.
+   end and u_clog in the east end, and the merge arbiter's cells at the spine's centre. Placement of run top-9,
+   commit 069cc26.
 
 Results of the routed layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The top's own logic is 31,763 cells after synthesis, twice the first estimate of 16,000, and ufd_merge holds more
-  than half of it. The planned size is 32,000.
+- The top's own logic is 32,398 cells after synthesis in release 1.1 (31,763 in release 1.0), twice the first
+  estimate of 16,000, and ufd_merge holds more than half of it. The planned size is 32,000, and its logic cells
+  (31,487) stay within it.
 - With the tile's views carrying their extracted wires, the top's tree meets each tile's clock pin early by the tile's
-  own insertion (287.6 ps at SS). Over the top's registers and the tiles' clock pins, each counted with that
-  insertion, the skew at SS is 47.5 ps, and every port register lies within 28.0 ps of the mean (make check-clocks,
-  commit 1d8a451).
+  own insertion (304.0 ps at SS). Over the top's registers and the tiles' clock pins, each counted with that
+  insertion, the skew at SS is 51.2 ps, and every port register lies within 30.4 ps of the mean (make check-clocks,
+  commit 069cc26).
 - The top's clk chains keep each clock gate's registers together, so that few shift links cross between gated
   branches of the tree; that took the top's hold buffers from 3,356 to 2,121 (runs/top_cells.rst).
-- The static drop at the dense workload's power is 0.20% inside the tile and at most 1.52% in the top's grid (VDD_SW;
-  VDD_AO and VSS 1.19%), with the bumps of flow/ufd_top/bumps.csv as the sources.
+- The static drop at the dense workload's power is 0.15% inside the tile and at most 0.66% in the top's grid (VDD_AO;
+  VDD_SW 0.55%, VSS 0.44%) in release 1.1, with the bumps of flow/ufd_top/bumps.csv as the sources (1.52% on VDD_SW
+  in release 1.0, before the clock gating).
 - One VDD_AO bump over the east end (B2_10) finds its strap 13.1 um from its centre, just past its pad.
 - The equivalence proof of the routed tile takes seconds; it needs the reset (rst_n).
 
@@ -608,20 +610,20 @@ the colours.
 .. figure:: figures/ufd_tile_final.png
 
    Routed ufd_tile, 119.7 x 61.3 um, pin edge at the top: the vertex array, the four halo banks in their strips along
-   the edges (outlined), and the signal pins on M5. Run tile-6, commit 1d8a451.
+   the edges (outlined), and the signal pins on M5. Run tile-10, commit 069cc26.
 
 .. figure:: figures/ufd_tile_pins.png
 
    The north-west corner of the routed ufd_tile (x 0 to 14 um, y 54 to 62 um): the signal pins on M5 at the edge,
-   reached from the core on M5 over the halo_w and halo_n strips. Run tile-6, commit 1d8a451.
+   reached from the core on M5 over the halo_w and halo_n strips. Run tile-10, commit 069cc26.
 
 .. figure:: figures/ufd_top_final.png
 
    Routed ufd_top, 562.0 x 183.9 um: the tiles and SRAMs with their signal pins facing the spine, the channels
-   between the tiles (hatched), and the top's cells by unit, with the merge arbiter at the spine's centre. Run top-6,
-   commit 1d8a451.
+   between the tiles (hatched), and the top's cells by unit, with the merge arbiter at the spine's centre. Run top-9,
+   commit 069cc26.
 
 .. figure:: figures/ufd_top_spine.png
 
    The spine under the channel between u_tile_6 and u_tile_7 (x 149 to 165 um, y 113.5 to 123 um): the upper row's
-   signal pins on M5, and the spine's wires on M2 to M7 over its cells. Run top-6, commit 1d8a451.
+   signal pins on M5, and the spine's wires on M2 to M7 over its cells. Run top-9, commit 069cc26.

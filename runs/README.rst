@@ -126,9 +126,107 @@ named, with the sign-off's own extraction. Setup is the worst over the modes at 
      - 0
      - 58,447 placed, 31,753 synthesized
      - 103,341 die, 7,651 cells
-
+   * - tile-7, e290493
+     - sign-off, OPEN
+     - +8.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 30,692 placed, 28,507 synthesized
+     - 7,338 die, 3,788 cells
+   * - top-7, e290493
+     - sign-off, FAIL (levels: tile sources changed in the work tree)
+     - +70.0
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 58,447 placed, 31,753 synthesized
+     - 103,341 die, 7,651 cells
+   * - tile-8, 2759b77 trial
+     - sign-off, FAIL (record)
+     - +23.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 28,272 synthesized
+     - 7,214 die
+   * - tile-9, 2759b77
+     - sign-off, FAIL (record)
+     - +32.5
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 28,272 synthesized
+     - 7,214 die, 3,697 cells
+   * - top-8, 2759b77 to 778e678
+     - route, stopped (one short at u_tile_3's pins)
+     - +59.6 (route stage)
+     - 0
+     - +11.9 (route stage)
+     - 0
+     - 1
+     - 32,398 synthesized
+     - not kept
+   * - tile-10, 069cc26
+     - sign-off, FAIL (record)
+     - +19.5
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 30,595 placed, 28,272 synthesized
+     - 7,338 die, 3,739 cells
+   * - top-9, 069cc26
+     - sign-off, FAIL (levels, record)
+     - +51.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 60,979 placed, 32,398 synthesized
+     - 103,341 die, 7,887 cells
+   * - tile-11, 069cc26 (release run)
+     - sign-off, PASS
+     - +19.5
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 30,595 placed, 28,272 synthesized
+     - 7,338 die, 3,739 cells
+   * - top-10, 069cc26 (release run)
+     - sign-off, PASS
+     - +51.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 60,979 placed, 32,398 synthesized
+     - 103,341 die, 7,887 cells
+   * - tile-12, 761cc4d
+     - sign-off --release, PASS
+     - +19.5
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 30,595 placed, 28,272 synthesized
+     - 7,338 die, 3,739 cells
+   * - top-11, 761cc4d
+     - sign-off --release, PASS
+     - +51.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 60,979 placed, 32,398 synthesized
+     - 103,341 die, 7,887 cells
 Records of the runs that decided something: `the window depth <window.rst>`_, `the spine height <spine.rst>`_, `the
 mutant draws <mutants.rst>`_, `the whole sign-off of ufd_tile <signoff_tile.rst>`_, `the whole sign-off of ufd_top
 <signoff_top.rst>`_, `flat timing across the hierarchy <flat_timing.rst>`_, `the cells that the top's layout adds
-<top_cells.rst>`_, `the full queue while decoding <bench_stall.rst>`_ and `the release run <release.rst>`_. The
+<top_cells.rst>`_, `the full queue while decoding <bench_stall.rst>`_, `the release run <release.rst>`_, `power by unit <power.rst>`_ and `the clock gating of release 1.1 <gating.rst>`_. The
 figures of the last sign-off run of each level are in signoff.csv, which the command writes with ``--record``.

@@ -1,5 +1,78 @@
+Release runs
+============
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 761cc4d. A fresh clone of commit 069cc26, with an empty build folder, ran ``make signoff`` on 15
+cores (layout stages with 8 threads, four-state runs with 4), beside further DRC draws of the tile on the working
+build. Commit 761cc4d changes only the register-state check's twin in checks.mk against 069cc26, so the layouts,
+views and sign-off configurations are the same. Its checkout, with the clone's build, then ran the project checks of
+``make signoff`` again and ``make handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make signoff`` at 069cc26: both levels to GDS and views, the whole sign-off of each, the project's checks
+     - 72 min 9 s
+     - exit 2; ufd_tile SIGNOFF PASS (26 passed), ufd_top SIGNOFF PASS (28 passed); every project check passed, and
+       every failing twin failed except check-register-states-fails (``the run passed on a bad input``)
+   * - the project checks of ``make signoff`` at 761cc4d, same build
+     - 16 min 10 s
+     - exit 0; every project check passed, and every failing twin failed, the register-state twin on 11
+       start states
+   * - ``make handoff`` at 761cc4d
+     - 6 s
+     - 12 files in build/handoff/ufd_tile and 14 in build/handoff/ufd_top, each folder with its manifest,
+       commit 761cc4d
+
+The twin swapped bits 0 and 2 of east_boundary in the netlist. Release 1.1 registers the flag only for columns 1 and
+3, so bits 0 and 2 are rows 0 and 1 of column 1, which are equal in every start state, and the swap changed nothing.
+761cc4d swaps bits 0 and 1 (columns 1 and 3 of row 0), which differ in 11 start states.
+
+The final GDS, DEF and synthesized netlists of both levels are equal byte for byte to those of the working build on
+which runs tile-10 and top-9 ran and the DRC draws were made, and every figure of README's table is the same in the
+release run. The lock item is not applicable in a clone outside the project's folder, and the record item because the
+run writes its figures (runs/signoff.csv).
+
+``signoff run --release`` on the release layouts, in the project's folder, one level at a time, beside the DRC draws
+and the clone's checks (so the times are longer than alone). Nothing is pending, so nothing is excused:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - time
+   * - ufd_tile
+     - SIGNOFF PASS, 28 passed
+     - 12 min
+   * - ufd_top
+     - SIGNOFF PASS, 30 passed
+     - 36 min
+
+Results on the final netlists of 1.1, from the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - figure
+   * - d = 9 with every switched-tile output unknown (``make check-swoff``)
+     - 16 records equal to the model, 21,152 always-on flip-flops watched, none unknown; 2,099 of them were not
+       clocked after the reset, since their clock gates (the design's or those that synthesis inferred) stayed closed
+       through the run
+   * - static drop at 1.25 times the dense workload, SRAMs at their Liberty figure and 3 mW each
+       (``make check-ir-split``)
+     - VDD_AO 1.01%, VDD_SW 0.87%, VSS 0.74%, against 3%
+   * - BIST through the TAP on both SRAMs (``make check-bist``)
+     - passes on u_rbuf and u_clog; the stuck-cell model fails u_rbuf alone
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 1d8a451. A fresh clone of it, with an empty build folder, ran ``make signoff`` and then ``make
 handoff`` on 15 cores. The layout stages ran with 8 threads (``FLOW_THREADS``), the four-state runs with 4, and the
@@ -26,7 +99,7 @@ run writes its figures (runs/signoff.csv). The lock item is not applicable in a 
 where the locked files cannot be compared; ``make lock`` in the project's folder passes.
 
 Against the figures before it
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 README's table was first filled from runs tile-5 and top-5, ``make signoff`` on a clean clone of aa5eabe, whose layout
 inputs are those of 1d8a451. Every figure of the table is the same in the release run: setup and hold of both levels,
@@ -38,8 +111,8 @@ The only differences are in the sign-off's record item. Top-5 failed it against 
 (``wire_length_um: 7.7661e+05, recorded as 7.4677e+05``), since that make target did not yet pass ``--record``; the
 release run writes the figures instead, and runs/signoff.csv now holds them.
 
-The release bars
-----------------
+The release bars of 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` at each level, on the release layouts in the same clone, one level at a time:
 
@@ -64,8 +137,8 @@ not apply, so the tile's rtl item, which stands in signoff/pending as a fault of
 levels item follows the tile's report. No release bar fails for any other reason. The item's evidence is in
 runs/signoff_tile.rst (the rtl item) and ``make check-register-states`` stands in for it.
 
-Results on the final netlists
------------------------------
+Results on the final netlists of 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These are the results that chip integration receives with the views, from the release run:
 
