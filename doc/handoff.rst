@@ -115,7 +115,7 @@ the number of M9 feed points under its pad and the reach of its landing, which i
 strap of its net under its pad, and its landing must reach the strap 13.14 um from its centre.
 
 The drops below are static, at the dense workload's own power, with each SRAM counted at 3 mW. The top's figures come
-from run top-6 and the tile's from run tile-6 and ``make check-ir-split``, all on the layouts of commit 1d8a451
+from run top-9 and the tile's from run tile-10 and ``make check-ir-split``, all on the layouts of release 1.1
 (Whole sign-off of ufd_top, Whole sign-off of ufd_tile, and the README's table of targets and measured results). The
 tile's VDD drop adds to the top's VDD_AO and VDD_SW drops, and its VSS drop to the top's VSS drop.
 
@@ -130,21 +130,21 @@ tile's VDD drop adds to the top's VDD_AO and VDD_SW drops, and its VSS drop to t
    * - VDD_AO
      - 13
      - 58
-     - 1.19%
+     - 0.66%
      - 0.14% (the tile's VDD, tiles 0 to 3)
    * - VDD_SW
      - 4
      - 30
-     - 1.52%
+     - 0.55%
      - 0.14% (the tile's VDD, tiles 4 to 7)
    * - VSS
      - 16
      - 93
-     - 1.19%
-     - 0.20%
+     - 0.44%
+     - 0.15%
 
-The largest sum is on VDD_SW, 1.66% at the workload's power and 2.07% at 1.25 times that power, against the
-specification's 3% (Project checks, Results). Where a later run changes these figures, the README's table gives the
+The largest sum is on VDD_AO, 0.80% at the workload's power and 1.01% at 1.25 times that power, against the
+specification's 3% (Project checks, Results). Release 1.0, before the clock gating, had 2.07% on VDD_SW. Where a later run changes these figures, the README's table gives the
 current ones.
 
 Switching VDD_SW
@@ -300,8 +300,8 @@ transfer after it are specified in the sections that the table names, together w
 Sign-off
 --------
 
-The release's whole sign-off runs, tile-6 and top-6 on the layouts of commit 1d8a451, give SIGNOFF OPEN at both levels
-(Whole sign-off of ufd_tile, Whole sign-off of ufd_top). The table lists what they and the project's checks covered and
+The release's whole sign-off runs, in ``make signoff`` on the layouts of release 1.1, give SIGNOFF PASS at both levels
+(Release runs, Release 1.1). The table lists what they and the project's checks covered and
 what they left out.
 
 .. list-table::
@@ -323,9 +323,10 @@ what they left out.
        of the drop are estimates. No dynamic drop or electromigration is analysed.
    * - DRC
      - the GDS against the database, and the flow's deck on the windows that the command draws: 36 of the tile's 84
-       windows and 217 of the top's 1,083
-     - The other windows were not checked. Markers in the rules that stock ASAP7 blocks also break (11 rules at the
-       tile, 16 at the top) are counted and not judged.
+       windows and 217 of the top's 1,083 in a whole run, and further draws of the tile (``make drc-draws-tile``,
+       31 draws that checked all 84 windows, and two more of the top, 367 of its 1,083 windows in all)
+     - The top's other 716 windows were not checked (runs/drc.rst). Markers in the rules that stock ASAP7 blocks also break (12 rules at the tile, 16 at the top)
+       are counted and not judged.
    * - LVS
      - the metal and vias of the GDS traced to every pin and port, with opens, shorts and well taps
      - No device is extracted, since the kit has no LVS deck. The SRAMs are black boxes taken as their LEF pins, and at
@@ -335,14 +336,13 @@ what they left out.
      - Not judged, since the kit has no antenna rules.
    * - equivalence
      - the final netlists against the RTL with scan held off, every register of the top proved
-     - The tile's register item is open as a fault of the command, with ``make check-register-states`` standing in
-       (every start state of the reported register's fan-in) beside ``make equiv-tile-final`` (equality from reset).
-       The scan paths are covered by the scan shift simulation.
+     - The scan paths are covered by the scan shift simulation. The clock gates' effect at the ports is covered by the
+       lockstep run against the ungated RTL (``make check-gating``), not by the equivalence proof.
    * - project checks
      - power intent, SLVT share, clock windows, reset state, d = 9 with the row off, BIST, scan shift, register states,
        flat timing and the IR split, all passing (Project checks, Results)
      -
 
-signoff/pending holds one row, ``ufd_tile:rtl:registers``, the open register item above, and ``signoff run
---release`` fails on that item alone at the tile and on the top's levels item that follows it (Release 1.0 in the run
-records). The other open points and known limits, among them the mutant survivors, are listed in the README.
+signoff/pending holds no row of the command's items. It holds one row of the project's own, drc-draws-top, for the top's windows that no draw has checked yet, and
+``signoff run --release`` passes at both levels (Release runs, Release 1.1). The other open points and known limits,
+among them the mutant survivors, are listed in the README.
