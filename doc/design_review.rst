@@ -253,3 +253,55 @@ requirements and the specification alone. Rows CG-1 to CG-8 are its findings.
      - runs/power.rst splits the 12.15 mW in full, and the plan gives the measured power after gating. The IR limit
        is taken at 1.25 times the dense workload's power, as the requirements state.
      - the sign-off power items of both levels
+
+Spare cells
+-----------
+
+The spare-cell plan of release 1.2 (doc/physical.rst, section Spare cells) was reviewed against the requirements, the
+plan and the flow that places the spares, with trial edits on copies of the placed and routed databases that were not
+kept. Rows SC-1 to SC-5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SC-1
+     - A fix that changes a compare in u_ctrl moves an existing gate's input onto a spare's output, so a register that
+       is not a spare gets a new next state, and a frozen check that keeps logic fails every fix. The spares' do-not-
+       touch mark also refused the reconnection until it was cleared.
+     - high
+     - The plan states the fix's configuration: base_layers, placement, clock_tree, pins, pin_order and outline kept
+       against this release, spare* excepted, logic not kept, with equiv and rtl against the changed RTL; the fix
+       script clears do-not-touch on the spares it uses.
+     - the first metal-only fix's own sign-off (frozen, equiv, rtl)
+   * - SC-2
+     - The spares were RVT x1, and moving the compare in front of u_ingress/syn_ready (+20.3 ps) onto a group 7.7 um
+       away gave -12.7 ps at SS; one 45 um away gave -200 ps.
+     - high
+     - The spare gates are LVT, like most of the control logic. The plan states what distance costs and that a fix on
+       a path with less than about 40 ps of slack takes the nearest group and may need its logic resized. No margin is
+       reserved in the base, which would cost every path of the release.
+     - make check-spares (reach), the fix's own sign-off slack item
+   * - SC-3
+     - hclk and tck got one group each by register count (72 and 48 of 2,196), so two spare flip-flops a domain, and a
+       sticky bit in u_regs set from clk (a two-stage synchronizer and the bit) could not be built on hclk.
+     - medium
+     - Every domain gets at least two groups, four flip-flops.
+     - make check-spares (groups by clock in build/ufd_top/spares.txt)
+   * - SC-4
+     - The reach check measured each register to any complete group, so an hclk register near a clk group passed.
+     - low
+     - The check measures each register to the groups on its own chain's clock; its failing twin relabels the hclk
+       groups clk and must fail.
+     - make check-spares, check-spares-fails
+   * - SC-5
+     - A control input has a minimum input delay of 0, and at FF the path from mrg_i_data to u_ctrl's merge_data
+       register missed hold by 8.6 ps before repair buffered it; a group had one BUFx4 to add delay.
+     - low
+     - Each group has two BUFx2 of the regular threshold for hold delay.
+     - the fix's own sign-off slack item

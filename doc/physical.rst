@@ -187,8 +187,9 @@ cut into vertical stripes of equal count, one a chain, and each stripe is linked
 with the registers of each clock gate kept together.
 SDFH has QN only, so the shift data inverts at each stage. The tile has two chains on clk (scan_in[1:0] to
 scan_out[1:0]). The top's own logic has two chains on clk (16 and 17), one on hclk (18) and one on tck (19); no chain
-ends on a synchronizer's first stage. The TAP's asynchronous-reset flip-flops stay off the chains. The chains are
-written to chains.txt, from scan input to scan output.
+ends on a synchronizer's first stage. The TAP's asynchronous-reset flip-flops stay off the chains. The spare
+flip-flops join the chains after the first legalization (section Spare cells). The chains are written to chains.txt,
+from scan input to scan output, passing over the buffers that repair puts on a shift link.
 
 Tile floorplan
 --------------
@@ -405,6 +406,124 @@ reaches 3,302 flip-flops through five unit gates (four vertex slices and the pee
 inferred. In the top the SRAMs' clock pins, the arbiter, the output queue and the BIST each hang behind a unit gate. In the top, clk reaches the tiles' clock pins (tiles 4 to 7 through the
 switched row's clock gate), the SRAMs and the top's registers, and its tree counts the latency inside the tiles that
 their views state; hclk and tck have small trees of their own.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells in their base layers, so that a late fix of the control logic can be made in
+metal alone on the routed database. Each group holds what a small fix needs, for example a sticky status bit with its
+enable and read-back (a flip-flop, a two-way select in front of it, an OR term and a select into the read data), a
+changed compare (XOR or XNOR into a NAND or NOR tree) or one more term in a next-state function (AOI or OAI):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a group
+   * - scan flip-flop, the chains' kind
+     - SDFHx1_ASAP7_75t_R
+     - 2
+   * - two-input NAND, NOR
+     - NAND2x1, NOR2x1 (LVT)
+     - 2 each
+   * - AND-OR and OR-AND inverts
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1 (LVT)
+     - 1 each
+   * - exclusive OR and NOR
+     - XOR2x1, XNOR2x1 (LVT)
+     - 1 each
+   * - two-way select (the kit has no MUX2; AO22 with the select and its inverse)
+     - AO22x1 (LVT)
+     - 2
+   * - inverter, buffer
+     - INVx2, BUFx4 (LVT)
+     - 2, 1
+   * - hold delay
+     - BUFx2_ASAP7_75t_R
+     - 2
+   * - tie cells
+     - TIEHIx1, TIELOx1 (RVT)
+     - 1 each
+
+A group is 21 cells and 2.67 um2. The gates are of the low threshold, as most of the control logic is, because a fix
+made with them adds up to 25 um of wire to the path it joins. The two RVT buffers delay a short path: a control input
+has a minimum input delay of 0, and at FF the tile's path from mrg_i_data to u_ctrl's merge_data register missed
+hold by 8.6 ps before repair buffered it, as a spare flip-flop fed from such an input through one gate would. Each level gets round(2% of its logic cells / 21) groups, its logic cells being the standard cells of
+the netlist less buffers, ties and physical cells when the spares are placed, shared among its clock domains by their
+control registers and at least two a domain, and more where a control register would otherwise lie farther than 20 um
+from a group of its clock. The vertex array has no groups of its own, since a fix there repeats in each of the 256
+vertices and is a base change. The counts of the recorded run are in the Results section.
+
+The spares are added by the flow (flow/lib/spares.tcl, called from each level's place.tcl) after the first
+legalization, not instantiated in the RTL. They have no function, so in the RTL they would be code that no test can
+observe, which the mutant and coverage checks count against the testbench, and their places follow from where the
+control registers are placed, which is known only after placement. In the functional
+mode a spare flip-flop feeds only the next flip-flop's SI, which scan_en = 0 deselects, and the spare gates drive
+nothing, so the final netlist's equivalence with the synthesized one and with the RTL holds without any entry, and the
+structure check finds no constant output or unread input on them.
+
+Placement
+~~~~~~~~~
+
+The groups stand on the control registers: in the tile every register of u_ctrl, u_peel, u_loader and u_union and the
+halo banks' control (error, i_ready, in_count, o_valid, out_count), 774 in all; in the top every register of u_regs,
+u_round_ctrl, u_egress, u_ingress, u_power, u_mbist and u_tap and the merge arbiter's control, that is u_merge less
+its root table, forest arrays and request data, 2,196 in all (2,076 on clk, 72 on hclk, 48 on tck). Within a domain
+the sites are chosen farthest-point first among the legalized registers: the first is the register nearest the
+registers' centroid, and each next one is the register farthest from every site so far, which lowers the largest
+distance from a register to a group with each group. The 20 um bound at this step leaves 5 um of the 25 um reach to
+the later moves of repair and legalization. Each cell of a group, flip-flops first, then takes the free place nearest
+the group's site, and is placed FIRM, so that later legalization leaves the group whole. Two earlier schemes failed
+here: spares placed before legalization were pushed up to 35 um off their sites in the dense east end of the top,
+and groups placed FIRM at sites chosen from global placement ended 30 um from egress registers that legalization then
+moved (runs/spares.rst). The reach is checked on the layout by ``make check-spares`` (scripts/spare_reach.py):
+every control register must lie within 25 um of the centroid of a complete group whose flip-flops are on the
+register's own clock, every group must hold the whole mix, and each spare flip-flop must sit in a chain of its
+group's clock.
+
+Connections
+~~~~~~~~~~~
+
+Every gate input is tied, alternately, to the group's TIEHI or TIELO, so that each tie carries about 20 inputs, and
+every gate output is left open. A spare flip-flop has D on the group's TIELO, SE on scan_en, CLK on the root net of
+its domain (clk in the tile; clk, hclk or tck in the top), and SI and QN in its domain's chain: it is spliced in
+after the nearest chained flip-flop of its clock that no clock gate drives, so that the new shift links are short and
+stay on the free branch. The tree builder therefore clocks each spare flip-flop from the
+free-running branch of its domain, behind no clock gate, and the shift simulation flushes it with the rest of its
+chain. A fix that uses a spare flip-flop reconnects only its D and QN, and touches neither the clock tree nor a chain.
+SDFH has no reset, and the design's registers, the TAP's few asynchronous-reset flip-flops aside, reset synchronously
+through logic in front of D, so a spare register takes its reset the same way, through a gate of its group (a NOR2 or
+AOI21 with the unit's reset). A fix that needs an asynchronous reset is a base change. The gate cells, the ties and
+the tie nets are marked do-not-touch, so that repair neither removes nor resizes them; the flip-flops are not, since
+the tree builder refuses a do-not-touch sink.
+
+The tile's spares sit in the tile's own rows, so those of u_tile_4 to u_tile_7 are on VDD_SW with the tile they can
+fix, and a fix there goes into the tile's one hardened layout and so into all eight copies (the tile_id input tells
+the copies apart where a fix must). The top's spares are on VDD_AO with the rest of the top's cells.
+
+Every spare flip-flop toggles its clock pin on every edge of its domain's clock, and its share of the tree comes with
+it. The tile's power report splits this out (``make power-analysis``, unit "spare cells"); the figure of the recorded
+run is in the Results section.
+
+Names and a fix
+~~~~~~~~~~~~~~~
+
+Every spare cell is named spare_<group>_<kind>, with _<n> after the kind where the group has two of it (for example
+spare_07_nand2_1, spare_07_dff_0, spare_07_tielo), and the tie nets spare_<group>_low and spare_<group>_high. The
+flow writes the groups with their clocks and sites to build/<level>/spares.txt, and the layout pictures draw the spare
+cells in red, each group framed.
+
+A metal-only fix is a script on the routed database: it clears do-not-touch on the spares it uses, moves their inputs
+from the ties to the fix's nets and connects their outputs, and routes the changed nets again. Its sign-off
+configuration freezes the base (base_layers, placement, clock_tree, pins, pin_order and outline) against this
+release's routed database, with spare* under the frozen check's except, but not logic, because the fix changes the
+next state of registers that are not spares; equiv and rtl then compare the fixed netlist with the changed RTL.
+Distance costs time. In a trial on the placed top (not kept), moving the XNOR2 and NAND2 of the compare in front of
+u_ingress/syn_ready onto the spares of a group 7.7 um away took its slack at SS from +20.3 to -12.7 ps, and onto a
+group about 45 um away to -200 ps, on placement estimates. A fix on a path of the top's control logic therefore takes
+the nearest group, and one on a path with less than about 40 ps of slack may also need its logic resized or split
+across two groups.
 
 Tile abstract
 -------------
