@@ -77,4 +77,19 @@ add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -off
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
+# The channels between tiles hold no cells, and a strap ending there meets
+# only a tile's edge, which in the upper row is on VDD_SW. Straps of M5 to M7
+# are kept out of them while the grid is built.
+set channel_obstructions {}
+foreach row_y [list $lower_y $upper_y] {
+    for {set slot 0} {$slot < 3} {incr slot} {
+        set x [expr {$tiles_x + ($slot + 1) * $tile_width + $slot * $channel}]
+        foreach layer {M5 M6 M7} {
+            lappend channel_obstructions [odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
+                [expr {round($x * $dbu)}] [expr {round($row_y * $dbu)}] \
+                [expr {round(($x + $channel) * $dbu)}] [expr {round(($row_y + $tile_height) * $dbu)}]]
+        }
+    }
+}
 pdngen
+foreach obstruction $channel_obstructions { odb::dbObstruction_destroy $obstruction }
