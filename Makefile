@@ -50,6 +50,7 @@ ci-top:
 	signoff run signoff/ufd_top.toml --only lock,design,bench,mutants,coverage
 ci-flow:
 	$(MAKE) place-tile equiv-tile check-floorplan check-floorplan-fails early-tile early-top
+	$(MAKE) check-spares check-spares-fails SPARES_STAGE=place
 	$(MAKE) check-xprop check-xprop-fails check-slvt-fails check-ir-split-fails check-clocks-fails check-gating check-gating-fails
 
 # every level from its sources to GDS, the whole sign-off of each level with

@@ -145,6 +145,25 @@ check-floorplan-fails: $(TILE_BUILD)/place.def
 	python3 scripts/check_floorplan.py --level ufd_tile --def $(TILE_BUILD)/place.def --chains $(TILE_BUILD)/chains.txt \
 		--damage $(TILE_BUILD)/damaged.def --expect-failure
 
+# reach of the spare groups from the control registers, on the final layouts unless
+# SPARES_STAGE names another, and the check seen to fail on a copy without spare flip-flops
+SPARES_STAGE ?= final
+.PHONY: check-spares check-spares-tile check-spares-top check-spares-fails
+check-spares: check-spares-tile check-spares-top
+check-spares-tile:
+	python3 scripts/spare_reach.py --level ufd_tile --def $(TILE_BUILD)/$(SPARES_STAGE).def --spares $(TILE_BUILD)/spares.txt \
+		--chains $(TILE_BUILD)/chains.txt
+check-spares-top:
+	python3 scripts/spare_reach.py --level ufd_top --def $(TOP_BUILD)/$(SPARES_STAGE).def --spares $(TOP_BUILD)/spares.txt \
+		--chains $(TOP_BUILD)/chains.txt
+check-spares-fails:
+	python3 scripts/spare_reach.py --level ufd_tile --def $(TILE_BUILD)/$(SPARES_STAGE).def --spares $(TILE_BUILD)/spares.txt \
+		--chains $(TILE_BUILD)/chains.txt --damage $(TILE_BUILD)/no_spare_flops.def --expect-failure
+	sed 's/ hclk / clk /' $(TOP_BUILD)/spares.txt > $(TOP_BUILD)/spares_no_hclk.txt
+	! python3 scripts/spare_reach.py --level ufd_top --def $(TOP_BUILD)/$(SPARES_STAGE).def \
+		--spares $(TOP_BUILD)/spares_no_hclk.txt --chains $(TOP_BUILD)/chains.txt > $(TOP_BUILD)/spares_no_hclk.log
+	grep -q 'no complete group on hclk' $(TOP_BUILD)/spares_no_hclk.log
+
 # the placed netlists against the RTL, with scan held off
 .PHONY: equiv-tile equiv-tile-final equiv-top
 equiv-tile: $(TILE_BUILD)/place.odb

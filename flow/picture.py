@@ -5,9 +5,12 @@ import re
 import klayout.db as db
 import klayout.lay as lay
 
+SPARE_COLOR = "#ff0000"
+
 # cell groups of each level by instance name, in legend order
 UNITS = {
     "ufd_top": [
+        ("spare cells", SPARE_COLOR, ["spare_"]),
         ("u_merge", "#ffc000", ["u_merge/"]),
         ("u_spine", "#30b0ff", ["u_spine/"]),
         ("u_round_ctrl", "#ff40b0", ["u_round_ctrl/"]),
@@ -19,6 +22,7 @@ UNITS = {
         ("clock tree", "#ffffff", ["clkbuf_"]),
     ],
     "ufd_tile": [
+        ("spare cells", SPARE_COLOR, ["spare_"]),
         ("vertex array", "#30b0ff", ["g_slice"]),
         ("u_halo banks", "#ffc000", ["u_halo/"]),
         ("u_peel", "#30d050", ["u_peel/"]),
@@ -111,6 +115,7 @@ label_layer = layout.layer(PICTURE_LAYER + 92, 0)
 
 # cells by unit, and blocks as outlines with their signal pins
 counts = [0] * len(units)
+spare_groups = {}
 for instance in top.each_inst():
     master = instance.cell.name
     if master.startswith("VIA_") or FILL_MASTERS.match(master):
@@ -133,7 +138,15 @@ for instance in top.each_inst():
             break
     top.shapes(unit_layers[group]).insert(box)
     counts[group] += 1
+    if name.startswith("spare_"):
+        key = "_".join(name.split("_")[:2])
+        spare_groups[key] = spare_groups.get(key, db.DBox()) + box
 insert_pins(layout, top, db.DCplxTrans(), top.shapes(pin_layer))
+
+# each spare group framed, since its cells are small at the top's scale
+spare_layer = layout.layer(PICTURE_LAYER + 94, 0)
+for box in spare_groups.values():
+    top.shapes(spare_layer).insert(box.enlarged(die.width() / 300, die.width() / 300))
 
 for (label, color, _), count in zip(units, counts):
     print(f"{label}: {count} cells in {color}")
@@ -181,6 +194,7 @@ for name, dither in (("PLACEMENT_BLK", HATCHED), ("REGIONS", HOLLOW)):
         info = layout.get_info(layout.find_layer(name))
         add_layer(view, info.layer, LINE_COLOR, info.datatype, dither=dither)
 add_layer(view, PICTURE_LAYER + 91, PIN_COLOR, width=2)
+add_layer(view, PICTURE_LAYER + 94, SPARE_COLOR, dither=HOLLOW, width=2)
 add_layer(view, layout.get_info(outline).layer, LINE_COLOR, dither=HOLLOW)
 
 # legend under the picture, five to a row

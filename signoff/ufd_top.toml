@@ -33,6 +33,10 @@ lef = "build/ufd_tile/ufd_tile.lef"
 gds = "build/ufd_tile/final.gds"
 lib = { slow = "build/ufd_tile/ufd_tile_ss.lib", typical = "build/ufd_tile/ufd_tile_tt.lib", fast = "build/ufd_tile/ufd_tile_ff.lib" }
 
+# The spare cells (instances spare_*, nets spare_*_low and spare_*_high; doc/physical.rst, section
+# Spare cells) come from the flow after global placement. Their gates drive nothing and their flip-flops
+# feed only the next scan input, which scan_en = 0 deselects, so structure, equiv and rtl pass on them
+# with no entry here. A metal-only fix on this layout lists "spare*" under the frozen check's except.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -194,7 +194,9 @@ proc link_chain {block scan_in scan_out members} {
     }
 }
 
-# chains as lists of instance names, from scan input to scan output, for the check and the shift simulation
+# chains as lists of instance names, from scan input to scan output, for the
+# check and the shift simulation; buffers that repair put on a link and the
+# scan outputs' hold gates are passed over
 proc write_chains {block file ports} {
     set channel [open $file w]
     foreach {scan_in scan_out} $ports {
@@ -202,19 +204,43 @@ proc write_chains {block file ports} {
         set net [port_net $block $scan_in]
         set members {}
         while {1} {
-            set next ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst]; break }
-            }
+            lassign [next_on_link $net] next end
             if {$next eq ""} break
             lappend members [$next getName]
             if {$root eq ""} { set root [clock_root [$next findITerm CLK]] }
             set net [[$next findITerm QN] getNet]
         }
-        set end [expr {[llength [$net getBTerms]] ? [[lindex [$net getBTerms] 0] getName] : ""}]
         puts $channel "$scan_in $scan_out $root [llength $members] $end [join $members { }]"
     }
     close $channel
+}
+
+# The next stage that a link reaches through buffers and hold gates: the
+# flip-flop whose shift input it feeds, or else the scan output port.
+proc next_on_link {net} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
+        set beyond {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+                    return [list [$iterm getInst] ""]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} { return [list "" [$bterm getName]] }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[string match BUF* [[$inst getMaster] getName]] || [string match scan_out*_hold [$inst getName]]} {
+                    lappend beyond [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $beyond
+    }
+    return {"" ""}
 }
 
 # Each scan output passes an AND gate with scan_en, so that it rests at zero

@@ -1,5 +1,5 @@
 set flow_lib [file normalize [file dirname [info script]]/../lib]
-foreach library {stage kit scan pins regions abstract} { source $flow_lib/$library.tcl }
+foreach library {stage kit scan pins regions abstract spares} { source $flow_lib/$library.tcl }
 
 set ::build_dir [flow_setting FLOW_BUILD build/ufd_tile]
 set ::sdc_file constraints/ufd_tile/func.sdc

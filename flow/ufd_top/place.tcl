@@ -18,8 +18,6 @@ lappend lengths {*}[stitch_domain $block clk {scan_in[16] scan_in[17]} {scan_out
 lappend lengths {*}[stitch_domain $block hclk {scan_in[18]} {scan_out[18]} $row_band *_sync*first*]
 lappend lengths {*}[stitch_domain $block tck {scan_in[19]} {scan_out[19]} $row_band *_sync*first*]
 puts "scan chains: $lengths"
-write_chains $block $::build_dir/chains.txt \
-    {scan_in[16] scan_out[16] scan_in[17] scan_out[17] scan_in[18] scan_out[18] scan_in[19] scan_out[19]}
 hold_scan_outputs $block [lmap index [lsort -integer [lmap bterm [$block getBTerms] {
     expr {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index] ? $index : [continue]}
 }]] { string cat "scan_out\[$index\]" }] scan_en
@@ -30,6 +28,29 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Spare groups for metal-only fixes, about 2% of the top's own logic cells,
+# at sites spread over the legalized control registers of each clock domain,
+# so that a group near a register has flip-flops on its clock, none farther
+# than 20 um from a site, each group in the free sites nearest its site and
+# its flip-flops spliced into their domain's chain. The merge arbiter's
+# root table, forest and request data are storage and have none.
+set spare_groups [expr {int(round(0.02 * [logic_cell_count $block] / [spare_group_size]))}]
+set control [control_registers $block {u_regs/* u_round_ctrl/* u_egress/* u_ingress/* u_power/* u_mbist/* u_tap/* u_merge/*} {
+    u_merge/head_data* u_merge/second_data* u_merge/tile_mrg_i_data* u_merge/u_table.bflag* u_merge/u_table.parity*
+    u_merge/u_table.registered* u_merge/u_table.root* u_merge/u_forest.has_up* u_merge/u_forest.mark*
+    u_merge/u_forest.own_bflag* u_merge/u_forest.tag* u_merge/u_forest.token* u_merge/u_forest.up*}]
+set domains {}
+foreach clock {clk hclk tck} { dict set domains $clock {} }
+foreach inst $control { dict lappend domains [clock_root [$inst findITerm CLK]] $inst }
+set placed [place_spare_groups $block $spare_groups $domains \
+    {clk {scan_in[16] scan_in[17]} hclk scan_in[18] tck scan_in[19]} scan_en 20.0 $::build_dir/spares.txt]
+puts "spares: $placed groups of [spare_group_size] cells for [llength $control] control registers\
+    ([join [lmap {clock registers} $domains { string cat "$clock [llength $registers]" }] {, }])"
+
+write_chains $block $::build_dir/chains.txt \
+    {scan_in[16] scan_out[16] scan_in[17] scan_out[17] scan_in[18] scan_out[18] scan_in[19] scan_out[19]}
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 if {[worst_slack -max] < 0} {

@@ -1,5 +1,5 @@
 set flow_lib [file normalize [file dirname [info script]]/../lib]
-foreach library {stage kit scan pins regions} { source $flow_lib/$library.tcl }
+foreach library {stage kit scan pins regions spares} { source $flow_lib/$library.tcl }
 
 set ::build_dir [flow_setting FLOW_BUILD build/ufd_top]
 set ::tile_dir [flow_setting TILE_BUILD build/ufd_tile]
