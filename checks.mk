@@ -28,13 +28,14 @@ CHECK_SWOFF_BENCH = $(CHECK_BENCH_PARTS) $(CHECK_CASE_PARTS) tests/xprop/ufd_swi
 	tests/xprop/ufd_sram_start.sv tests/xprop/ufd_swoff_tb.sv
 
 .PHONY: checks checks-fail check-upf check-upf-fails check-slvt check-slvt-fails check-ir-split check-ir-split-fails
-.PHONY: check-xprop check-xprop-fails check-swoff-rtl check-swoff check-swoff-fails check-bist-rtl check-bist
+.PHONY: check-xprop check-xprop-fails check-swoff-rtl check-swoff check-swoff-fails check-swoff-clocked
+.PHONY: check-swoff-clocked-fails check-bist-rtl check-bist
 .PHONY: check-bist-fails check-scan check-scan-fails check-clocks check-clocks-fails
 
-checks: check-upf check-slvt check-clocks check-xprop check-swoff check-bist check-scan check-ir-split check-register-states \
-	check-gating
-checks-fail: check-upf-fails check-slvt-fails check-clocks-fails check-xprop-fails check-swoff-fails check-bist-fails check-scan-fails \
-	check-ir-split-fails check-register-states-fails check-gating-fails
+checks: check-upf check-slvt check-clocks check-xprop check-swoff check-swoff-clocked check-bist check-scan check-ir-split \
+	check-register-states check-gating
+checks-fail: check-upf-fails check-slvt-fails check-clocks-fails check-xprop-fails check-swoff-fails check-swoff-clocked-fails \
+	check-bist-fails check-scan-fails check-ir-split-fails check-register-states-fails check-gating-fails
 
 # Power intent, on the synthesized top and then on its final netlist. The
 # final netlist is flat, so its run finds each isolation signal through the
@@ -142,14 +143,47 @@ check-swoff: $(CHECK_CELL_FILES)
 
 # the same netlists with every clamp cell turned into an OR gate, which
 # passes the switched row's outputs while its enable is low
+unclamped_top = sed -E -e '/^module ufd_clamp/,/^endmodule/s/AND2x2_ASAP7_75t_R/OR2x2_ASAP7_75t_R/' \
+	-e 's/^( *)AND2x2_ASAP7_75t_R( +\\u_clamp)/\1OR2x2_ASAP7_75t_R\2/' $(CHECK_TOP_NETLIST) > $(1)
+
 check-swoff-fails: $(CHECK_CELL_FILES)
 	$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST))
 	@mkdir -p $(CHECK_BUILD)/unclamped
-	sed -E -e '/^module ufd_clamp/,/^endmodule/s/AND2x2_ASAP7_75t_R/OR2x2_ASAP7_75t_R/' \
-		-e 's/^( *)AND2x2_ASAP7_75t_R( +\\u_clamp)/\1OR2x2_ASAP7_75t_R\2/' $(CHECK_TOP_NETLIST) > $(CHECK_BUILD)/unclamped/top.v
+	$(call unclamped_top,$(CHECK_BUILD)/unclamped/top.v)
 	! cmp -s $(CHECK_TOP_NETLIST) $(CHECK_BUILD)/unclamped/top.v
 	$(call expect_four_state_failure,$(CHECK_BUILD)/unclamped/sim.log,ufd_swoff_tb,rtl/ufd_pkg.sv \
 		$(CHECK_BUILD)/unclamped/top.v $(CHECK_TILE_NETLIST) $(CHECK_SRAM) $(CHECK_SWOFF_BENCH),ERROR unknown: flip-flop,$(CHECK_RANDOM_START))
+
+# The d = 9 run of check-swoff carried on until every always-on flip-flop has
+# been clocked after the resets: rounds from the model that fill every slot of
+# the lower row, every register, and the memory test through the TAP.
+SWOFF_CLOCKED_BUILD := $(CHECK_BUILD)/swoff_clocked
+SWOFF_CLOCKED_BENCH = $(CHECK_BENCH_PARTS) $(CHECK_CASE_PARTS) tests/xprop/ufd_switched_outputs.sv \
+	tests/xprop/ufd_flop_watch.sv tests/xprop/ufd_sram_start.sv tests/xprop/ufd_swoff_clocked_tb.sv \
+	+cases=$(SWOFF_CLOCKED_BUILD)/cases
+SWOFF_CLOCKED_FIGURES := swoff_clocked: [0-9]+ (records|always-on|not clocked|unknown)|swoff_clocked: listed
+swoff_clocked_cases = $(PYTHON) tests/xprop/swoff_clocked_cases.py --out $(SWOFF_CLOCKED_BUILD)/cases
+
+check-swoff-clocked: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST))
+	$(swoff_clocked_cases)
+	$(call run_four_state,$(SWOFF_CLOCKED_BUILD)/sim.log,ufd_swoff_clocked_tb,$(CHECK_GATES) $(CHECK_SRAM) \
+		$(SWOFF_CLOCKED_BENCH),SWOFF CLOCKED PASS,$(CHECK_RANDOM_START))
+	@grep -E '$(SWOFF_CLOCKED_FIGURES)' $(SWOFF_CLOCKED_BUILD)/sim.log
+
+# the unclamped netlist, and a run that leaves out the memory test, whose
+# engine and collars then stay unclocked
+check-swoff-clocked-fails: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST))
+	$(swoff_clocked_cases)
+	@mkdir -p $(SWOFF_CLOCKED_BUILD)/unclamped
+	$(call unclamped_top,$(SWOFF_CLOCKED_BUILD)/unclamped/top.v)
+	! cmp -s $(CHECK_TOP_NETLIST) $(SWOFF_CLOCKED_BUILD)/unclamped/top.v
+	$(call expect_four_state_failure,$(SWOFF_CLOCKED_BUILD)/unclamped/sim.log,ufd_swoff_clocked_tb,rtl/ufd_pkg.sv \
+		$(SWOFF_CLOCKED_BUILD)/unclamped/top.v $(CHECK_TILE_NETLIST) $(CHECK_SRAM) $(SWOFF_CLOCKED_BENCH),ERROR unknown: flip-flop,$(CHECK_RANDOM_START))
+	$(call expect_four_state_failure,$(SWOFF_CLOCKED_BUILD)/no_memory_test/sim.log,ufd_swoff_clocked_tb,$(CHECK_GATES) \
+		$(CHECK_SRAM) $(SWOFF_CLOCKED_BENCH) +skip_memory_test,ERROR clocked: [0-9]+ always-on flip-flops,$(CHECK_RANDOM_START))
+	grep -E '^swoff_clocked: not clocked: u_(mbist|rbuf_collar|clog_collar)\.' $(SWOFF_CLOCKED_BUILD)/no_memory_test/sim.log
 
 # memory test of both SRAMs, driven from the TAP
 check-bist-rtl: $(CHECK_CELL_FILES)
@@ -402,13 +436,23 @@ DRC_TOP_DRAWS ?= 60
 drc_passed = test $(1)/report.json -nt $(2) && $(PYTHON) -c 'import json, sys; \
 	sys.exit(json.load(open(sys.argv[1]))["checks"]["drc"]["status"] != "pass")' $(1)/report.json 2>/dev/null
 
-# level, GDS, coverage in percent, most draws, options of the run
+# level, GDS, coverage in percent, most draws, options of the run. Draws run
+# DRC_PARALLEL at a time on DRC_CORES cores each, and the windows are counted
+# after each batch.
+DRC_PARALLEL ?= 3
+DRC_CORES ?= 4
 define drc_draws
 	$(call check_inputs,$(2))
 	@mkdir -p $(DRC_BUILD)
-	@folders=; for seed in $$(seq 1 $(4)); do \
-		out=$(DRC_BUILD)/$(1)-$$seed; folders="$$folders $$out"; \
-		$(call drc_passed,$$out,$(2)) || signoff run signoff/$(1).toml $(5) --only drc --seed $$seed --out $$out || exit 1; \
+	@folders=; seed=0; while [ $$seed -lt $(4) ]; do \
+		batch=; \
+		for slot in $$(seq 1 $(DRC_PARALLEL)); do \
+			[ $$seed -lt $(4) ] || break; seed=$$((seed + 1)); \
+			out=$(DRC_BUILD)/$(1)-$$seed; folders="$$folders $$out"; batch="$$batch $$out"; \
+			{ $(call drc_passed,$$out,$(2)) || signoff run signoff/$(1).toml $(5) -j $(DRC_CORES) --only drc --seed $$seed \
+				--out $$out > $$out.log 2>&1; } & \
+		done; wait; \
+		for out in $$batch; do $(call drc_passed,$$out,$(2)) || { tail -5 $$out.log; echo "$$out: drc failed"; exit 1; }; done; \
 		status=0; $(PYTHON) scripts/drc_windows.py $$folders --min-percent $(3) --csv $(DRC_BUILD)/$(1)-windows.csv \
 			--cache $(DRC_BUILD)/$(1)-windows.json > $(DRC_BUILD)/$(1)-windows.txt || status=$$?; \
 		grep '^coverage:' $(DRC_BUILD)/$(1)-windows.txt; \

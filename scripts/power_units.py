@@ -12,7 +12,7 @@ PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 FLIP_FLOP = ("DFF", "SDF", "ASYNC_DFF", "DHL", "DLL")
 CLOCK_GATE = ("ICG",)
 LOGIC = ("AND", "OR", "NAND", "NOR", "XOR", "XNOR", "INV", "BUF", "HB", "AO", "OA", "AOI", "OAI", "A2O1A1", "O2A1O1",
-         "MAJ", "FA", "HA", "TIE", "CKINV")
+         "MAJ", "FA", "HA", "TIE", "CKINVDC", "CKINV")
 TREE_CELL = ("BUF", "INV", "CKINV", "HB")
 
 # names that the tree builder gives its buffers and dummy loads
@@ -22,6 +22,7 @@ TREE_PREFIX = ("clkbuf_", "clkload")
 UNIT_ALIAS = {"g_slice": "vertex array"}
 
 GLUE = "glue"
+SPARE = re.compile(r"^spare_\d+_")
 COLUMNS = ("flip-flop", "clock tree", "clock gate", "data logic", "leakage", "macro", "added")
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
@@ -68,6 +69,8 @@ def unit_of(instance, cell):
     if MACRO_CELL.match(cell):
         return instance
     parts = re.split(r"[/.]", instance, maxsplit=1)
+    if SPARE.match(instance):
+        return "spare cells"
     if len(parts) == 1:
         return GLUE
     head = re.sub(r"\[\d+\]$", "", parts[0])
