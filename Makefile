@@ -61,6 +61,7 @@ signoff:
 	status=0; \
 	signoff run signoff/ufd_tile.toml --record || status=1; \
 	signoff run signoff/ufd_top.toml --record || status=1; \
-	$(MAKE) -k equiv-tile-final check-floorplan check-floorplan-fails checks checks-fail flat-timing flat-timing-fails \
+	$(MAKE) -k equiv-tile-final check-floorplan check-floorplan-fails check-spares check-spares-fails checks checks-fail \
+		flat-timing flat-timing-fails \
 		|| status=1; \
 	exit $$status

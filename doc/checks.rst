@@ -36,6 +36,15 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
    * - check-swoff-rtl, check-swoff
      - the RTL, or the final netlists of both levels
      - the d = 9 case decodes with the switched row unknown, and no always-on flip-flop turns unknown
+   * - check-swoff-clocked
+     - the final netlists of both levels
+     - the d = 9 run goes on with further segments, every register over AHB and the memory test through the TAP,
+       decodes every record, no always-on flip-flop turns unknown, and every always-on flip-flop is clocked after the
+       resets but those listed in the test with their reasons (runs/swoff_clocked.rst)
+   * - check-spares (flow/flow.mk)
+     - the final DEF, spare list and chain list of each level
+     - every spare group holds the whole mix, each spare flip-flop is in a chain of its group's clock, and every
+       control register lies within 25 um of a whole group on its own clock (doc/physical.rst, Spare cells)
    * - check-bist-rtl, check-bist
      - the RTL, or the final netlists of both levels
      - the memory test, started from the TAP, passes on both SRAMs
