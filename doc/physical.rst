@@ -30,9 +30,9 @@ own format and as DEF for the sign-off and the pictures. A stage is redone only 
      - flow/<level>/floorplan.tcl, pdn.tcl, pins.tcl, banks.tcl
      - floorplan.odb, floorplan.def
    * - place-tile, place-top
-     - global placement, scan stitching, repair, legal placement, timing, global route
-     - flow/<level>/place.tcl
-     - place.odb, place.def, chains.txt
+     - global placement, scan stitching, repair, legal placement, spare cells, timing, global route
+     - flow/<level>/place.tcl, flow/lib/spares.tcl
+     - place.odb, place.def, chains.txt, spares.txt
    * - cts-tile, route-tile
      - clock tree and hold repair, then routing
      - flow/ufd_tile/cts.tcl, route.tcl
@@ -453,7 +453,7 @@ hold by 8.6 ps before repair buffered it, as a spare flip-flop fed from such an 
 the netlist less buffers, ties and physical cells when the spares are placed, shared among its clock domains by their
 control registers and at least two a domain, and more where a control register would otherwise lie farther than 20 um
 from a group of its clock. The vertex array has no groups of its own, since a fix there repeats in each of the 256
-vertices and is a base change. The counts of the recorded run are in the Results section.
+vertices and is a base change. The counts of the release layouts are in the Results section.
 
 The spares are added by the flow (flow/lib/spares.tcl, called from each level's place.tcl) after the first
 legalization, not instantiated in the RTL. They have no function, so in the RTL they would be code that no test can
@@ -503,8 +503,8 @@ fix, and a fix there goes into the tile's one hardened layout and so into all ei
 the copies apart where a fix must). The top's spares are on VDD_AO with the rest of the top's cells.
 
 Every spare flip-flop toggles its clock pin on every edge of its domain's clock, and its share of the tree comes with
-it. The tile's power report splits this out (``make power-analysis``, unit "spare cells"); the figure of the recorded
-run is in the Results section.
+it. The tile's power report splits this out (``make power-analysis``, unit "spare cells"); the figure of the release
+layout is in the Results section.
 
 Names and a fix
 ~~~~~~~~~~~~~~~
@@ -623,6 +623,38 @@ Cell counts
      - 32,428 (7,939 registers)
      -
 
+
+Spare cells
+~~~~~~~~~~~
+
+The spares of release 1.2, as ``make check-spares`` and the tile's power split (``make power-analysis``) gave them on
+the release layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - area
+     - farthest control register from a group of its clock
+     - power at TT, dense workload
+   * - ufd_tile
+     - 26 on clk
+     - 546 (52 flip-flops)
+     - 69.4 um2, 1.0% of the core
+     - 11.5 um (u_loader/slice_events[44])
+     - 0.109 mW of 1.684 mW (0.057 mW flip-flops, 0.052 mW clock tree)
+   * - ufd_top
+     - 35 on clk, 2 on hclk, 2 on tck
+     - 819 (78 flip-flops)
+     - 104.1 um2
+     - 20.1 um (u_egress/beat_data[2][18])
+     - 0.203 mW of 25.29 mW (0.079 mW flip-flops, 0.123 mW clock tree); with the eight tiles' spares, 1.08 mW
+
+2% of the logic cells gives 26 groups in the tile and about 30 in the top. In the top, two groups each for hclk and
+tck and the 20 um bound at the site choice raised the count to 39 (2.6% of its logic cells).
+
 Layout
 ~~~~~~
 
@@ -693,13 +725,14 @@ The congestion lies between slots 2 and 3 of the spine, where the plan's count o
 .. figure:: figures/ufd_tile_place.png
 
    Placed ufd_tile, 119.7 x 61.3 um, pin edge at the top: the four halo banks in their strips along the edges and the
-   vertex array between them. Placement of run tile-10, commit 069cc26 (``make images``).
+   vertex array between them, and the spare groups framed in red. Placement of release 1.2's layout, commit 9ff3a4d
+   (``make images``).
 
 .. figure:: figures/ufd_top_place.png
 
    Placed ufd_top, 562.0 x 183.9 um: the lower row at R0 and the upper row at MX facing the spine, u_rbuf in the west
-   end and u_clog in the east end, and the merge arbiter's cells at the spine's centre. Placement of run top-9,
-   commit 069cc26.
+   end and u_clog in the east end, the merge arbiter's cells at the spine's centre, and the spare groups framed in red.
+   Placement of release 1.2's layout, commit 9ff3a4d.
 
 Results of the routed layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -729,20 +762,20 @@ the colours.
 .. figure:: figures/ufd_tile_final.png
 
    Routed ufd_tile, 119.7 x 61.3 um, pin edge at the top: the vertex array, the four halo banks in their strips along
-   the edges (outlined), and the signal pins on M5. Run tile-10, commit 069cc26.
+   the edges (outlined), the signal pins on M5, and the 26 spare groups framed in red. Run tile-15, commit 9ff3a4d.
 
 .. figure:: figures/ufd_tile_pins.png
 
    The north-west corner of the routed ufd_tile (x 0 to 14 um, y 54 to 62 um): the signal pins on M5 at the edge,
-   reached from the core on M5 over the halo_w and halo_n strips. Run tile-10, commit 069cc26.
+   reached from the core on M5 over the halo_w and halo_n strips. Run tile-15, commit 9ff3a4d.
 
 .. figure:: figures/ufd_top_final.png
 
    Routed ufd_top, 562.0 x 183.9 um: the tiles and SRAMs with their signal pins facing the spine, the channels
-   between the tiles (hatched), and the top's cells by unit, with the merge arbiter at the spine's centre. Run top-9,
-   commit 069cc26.
+   between the tiles (hatched), the top's cells by unit, with the merge arbiter at the spine's centre, and the 39
+   spare groups framed in red. Run top-14, commit 9ff3a4d.
 
 .. figure:: figures/ufd_top_spine.png
 
    The spine under the channel between u_tile_6 and u_tile_7 (x 149 to 165 um, y 113.5 to 123 um): the upper row's
-   signal pins on M5, and the spine's wires on M2 to M7 over its cells. Run top-9, commit 069cc26.
+   signal pins on M5, and the spine's wires on M2 to M7 over its cells. Run top-14, commit 9ff3a4d.

@@ -225,8 +225,46 @@ named, with the sign-off's own extraction. Setup is the worst over the modes at 
      - 0
      - 60,979 placed, 32,398 synthesized
      - 103,341 die, 7,887 cells
+   * - tile-13, 5d8b533 with spares of scheme 1 (runs/spares.rst)
+     - sign-off, FAIL (record)
+     - +23.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - not kept
+     - 7,338 die, 3,808 cells
+   * - top-12, 5d8b533 with spares of scheme 2
+     - sign-off, stopped after the grid item failed
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - not kept
+     - not kept
+   * - tile-14, 17480cb
+     - sign-off, FAIL (record)
+     - +30.2
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 31,138 placed (546 spares), 28,272 synthesized
+     - 7,338 die, 3,813 cells
+   * - top-13, 17480cb
+     - sign-off, FAIL (levels, record)
+     - +47.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 62,360 placed (819 spares), 32,398 synthesized
+     - 103,341 die, 8,086 cells
+
 Records of the runs that decided something: `the window depth <window.rst>`_, `the spine height <spine.rst>`_, `the
 mutant draws <mutants.rst>`_, `the whole sign-off of ufd_tile <signoff_tile.rst>`_, `the whole sign-off of ufd_top
 <signoff_top.rst>`_, `flat timing across the hierarchy <flat_timing.rst>`_, `the cells that the top's layout adds
-<top_cells.rst>`_, `the full queue while decoding <bench_stall.rst>`_, `the release run <release.rst>`_, `power by unit <power.rst>`_ and `the clock gating of release 1.1 <gating.rst>`_. The
+<top_cells.rst>`_, `the full queue while decoding <bench_stall.rst>`_, `the release run <release.rst>`_, `power by unit <power.rst>`_, `the clock gating of release 1.1 <gating.rst>`_, `the spare cells of release 1.2 <spares.rst>`_ and `the d = 9 run
+with every always-on flip-flop clocked <swoff_clocked.rst>`_. The
 figures of the last sign-off run of each level are in signoff.csv, which the command writes with ``--record``.

@@ -66,7 +66,8 @@ follow shift links through the buffers that repair has put on them. The tile's c
 
 The spare flip-flops cost power at every clock edge. On the tile's dense workload at TT the 546 spare cells take
 0.109 mW of the tile's 1.684 mW (6.5%): 0.057 mW in the 52 flip-flops and 0.052 mW of clock tree that they add
-(``make power-analysis``, unit "spare cells").
+(``make power-analysis``, unit "spare cells"). The top's 819 spare cells take 0.203 mW, so with the eight tiles'
+the spares cost 1.08 mW of the top's 25.29 mW.
 
 Not checked: no fix has been made with the spares yet, so the frozen check and the timing of a fix are untried; the
 review's timing trial on the placed top (doc/design_review.rst, SC-2) is the only measurement of what a spare's
