@@ -1,6 +1,76 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 9ff3a4d. A fresh clone of that commit, with an empty build folder, ran ``make signoff`` on 15
+cores (layout stages with 8 threads, four-state runs with 4), beside further DRC draws of the top on the working build,
+and then ``make handoff`` and ``signoff run --release`` at both levels. A first clone of the same commit was stopped:
+a sign-off process of an earlier, stopped attempt had gone on writing into its build/signoff/ufd_tile, and the tile's
+sign-off refused that folder. The run below is the second clone's, in a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make signoff`` at 9ff3a4d: both levels to GDS and views, the whole sign-off of each, the project's checks
+     - 73 min 21 s
+     - exit 0; ufd_tile SIGNOFF PASS (26 passed), ufd_top SIGNOFF PASS (28 passed); every project check passed and
+       every failing twin failed for its expected reason
+   * - ``make handoff`` at 9ff3a4d
+     - under a minute
+     - 12 files in build/handoff/ufd_tile and 14 in build/handoff/ufd_top, each folder with its manifest, commit
+       9ff3a4d
+   * - ``signoff run --release``, ufd_tile
+     - 14 min 35 s
+     - SIGNOFF PASS (27 passed), nothing open
+   * - ``signoff run --release``, ufd_top
+     - 35 min 11 s
+     - SIGNOFF PASS (29 passed), nothing open
+
+The three results that the specification asks for on the final netlists, from the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - figure
+   * - d = 9 with every switched-tile output unknown (``make check-swoff``, ``make check-swoff-clocked``)
+     - 16 records equal to the model and no unknown in the 21,438 always-on flip-flops watched; carried on to 40
+       records, every register read, the memory test through the TAP and a second case, no unknown, and every
+       always-on flip-flop clocked after the resets but the 1,542 that the test lists with their reasons
+   * - static drop at 1.25 times the dense workload, SRAMs at their Liberty figure and 3 mW each
+       (``make check-ir-split``)
+     - VDD_AO 0.99%, VDD_SW 0.88%, VSS 0.71%, against 3% (top 0.670%, 0.578%, 0.455% and tile 0.124%, 0.124%,
+       0.117% at the workload's power)
+   * - BIST through the TAP on both SRAMs (``make check-bist``)
+     - status 0x16, rbuf and clog pass; with one stuck cell in u_rbuf's model, u_rbuf fails and u_clog passes
+
+The routed databases and GDS of both levels are the start of the next job's metal-only fix, so they must rebuild byte
+for byte. The release run's final databases and GDS equal those of the working build on which runs tile-14 and top-13
+ran and the DRC draws were made (SHA-256, first 16 digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - release run and working build
+   * - build/ufd_tile/final.odb
+     - 811621e116aee9a2
+   * - build/ufd_tile/final.gds
+     - 202b638ed426f315
+   * - build/ufd_top/final.odb
+     - 474aa29390be7e7d
+   * - build/ufd_top/final.gds
+     - 68429b8acc79da08
+
+The final DEF and netlists of both levels are equal too, and so every figure of README's table is the same in both.
+The lock item is not applicable in a clone outside the project's folder, and the record item because the run writes
+its figures (runs/signoff.csv, committed after the release commit).
+
 Release 1.1
 -----------
 
