@@ -126,8 +126,8 @@ the project's quick checks with their failing twins, among them the lockstep run
 ungated copy (`make check-gating`). The project needs the installed `signoff` command, the ASAP7 kit
 under `$FLOW_HOME`, Verilator, OpenROAD, tclsh, Python 3 (with the klayout module for `make images`) and the tools
 named in [tools/README.rst](tools/README.rst).
-`make model` runs the Murphi models (Debian package rumur) outside CI. CI took 10.8 minutes on a clean checkout of
-commit f9138e1 with an empty HOME, on 15 cores; release 1.2 adds the spare reach check on the placed levels.
+`make model` runs the Murphi models (Debian package rumur) outside CI. CI took 10.4 minutes on a clean checkout of
+commit 9e360c4 with an empty HOME, on 15 cores, the spare reach check on the placed levels included.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of the tile and then of
 the top with their figures written to runs/signoff.csv, and the project's checks on the final netlists
