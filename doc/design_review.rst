@@ -305,3 +305,55 @@ kept. Rows SC-1 to SC-5 are its findings.
      - low
      - Each group has two BUFx2 of the regular threshold for hold delay.
      - the fix's own sign-off slack item
+
+Release 1.2.1 register change
+-----------------------------
+
+The register change of release 1.2.1 (STATUS.ROW_READY and EVENTS, doc/interface.rst) was reviewed from the
+specification change, the RTL diff and the metal-only patch on release 1.2's netlist, with reset, scan shift, the
+write-one-to-clear race, the read path and the VDD_SW-off mode as the areas to break. The reviewer ran scratch copies
+of the new testbench on the RTL and on the patched netlist, an exhaustive check of the patched cones over their
+registers, the scan shift and the four-state VDD_SW-off run on the patched netlist. Rows EV-1 to EV-4 are its
+findings. The scan chains, the read decode of index 3 and 14, byte and halfword writes and the four-state run showed
+no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - EV-1
+     - The patch's reset tap net11100 is a buffer of max_cycles' clear term, !rst_n or a read of MAX_CYCLES. With
+       CLOG_FULL_SEEN at 1 and the log drained, a read of 0x030 cleared it, so the next read of EVENTS gave 0 where
+       the RTL gives 1; 12 of 524,288 points of the flag's next state differed, and the equivalence check failed on
+       spare_09_dff_0.
+     - high
+     - The reset is taken from u_regs/_0527_, the inverter of the core reset's tree, and every tap is now proved
+       over all values of its cone's registers before the patch is applied (flow/ufd_top/eco_taps.txt).
+     - make eco-nets, eco-nets-fails (net11100 refused); check-events-final reads every mapped offset with the flag
+       set; the sign-off's equiv
+   * - EV-2
+     - The net search compared random signatures only, which the MAX_CYCLES term above passes in about 94% of seeds,
+       while its description claimed a proof.
+     - medium
+     - scripts/eco_nets.py proves each tap by enumeration of its support and gives the failing values otherwise.
+     - make eco-nets-fails
+   * - EV-3
+     - The specification said that polling misses no full period. A read of 1, a second full period that ends
+       before the clearing write lands about 16 cycles later, and the write then clear both, and the next poll reads
+       0.
+     - low
+     - The specification states that such a period is merged with the one read (Register map, EVENTS, and Requests
+       that meet).
+     - model/test_registers.py
+   * - EV-4
+     - In test mode the clamps follow the TAP's CLAMP_TEST_RELEASE, while ROW_READY follows POWER, so with the TAP's
+       bit at 0 and POWER at 0x7, ROW_READY reads 1 with the clamps closed. ROW_ACTIVE behaves the same in 1.2.
+     - low
+     - No change: the specification states that ROW_READY follows POWER alone, also in test mode, where the
+       decoder does not run.
+     - none; the register is not read in test mode

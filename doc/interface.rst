@@ -250,7 +250,7 @@ the state that they show.
      - RO
      -
      - [0] IDLE, [9:1] COUNT, [10] CLOG_FULL, [11] ROW_ON, [12] BIST_BUSY, [13] BIST_PASS, [14] BIST_FAIL,
-       [15] PROTOCOL_ERROR
+       [15] PROTOCOL_ERROR, [16] ROW_READY
    * - 0x010
      - POWER
      - RW
@@ -296,6 +296,11 @@ the state that they show.
      - RO, clear on read
      - 0
      - [15:0] largest step cycle count since the last read
+   * - 0x038
+     - EVENTS
+     - RW1C
+     - 0
+     - [0] CLOG_FULL_SEEN
    * - 0x040
      - RBUF_ADDR
      - RW
@@ -323,7 +328,12 @@ STATUS IDLE is 1 while the round controller has no step, flush step or clear in 
 queued rounds. CLOG_FULL is 1 while the correction log holds 64 records. ROW_ON is 1 while the switched row takes part
 in decoding. BIST_PASS is 1 after a run in which at least one SRAM was tested and none failed, and BIST_FAIL after a
 run with a mismatch. PROTOCOL_ERROR is set by a halo or merge protocol error of a participating tile or of the arbiter
-and stays set until a core reset.
+and stays set until a core reset. ROW_READY is 1 while the switched row is ready, that is while its reset is released
+and its clamps are open, which is the condition under which POWER.ROW_ACTIVE can be set. It rises within three cycles of
+the write of POWER = 0x7 in the power-up sequence below, once the row's reset has been released, and falls within five
+cycles of a write that clears CLAMP_RELEASE, ROW_RESET_RELEASE or ROW_CLK_EN. The decoder does not sense VDD_SW,
+so ROW_READY shows the state that POWER has set up and is 0 after the power-down sequence. In test mode, where the
+TAP's CLAMP_TEST_RELEASE drives the clamps, ROW_READY still follows POWER alone. Bits [31:17] read 0.
 
 POWER
    Bits 0 to 2 are written only by a write whose bit 3 is 0 while ROW_ACTIVE is 0, so they cannot change while the row
@@ -342,6 +352,13 @@ IRQ_STATUS and IRQ_ENABLE
 
 MAX_CYCLES
    A read returns the largest cycle count of the steps that ended since the previous read, and clears it.
+
+EVENTS
+   CLOG_FULL_SEEN is set in every cycle in which STATUS.CLOG_FULL is 1, and stays set until a clearing write, so that
+   a full period, however short, is seen by the next read. A word write with bit 0 at 1 clears it, unless
+   STATUS.CLOG_FULL is 1 in that cycle, and a write with bit 0 at 0 leaves it as it is. A full period that begins and
+   ends between a read of 1 and the clearing write is merged with the one that was read. Bits [31:1] read 0 and ignore
+   writes. EVENTS is reset by rst_n alone, like the other registers, and reads do not change it.
 
 RBUF_ADDR and RBUF_DATA
    A write to RBUF_ADDR while PENDING is 0 starts a read of row ROW of the round buffer: PENDING rises and VALID falls.
@@ -382,6 +399,12 @@ Requests that meet
    * - IRQ_STATUS
      - write of 1 and a new event on the same bit in one cycle
      - the bit stays set
+   * - EVENTS
+     - write of 1 to CLOG_FULL_SEEN in a cycle in which STATUS.CLOG_FULL is 1
+     - the bit stays set
+   * - EVENTS
+     - a full period between a read of 1 and the write of 1 that clears it
+     - merged with the period read, and cleared with it
    * - MAX_CYCLES
      - clearing read and the end of a step in one cycle
      - the register takes the count of that step

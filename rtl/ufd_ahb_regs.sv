@@ -66,6 +66,7 @@ module ufd_ahb_regs (
   localparam logic [4:0] REG_IRQ_STATUS = 5'd10;
   localparam logic [4:0] REG_BIST_CTRL = 5'd11;
   localparam logic [4:0] REG_MAX_CYCLES = 5'd12;
+  localparam logic [4:0] REG_EVENTS = 5'd14;
   localparam logic [4:0] REG_RBUF_ADDR = 5'd16;
   localparam logic [4:0] REG_RBUF_DATA0 = 5'd17;
   localparam logic [4:0] REG_RBUF_DATA1 = 5'd18;
@@ -141,6 +142,7 @@ module ufd_ahb_regs (
   logic [4:0] irq_events;
   logic irq_level;
   logic [15:0] max_cycles;
+  logic clog_full_seen;
   logic rbuf_valid;
   logic [127:0] rbuf_data;
   logic [3:0] distance_new;
@@ -368,7 +370,7 @@ module ufd_ahb_regs (
         REG_ID: read_value = ID_VALUE;
         REG_CTRL: read_value = {30'd0, flush_busy_q, cfg_enable};
         REG_DIST: read_value = {28'd0, cfg_distance};
-        REG_STATUS: read_value = {16'd0, protocol_error_q, bist_fail_q, bist_pass_q, bist_busy_q, row_active_q, clog_full_q, queue_count_q, idle_q};
+        REG_STATUS: read_value = {15'd0, row_ready_q, protocol_error_q, bist_fail_q, bist_pass_q, bist_busy_q, row_active_q, clog_full_q, queue_count_q, idle_q};
         REG_POWER: read_value = {28'd0, cfg_row_active, cfg_clamp_release, cfg_row_reset_release, cfg_row_clock_enable};
         REG_LIMIT: read_value = {16'd0, cfg_round_limit};
         REG_ROUNDS: read_value = rounds;
@@ -378,6 +380,7 @@ module ufd_ahb_regs (
         REG_IRQ_STATUS: read_value = {27'd0, irq_status};
         REG_BIST_CTRL: read_value = {31'd0, cfg_bist_enable};
         REG_MAX_CYCLES: read_value = {16'd0, max_cycles};
+        REG_EVENTS: read_value = {31'd0, clog_full_seen};
         REG_RBUF_ADDR: read_value = {22'd0, rbuf_read_request, rbuf_valid, rbuf_read_row};
         REG_RBUF_DATA0: read_value = rbuf_data[31:0];
         REG_RBUF_DATA1: read_value = rbuf_data[63:32];
@@ -460,6 +463,7 @@ module ufd_ahb_regs (
       irq_status <= '0;
       irq_level <= 1'b0;
       max_cycles <= '0;
+      clog_full_seen <= 1'b0;
     end else begin
       if (record_q) begin
         rounds <= rounds + 32'd1;
@@ -477,6 +481,13 @@ module ufd_ahb_regs (
         irq_status <= irq_status | irq_events;
       end
       irq_level <= |(irq_status & irq_enable);
+
+      // A full log in the cycle of the clearing write keeps the bit set.
+      if (write_strobe && register_index == REG_EVENTS) begin
+        clog_full_seen <= (clog_full_seen & ~link_wdata[0]) | clog_full_q;
+      end else begin
+        clog_full_seen <= clog_full_seen | clog_full_q;
+      end
 
       // A round that ends in the cycle of the clearing read is kept.
       if (read_strobe && register_index == REG_MAX_CYCLES) begin
