@@ -49,7 +49,7 @@ ci-tile:
 ci-top:
 	signoff run signoff/ufd_top.toml --only lock,design,bench,mutants,coverage
 ci-flow:
-	$(MAKE) place-tile equiv-tile check-floorplan check-floorplan-fails early-tile early-top
+	$(MAKE) place-tile equiv-tile check-floorplan check-floorplan-fails early-tile early-top FLOORPLAN_TOP=$(TOP_BUILD)
 	$(MAKE) check-spares check-spares-fails SPARES_STAGE=place
 	$(MAKE) check-xprop check-xprop-fails check-slvt-fails check-ir-split-fails check-clocks-fails check-gating check-gating-fails
 
@@ -57,7 +57,7 @@ ci-flow:
 # its figures written to runs/signoff.csv, and the project's own checks;
 # outside CI, and a failure stops none of the rest
 signoff:
-	$(MAKE) final-tile abstract-tile final-top views
+	$(MAKE) final-tile abstract-tile synth-top eco-top check-base-tile views
 	status=0; \
 	signoff run signoff/ufd_tile.toml --record || status=1; \
 	signoff run signoff/ufd_top.toml --record || status=1; \

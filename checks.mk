@@ -11,9 +11,10 @@ check_inputs = @for input in $(1); do test -f $$input || { echo "cannot run: $$i
 CHECK_TILE_STAGE ?= final
 CHECK_TOP_STAGE ?= final
 CHECK_TILE_NETLIST ?= build/ufd_tile/$(CHECK_TILE_STAGE).v
-CHECK_TOP_NETLIST ?= build/ufd_top/$(CHECK_TOP_STAGE).v
+CHECK_TOP_DIR ?= $(TOP_FINAL)
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).v
 CHECK_TILE_DEF ?= build/ufd_tile/$(CHECK_TILE_STAGE).def
-CHECK_TOP_DEF ?= build/ufd_top/$(CHECK_TOP_STAGE).def
+CHECK_TOP_DEF ?= $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).def
 CHECK_UPF_NETLIST ?= build/ufd_top/synth.v
 CHECK_TILE_LEF ?= build/ufd_tile/ufd_tile.lef
 
@@ -99,11 +100,11 @@ check-ir-split-fails:
 # clock insertion, skew and port-register window of both levels at each
 # corner; the top counts each tile's own mean latency behind its clock pin
 CLOCK_TILE_REPORTS = ufd_tile=$(CHECK_BUILD)/clocks/ufd_tile_%s.rpt
-clock_tree = FLOW_BUILD=build/$(1) FLOW_THREADS=4 CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) \
+clock_tree = FLOW_BUILD=$(call final_build,$(1)) FLOW_THREADS=4 CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) \
 	CLOCK_REPORT=$(CHECK_BUILD)/clocks/$(3).rpt $(4) $(LAYOUT) -exit scripts/clock_tree.tcl > $(CHECK_BUILD)/clocks/$(3).log 2>&1
 
 check-clocks:
-	$(call check_inputs,build/ufd_tile/final.odb build/ufd_top/final.odb)
+	$(call check_inputs,build/ufd_tile/final.odb $(TOP_FINAL)/final.odb)
 	@mkdir -p $(CHECK_BUILD)/clocks
 	$(call clock_tree,ufd_tile,ss,ufd_tile_ss)
 	$(call clock_tree,ufd_tile,ff,ufd_tile_ff)
@@ -204,7 +205,7 @@ check-bist-fails: $(CHECK_CELL_FILES)
 # scan shift through every chain, with the switched row on and off; tile
 # chain i of u_tile_k is top chain 2k + i
 CHECK_TILE_CHAINS ?= build/ufd_tile/chains.txt
-CHECK_TOP_CHAINS ?= build/ufd_top/chains.txt
+CHECK_TOP_CHAINS ?= $(TOP_FINAL)/chains.txt
 CHECK_CHAINS = $(CHECK_TILE_CHAINS) $(CHECK_TOP_CHAINS)
 define scan_lengths
 	@mkdir -p $(CHECK_BUILD)/scan
@@ -466,7 +467,7 @@ drc-draws-tile:
 	$(call drc_draws,ufd_tile,$(DRC_TILE_BUILD)/final.gds,$(DRC_TILE_PERCENT),$(DRC_TILE_DRAWS),-D tile_build=$(DRC_TILE_BUILD))
 
 drc-draws-top:
-	$(call drc_draws,ufd_top,build/ufd_top/final.gds,$(DRC_TOP_PERCENT),$(DRC_TOP_DRAWS))
+	$(call drc_draws,ufd_top,$(TOP_FINAL)/final.gds,$(DRC_TOP_PERCENT),$(DRC_TOP_DRAWS))
 
 # the first tile draw alone, short of the whole tile, and the same draw with
 # its window 1 replaced by window 0
@@ -482,3 +483,103 @@ drc-windows-fails:
 	ln -sf $(abspath $(DRC_BUILD)/ufd_tile-1/drc/window0.gds) $(DRC_BUILD)/bad/ufd_tile-1/drc/window1.gds
 	! $(PYTHON) scripts/drc_windows.py $(DRC_BUILD)/bad/ufd_tile-1 --min-percent 0 > $(DRC_BUILD)/bad/repeated.txt
 	grep '^ERROR draw 1: windows fall more than once in cells ' $(DRC_BUILD)/bad/repeated.txt
+
+# STATUS.ROW_READY and EVENTS on the RTL, the synthesized top with the tile's
+# RTL (as the sign-off simulates it), and the final netlists
+EVENTS_BUILD := build/events
+EVENTS_BENCH = $(CHECK_SRAM) tb/ufd_ahb_master.sv tests/regs/ufd_events_tb.sv
+CHECK_EVENTS_SYNTH ?= build/ufd_top/synth.v
+CHECK_EVENTS_FINAL ?= $(TOP_FINAL)/final.v
+CHECK_EVENTS_BASE ?= build/base-1.2/build/ufd_top/final.v
+EVENTS_ROW_READY_ERROR := ERROR events: STATUS.ROW_READY after POWER = 0x7 .* reads 0x00000001$(comma) expected 0x00010001
+EVENTS_FULL_ERROR := ERROR events: EVENTS with the log full .* reads 0x00000000, expected 0x00000001
+
+.PHONY: check-events check-events-synth check-events-final check-events-fails check-frozen-fails
+check-events: $(CHECK_CELL_FILES)
+	$(call run_four_state,$(EVENTS_BUILD)/rtl/sim.log,ufd_events_tb,$(RTL_FILES) $(EVENTS_BENCH),BENCH PASS)
+
+check-events-synth: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_EVENTS_SYNTH))
+	$(call run_four_state,$(EVENTS_BUILD)/synth/sim.log,ufd_events_tb,$(TILE_RTL) $(CHECK_EVENTS_SYNTH) $(EVENTS_BENCH),BENCH PASS)
+
+check-events-final: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_EVENTS_FINAL) $(CHECK_TILE_NETLIST))
+	$(call run_four_state,$(EVENTS_BUILD)/final/sim.log,ufd_events_tb,rtl/ufd_pkg.sv $(CHECK_EVENTS_FINAL) $(CHECK_TILE_NETLIST) \
+		$(EVENTS_BENCH),BENCH PASS)
+
+# release 1.2's final netlist, which has neither ROW_READY nor EVENTS
+check-events-fails: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_EVENTS_BASE) $(CHECK_TILE_NETLIST))
+	$(call expect_four_state_failure,$(EVENTS_BUILD)/base/sim.log,ufd_events_tb,rtl/ufd_pkg.sv $(CHECK_EVENTS_BASE) \
+		$(CHECK_TILE_NETLIST) $(EVENTS_BENCH),$(EVENTS_ROW_READY_ERROR))
+	grep -E '$(EVENTS_FULL_ERROR)' $(EVENTS_BUILD)/base/sim.log
+
+# DRC carried over a metal-only ECO of the top. A window keeps the pass of the
+# old layout's draws where no shape that its cut can hold differs, and every
+# window that differs is drawn again on the new GDS or given a line in
+# DRC_CARRY_REASONS ("COLUMN,ROW reason"). DRC_CARRY_RELEASE names the release
+# run's own output folder, whose draw counts with the seeds in DRC_BUILD.
+DRC_CARRY_OLD ?= build/base-1.2/build/ufd_top/final.gds
+DRC_CARRY_NEW ?= build/ufd_top_eco/final.gds
+DRC_CARRY_DEF ?= $(dir $(DRC_CARRY_NEW))final.def
+DRC_CARRY_BUILD ?= build/drc-carry
+DRC_CARRY_OLD_DRAWS ?= $(patsubst %.log,%,$(wildcard $(DRC_BUILD)/ufd_top-[0-9]*.log))
+DRC_CARRY_RELEASE ?=
+DRC_CARRY_NEW_DRAWS ?= $(patsubst %.log,%,$(wildcard $(DRC_BUILD)/ufd_top_eco-[0-9]*.log))
+DRC_CARRY_REASONS ?=
+DRC_CARRY_CACHE ?= $(DRC_BUILD)/ufd_top-windows.json
+DRC_CARRY_JOBS ?= 4
+drc_carry = $(PYTHON) scripts/drc_carry.py --jobs $(DRC_CARRY_JOBS) --cache $(DRC_CARRY_CACHE)
+
+.PHONY: drc-carry-top drc-carry-fails
+drc-carry-top:
+	$(call check_inputs,$(DRC_CARRY_OLD) $(DRC_CARRY_NEW) $(DRC_CARRY_DEF))
+	@mkdir -p $(DRC_CARRY_BUILD)
+	@status=0; $(drc_carry) $(DRC_CARRY_OLD) $(DRC_CARRY_NEW) --old-draws $(DRC_CARRY_OLD_DRAWS) $(DRC_CARRY_RELEASE) \
+		--new-draws $(DRC_CARRY_NEW_DRAWS) $(if $(DRC_CARRY_REASONS),--reasons $(DRC_CARRY_REASONS)) \
+		--expect-all-changed-drawn --json $(DRC_CARRY_BUILD)/ufd_top.json > $(DRC_CARRY_BUILD)/ufd_top.txt || status=$$?; \
+	cat $(DRC_CARRY_BUILD)/ufd_top.txt; \
+	case $$status in 0|4) ;; *) exit $$status;; esac; \
+	$(PYTHON) scripts/drc_unchecked.py $(DRC_CARRY_BUILD)/ufd_top.json $(DRC_CARRY_DEF) \
+		> $(DRC_CARRY_BUILD)/ufd_top-unchecked.txt || { cat $(DRC_CARRY_BUILD)/ufd_top-unchecked.txt; exit 1; }; \
+	cat $(DRC_CARRY_BUILD)/ufd_top-unchecked.txt; exit $$status
+
+# The old GDS against itself differs nowhere. A copy with an M3 box added in
+# the middle of window 10,3 and an M5 box just inside the corner that windows
+# 40,12, 41,12, 40,13 and 41,13 share differs in exactly those five, and a
+# draw of the old GDS is refused as a draw of the copy.
+drc-carry-fails:
+	$(call check_inputs,$(DRC_CARRY_OLD) $(firstword $(DRC_CARRY_OLD_DRAWS))/report.json)
+	@mkdir -p $(DRC_CARRY_BUILD)/bad
+	$(drc_carry) $(DRC_CARRY_OLD) $(DRC_CARRY_OLD) --expect-all-changed-drawn > $(DRC_CARRY_BUILD)/bad/same.txt
+	grep '^changed windows (0):$$' $(DRC_CARRY_BUILD)/bad/same.txt
+	$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell("ufd_top"); \
+		top.shapes(layout.layer(30, 0)).insert(db.DBox(103.5, 33.6, 103.518, 34.1)); \
+		top.shapes(layout.layer(50, 0)).insert(db.DBox(404.5, 126.0, 405.0, 126.024)); layout.write(sys.argv[2])' \
+		$(DRC_CARRY_OLD) $(DRC_CARRY_BUILD)/bad/planted.gds
+	status=0; $(drc_carry) $(DRC_CARRY_OLD) $(DRC_CARRY_BUILD)/bad/planted.gds --expect-all-changed-drawn \
+		> $(DRC_CARRY_BUILD)/bad/planted.txt || status=$$?; \
+		test $$status = 4 || { cat $(DRC_CARRY_BUILD)/bad/planted.txt; echo "exit status $$status, not 4"; exit 1; }
+	grep '^changed windows (5):$$' $(DRC_CARRY_BUILD)/bad/planted.txt
+	grep '^  10,3: geometry 30/0; shapes 30/0$$' $(DRC_CARRY_BUILD)/bad/planted.txt
+	for cell in 40,12 41,12 40,13 41,13; do \
+		grep "^  $$cell: geometry 50/0; shapes 50/0$$" $(DRC_CARRY_BUILD)/bad/planted.txt || exit 1; done
+	! $(drc_carry) $(DRC_CARRY_OLD) $(DRC_CARRY_BUILD)/bad/planted.gds --new-draws $(firstword $(DRC_CARRY_OLD_DRAWS)) \
+		> $(DRC_CARRY_BUILD)/bad/refused.txt
+	grep '^ERROR draw .*, so it checked other bytes$$' $(DRC_CARRY_BUILD)/bad/refused.txt
+
+# The frozen check on a copy of release 1.2.1's top in which one spare cell
+# has moved by a site, as a patch that placed a new cell would move it: the
+# check must refuse it. The copy is kept out of every release.
+FROZEN_BUILD := $(CHECK_BUILD)/frozen_moved
+check-frozen-fails:
+	$(call check_inputs,$(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds)
+	rm -rf $(FROZEN_BUILD) && mkdir -p $(FROZEN_BUILD)
+	awk '$$1 == "-" && $$2 == "spare_02_xor2" && $$4 == "+" { $$7 += 54; $$0 = "    " $$0 } { print }' \
+		$(TOP_FINAL)/final.def > $(FROZEN_BUILD)/final.def
+	! cmp -s $(TOP_FINAL)/final.def $(FROZEN_BUILD)/final.def
+	ln -s $(abspath $(TOP_FINAL)/final.gds) $(FROZEN_BUILD)/final.gds
+	! signoff run signoff/ufd_top.toml --only frozen -D top_final=$(FROZEN_BUILD) --out $(FROZEN_BUILD)/signoff \
+		> $(FROZEN_BUILD)/signoff.log 2>&1
+	grep -E '^FAIL +frozen' $(FROZEN_BUILD)/signoff.log
+	grep -E 'spare_02_xor2' $(FROZEN_BUILD)/signoff.log

@@ -2,6 +2,12 @@ include tools/tools.mk
 
 TILE_BUILD := build/ufd_tile
 TOP_BUILD := build/ufd_top
+
+# Release 1.2.1 is a metal-only change on release 1.2's routed top, so the
+# top's final layout comes from the change in TOP_FINAL, and the top's flow
+# in TOP_BUILD serves synthesis of the current RTL and the continuous checks.
+TOP_FINAL ?= build/ufd_top_eco
+final_build = $(if $(filter ufd_top,$(1)),$(TOP_FINAL),build/$(1))
 RTL_FILES = rtl/ufd_pkg.sv $(filter-out rtl/ufd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TILE_RTL = rtl/ufd_pkg.sv rtl/ufd_clock_gate.sv $(sort $(wildcard rtl/ufd_tile*.sv rtl/ufd_loader*.sv rtl/ufd_peel*.sv rtl/ufd_vertex*.sv rtl/ufd_halo*.sv))
 FLOW_LIBRARY = $(sort $(wildcard flow/lib/*.tcl))
@@ -138,9 +144,10 @@ $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds &: $(TOP_BU
 final-top: $(TOP_BUILD)/final.odb
 
 # floorplan and scan targets of the placed levels, and the check seen to fail on a bad copy
-check-floorplan: $(TILE_BUILD)/place.def $(TOP_BUILD)/place.def
+FLOORPLAN_TOP ?= $(TOP_FINAL)
+check-floorplan: $(TILE_BUILD)/place.def $(FLOORPLAN_TOP)/place.def
 	python3 scripts/check_floorplan.py --level ufd_tile --def $(TILE_BUILD)/place.def --chains $(TILE_BUILD)/chains.txt
-	python3 scripts/check_floorplan.py --level ufd_top --def $(TOP_BUILD)/place.def --chains $(TOP_BUILD)/chains.txt
+	python3 scripts/check_floorplan.py --level ufd_top --def $(FLOORPLAN_TOP)/place.def --chains $(FLOORPLAN_TOP)/chains.txt
 check-floorplan-fails: $(TILE_BUILD)/place.def
 	python3 scripts/check_floorplan.py --level ufd_tile --def $(TILE_BUILD)/place.def --chains $(TILE_BUILD)/chains.txt \
 		--damage $(TILE_BUILD)/damaged.def --expect-failure
@@ -148,21 +155,22 @@ check-floorplan-fails: $(TILE_BUILD)/place.def
 # reach of the spare groups from the control registers, on the final layouts unless
 # SPARES_STAGE names another, and the check seen to fail on a copy without spare flip-flops
 SPARES_STAGE ?= final
+SPARES_TOP ?= $(if $(filter final,$(SPARES_STAGE)),$(TOP_FINAL),$(TOP_BUILD))
 .PHONY: check-spares check-spares-tile check-spares-top check-spares-fails
 check-spares: check-spares-tile check-spares-top
 check-spares-tile:
 	python3 scripts/spare_reach.py --level ufd_tile --def $(TILE_BUILD)/$(SPARES_STAGE).def --spares $(TILE_BUILD)/spares.txt \
 		--chains $(TILE_BUILD)/chains.txt
 check-spares-top:
-	python3 scripts/spare_reach.py --level ufd_top --def $(TOP_BUILD)/$(SPARES_STAGE).def --spares $(TOP_BUILD)/spares.txt \
-		--chains $(TOP_BUILD)/chains.txt
+	python3 scripts/spare_reach.py --level ufd_top --def $(SPARES_TOP)/$(SPARES_STAGE).def --spares $(SPARES_TOP)/spares.txt \
+		--chains $(SPARES_TOP)/chains.txt
 check-spares-fails:
 	python3 scripts/spare_reach.py --level ufd_tile --def $(TILE_BUILD)/$(SPARES_STAGE).def --spares $(TILE_BUILD)/spares.txt \
 		--chains $(TILE_BUILD)/chains.txt --damage $(TILE_BUILD)/no_spare_flops.def --expect-failure
-	sed 's/ hclk / clk /' $(TOP_BUILD)/spares.txt > $(TOP_BUILD)/spares_no_hclk.txt
-	! python3 scripts/spare_reach.py --level ufd_top --def $(TOP_BUILD)/$(SPARES_STAGE).def \
-		--spares $(TOP_BUILD)/spares_no_hclk.txt --chains $(TOP_BUILD)/chains.txt > $(TOP_BUILD)/spares_no_hclk.log
-	grep -q 'no complete group on hclk' $(TOP_BUILD)/spares_no_hclk.log
+	sed 's/ hclk / clk /' $(SPARES_TOP)/spares.txt > $(SPARES_TOP)/spares_no_hclk.txt
+	! python3 scripts/spare_reach.py --level ufd_top --def $(SPARES_TOP)/$(SPARES_STAGE).def \
+		--spares $(SPARES_TOP)/spares_no_hclk.txt --chains $(SPARES_TOP)/chains.txt > $(SPARES_TOP)/spares_no_hclk.log
+	grep -q 'no complete group on hclk' $(SPARES_TOP)/spares_no_hclk.log
 
 # the placed netlists against the RTL, with scan held off
 .PHONY: equiv-tile equiv-tile-final equiv-top
@@ -175,7 +183,7 @@ equiv-top: $(TOP_BUILD)/place.odb
 
 # pictures of the placed and final levels for the documents, each final one
 # with a view of its pin edge
-images: $(TILE_BUILD)/place.def $(TILE_BUILD)/final.def $(TILE_BUILD)/ufd_tile.lef $(TOP_BUILD)/place.def $(TOP_BUILD)/final.def
+images: $(TILE_BUILD)/place.def $(TILE_BUILD)/final.def $(TILE_BUILD)/ufd_tile.lef $(TOP_BUILD)/place.def $(TOP_FINAL)/final.def
 	$(PYTHON) flow/picture.py --def $(TILE_BUILD)/place.def --placed --out doc/figures/ufd_tile_place.png \
 		> $(TILE_BUILD)/picture_place.log 2>&1
 	$(PYTHON) flow/picture.py --def $(TOP_BUILD)/place.def --placed --lef $(TILE_BUILD)/ufd_tile.lef \
@@ -184,7 +192,57 @@ images: $(TILE_BUILD)/place.def $(TILE_BUILD)/final.def $(TILE_BUILD)/ufd_tile.l
 		> $(TILE_BUILD)/picture.log 2>&1
 	$(PYTHON) flow/picture.py --def $(TILE_BUILD)/final.def --out doc/figures/ufd_tile_pins.png \
 		--detail --area 0 54 14 62 >> $(TILE_BUILD)/picture.log 2>&1
-	$(PYTHON) flow/picture.py --def $(TOP_BUILD)/final.def --lef $(TILE_BUILD)/ufd_tile.lef \
-		--out doc/figures/ufd_top_final.png > $(TOP_BUILD)/picture.log 2>&1
-	$(PYTHON) flow/picture.py --def $(TOP_BUILD)/final.def --lef $(TILE_BUILD)/ufd_tile.lef \
-		--out doc/figures/ufd_top_spine.png --detail --area 149 113.5 165 123 >> $(TOP_BUILD)/picture.log 2>&1
+	$(PYTHON) flow/picture.py --def $(TOP_FINAL)/final.def --lef $(TILE_BUILD)/ufd_tile.lef \
+		--out doc/figures/ufd_top_final.png > $(TOP_FINAL)/picture.log 2>&1
+	$(PYTHON) flow/picture.py --def $(TOP_FINAL)/final.def --lef $(TILE_BUILD)/ufd_tile.lef \
+		--out doc/figures/ufd_top_spine.png --detail --area 149 113.5 165 123 >> $(TOP_FINAL)/picture.log 2>&1
+
+# Release 1.2, rebuilt from its own commit in a folder of its own: its routed
+# top is the start of release 1.2.1. Its tile must equal the current one byte
+# for byte, since 1.2.1 leaves the tile as it was.
+BASE_COMMIT := 9ff3a4d
+BASE_DIR := build/base-1.2
+BASE_TOP := $(BASE_DIR)/build/ufd_top
+BASE_TILE := $(BASE_DIR)/build/ufd_tile
+BASE_TILE_FILES := final.odb final.def final.gds final.v ufd_tile.lef ufd_tile_ss.lib ufd_tile_tt.lib ufd_tile_ff.lib
+.PHONY: base-top eco-top check-base-tile
+$(BASE_DIR)/Makefile:
+	mkdir -p $(BASE_DIR)/build
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)
+base-top: $(BASE_DIR)/Makefile
+	$(MAKE) -C $(BASE_DIR) final-top FLOW_THREADS=$(FLOW_THREADS)
+check-base-tile: base-top $(TILE_BUILD)/final.odb $(TILE_VIEWS)
+	for file in $(BASE_TILE_FILES); do cmp $(BASE_TILE)/$$file $(TILE_BUILD)/$$file || exit 1; done
+	@echo "base tile: $(words $(BASE_TILE_FILES)) files equal to $(TILE_BUILD)"
+
+# top: the metal-only change on release 1.2's routed database, with release
+# 1.2's placement records beside it
+$(TOP_FINAL)/eco.stamp: base-top flow-stamps
+	$(call content_stamp,$(BASE_TOP)/final.odb $(BASE_TILE)/final.gds $(foreach file,$(BASE_TILE_FILES),$(BASE_TILE)/$(file)) \
+		$(FLOW_LIBRARY) constraints/ufd_top/func.sdc flow/ufd_top/setup.tcl flow/ufd_top/eco_patch.tcl flow/ufd_top/eco_metal.tcl)
+$(TOP_FINAL)/final.odb $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v $(TOP_FINAL)/final.gds $(TOP_FINAL)/place.def $(TOP_FINAL)/chains.txt &: $(TOP_FINAL)/eco.stamp
+	mkdir -p $(TOP_FINAL)
+	cp $(BASE_TOP)/place.def $(BASE_TOP)/chains.txt $(BASE_TOP)/spares.txt $(TOP_FINAL)/
+	$(call run_layout,flow/ufd_top/eco_metal.tcl,$(TOP_FINAL),$(TOP_FINAL)/eco.log,ECO_START=$(BASE_TOP)/final.odb TILE_BUILD=$(BASE_TILE))
+
+# the equivalence check's reference: the current RTL's synthesis, with each
+# register that the change holds in a spare under the spare's name
+$(TOP_FINAL)/reference.stamp: $(TOP_BUILD)/synth.v flow-stamps
+	$(call content_stamp,$(TOP_BUILD)/synth.v $(TILE_VIEWS) $(FLOW_LIBRARY) flow/ufd_top/setup.tcl flow/ufd_top/eco_patch.tcl \
+		flow/ufd_top/eco_reference.tcl)
+$(TOP_FINAL)/reference.v: $(TOP_FINAL)/reference.stamp
+	$(call run_layout,flow/ufd_top/eco_reference.tcl,$(TOP_FINAL),$(TOP_FINAL)/reference.log,ECO_SYNTH=$(TOP_BUILD)/synth.v)
+
+# the taps are proved before the patch is applied
+eco-top: eco-nets
+	$(MAKE) $(TOP_FINAL)/final.odb $(TOP_FINAL)/reference.v
+
+# the nets that the patch taps, proved on release 1.2's netlist, and the
+# proof seen to fail on the reset buffer that first looked right
+.PHONY: eco-nets eco-nets-fails
+eco-nets: base-top
+	python3 scripts/eco_nets.py --netlist $(BASE_TOP)/final.v --prove @flow/ufd_top/eco_taps.txt
+eco-nets-fails: base-top
+	! python3 scripts/eco_nets.py --netlist $(BASE_TOP)/final.v \
+		--prove "net11100=~r['u_core_reset_sync/data_out']" > $(TOP_FINAL)/eco_nets_fails.log
+	grep '^FAIL net11100: net11100 differs from' $(TOP_FINAL)/eco_nets_fails.log

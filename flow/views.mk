@@ -1,7 +1,7 @@
 .PHONY: views views-tile views-top flat-timing flat-timing-fails
 
 TILE_VIEWS_DIR := $(TILE_BUILD)/views
-TOP_VIEWS_DIR := $(TOP_BUILD)/views
+TOP_VIEWS_DIR := $(TOP_FINAL)/views
 VIEW_CORNERS := ss tt ff
 FLAT_BUILD := build/flat
 FLAT_CORNERS := ss ff
@@ -45,14 +45,14 @@ views-tile: $(TILE_VIEW_FILES)
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS_DIR)/,ufd_top.gds ufd_top.v \
 	$(foreach corner,$(VIEW_CORNERS),ufd_top_$(corner).spef) \
 	$(foreach mode,$(TOP_MODES),ufd_top_$(mode).sdc))
-$(TOP_VIEWS_DIR)/views.stamp: $(TOP_BUILD)/final.odb $(TILE_VIEWS) flow-stamps
-	$(call content_stamp,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TILE_VIEWS) $(FLOW_LIBRARY) \
+$(TOP_VIEWS_DIR)/views.stamp: $(TOP_FINAL)/final.odb $(TILE_VIEWS) flow-stamps
+	$(call content_stamp,$(TOP_FINAL)/final.odb $(TOP_FINAL)/final.gds $(TILE_VIEWS) $(FLOW_LIBRARY) \
 		flow/views.tcl flow/ufd_top/setup.tcl $(sort $(foreach mode,$(TOP_MODES),$(top_sdc_$(mode)))))
 $(TOP_VIEW_FILES) &: $(TOP_VIEWS_DIR)/views.stamp
-	cp $(TOP_BUILD)/final.gds $(TOP_VIEWS_DIR)/ufd_top.gds
-	$(foreach corner,$(VIEW_CORNERS),$(call views_session,ufd_top,$(TOP_BUILD),spef_$(corner),\
+	cp $(TOP_FINAL)/final.gds $(TOP_VIEWS_DIR)/ufd_top.gds
+	$(foreach corner,$(VIEW_CORNERS),$(call views_session,ufd_top,$(TOP_FINAL),spef_$(corner),\
 		VIEWS_CORNER=$(corner) VIEWS_NETLIST=$(if $(filter ss,$(corner)),1,0)))
-	$(foreach mode,$(TOP_MODES),$(call views_session,ufd_top,$(TOP_BUILD),sdc_$(mode),\
+	$(foreach mode,$(TOP_MODES),$(call views_session,ufd_top,$(TOP_FINAL),sdc_$(mode),\
 		VIEWS_CORNER=ss VIEWS_MODE=$(mode) VIEWS_SDC="$(top_sdc_$(mode))"))
 views-top: $(TOP_VIEW_FILES)
 
@@ -108,7 +108,7 @@ handoff: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES) bumps
 	cp $(TOP_VIEW_FILES) $(HANDOFF_DIR)/ufd_top/
 	cp upf/ufd_top.upf flow/ufd_top/bumps.csv flow/ufd_top/bumps.toml sim/fakeram_256x128.v $(HANDOFF_DIR)/ufd_top/
 	cp $(TILE_BUILD)/chains.txt $(HANDOFF_DIR)/ufd_tile/ufd_tile_chains.txt
-	cp $(TOP_BUILD)/chains.txt $(HANDOFF_DIR)/ufd_top/ufd_top_chains.txt
+	cp $(TOP_FINAL)/chains.txt $(HANDOFF_DIR)/ufd_top/ufd_top_chains.txt
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/ufd_tile \
 		--manifest $(HANDOFF_DIR)/ufd_tile/manifest.tsv $(TILE_HANDOFF_FILES)
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/ufd_top \

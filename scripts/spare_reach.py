@@ -41,6 +41,32 @@ def read_components(path):
     return components
 
 
+def read_spare_pins(path):
+    """Spare instance -> {pin: net}, from the DEF's nets."""
+    text = open(path).read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
+    pins = {}
+    for statement in section.split(";"):
+        head = re.match(r"\s*-\s+(\S+)", statement)
+        if not head or "spare_" not in statement:
+            continue
+        net = head.group(1).replace("\\", "")
+        for inst, pin in re.findall(r"\(\s*(spare_\S+)\s+(\S+)\s*\)", statement.split("+")[0]):
+            pins.setdefault(inst, {})[pin] = net
+    return pins
+
+
+def is_used(name, kind, group, pins):
+    """A spare is used once a pin of it joins a net other than its group's ties;
+    a flip-flop, whose clock and scan pins are always joined, once its D is."""
+    ties = {f"{group}_low", f"{group}_high"}
+    if kind in ("tiehi", "tielo"):
+        return False
+    if kind == "dff":
+        return pins.get("D") not in ties
+    return any(net not in ties for net in pins.values())
+
+
 def read_groups(path):
     groups = {}
     for line in open(path):
@@ -92,10 +118,12 @@ def main():
     components = read_components(def_file)
     groups = read_groups(arguments.spares)
     chains = read_chains(arguments.chains)
+    spare_pins = read_spare_pins(def_file)
     failures = []
 
     # each group complete in the layout, its flip-flops in a chain of its clock
     members = {}
+    used = {}
     kinds = {kind: 0 for kind in mix}
     for name, (master, x, y) in components.items():
         match = SPARE_NAME.match(name)
@@ -107,6 +135,8 @@ def main():
             continue
         kinds[kind] += 1
         members.setdefault(group, []).append((kind, x, y))
+        if is_used(name, kind, group, spare_pins.get(name, {})):
+            used.setdefault(group, []).append(name)
         if kind == "dff" and chains.get(name) != groups.get(group, {}).get("clock"):
             failures.append(f"{name}: in the chain of {chains.get(name)}, its group is on {groups.get(group, {}).get('clock')}")
     complete = {}
@@ -152,6 +182,9 @@ def main():
           + ", ".join(f"{kind} {count}" for kind, count in kinds.items()))
     print(f"{arguments.level}: {len(registers)} control registers, farthest {worst[0]:.1f} um from a group of its clock "
           f"({worst[1]} to {worst[2]}), against {REACH_UM:.0f} um; widest group {spread:.1f} um")
+    used_count = sum(len(names) for names in used.values())
+    print(f"{arguments.level}: {used_count} spare cells used, {total - used_count} left"
+          + "".join(f"; {group}: {len(names)} used ({', '.join(sorted(names))})" for group, names in sorted(used.items())))
     for item in failures[:40]:
         print(f"FAIL {item}")
     if len(failures) > 40:
