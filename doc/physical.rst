@@ -517,13 +517,45 @@ cells in red, each group framed.
 A metal-only fix is a script on the routed database: it clears do-not-touch on the spares it uses, moves their inputs
 from the ties to the fix's nets and connects their outputs, and routes the changed nets again. Its sign-off
 configuration freezes the base (base_layers, placement, clock_tree, pins, pin_order and outline) against this
-release's routed database, with spare* under the frozen check's except, but not logic, because the fix changes the
-next state of registers that are not spares; equiv and rtl then compare the fixed netlist with the changed RTL.
+release's routed database. Its frozen check keeps base_layers, pins, pin_order and outline, and freezes the metal and
+via layers except on the nets that the fix joins or creates and on the neighbours that the router moves aside, each
+named. It does not keep logic, because the fix changes the next state of registers that are not spares; equiv and rtl
+then compare the fixed netlist with the changed RTL. A register that the fix holds in a spare flip-flop keeps the
+spare's name, so that the chains stay as they are: equiv compares against the resynthesised netlist with that
+register renamed to the spare (flow/ufd_top/eco_reference.tcl), and rtl lists it under [[retimed]].
 Distance costs time. In a trial on the placed top (not kept), moving the XNOR2 and NAND2 of the compare in front of
 u_ingress/syn_ready onto the spares of a group 7.7 um away took its slack at SS from +20.3 to -12.7 ps, and onto a
 group about 45 um away to -200 ps, on placement estimates. A fix on a path of the top's control logic therefore takes
 the nearest group, and one on a path with less than about 40 ps of slack may also need its logic resized or split
 across two groups.
+
+Spare ledger
+~~~~~~~~~~~~
+
+Spares used by the metal-only fixes, counted on the final layouts by ``make check-spares``. A later fix starts from
+the cells left here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - group (site)
+     - cells used and their function
+     - left in the group
+   * - 1.2.1
+     - spare_02 (14.3, 4.7), clk
+     - nand2_0 (exec and hit), nand2_1 (link_addr[3:2] == 3, inverted), nor2_0 (read of index 14), nor2_1 (clearing
+       write to index 14), inv_0 (exec and hit), ao22_0 (OR into response_data[0]), ao22_1 (OR into
+       response_data[16])
+     - both flip-flops, aoi21, oai21, aoi22, oai22, xor2, xnor2, inv_1, buf, both delay buffers, ties
+   * - 1.2.1
+     - spare_09 (27.7, 75.2), clk
+     - dff_0 (EVENTS.CLOG_FULL_SEEN), nor2_0 (flag at index 14), nor2_1 (write data bit 0 at index 14), aoi22
+       (index 3 and ROW_READY), ao22_0 (flag kept or cleared), aoi21 (next value with the core reset)
+     - dff_1, both nand2, oai21, oai22, xor2, xnor2, ao22_1, both inverters, buf, both delay buffers, ties
+
+In release 1.2.1 the top uses 13 of its 819 spares and leaves 806; the tile uses none of its 546. The fix's nets and
+the cells it taps are listed in flow/ufd_top/eco_patch.tcl, and its run in runs/eco_1_2_1.rst.
 
 Tile abstract
 -------------

@@ -193,6 +193,7 @@ images: $(TILE_BUILD)/place.def $(TILE_BUILD)/final.def $(TILE_BUILD)/ufd_tile.l
 	$(PYTHON) flow/picture.py --def $(TILE_BUILD)/final.def --out doc/figures/ufd_tile_pins.png \
 		--detail --area 0 54 14 62 >> $(TILE_BUILD)/picture.log 2>&1
 	$(PYTHON) flow/picture.py --def $(TOP_FINAL)/final.def --lef $(TILE_BUILD)/ufd_tile.lef \
+		$(if $(wildcard $(TOP_FINAL)/spares_used.txt),--used-spares $(TOP_FINAL)/spares_used.txt) \
 		--out doc/figures/ufd_top_final.png > $(TOP_FINAL)/picture.log 2>&1
 	$(PYTHON) flow/picture.py --def $(TOP_FINAL)/final.def --lef $(TILE_BUILD)/ufd_tile.lef \
 		--out doc/figures/ufd_top_spine.png --detail --area 149 113.5 165 123 >> $(TOP_FINAL)/picture.log 2>&1

@@ -6,6 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 SPARE_COLOR = "#ff0000"
+USED_SPARE_COLOR = "#ffff00"
 
 # cell groups of each level by instance name, in legend order
 UNITS = {
@@ -100,6 +101,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=1400)
 parser.add_argument("--area", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"))
 parser.add_argument("--detail", action="store_true", help="wires in layer colours over the cells, and the supplies")
+parser.add_argument("--used-spares", help="a file that names the spare cells a fix has used, one a line")
 parser.add_argument("--placed", action="store_true", help="a placement before the clock tree, which has none")
 arguments = parser.parse_args()
 
@@ -107,7 +109,10 @@ layout, name_property = read_layout(arguments.def_path, arguments.lef)
 top = layout.top_cell()
 outline = layout.find_layer("OUTLINE")
 die = top.dbbox_per_layer(outline)
+used_spares = set(open(arguments.used_spares).read().split()) if arguments.used_spares else set()
 units = [unit for unit in UNITS[top.name] if not (arguments.placed and unit[0] == "clock tree")] + [OTHER_UNIT]
+if used_spares:
+    units = [("spare cells used by fixes", USED_SPARE_COLOR, [])] + units
 unit_layers = [layout.layer(PICTURE_LAYER + index, 0) for index in range(len(units))]
 block_layer = layout.layer(PICTURE_LAYER + 90, 0)
 pin_layer = layout.layer(PICTURE_LAYER + 91, 0)
@@ -116,6 +121,7 @@ label_layer = layout.layer(PICTURE_LAYER + 92, 0)
 # cells by unit, and blocks as outlines with their signal pins
 counts = [0] * len(units)
 spare_groups = {}
+used_boxes = []
 for instance in top.each_inst():
     master = instance.cell.name
     if master.startswith("VIA_") or FILL_MASTERS.match(master):
@@ -133,9 +139,12 @@ for instance in top.each_inst():
         continue
     group = len(units) - 1
     for index, (_, _, prefixes) in enumerate(units[:-1]):
-        if name.startswith(tuple(prefixes)):
+        if prefixes and name.startswith(tuple(prefixes)):
             group = index
             break
+    if name in used_spares:
+        group = 0
+        used_boxes.append(box)
     top.shapes(unit_layers[group]).insert(box)
     counts[group] += 1
     if name.startswith("spare_"):
@@ -148,9 +157,16 @@ spare_layer = layout.layer(PICTURE_LAYER + 94, 0)
 for box in spare_groups.values():
     top.shapes(spare_layer).insert(box.enlarged(die.width() / 300, die.width() / 300))
 
+# used spares marked large enough to see at the top's scale
+used_layer = layout.layer(PICTURE_LAYER + 95, 0)
+for box in used_boxes:
+    top.shapes(used_layer).insert(box.enlarged(die.width() / 600, die.width() / 600))
+if len(used_boxes) != len(used_spares):
+    raise SystemExit(f"{len(used_spares)} spare cells named as used, {len(used_boxes)} found")
+
 for (label, color, _), count in zip(units, counts):
     print(f"{label}: {count} cells in {color}")
-missing = [label for (label, _, _), count in zip(units[:-1], counts) if count == 0]
+missing = [label for (label, _, prefixes), count in zip(units[:-1], counts) if count == 0 and prefixes]
 if missing:
     raise SystemExit(f"no cells found for {', '.join(missing)}")
 
@@ -195,6 +211,7 @@ for name, dither in (("PLACEMENT_BLK", HATCHED), ("REGIONS", HOLLOW)):
         add_layer(view, info.layer, LINE_COLOR, info.datatype, dither=dither)
 add_layer(view, PICTURE_LAYER + 91, PIN_COLOR, width=2)
 add_layer(view, PICTURE_LAYER + 94, SPARE_COLOR, dither=HOLLOW, width=2)
+add_layer(view, PICTURE_LAYER + 95, USED_SPARE_COLOR)
 add_layer(view, layout.get_info(outline).layer, LINE_COLOR, dither=HOLLOW)
 
 # legend under the picture, five to a row

@@ -100,6 +100,10 @@ foreach {inst_name pin name} $eco_moved_loads {
     rewire $iterm [dict get $nets $name]
 }
 
+set channel [open $::build_dir/spares_used.txt w]
+puts $channel [join [dict keys $eco_cells] \n]
+close $channel
+
 set channel [open $::build_dir/eco_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
     set net [dict get $touched $name]
