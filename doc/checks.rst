@@ -44,7 +44,29 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
    * - check-spares (flow/flow.mk)
      - the final DEF, spare list and chain list of each level
      - every spare group holds the whole mix, each spare flip-flop is in a chain of its group's clock, and every
-       control register lies within 25 um of a whole group on its own clock (doc/physical.rst, Spare cells)
+       control register lies within 25 um of a whole group on its own clock (doc/physical.rst, Spare cells); it also
+       counts the spares that fixes have used, per group, and those left
+   * - check-events, check-events-synth, check-events-final
+     - tests/regs/ufd_events_tb.sv on the RTL, the top's synthesized netlist with the tile's RTL, or the final
+       netlists of both levels
+     - STATUS.ROW_READY and EVENTS behave as the Register map states, the offsets unmapped in 1.2 read 0, and the run
+       prints BENCH PASS; the twin runs it on release 1.2's final netlist, which lacks both fields
+   * - eco-nets (flow/flow.mk)
+     - release 1.2's final netlist and flow/ufd_top/eco_taps.txt
+     - every net that the metal-only patch taps equals its stated function for every value of its cone's registers;
+       the twin claims the reset buffer net11100, which also carries MAX_CYCLES' clearing read
+   * - check-frozen-fails
+     - a copy of the top's final DEF with spare_02_xor2 moved by one site
+     - the sign-off's frozen check refuses it, naming the cell (a twin of the frozen check, which runs in the
+       sign-off)
+   * - check-base-tile (flow/flow.mk)
+     - the tile of release 1.2 rebuilt from commit 9ff3a4d, and the current tile
+     - their final database, DEF, GDS, netlist, LEF and three Liberty views are equal byte for byte
+   * - drc-carry-top
+     - release 1.2's and the current top GDS, the DRC draws of both
+     - each 10 um window whose shapes differ, by an XOR of the two GDS over the window grown by 1.6 um, is in a
+       passing draw of the current GDS, and the others carry their 1.2 results; the twin plants shapes in known
+       windows and must see exactly those
    * - check-bist-rtl, check-bist
      - the RTL, or the final netlists of both levels
      - the memory test, started from the TAP, passes on both SRAMs

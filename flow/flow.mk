@@ -197,6 +197,9 @@ images: $(TILE_BUILD)/place.def $(TILE_BUILD)/final.def $(TILE_BUILD)/ufd_tile.l
 		--out doc/figures/ufd_top_final.png > $(TOP_FINAL)/picture.log 2>&1
 	$(PYTHON) flow/picture.py --def $(TOP_FINAL)/final.def --lef $(TILE_BUILD)/ufd_tile.lef \
 		--out doc/figures/ufd_top_spine.png --detail --area 149 113.5 165 123 >> $(TOP_FINAL)/picture.log 2>&1
+	$(PYTHON) flow/picture.py --def $(TOP_FINAL)/final.def --lef $(TILE_BUILD)/ufd_tile.lef \
+		$(if $(wildcard $(TOP_FINAL)/spares_used.txt),--used-spares $(TOP_FINAL)/spares_used.txt) \
+		--out doc/figures/ufd_top_eco.png --detail --area 0 0 45 85 --width 1100 >> $(TOP_FINAL)/picture.log 2>&1
 
 # Release 1.2, rebuilt from its own commit in a folder of its own: its routed
 # top is the start of release 1.2.1. Its tile must equal the current one byte
@@ -247,3 +250,9 @@ eco-nets-fails: base-top
 	! python3 scripts/eco_nets.py --netlist $(BASE_TOP)/final.v \
 		--prove "net11100=~r['u_core_reset_sync/data_out']" > $(TOP_FINAL)/eco_nets_fails.log
 	grep '^FAIL net11100: net11100 differs from' $(TOP_FINAL)/eco_nets_fails.log
+
+# slack of the paths through the spares that the change used
+.PHONY: eco-paths
+eco-paths: $(TOP_FINAL)/final.odb
+	$(call run_layout,scripts/eco_paths.tcl,$(TOP_FINAL),$(TOP_FINAL)/eco_paths.log)
+	cat $(TOP_FINAL)/eco_paths.rpt

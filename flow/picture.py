@@ -159,8 +159,9 @@ for box in spare_groups.values():
 
 # used spares marked large enough to see at the top's scale
 used_layer = layout.layer(PICTURE_LAYER + 95, 0)
+grow = 0 if arguments.detail else die.width() / 600
 for box in used_boxes:
-    top.shapes(used_layer).insert(box.enlarged(die.width() / 600, die.width() / 600))
+    top.shapes(used_layer).insert(box.enlarged(grow, grow))
 if len(used_boxes) != len(used_spares):
     raise SystemExit(f"{len(used_spares)} spare cells named as used, {len(used_boxes)} found")
 
