@@ -261,10 +261,37 @@ named, with the sign-off's own extraction. Setup is the worst over the modes at 
      - 0
      - 62,360 placed (819 spares), 32,398 synthesized
      - 103,341 die, 8,086 cells
+   * - top-eco-1, ff58b85, first patch (reset from net11100)
+     - --only frozen, equiv, rtl: FAIL (equiv, spare_09_dff_0)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 62,360 placed (13 spares used), 32,402 synthesized
+     - 103,341 die, 8,086 cells
+   * - top-15, 1af1374, release 1.2.1's layout
+     - sign-off, FAIL (levels: the tile's report predates the RTL change)
+     - +47.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 62,360 placed (13 spares used), 32,402 synthesized
+     - 103,341 die, 8,086 cells
+   * - tile-16, top-16, 1af1374, release run
+     - sign-off, PASS at both levels
+     - +30.2, +47.3
+     - 0
+     - +9.9, +4.7
+     - 0
+     - 0
+     - as tile-14 and top-15
+     - as tile-14 and top-15
 
 Records of the runs that decided something: `the window depth <window.rst>`_, `the spine height <spine.rst>`_, `the
 mutant draws <mutants.rst>`_, `the whole sign-off of ufd_tile <signoff_tile.rst>`_, `the whole sign-off of ufd_top
 <signoff_top.rst>`_, `flat timing across the hierarchy <flat_timing.rst>`_, `the cells that the top's layout adds
-<top_cells.rst>`_, `the full queue while decoding <bench_stall.rst>`_, `the release run <release.rst>`_, `power by unit <power.rst>`_, `the clock gating of release 1.1 <gating.rst>`_, `the spare cells of release 1.2 <spares.rst>`_ and `the d = 9 run
+<top_cells.rst>`_, `the full queue while decoding <bench_stall.rst>`_, `the release run <release.rst>`_, `power by unit <power.rst>`_, `the clock gating of release 1.1 <gating.rst>`_, `the spare cells of release 1.2 <spares.rst>`_, `the metal-only change of release 1.2.1 <eco_1_2_1.rst>`_ and `the d = 9 run
 with every always-on flip-flop clocked <swoff_clocked.rst>`_. The
 figures of the last sign-off run of each level are in signoff.csv, which the command writes with ``--record``.

@@ -6,85 +6,92 @@ rounds, sit in two rows around a spine with a merge arbiter, two 256x128 SRAMs (
 log), a 32-bit AHB-Lite register port, and memory BIST behind a test access port. The four tiles of the upper row are
 on a switchable supply, VDD_SW, that the board turns off at distance 9 and below.
 
-![Routed ufd_top, release 1.2 layout at commit 9ff3a4d](doc/figures/ufd_top_final.png)
+![Routed ufd_top, release 1.2.1 layout at commit 1af1374](doc/figures/ufd_top_final.png)
 
-*Routed ufd_top (562 x 184 um), layout of release 1.2 (commit 9ff3a4d, run top-14): the tiles and SRAMs as outlines
+*Routed ufd_top (562 x 184 um), layout of release 1.2.1 (commit 1af1374, run top-15): the tiles and SRAMs as outlines
 with their signal pins facing the spine, the top's cells coloured by unit, the merge arbiter at the spine's centre,
-the channels between the tiles hatched, and the 39 spare groups framed in red. `make images` draws it.*
+the channels between the tiles hatched, the 39 spare groups framed in red and the 13 spares that release 1.2.1 used in
+yellow, at the west end. `make images` draws it.*
 
-## Release 1.2
+## Release 1.2.1
 
-Release 1.2 is commit 9ff3a4d. It adds spare cells to the base of both levels, so that a later fix of the control
-logic can be made in metal alone on the routed databases: 26 groups (546 cells) in the tile and 39 groups (819 cells)
-in the top's own logic, each group two scan flip-flops on the free-running clock of its domain, spliced into its
-chain, and 19 gates and ties, within 25 um of every control register (doc/physical.rst, section Spare cells; the
-plan's review is doc/design_review.rst, SC-1 to SC-5; the runs are runs/spares.rst). The RTL and the testbench are
-those of release 1.1. The d = 9 run with the switched row unknown now goes on until every always-on flip-flop is
-clocked after the resets, but for 1,542 that no sequence reaches while the row is off, each listed with its reason
-(runs/swoff_clocked.rst).
+Release 1.2.1 is commit 1af1374. It is the design's first change in function made in metal alone: two register fields
+that software needs, STATUS[16] ROW_READY (the switched row's reset is released and its clamps are open, so
+POWER.ROW_ACTIVE can be set) and EVENTS at 0x038 with CLOG_FULL_SEEN, which is set in every cycle in which the
+correction log is full and cleared by a write of 1 (doc/interface.rst, Register map). Every other offset, bit, port
+and cycle is as in 1.2. The RTL, the specification and the model carry the change as a new release would; the layout
+is release 1.2's routed top, rebuilt from its own commit 9ff3a4d inside the build (`make eco-top`), with 13 spare
+cells of groups 02 and 09 joined to 11 nets of release 1.2 that are proved to carry the terms the change needs, and 34
+nets routed again (runs/eco_1_2_1.rst, flow/ufd_top/eco_patch.tcl). The tile is release 1.2's, byte for byte. The
+change was reviewed before release (doc/design_review.rst, EV-1 to EV-4): the review found that the first patch took
+its reset from a net that also carries MAX_CYCLES' clearing read, which the sign-off's equivalence check had refused
+too, and the taps are now proved before the patch is applied.
 
-The release run was `make signoff` on a clean checkout of the release commit 9ff3a4d itself: **SIGNOFF PASS at both
-levels** (ufd_tile 26 checks passed, ufd_top 28, the rest not applicable), every project check passed and every
-failing twin failed, in 73 minutes. `make handoff` then collected the views, and `signoff run --release` passes at both
-levels (tile 27 checks passed, top 29). The final databases and GDS of both levels equal those of the working build
-byte for byte, so they are the start of the next job's metal-only fix (runs/release.rst). The design is signed off.
-DRC has checked all 84 of the tile's windows and 503 of the top's 1,083 (46.4%) against the 90% target, which
-stays open (below).
+The sign-off's frozen check compares the final layout with release 1.2's: **cells_added 0, cells_removed 0,
+cells_moved 0, cells_resized 0, nets_rerouted 34**, with every cell, its place and the fill kept and the metal and via
+layers frozen except on the 34 nets, each named in signoff/ufd_top.toml. A copy with one spare moved by a site is
+refused (`make check-frozen-fails`).
 
-| figure | release 1.1 (761cc4d) | release 1.2 (9ff3a4d) |
+The release run was `make signoff` on a clean checkout of the release commit 1af1374 itself, release 1.2 rebuilt
+inside it (runs/release.rst). The release bars count the locked testbench alone, which does not read the new fields;
+the new fields have their own test, tests/regs/ufd_events_tb.sv (`make check-events`, on the RTL, the resynthesized
+netlist and the final netlists), which coverage and mutants count as an extra bench and which fails on release 1.2's
+final netlist.
+
+| figure | release 1.2 (9ff3a4d) | release 1.2.1 (1af1374) |
 |---|---|---|
-| tile cells: synthesized, logic, placed | 28,272, 27,368, 30,595 | 28,272, 27,368, 31,138 |
-| of the tile's placed cells, spares | none | 546 (26 groups, 52 flip-flops) |
-| top's own cells: synthesized, logic, placed | 32,398, 31,487, 60,979 | 32,398, 31,494, 62,360 |
-| of the top's placed cells, spares | none | 819 (39 groups, 78 flip-flops) |
-| tile cell area in the frozen core (6,951 um2) | 3,739 um2 (53.8%) | 3,813 um2 (54.8%) |
-| setup, hold at the tile | +19.5 ps, +11.1 ps | +30.2 ps, +9.9 ps |
-| setup, hold at the top | +51.1 ps, +6.9 ps | +47.3 ps, +4.7 ps |
-| setup, hold flat across the hierarchy | +21.1 ps, +7.0 ps | +31.0 ps, +5.7 ps |
-| power at TT, dense workload, tile | 1.61 mW | 1.68 mW (spares 0.11 mW) |
-| power at TT, dense workload, top (eight tiles, SRAMs at Liberty plus 3 mW each) | 24.4 mW | 25.3 mW (spares of both levels 1.08 mW) |
-| static IR at 1.25 times the power, per rail, tile and top added | VDD_AO 1.01%, VDD_SW 0.87%, VSS 0.74% | VDD_AO 0.99%, VDD_SW 0.88%, VSS 0.71% |
+| top's own cells: synthesized, logic, placed | 32,398, 31,494, 62,360 | 32,402, 31,504 (resynthesized, for equivalence), 62,360 placed |
+| tile cells: synthesized, logic, placed | 28,272, 27,368, 31,138 | the same layout |
+| spares used, left | top 0 of 819, tile 0 of 546 | top 13 used, 806 left; tile 0 of 546 |
+| setup, hold at the tile | +30.2 ps, +9.9 ps | +30.2 ps, +9.9 ps |
+| setup, hold at the top | +47.3 ps, +4.7 ps | +47.3 ps, +4.7 ps; the changed paths +129.2 ps and +33.5 ps |
+| setup, hold flat across the hierarchy | +31.0 ps, +5.7 ps | +31.0 ps, +5.7 ps |
+| power at TT, dense workload, tile and top | 1.68 mW, 25.3 mW | 1.68 mW, 25.3 mW |
+| static IR at 1.25 times the power, per rail, tile and top added | VDD_AO 0.99%, VDD_SW 0.88%, VSS 0.71% | VDD_AO 0.99%, VDD_SW 0.88%, VSS 0.71% |
 | worst dense round | 508 cycles | 508 cycles |
-| always-on flip-flops not clocked in the d = 9 run with the row off | 2,099 of 21,152 | 1,542 of 21,438, each listed |
-| DRC windows checked | tile 84 of 84, top 367 of 1,083 (33.9%) | tile 84 of 84 (32 draws), top 503 of 1,083 (46.4%, 7 draws) |
-| sign-off verdict | PASS at both levels | PASS at both levels, `--release` passes |
+| DRC windows of the top | 503 of 1,083 (46.4%) | see below and runs/drc.rst |
+| sign-off verdict | PASS at both levels, `--release` passes | see runs/release.rst |
 
-Releases 1.0 and 1.1 stay buildable from their commits: `git clone` the repository, `git checkout 1d8a451` (1.0) or
-`git checkout 761cc4d` (1.1), then `make signoff` and `make handoff` in that checkout, as runs/release.rst describes.
+Releases 1.0, 1.1 and 1.2 stay buildable from their commits: `git clone` the repository, `git checkout 1d8a451`
+(1.0), `git checkout 761cc4d` (1.1) or `git checkout 9ff3a4d` (1.2), then `make signoff` and `make handoff` in that
+checkout, as runs/release.rst describes. Release 1.2.1's own `make signoff` rebuilds release 1.2 in build/base-1.2 by
+`git archive` of 9ff3a4d, so it needs a clone with that commit.
 
 ## Targets and measured results
 
-Figures of the release run (tile-15 and top-14, `make signoff` on a clean checkout of commit 9ff3a4d), unless the row
-says otherwise. Setup is at SS, hold the worst of SS and FF.
+Figures of the release run (tile-16 and top-16, `make signoff` on a clean checkout of commit 1af1374), unless the row
+says otherwise. The tile's layout is release 1.2's, and the top's is release 1.2's changed in metal alone. Setup is at SS, hold the worst of SS and FF.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels; `--release` passes at both levels | release run, 9ff3a4d |
-| core clock 0.9 GHz, tile | setup and hold met in func and scan_shift | setup +30.2 ps, hold +9.9 ps | tile-15, 9ff3a4d |
-| core clock 0.9 GHz, top | setup and hold met in all four modes | setup +47.3 ps, hold +4.7 ps | top-14, 9ff3a4d |
-| flat timing, all modes | met at SS and FF | setup +31.0 ps, hold +5.7 ps | make flat-timing, 9ff3a4d |
-| worst dense round | at most 900 cycles | 508 cycles | bench, 9ff3a4d |
-| power, dense workload at TT | tile at most 3.30 mW, top at most 45.0 mW (release 1.1's goals) | tile 1.68 mW, top 25.3 mW | tile-15, top-14, 9ff3a4d |
-| ports unchanged by the clock gates | every output equal to the ungated RTL's, cycle for cycle | 13 of 13 testbench runs equal | make check-gating, 9ff3a4d |
-| tile size | about 26,000 instances | 27,368 logic cells (28,272 synthesized, 31,138 placed, of them 546 spares) | tile-15, 9ff3a4d |
-| top's own logic | planned 32,000 (first estimate 16,000) | 31,494 logic cells (32,398 synthesized, 62,360 placed, of them 819 spares) | top-14, 9ff3a4d |
-| whole design | about 224,000 instances | 250,438 logic cells at all levels | top-14, 9ff3a4d |
-| tile utilization, aspect | 52%, about 2:1 | 51.1% floorplan, 54.8% routed with the spares; 119.7 x 61.3 um | tile-15, 9ff3a4d |
-| tile outline | at most 7,410 um2 (the specification's goal) | 7,337.5 um2, frozen since release 1.1 with its pins | tile-15, 9ff3a4d |
-| spare cells | about 2% of the logic cells, every control register within about 25 um of a group | tile 546 in 26 groups, farthest register 11.5 um; top 819 in 39 groups, farthest 20.1 um | make check-spares, 9ff3a4d |
-| channels | at most 12 um | 4.32 um | make check-floorplan, 9ff3a4d |
-| SLVT share | at most 32% per level | 0% at both levels | make check-slvt, 9ff3a4d |
-| clock skew at port registers | ASAP7: 5% of the period, or 30 ps | tile 16.6 ps, top 34.5 ps from the mean, within the 55.6 ps window | make check-clocks, 9ff3a4d |
-| static IR drop | 3% per rail at 1.25 times the power | VDD_AO 0.99%, VDD_SW 0.88%, VSS 0.71% (top and tile drops added, times 1.25) | make check-ir-split, 9ff3a4d |
-| d = 9 with the switched row unknown | decodes, no unknown in an always-on flip-flop | 16 records equal, 21,438 flip-flops clean | make check-swoff, 9ff3a4d |
-| the same, every always-on flip-flop clocked | every one clocked after the resets, or listed with its reason | 40 records equal, no unknown; 1,542 listed (slots and responders of tiles 4 to 7, tile 0's second merge entry), none unlisted | make check-swoff-clocked, 9ff3a4d |
-| BIST on both SRAMs, final netlists | passes; fails on a stuck cell | passes; fails on u_rbuf with one stuck cell | make check-bist, 9ff3a4d |
-| scan shift, every chain | flushes with VDD_SW on and off | 20 chains on, 12 on and 8 clamped off | make check-scan, 9ff3a4d |
-| power intent | each clamp under the strategy of its tile | 4 strategies, 1,400 clamps, synthesized and final netlists | make check-upf, 9ff3a4d |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels; `--release` passes at both levels | release run, 1af1374 |
+| release 1.2.1 in metal alone | release 1.2's cells, places and fill kept | frozen check passes: cells added, removed, moved and resized 0, nets rerouted 34 | top-16, 1af1374 |
+| STATUS.ROW_READY and EVENTS | as the Register map states, on RTL and netlists | tests/regs/ufd_events_tb.sv passes on the RTL, the resynthesized and the final netlists (15,171 cycles), fails on release 1.2's | make check-events, 1af1374 |
+| core clock 0.9 GHz, tile | setup and hold met in func and scan_shift | setup +30.2 ps, hold +9.9 ps | tile-16, 1af1374 |
+| core clock 0.9 GHz, top | setup and hold met in all four modes | setup +47.3 ps, hold +4.7 ps | top-16, 1af1374 |
+| flat timing, all modes | met at SS and FF | setup +31.0 ps, hold +5.7 ps | make flat-timing, 1af1374 |
+| worst dense round | at most 900 cycles | 508 cycles | bench, 1af1374 |
+| power, dense workload at TT | tile at most 3.30 mW, top at most 45.0 mW (release 1.1's goals) | tile 1.68 mW, top 25.3 mW | tile-16, top-16, 1af1374 |
+| ports unchanged by the clock gates | every output equal to the ungated RTL's, cycle for cycle | 13 of 13 testbench runs equal | make check-gating, 1af1374 |
+| tile size | about 26,000 instances | 27,368 logic cells (28,272 synthesized, 31,138 placed, of them 546 spares) | tile-16, 1af1374 |
+| top's own logic | planned 32,000 (first estimate 16,000) | 31,504 logic cells (32,402 synthesized), 62,360 placed, of them 819 spares | top-16, 1af1374 |
+| whole design | about 224,000 instances | 250,448 logic cells at all levels | top-16, 1af1374 |
+| tile utilization, aspect | 52%, about 2:1 | 51.1% floorplan, 54.8% routed with the spares; 119.7 x 61.3 um | tile-16, 1af1374 |
+| tile outline | at most 7,410 um2 (the specification's goal) | 7,337.5 um2, frozen since release 1.1 with its pins | tile-16, 1af1374 |
+| spare cells | about 2% of the logic cells, every control register within about 25 um of a group | tile 546 in 26 groups, farthest register 11.5 um, none used; top 819 in 39 groups, farthest 20.1 um, 13 used and 806 left | make check-spares, 1af1374 |
+| channels | at most 12 um | 4.32 um | make check-floorplan, 1af1374 |
+| SLVT share | at most 32% per level | 0% at both levels | make check-slvt, 1af1374 |
+| clock skew at port registers | ASAP7: 5% of the period, or 30 ps | tile 16.6 ps, top 34.5 ps from the mean, within the 55.6 ps window | make check-clocks, 1af1374 |
+| static IR drop | 3% per rail at 1.25 times the power | VDD_AO 0.99%, VDD_SW 0.88%, VSS 0.71% (top and tile drops added, times 1.25) | make check-ir-split, 1af1374 |
+| d = 9 with the switched row unknown | decodes, no unknown in an always-on flip-flop | 16 records equal, 21,438 flip-flops clean | make check-swoff, 1af1374 |
+| the same, every always-on flip-flop clocked | every one clocked after the resets, or listed with its reason | 40 records equal, no unknown; 1,542 listed (slots and responders of tiles 4 to 7, tile 0's second merge entry), none unlisted | make check-swoff-clocked, 1af1374 |
+| BIST on both SRAMs, final netlists | passes; fails on a stuck cell | passes; fails on u_rbuf with one stuck cell | make check-bist, 1af1374 |
+| scan shift, every chain | flushes with VDD_SW on and off | 20 chains on, 12 on and 8 clamped off | make check-scan, 1af1374 |
+| power intent | each clamp under the strategy of its tile | 4 strategies, 1,400 clamps, synthesized and final netlists | make check-upf, 1af1374 |
 | full queue while decoding | syn_ready low for 20 rounds, every record correct | 18,436 cycles low, 400 of 400 records | make bench-stall, 069cc26 (same RTL) |
-| mutants | 26 of 30, 14 of 20 in control | top 29 and 17, tile 27 and 16 | top-14, tile-15, 9ff3a4d |
-| coverage | 90% of lines and branches | top 98.6% and 96.0%, tile 98.9% and 97.9% | top-14, tile-15, 9ff3a4d |
-| DRC on every window | every tile window, 90% of the top's | tile: all 84 windows in 32 draws; top: 503 of 1,083 (46.4%) in 7 draws; every draw passes | make drc-draws-tile, drc-draws-top, 9ff3a4d |
+| mutants | 26 of 30, 14 of 20 in control | top 29 and 17, tile 27 and 16 | top-16, tile-16, 1af1374 |
+| coverage | 90% of lines and branches | top 98.6% and 96.0%, tile 98.9% and 97.9% | top-16, tile-16, 1af1374 |
+| DRC on every window | every tile window, 90% of the top's | tile: all 84 windows in 32 draws; top: 503 of 1,083 (46.4%) in 7 draws; every draw passes | make drc-draws-tile, drc-draws-top, 1af1374 |
 
 ## Open points and known limits
 
@@ -101,9 +108,16 @@ says otherwise. Setup is at SS, hold the worst of SS and FF.
   to 127, the spine's responders facing tiles 4 to 7 and tile 0's second merge entry. An unknown reaching them is not
   seen (runs/swoff_clocked.rst).
 - The spare flip-flops run on the free clock of their domain and cost 1.08 mW of the top's 25.3 mW (0.11 mW in each
-  tile). No fix has yet been made with the spares, so the frozen check and the timing of a fix are untried; a spare 8
-  to 25 um from a control path adds wire that a path with less than about 40 ps of slack may not absorb
-  (doc/physical.rst, Spare cells).
+  tile). Release 1.2.1's fix used 13 of the top's spares on paths with over 120 ps of setup slack; a spare 8 to 25 um
+  from a control path adds wire that a path with less than about 40 ps of slack may not absorb (doc/physical.rst,
+  Spare cells, which keeps the ledger of used spares).
+- The release bars count the locked testbench alone, which does not read STATUS.ROW_READY or EVENTS; their own test
+  (tests/regs/ufd_events_tb.sv) counts for coverage and mutants as an extra bench. It checks the EVENTS race (a write
+  of 1 in a cycle with the log still full) only where the log stays full after the write, since the ports cannot aim a
+  write at the last full cycle, and checks ROW_READY's three- and five-cycle bounds only as the value read some cycles
+  later. In test mode ROW_READY follows POWER, not the TAP's clamp bit (doc/design_review.rst, EV-4).
+- Release 1.2.1's `make signoff` rebuilds release 1.2 from commit 9ff3a4d inside the build, which adds about 20
+  minutes and needs a clone that holds that commit.
 - The locked limits add 3 mW to each SRAM's Liberty figure, while the specification counts each SRAM at 3 mW, so the
   power and IR figures hold about 0.3 mW more than the specification's count; SRAM timing and power rest on the
   typical-only view and are estimates.
