@@ -526,8 +526,9 @@ DRC_CARRY_DEF ?= $(dir $(DRC_CARRY_NEW))final.def
 DRC_CARRY_BUILD ?= build/drc-carry
 DRC_CARRY_OLD_DRAWS ?= $(patsubst %.log,%,$(wildcard $(DRC_BUILD)/ufd_top-[0-9]*.log))
 DRC_CARRY_RELEASE ?=
-DRC_CARRY_NEW_DRAWS ?= $(patsubst %.log,%,$(wildcard $(DRC_BUILD)/ufd_top_eco-[0-9]*.log))
-DRC_CARRY_REASONS ?=
+DRC_CARRY_NEW_DRAWS ?= $(patsubst %/report.json,%,$(wildcard build/signoff/ufd_top/report.json)) \
+	$(patsubst %.log,%,$(wildcard $(DRC_BUILD)/ufd_top_eco-[0-9]*.log))
+DRC_CARRY_REASONS ?= tests/cases/drc/ufd_top_1_2_1_windows.txt
 DRC_CARRY_CACHE ?= $(DRC_BUILD)/ufd_top-windows.json
 DRC_CARRY_JOBS ?= 4
 drc_carry = $(PYTHON) scripts/drc_carry.py --jobs $(DRC_CARRY_JOBS) --cache $(DRC_CARRY_CACHE)

@@ -5,9 +5,11 @@ longspur-ufd goes to chip integration as two levels of layout. ufd_top is the de
 SRAMs and eight placements of ufd_tile, and ufd_tile is the hardened tile. ``make handoff`` takes the views of both
 levels from their final databases and collects them in build/handoff/ufd_tile and build/handoff/ufd_top, each folder
 with a manifest. The ports and registers are specified in `the interface <interface.rst>`_, and the pins, clamps,
-clocks and constraints are described in `the integration notes <integration.rst>`_. Neither level is signed off, as
-the last section says, and the figures of the release are those of the README's table of targets and measured
-results.
+clocks and constraints are described in `the integration notes <integration.rst>`_. The figures of the release are
+those of the README's table of targets and measured results. In release 1.2.1 the top's views come from release
+1.2's routed database changed in metal alone (runs/eco_1_2_1.rst): its cells, their places, the fill and the chain
+lists are release 1.2's, and the tile's views are release 1.2's byte for byte. Its new register fields, STATUS[16]
+and EVENTS, are in the interface's register map.
 
 Views
 -----
@@ -300,8 +302,8 @@ transfer after it are specified in the sections that the table names, together w
 Sign-off
 --------
 
-The release's whole sign-off runs, in ``make signoff`` on the layouts of release 1.1, give SIGNOFF PASS at both levels
-(Release runs, Release 1.1). The table lists what they and the project's checks covered and
+The release's whole sign-off runs, in ``make signoff`` on the layouts of release 1.2.1, give SIGNOFF PASS at both
+levels (Release runs, Release 1.2.1); the top's run also holds the frozen check against release 1.2. The table lists what they and the project's checks covered and
 what they left out.
 
 .. list-table::
@@ -344,5 +346,5 @@ what they left out.
      -
 
 signoff/pending holds no row of the command's items. It holds one row of the project's own, drc-draws-top, for the top's windows that no draw has checked yet, and
-``signoff run --release`` passes at both levels (Release runs, Release 1.1). The other open points and known limits,
+``signoff run --release`` passes at both levels (Release runs, Release 1.2.1). The other open points and known limits,
 among them the mutant survivors, are listed in the README.

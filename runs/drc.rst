@@ -9,6 +9,65 @@ the die's grid from the shapes in its window file. Each release's draws ran on a
 both levels equals that release run's byte for byte. Draws run side by side (``DRC_PARALLEL``, default 3) on
 ``DRC_CORES`` cores each (default 4).
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 changes the top in metal alone and leaves the tile as it was, so the tile's 84 windows keep their 1.2
+results (its GDS is equal byte for byte). For the top, a window whose shapes are equal in both releases carries its
+1.2 result, and the others need a draw of 1.2.1's own GDS. ``make drc-carry-top`` (scripts/drc_carry.py) compares the
+two final GDS cell by cell and by a flat XOR of every layer, and marks a window as changed when a differing shape
+touches it grown by 1.6 um (the cut's 0.6 um and 1 um of rule reach). Run on the two final GDS with no draw of 1.2.1
+and no reasons, it refused the change, as it must: 370 shapes and vias of 1.2 only and 767 of 1.2.1 only, on M1 to M7
+and V1 to V6, in 26 windows, all at the west end between spare groups 02 and 09, and it exited 4 naming them. Its
+own twin, ``make drc-carry-fails``, plants shapes in known windows of a copy and finds exactly those.
+
+Five draws ran on 1.2.1's GDS: the working sign-off's own (run top-15) and seeds 1 to 4 of ``signoff run --only drc``,
+about an hour each beside the release run. Each passed with no marker outside the rules that stock blocks break.
+
+.. list-table::
+   :header-rows: 1
+
+   * - windows of 1.2.1's top
+     - count
+     - top signal wire
+     - vias
+   * - drawn on 1.2.1's GDS
+     - 449
+     - 731,035 um (92.8%)
+     - 693,241 (97.6%)
+   * - unchanged, carried from a passing 1.2 draw
+     - 53
+     - 12,318 um (1.6%)
+     - 6,113 (0.9%)
+   * - changed and not drawn, listed with their reasons
+     - 5
+     - 1,248 um (0.2%)
+     - 740 (0.1%)
+   * - never checked
+     - 576
+     - 43,326 um (5.5%)
+     - 10,362 (1.5%)
+
+Coverage is 502 of 1,083 windows (46.4%), drawn or carried. Of the 26 changed windows, 21 are in a passing draw of
+1.2.1. The other five lie over the round-buffer SRAM at the west edge (1,1 and 1,5 to 1,8), where the change's M6 and
+M7 wires between groups 09 and 02 pass; they are listed with their reasons in tests/cases/drc/ufd_top_1_2_1_windows.txt,
+which the target reads. The router reported no violation on the rerouted nets.
+
+The 90% target is missed again, on the third attempt, by a different route. The draw weights windows by their top
+wiring: in the table below of the 1.2 draws, a window among the tenth with the most top wire is taken in 91% of draws,
+one among the tenth with the least in 3%, and one with no top wire in 4%. The 576 windows never checked hold 5.5% of
+the top's signal wire and 1.5% of its vias, mostly over the tiles and the SRAMs, where the top has few wires of its
+own. Reaching 90% would take on the order of fifty more draws of an hour each. The item stays in signoff/pending as
+drc-draws-top.
+
+.. code-block:: text
+
+   group     wire um  windows   drawn   share  per draw  covered
+    none         0-0      590     145   24.6%      3.9%    24.6%
+       1        4-69       50      10   20.0%      3.1%    20.0%
+       5    771-1137       49      41   83.7%     25.7%    83.7%
+      10   3683-6132       49      49  100.0%     91.3%   100.0%
+
 Release 1.2
 -----------
 

@@ -1,6 +1,84 @@
 Release runs
 ============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is commit 1af1374. A fresh clone of that commit, with an empty build folder, ran ``make signoff`` on 15
+cores beside further DRC draws of the top on the working build, then ``make handoff`` and ``signoff run --release``
+at both levels. Inside the run, ``make eco-top`` archived commit 9ff3a4d into build/base-1.2, built release 1.2 there
+with its own flow, proved the patch's 11 taps on its netlist and applied the metal-only change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make signoff`` at 1af1374: the tile, release 1.2 rebuilt in build/base-1.2, the resynthesized top, the
+       change, the views, the whole sign-off of each level, the project's checks
+     - 87 min 10 s
+     - exit 0; ufd_tile SIGNOFF PASS (26 passed), ufd_top SIGNOFF PASS (29 passed); every project check passed and
+       every failing twin failed for its expected reason, check-events, check-frozen-fails and eco-nets-fails among
+       them
+   * - ``make handoff`` at 1af1374
+     - under a minute
+     - 12 files in build/handoff/ufd_tile and 14 in build/handoff/ufd_top, the top's views from the changed database,
+       commit 1af1374
+   * - ``signoff run --release``, ufd_tile
+     - about 11 min
+     - SIGNOFF PASS (27 passed), nothing open
+   * - ``signoff run --release``, ufd_top
+     - about 34 min (a first attempt, beside CI and two DRC draws, was killed when the machine ran out of memory)
+     - SIGNOFF PASS (30 passed), nothing open
+
+The rebuilt start equals release 1.2 byte for byte, and the release run's results equal those of the working build on
+which runs top-15 and the DRC draws ran (SHA-256, first 16 digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - release 1.2 (runs above)
+     - release 1.2.1 run and working build
+   * - build/base-1.2/build/ufd_top/final.odb, the change's start
+     - 474aa29390be7e7d (build/ufd_top/final.odb)
+     - 474aa29390be7e7d
+   * - build/base-1.2/build/ufd_top/final.gds
+     - 68429b8acc79da08 (build/ufd_top/final.gds)
+     - 68429b8acc79da08
+   * - build/ufd_tile/final.odb, final.gds
+     - 811621e116aee9a2, 202b638ed426f315
+     - 811621e116aee9a2, 202b638ed426f315
+   * - build/ufd_top_eco/final.odb, final.gds
+     - none
+     - 731fbe997ee421e3, 57493f827b21b1f8
+   * - build/ufd_top_eco/final.def, final.v
+     - none
+     - 0052d969a5227082, 17bd592f90055049
+
+``make check-base-tile`` found the tile of the rebuilt release 1.2 equal to the current tile in all eight files
+(database, DEF, GDS, netlist, LEF and the three Liberty views). The three results that the specification asks for,
+on the final netlists of the same run, are those of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - figure
+   * - d = 9 with every switched-tile output unknown
+     - 16 records equal to the model and no unknown in the 21,438 always-on flip-flops; carried on to 40 records, no
+       unknown, every always-on flip-flop clocked after the resets but the 1,542 listed, none unlisted
+   * - static drop at 1.25 times the dense workload (``make check-ir-split``)
+     - VDD_AO 0.99%, VDD_SW 0.88%, VSS 0.71%, against 3% (top 0.670%, 0.578%, 0.455% and tile 0.124%, 0.124%,
+       0.117% at the workload's power)
+   * - BIST through the TAP on both SRAMs (``make check-bist``)
+     - rbuf and clog pass; with one stuck cell in u_rbuf's model, u_rbuf fails and u_clog passes
+
+The new register test passed on the RTL, the resynthesized netlist and the final netlists (15,171 clk cycles, 65
+records), and failed on release 1.2's final netlist on ROW_READY and EVENTS, as its twin requires. Release 1.2 can
+still be built from its own commit, and is, by every ``make signoff`` of 1.2.1.
+
 Release 1.2
 -----------
 

@@ -18,11 +18,11 @@ ufd_top,core_area_um2,100137
 ufd_top,die_area_um2,103341
 ufd_top,excepted_endpoints,7764
 ufd_top,exceptions,22
-ufd_top,hold_slack_ns,0.004683
+ufd_top,hold_slack_ns,0.004682
 ufd_top,max_delays_ns,1.1111
 ufd_top,period_ns,1.1111
-ufd_top,power_mw,25.2883
+ufd_top,power_mw,25.2884
 ufd_top,setup_slack_ns,0.047311
-ufd_top,synth_cells,32398
-ufd_top,timed_endpoints,73890
-ufd_top,wire_length_um,787306
+ufd_top,synth_cells,32402
+ufd_top,timed_endpoints,73894
+ufd_top,wire_length_um,787927

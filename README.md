@@ -49,8 +49,8 @@ final netlist.
 | power at TT, dense workload, tile and top | 1.68 mW, 25.3 mW | 1.68 mW, 25.3 mW |
 | static IR at 1.25 times the power, per rail, tile and top added | VDD_AO 0.99%, VDD_SW 0.88%, VSS 0.71% | VDD_AO 0.99%, VDD_SW 0.88%, VSS 0.71% |
 | worst dense round | 508 cycles | 508 cycles |
-| DRC windows of the top | 503 of 1,083 (46.4%) | see below and runs/drc.rst |
-| sign-off verdict | PASS at both levels, `--release` passes | see runs/release.rst |
+| DRC windows of the top | 503 of 1,083 (46.4%) in 7 draws | 502 of 1,083 (46.4%): 449 in 5 draws of 1.2.1, 53 carried by XOR; 5 changed windows listed |
+| sign-off verdict | PASS at both levels, `--release` passes | PASS at both levels, `--release` passes at both levels |
 
 Releases 1.0, 1.1 and 1.2 stay buildable from their commits: `git clone` the repository, `git checkout 1d8a451`
 (1.0), `git checkout 761cc4d` (1.1) or `git checkout 9ff3a4d` (1.2), then `make signoff` and `make handoff` in that
@@ -91,15 +91,18 @@ says otherwise. The tile's layout is release 1.2's, and the top's is release 1.2
 | full queue while decoding | syn_ready low for 20 rounds, every record correct | 18,436 cycles low, 400 of 400 records | make bench-stall, 069cc26 (same RTL) |
 | mutants | 26 of 30, 14 of 20 in control | top 29 and 17, tile 27 and 16 | top-16, tile-16, 1af1374 |
 | coverage | 90% of lines and branches | top 98.6% and 96.0%, tile 98.9% and 97.9% | top-16, tile-16, 1af1374 |
-| DRC on every window | every tile window, 90% of the top's | tile: all 84 windows in 32 draws; top: 503 of 1,083 (46.4%) in 7 draws; every draw passes | make drc-draws-tile, drc-draws-top, 1af1374 |
+| DRC on every window | every tile window, 90% of the top's | tile: all 84 windows (release 1.2's draws, same GDS); top: 502 of 1,083 (46.4%), 449 in five draws of 1.2.1's GDS and 53 unchanged windows carried from 1.2's draws; every draw passes; five changed windows over u_rbuf listed | make drc-carry-top, 1af1374 |
 
 ## Open points and known limits
 
-- DRC on every window: every window of the tile has been checked (32 draws), but only 503 of the top's 1,083 (46.4%,
-  seven draws) against the target of 90%. The draws favour the spine's windows and seldom take those over the tiles,
-  so each new draw adds fewer windows (seeds 4 to 6 added 95 between them), and a draw took about an hour beside the
-  release run. The item stands in signoff/pending as drc-draws-top; every draw passed with no marker outside the
-  rules that stock blocks break (runs/drc.rst).
+- DRC on every window: every window of the tile has been checked (32 draws of release 1.2, whose tile 1.2.1 keeps),
+  but only 502 of the top's 1,083 (46.4%) against the target of 90%, after three attempts: more draws of 1.2, more
+  draws with the spares, and for 1.2.1 five draws of its own GDS with the unchanged windows carried from 1.2 by a GDS
+  XOR. The draws weight windows by the top's own wiring (a window of the most-wired tenth is drawn 91% of the time, one
+  with no top wire 4%), and the 576 windows never checked hold 5.5% of the top's signal wire. Five windows over u_rbuf
+  that the change's wires cross are not yet drawn and are listed with their reasons. The item stands in
+  signoff/pending as drc-draws-top; every draw passed with no marker outside the rules that stock blocks break
+  (runs/drc.rst).
 - The top's spine link stages (about 2 mW), the arbiter's pass control and the ingress run on the free clock. Their
   inputs come from the tiles or the ports with no notice that a register of the top could see a cycle early, so a gate
   there would rest on the tiles keeping to their command sequence (doc/plan.rst, Top gates).
@@ -140,14 +143,17 @@ the project's quick checks with their failing twins, among them the lockstep run
 ungated copy (`make check-gating`). The project needs the installed `signoff` command, the ASAP7 kit
 under `$FLOW_HOME`, Verilator, OpenROAD, tclsh, Python 3 (with the klayout module for `make images`) and the tools
 named in [tools/README.rst](tools/README.rst).
-`make model` runs the Murphi models (Debian package rumur) outside CI. CI took 10.4 minutes on a clean checkout of
-commit 9e360c4 with an empty HOME, on 15 cores, the spare reach check on the placed levels included.
+`make model` runs the Murphi models (Debian package rumur) outside CI. CI took 19.3 minutes on a clean checkout of
+commit 74ff312 with an empty HOME, on 15 cores shared with the release run of 1.2.1 and two DRC draws (10.4 minutes
+at 9e360c4 on an idle machine); the new register test now counts in its mutants and coverage.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of the tile and then of
 the top with their figures written to runs/signoff.csv, and the project's checks on the final netlists
 (doc/checks.rst). `make handoff` then collects the views of both levels, the UPF, the bump map, the chain lists and
 a manifest into build/handoff/ (doc/handoff.rst). `make bench-stall` runs the full-queue bench outside CI, `make
-power-analysis` splits the sign-off's power by unit (runs/power.rst), `make drc-draws-tile` and `make drc-draws-top`
+power-analysis` splits the sign-off's power by unit (runs/power.rst), `make eco-top` rebuilds release 1.2 and
+applies release 1.2.1's metal-only change to it (runs/eco_1_2_1.rst), `make eco-paths` reports the slack through the
+spares it used, `make drc-carry-top` carries release 1.2's DRC windows whose shapes are unchanged, `make drc-draws-tile` and `make drc-draws-top`
 run further DRC draws until the windows checked cover each die, and `make images` draws the layout pictures. Build output goes to `build/`.
 
 ## Contents
