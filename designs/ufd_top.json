@@ -35,8 +35,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.1111,
-      "target_ns": 1.1111
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "hclk",

@@ -36,8 +36,8 @@ reason = "the chains are stitched after global placement, so the RTL ties the sc
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.6667]
-output_ns = [0.0, 0.6667]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["*"]
@@ -90,3 +90,9 @@ reason = "the tile's clock gates take scan_en, so no logic inside the tile depen
 [[goal]]
 figure = "power_mw"
 max = 3.30
+
+# release 1.3: the 1.0 GHz speed grade (period 1,000 ps), which the sdc
+# check's floor of 1,111.1 ps would not hold the constraints to
+[[goal]]
+figure = "period_ns"
+max = 1.0

@@ -1,4 +1,4 @@
-set period 1111.1
+set period 1000
 
 # core clock
 create_clock -name clk -period $period [get_ports clk]

@@ -1,4 +1,4 @@
-set clk_period 1111.1
+set clk_period 1000
 set hclk_period 2500
 set tck_period 10000
 

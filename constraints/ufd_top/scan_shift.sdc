@@ -25,7 +25,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Chains stay inside one clock domain, and the few functional paths between
 # the domains keep their bound of one core period as in the other modes.
-set max_crossing 1111.1
+set max_crossing 1000
 foreach {from to} {hclk clk clk hclk tck clk clk tck} {
     set_max_delay $max_crossing -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
