@@ -57,7 +57,7 @@ ci-flow:
 # its figures written to runs/signoff.csv, and the project's own checks;
 # outside CI, and a failure stops none of the rest
 signoff:
-	$(MAKE) final-tile abstract-tile synth-top eco-top check-base-tile views
+	$(MAKE) final-tile abstract-tile final-top views
 	status=0; \
 	signoff run signoff/ufd_tile.toml --record || status=1; \
 	signoff run signoff/ufd_top.toml --record || status=1; \

@@ -37,7 +37,7 @@ checks: check-upf check-slvt check-clocks check-xprop check-swoff check-swoff-cl
 	check-register-states check-gating check-events check-events-synth check-events-final
 checks-fail: check-upf-fails check-slvt-fails check-clocks-fails check-xprop-fails check-swoff-fails check-swoff-clocked-fails \
 	check-bist-fails check-scan-fails check-ir-split-fails check-register-states-fails check-gating-fails \
-	check-events-fails check-frozen-fails eco-nets-fails
+	check-events-fails
 
 # Power intent, on the synthesized top and then on its final netlist. The
 # final netlist is flat, so its run finds each isolation signal through the
@@ -491,11 +491,10 @@ EVENTS_BUILD := build/events
 EVENTS_BENCH = $(CHECK_SRAM) tb/ufd_ahb_master.sv tests/regs/ufd_events_tb.sv
 CHECK_EVENTS_SYNTH ?= build/ufd_top/synth.v
 CHECK_EVENTS_FINAL ?= $(TOP_FINAL)/final.v
-CHECK_EVENTS_BASE ?= build/base-1.2/build/ufd_top/final.v
 EVENTS_ROW_READY_ERROR := ERROR events: STATUS.ROW_READY after POWER = 0x7 .* reads 0x00000001$(comma) expected 0x00010001
 EVENTS_FULL_ERROR := ERROR events: EVENTS with the log full .* reads 0x00000000, expected 0x00000001
 
-.PHONY: check-events check-events-synth check-events-final check-events-fails check-frozen-fails
+.PHONY: check-events check-events-synth check-events-final check-events-fails
 check-events: $(CHECK_CELL_FILES)
 	$(call run_four_state,$(EVENTS_BUILD)/rtl/sim.log,ufd_events_tb,$(RTL_FILES) $(EVENTS_BENCH),BENCH PASS)
 
@@ -508,80 +507,14 @@ check-events-final: $(CHECK_CELL_FILES)
 	$(call run_four_state,$(EVENTS_BUILD)/final/sim.log,ufd_events_tb,rtl/ufd_pkg.sv $(CHECK_EVENTS_FINAL) $(CHECK_TILE_NETLIST) \
 		$(EVENTS_BENCH),BENCH PASS)
 
-# release 1.2's final netlist, which has neither ROW_READY nor EVENTS
+# a copy of the register slave as release 1.2 read it, with STATUS[16] and
+# EVENTS reading zero
+EVENTS_OLD_REGS := $(EVENTS_BUILD)/old/ufd_ahb_regs.sv
 check-events-fails: $(CHECK_CELL_FILES)
-	$(call check_inputs,$(CHECK_EVENTS_BASE) $(CHECK_TILE_NETLIST))
-	$(call expect_four_state_failure,$(EVENTS_BUILD)/base/sim.log,ufd_events_tb,rtl/ufd_pkg.sv $(CHECK_EVENTS_BASE) \
-		$(CHECK_TILE_NETLIST) $(EVENTS_BENCH),$(EVENTS_ROW_READY_ERROR))
-	grep -E '$(EVENTS_FULL_ERROR)' $(EVENTS_BUILD)/base/sim.log
-
-# DRC carried over a metal-only ECO of the top. A window keeps the pass of the
-# old layout's draws where no shape that its cut can hold differs, and every
-# window that differs is drawn again on the new GDS or given a line in
-# DRC_CARRY_REASONS ("COLUMN,ROW reason"). DRC_CARRY_RELEASE names the release
-# run's own output folder, whose draw counts with the seeds in DRC_BUILD.
-DRC_CARRY_OLD ?= build/base-1.2/build/ufd_top/final.gds
-DRC_CARRY_NEW ?= build/ufd_top_eco/final.gds
-DRC_CARRY_DEF ?= $(dir $(DRC_CARRY_NEW))final.def
-DRC_CARRY_BUILD ?= build/drc-carry
-DRC_CARRY_OLD_DRAWS ?= $(patsubst %.log,%,$(wildcard $(DRC_BUILD)/ufd_top-[0-9]*.log))
-DRC_CARRY_RELEASE ?=
-DRC_CARRY_NEW_DRAWS ?= $(patsubst %/report.json,%,$(wildcard build/signoff/ufd_top/report.json)) \
-	$(patsubst %.log,%,$(wildcard $(DRC_BUILD)/ufd_top_eco-[0-9]*.log))
-DRC_CARRY_REASONS ?= tests/cases/drc/ufd_top_1_2_1_windows.txt
-DRC_CARRY_CACHE ?= $(DRC_BUILD)/ufd_top-windows.json
-DRC_CARRY_JOBS ?= 4
-drc_carry = $(PYTHON) scripts/drc_carry.py --jobs $(DRC_CARRY_JOBS) --cache $(DRC_CARRY_CACHE)
-
-.PHONY: drc-carry-top drc-carry-fails
-drc-carry-top:
-	$(call check_inputs,$(DRC_CARRY_OLD) $(DRC_CARRY_NEW) $(DRC_CARRY_DEF))
-	@mkdir -p $(DRC_CARRY_BUILD)
-	@status=0; $(drc_carry) $(DRC_CARRY_OLD) $(DRC_CARRY_NEW) --old-draws $(DRC_CARRY_OLD_DRAWS) $(DRC_CARRY_RELEASE) \
-		--new-draws $(DRC_CARRY_NEW_DRAWS) $(if $(DRC_CARRY_REASONS),--reasons $(DRC_CARRY_REASONS)) \
-		--expect-all-changed-drawn --json $(DRC_CARRY_BUILD)/ufd_top.json > $(DRC_CARRY_BUILD)/ufd_top.txt || status=$$?; \
-	cat $(DRC_CARRY_BUILD)/ufd_top.txt; \
-	case $$status in 0|4) ;; *) exit $$status;; esac; \
-	$(PYTHON) scripts/drc_unchecked.py $(DRC_CARRY_BUILD)/ufd_top.json $(DRC_CARRY_DEF) \
-		> $(DRC_CARRY_BUILD)/ufd_top-unchecked.txt || { cat $(DRC_CARRY_BUILD)/ufd_top-unchecked.txt; exit 1; }; \
-	cat $(DRC_CARRY_BUILD)/ufd_top-unchecked.txt; exit $$status
-
-# The old GDS against itself differs nowhere. A copy with an M3 box added in
-# the middle of window 10,3 and an M5 box just inside the corner that windows
-# 40,12, 41,12, 40,13 and 41,13 share differs in exactly those five, and a
-# draw of the old GDS is refused as a draw of the copy.
-drc-carry-fails:
-	$(call check_inputs,$(DRC_CARRY_OLD) $(firstword $(DRC_CARRY_OLD_DRAWS))/report.json)
-	@mkdir -p $(DRC_CARRY_BUILD)/bad
-	$(drc_carry) $(DRC_CARRY_OLD) $(DRC_CARRY_OLD) --expect-all-changed-drawn > $(DRC_CARRY_BUILD)/bad/same.txt
-	grep '^changed windows (0):$$' $(DRC_CARRY_BUILD)/bad/same.txt
-	$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell("ufd_top"); \
-		top.shapes(layout.layer(30, 0)).insert(db.DBox(103.5, 33.6, 103.518, 34.1)); \
-		top.shapes(layout.layer(50, 0)).insert(db.DBox(404.5, 126.0, 405.0, 126.024)); layout.write(sys.argv[2])' \
-		$(DRC_CARRY_OLD) $(DRC_CARRY_BUILD)/bad/planted.gds
-	status=0; $(drc_carry) $(DRC_CARRY_OLD) $(DRC_CARRY_BUILD)/bad/planted.gds --expect-all-changed-drawn \
-		> $(DRC_CARRY_BUILD)/bad/planted.txt || status=$$?; \
-		test $$status = 4 || { cat $(DRC_CARRY_BUILD)/bad/planted.txt; echo "exit status $$status, not 4"; exit 1; }
-	grep '^changed windows (5):$$' $(DRC_CARRY_BUILD)/bad/planted.txt
-	grep '^  10,3: geometry 30/0; shapes 30/0$$' $(DRC_CARRY_BUILD)/bad/planted.txt
-	for cell in 40,12 41,12 40,13 41,13; do \
-		grep "^  $$cell: geometry 50/0; shapes 50/0$$" $(DRC_CARRY_BUILD)/bad/planted.txt || exit 1; done
-	! $(drc_carry) $(DRC_CARRY_OLD) $(DRC_CARRY_BUILD)/bad/planted.gds --new-draws $(firstword $(DRC_CARRY_OLD_DRAWS)) \
-		> $(DRC_CARRY_BUILD)/bad/refused.txt
-	grep '^ERROR draw .*, so it checked other bytes$$' $(DRC_CARRY_BUILD)/bad/refused.txt
-
-# The frozen check on a copy of release 1.2.1's top in which one spare cell
-# has moved by a site, as a patch that placed a new cell would move it: the
-# check must refuse it. The copy is kept out of every release.
-FROZEN_BUILD := $(CHECK_BUILD)/frozen_moved
-check-frozen-fails:
-	$(call check_inputs,$(TOP_FINAL)/final.def $(TOP_FINAL)/final.gds)
-	rm -rf $(FROZEN_BUILD) && mkdir -p $(FROZEN_BUILD)
-	awk '$$1 == "-" && $$2 == "spare_02_xor2" && $$4 == "+" { $$7 += 54; $$0 = "    " $$0 } { print }' \
-		$(TOP_FINAL)/final.def > $(FROZEN_BUILD)/final.def
-	! cmp -s $(TOP_FINAL)/final.def $(FROZEN_BUILD)/final.def
-	ln -s $(abspath $(TOP_FINAL)/final.gds) $(FROZEN_BUILD)/final.gds
-	! signoff run signoff/ufd_top.toml --only frozen -D top_final=$(FROZEN_BUILD) --out $(FROZEN_BUILD)/signoff \
-		> $(FROZEN_BUILD)/signoff.log 2>&1
-	grep -E '^FAIL +frozen' $(FROZEN_BUILD)/signoff.log
-	grep -E 'spare_02_xor2' $(FROZEN_BUILD)/signoff.log
+	@mkdir -p $(EVENTS_BUILD)/old
+	sed -e "s/{15'd0, row_ready_q, /{16'd0, /" -e "s/REG_EVENTS: read_value = {31'd0, clog_full_seen};/REG_EVENTS: read_value = 32'd0;/" \
+		rtl/ufd_ahb_regs.sv > $(EVENTS_OLD_REGS)
+	! cmp -s rtl/ufd_ahb_regs.sv $(EVENTS_OLD_REGS)
+	$(call expect_four_state_failure,$(EVENTS_BUILD)/old/sim.log,ufd_events_tb,$(filter-out rtl/ufd_ahb_regs.sv,$(RTL_FILES)) \
+		$(EVENTS_OLD_REGS) $(EVENTS_BENCH),$(EVENTS_ROW_READY_ERROR))
+	grep -E '$(EVENTS_FULL_ERROR)' $(EVENTS_BUILD)/old/sim.log

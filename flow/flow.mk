@@ -3,10 +3,7 @@ include tools/tools.mk
 TILE_BUILD := build/ufd_tile
 TOP_BUILD := build/ufd_top
 
-# Release 1.2.1 is a metal-only change on release 1.2's routed top, so the
-# top's final layout comes from the change in TOP_FINAL, and the top's flow
-# in TOP_BUILD serves synthesis of the current RTL and the continuous checks.
-TOP_FINAL ?= build/ufd_top_eco
+TOP_FINAL ?= $(TOP_BUILD)
 final_build = $(if $(filter ufd_top,$(1)),$(TOP_FINAL),build/$(1))
 RTL_FILES = rtl/ufd_pkg.sv $(filter-out rtl/ufd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TILE_RTL = rtl/ufd_pkg.sv rtl/ufd_clock_gate.sv $(sort $(wildcard rtl/ufd_tile*.sv rtl/ufd_loader*.sv rtl/ufd_peel*.sv rtl/ufd_vertex*.sv rtl/ufd_halo*.sv))
@@ -197,62 +194,3 @@ images: $(TILE_BUILD)/place.def $(TILE_BUILD)/final.def $(TILE_BUILD)/ufd_tile.l
 		--out doc/figures/ufd_top_final.png > $(TOP_FINAL)/picture.log 2>&1
 	$(PYTHON) flow/picture.py --def $(TOP_FINAL)/final.def --lef $(TILE_BUILD)/ufd_tile.lef \
 		--out doc/figures/ufd_top_spine.png --detail --area 149 113.5 165 123 >> $(TOP_FINAL)/picture.log 2>&1
-	$(PYTHON) flow/picture.py --def $(TOP_FINAL)/final.def --lef $(TILE_BUILD)/ufd_tile.lef \
-		$(if $(wildcard $(TOP_FINAL)/spares_used.txt),--used-spares $(TOP_FINAL)/spares_used.txt) \
-		--out doc/figures/ufd_top_eco.png --detail --area 0 0 45 85 --width 1100 >> $(TOP_FINAL)/picture.log 2>&1
-
-# Release 1.2, rebuilt from its own commit in a folder of its own: its routed
-# top is the start of release 1.2.1. Its tile must equal the current one byte
-# for byte, since 1.2.1 leaves the tile as it was.
-BASE_COMMIT := 9ff3a4d
-BASE_DIR := build/base-1.2
-BASE_TOP := $(BASE_DIR)/build/ufd_top
-BASE_TILE := $(BASE_DIR)/build/ufd_tile
-BASE_TILE_FILES := final.odb final.def final.gds final.v ufd_tile.lef ufd_tile_ss.lib ufd_tile_tt.lib ufd_tile_ff.lib
-.PHONY: base-top eco-top check-base-tile
-$(BASE_DIR)/Makefile:
-	mkdir -p $(BASE_DIR)/build
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)
-base-top: $(BASE_DIR)/Makefile
-	$(MAKE) -C $(BASE_DIR) final-top FLOW_THREADS=$(FLOW_THREADS)
-check-base-tile: base-top $(TILE_BUILD)/final.odb $(TILE_VIEWS)
-	for file in $(BASE_TILE_FILES); do cmp $(BASE_TILE)/$$file $(TILE_BUILD)/$$file || exit 1; done
-	@echo "base tile: $(words $(BASE_TILE_FILES)) files equal to $(TILE_BUILD)"
-
-# top: the metal-only change on release 1.2's routed database, with release
-# 1.2's placement records beside it
-$(TOP_FINAL)/eco.stamp: base-top flow-stamps
-	$(call content_stamp,$(BASE_TOP)/final.odb $(BASE_TILE)/final.gds $(foreach file,$(BASE_TILE_FILES),$(BASE_TILE)/$(file)) \
-		$(FLOW_LIBRARY) constraints/ufd_top/func.sdc flow/ufd_top/setup.tcl flow/ufd_top/eco_patch.tcl flow/ufd_top/eco_metal.tcl)
-$(TOP_FINAL)/final.odb $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v $(TOP_FINAL)/final.gds $(TOP_FINAL)/place.def $(TOP_FINAL)/chains.txt &: $(TOP_FINAL)/eco.stamp
-	mkdir -p $(TOP_FINAL)
-	cp $(BASE_TOP)/place.def $(BASE_TOP)/chains.txt $(BASE_TOP)/spares.txt $(TOP_FINAL)/
-	$(call run_layout,flow/ufd_top/eco_metal.tcl,$(TOP_FINAL),$(TOP_FINAL)/eco.log,ECO_START=$(BASE_TOP)/final.odb TILE_BUILD=$(BASE_TILE))
-
-# the equivalence check's reference: the current RTL's synthesis, with each
-# register that the change holds in a spare under the spare's name
-$(TOP_FINAL)/reference.stamp: $(TOP_BUILD)/synth.v flow-stamps
-	$(call content_stamp,$(TOP_BUILD)/synth.v $(TILE_VIEWS) $(FLOW_LIBRARY) flow/ufd_top/setup.tcl flow/ufd_top/eco_patch.tcl \
-		flow/ufd_top/eco_reference.tcl)
-$(TOP_FINAL)/reference.v: $(TOP_FINAL)/reference.stamp
-	$(call run_layout,flow/ufd_top/eco_reference.tcl,$(TOP_FINAL),$(TOP_FINAL)/reference.log,ECO_SYNTH=$(TOP_BUILD)/synth.v)
-
-# the taps are proved before the patch is applied
-eco-top: eco-nets
-	$(MAKE) $(TOP_FINAL)/final.odb $(TOP_FINAL)/reference.v
-
-# the nets that the patch taps, proved on release 1.2's netlist, and the
-# proof seen to fail on the reset buffer that first looked right
-.PHONY: eco-nets eco-nets-fails
-eco-nets: base-top
-	python3 scripts/eco_nets.py --netlist $(BASE_TOP)/final.v --prove @flow/ufd_top/eco_taps.txt
-eco-nets-fails: base-top
-	! python3 scripts/eco_nets.py --netlist $(BASE_TOP)/final.v \
-		--prove "net11100=~r['u_core_reset_sync/data_out']" > $(TOP_FINAL)/eco_nets_fails.log
-	grep '^FAIL net11100: net11100 differs from' $(TOP_FINAL)/eco_nets_fails.log
-
-# slack of the paths through the spares that the change used
-.PHONY: eco-paths
-eco-paths: $(TOP_FINAL)/final.odb
-	$(call run_layout,scripts/eco_paths.tcl,$(TOP_FINAL),$(TOP_FINAL)/eco_paths.log)
-	cat $(TOP_FINAL)/eco_paths.rpt

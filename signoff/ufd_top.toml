@@ -2,13 +2,14 @@ include = ["signoff/ufd_top.limits.toml", "flow/ufd_top/bumps.toml"]
 design = "designs/ufd_top.json"
 patience = 3
 
+# a trial layout is judged from its own folder with -D top_build=FOLDER
 [vars]
-top_final = "build/ufd_top_eco"
+top_build = "build/ufd_top"
 
 [files]
-synth = "$top_final/reference.v"
-def = "$top_final/final.def"
-gds = "$top_final/final.gds"
+synth = "$top_build/synth.v"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
 
 [[mode]]
 name = "func"
@@ -39,41 +40,12 @@ lib = { slow = "build/ufd_tile/ufd_tile_ss.lib", typical = "build/ufd_tile/ufd_t
 # The spare cells (instances spare_*, nets spare_*_low and spare_*_high; doc/physical.rst, section
 # Spare cells) come from the flow after global placement. Their gates drive nothing and their flip-flops
 # feed only the next scan input, which scan_en = 0 deselects, so structure, equiv and rtl pass on them
-# with no entry here. A metal-only fix on this layout lists "spare*" under the frozen check's except.
+# with no entry here.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched after global placement, so the RTL ties their scan outputs low"
-
-# Release 1.2.1 changes release 1.2's routed top in metal and vias alone
-# (flow/ufd_top/eco_patch.tcl): every cell, its place and the fill stay, and
-# only the wires of the nets below may differ.
-[frozen]
-start = "build/base-1.2/build/ufd_top/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = [
-    # nets of the spare groups 02 and 09: their ties, the new nets between
-    # the spares and spare_09_dff_0's output, which gains the flag's loads
-    "spare_02_low", "spare_02_high", "spare_09_low", "spare_09_high", "spare_09_dff_0_scan_out",
-    "spare_02_access", "spare_02_access_n", "spare_02_index_3_2_n", "spare_02_events_read",
-    "spare_02_events_clear_hi", "spare_02_read_0_events", "spare_02_read_16_ready", "spare_09_events_seen_lo",
-    "spare_09_events_clear_lo", "spare_09_ready_index", "spare_09_events_keep_n", "spare_09_events_next",
-    # nets of release 1.2 that gain a spare's input (u_regs decode, flags,
-    # reset) or lose response_data[0] and [16] to the OR gates
-    "u_regs/_0527_", "net12225", "net16341", "u_regs/_0094_", "u_regs/_0119_", "u_regs/_0428_", "u_regs/_0519_",
-    "u_regs/_0520_", "u_regs/_0523_", "u_regs/_0525_", "u_regs/_0537_", "u_regs/_0590_", "u_regs/_1135_",
-    # neighbours that the router moved aside for the new wires
-    "_3053_", "u_rbuf_collar/_0127_", "u_regs/_0452_", "u_regs/_1507_",
-]
-reason = "release 1.2.1's register change in spare cells: the nets that the spares join, and four neighbours that the router moved to make room (runs/eco_1_2_1.rst)"
-
-# The register that the change adds is the spare flip-flop spare_09_dff_0,
-# which keeps its name so that the scan chains stay as in release 1.2.
-[[retimed]]
-registers = ["u_regs.clog_full_seen"]
-reason = "EVENTS.CLOG_FULL_SEEN is held in the spare flip-flop spare_09_dff_0 of release 1.2's layout (flow/ufd_top/eco_patch.tcl)"
 
 # AHB-Lite inputs that a word-wide register slave has no use for
 [[allow]]
@@ -147,6 +119,12 @@ reason = "hresetn asserts at once and is released through the slave's reset sync
 [[goal]]
 figure = "power_mw"
 max = 45.0
+
+# release 1.3: the 1.0 GHz speed grade (period 1,000 ps), which the sdc
+# check's floor of 1,111.1 ps would not hold the constraints to
+[[goal]]
+figure = "period_ns"
+max = 1.0
 
 # STATUS.ROW_READY and EVENTS (Interface of the longspur-ufd decoder, Register map)
 [[extra_bench]]
