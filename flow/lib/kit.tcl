@@ -47,6 +47,17 @@ proc kit_allow_slvt {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* ICG*}
 }
 
+# Setup repair in LVT and RVT first. SLVT is allowed only for the paths that
+# are still short of the margin after that, and only by swapping their cells.
+proc repair_setup {margin} {
+    repair_timing -setup -setup_margin $margin
+    if {[worst_slack -max] < $margin} {
+        kit_allow_slvt
+        repair_timing -setup -setup_margin $margin -sequence {vt_swap size}
+        kit_dont_use
+    }
+}
+
 # share of SLVT among the placed standard cells, in percent
 proc slvt_share {block} {
     set cells 0

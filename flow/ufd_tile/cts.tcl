@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 # port budgets now count from the tree's mean arrival
 read_sdc $::sdc_file
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_setup [flow_setting SETUP_MARGIN_PS 10]
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement

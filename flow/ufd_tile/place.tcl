@@ -36,12 +36,7 @@ puts "spares: $placed groups of [spare_group_size] cells for [llength $control] 
 write_chains $block $::build_dir/chains.txt {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
-if {[worst_slack -max] < 0} {
-    kit_allow_slvt
-    repair_timing -setup -sequence {vt_swap size}
-    kit_dont_use
-}
+repair_setup 0
 detailed_placement
 check_placement
 

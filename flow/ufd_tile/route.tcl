@@ -10,7 +10,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 global_route -congestion_report_file $::build_dir/route.congestion.rpt
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0
+repair_setup [flow_setting SETUP_MARGIN_PS 10]
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -start_incremental

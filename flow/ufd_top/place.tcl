@@ -52,12 +52,7 @@ write_chains $block $::build_dir/chains.txt \
     {scan_in[16] scan_out[16] scan_in[17] scan_out[17] scan_in[18] scan_out[18] scan_in[19] scan_out[19]}
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
-if {[worst_slack -max] < 0} {
-    kit_allow_slvt
-    repair_timing -setup -sequence {vt_swap size}
-    kit_dont_use
-}
+repair_setup 0
 detailed_placement
 check_placement
 
