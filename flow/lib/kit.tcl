@@ -48,12 +48,14 @@ proc kit_allow_slvt {} {
 }
 
 # Setup repair in LVT and RVT first. SLVT is allowed only for the paths that
-# are still short of the margin after that, and only by swapping their cells.
+# are still short of the margin after that, and only by swapping the cells of
+# those paths: a swap on paths that meet speeds them up for nothing and costs
+# hold buffers.
 proc repair_setup {margin} {
     repair_timing -setup -setup_margin $margin
     if {[worst_slack -max] < $margin} {
         kit_allow_slvt
-        repair_timing -setup -setup_margin $margin -sequence {vt_swap size}
+        repair_timing -setup -setup_margin $margin -sequence {vt_swap size} -few_cells
         kit_dont_use
     }
 }

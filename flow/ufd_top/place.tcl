@@ -6,8 +6,10 @@ kit_wire_rc
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# global placement, timing driven, round the placed blocks
-global_placement -timing_driven -density [flow_setting TOP_PLACE_DENSITY 0.6] \
+# Global placement, timing and routing driven, round the placed blocks. The
+# merge arbiter packs its tables at the spine's centre, and at 1,000 ps its
+# repairs left more wire there than detailed routing could fill.
+global_placement -timing_driven -routability_driven -density [flow_setting TOP_PLACE_DENSITY 0.6] \
     -random_seed [flow_setting FLOW_SEED 1]
 
 # The top's own chains, one domain each but for clk, which has two; no chain
@@ -25,6 +27,14 @@ hold_scan_outputs $block [lmap index [lsort -integer [lmap bterm [$block getBTer
 # a buffer at every switching port, then electrical repair, legal places
 # and setup repair before the tree
 buffer_ports
+
+# The nets from input pins to their buffers stay as they are: a later repair
+# once took trst_n's buffer out and left the pin driving TAP flip-flops.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk hclk tck} || [llength [$net getITerms]] != 1} continue
+    $net setDoNotTouch 1
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
