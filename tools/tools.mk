@@ -2,7 +2,7 @@ SYNTHESIS := gatesyn
 LAYOUT := laypnr
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 12
 
 # synthesis of one level: top, output folder, sources, SDC, kept modules,
 # black boxes, macro libraries, reset inputs
@@ -17,7 +17,7 @@ endef
 # one layout stage: script, build folder, log, extra settings
 define run_layout
 	mkdir -p $(2)
-	$(4) FLOW_BUILD=$(2) FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT) -exit $(1) > $(3) 2>&1 || (tail -20 $(3); exit 1)
+	$(4) FLOW_BUILD=$(2) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=tools/hooks $(LAYOUT) -exit $(1) > $(3) 2>&1 || (tail -20 $(3); exit 1)
 endef
 
 # equivalence of a layout's netlist with the RTL, scan held off: top, netlist,
