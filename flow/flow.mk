@@ -7,7 +7,7 @@ TOP_FINAL ?= $(TOP_BUILD)
 final_build = $(if $(filter ufd_top,$(1)),$(TOP_FINAL),build/$(1))
 RTL_FILES = rtl/ufd_pkg.sv $(filter-out rtl/ufd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TILE_RTL = rtl/ufd_pkg.sv rtl/ufd_clock_gate.sv $(sort $(wildcard rtl/ufd_tile*.sv rtl/ufd_loader*.sv rtl/ufd_peel*.sv rtl/ufd_vertex*.sv rtl/ufd_halo*.sv))
-FLOW_LIBRARY = $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIBRARY = $(sort $(wildcard flow/lib/*.tcl tools/hooks/*.tcl))
 KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # settings that shape a result, written into the stamps
@@ -194,3 +194,20 @@ images: $(TILE_BUILD)/place.def $(TILE_BUILD)/final.def $(TILE_BUILD)/ufd_tile.l
 		--out doc/figures/ufd_top_final.png > $(TOP_FINAL)/picture.log 2>&1
 	$(PYTHON) flow/picture.py --def $(TOP_FINAL)/final.def --lef $(TILE_BUILD)/ufd_tile.lef \
 		--out doc/figures/ufd_top_spine.png --detail --area 149 113.5 165 123 >> $(TOP_FINAL)/picture.log 2>&1
+
+# Cells that each layout step adds to the synthesized netlist, by kind, at
+# both levels. ADDED_TILE and ADDED_TOP name the build folders, so that an
+# earlier release's layouts can be counted the same way.
+ADDED_TILE ?= $(TILE_BUILD)
+ADDED_TOP ?= $(TOP_BUILD)
+ADDED_OUT ?= build/added_cells
+added_stages = $(foreach stage,floorplan place cts route final,--stage $(stage)=$(1)/$(stage).def)
+synth_cells = $$(awk '$$1 == "cells" { print $$2 }' $(1)/synth/results.txt)
+.PHONY: added-cells
+added-cells:
+	mkdir -p $(ADDED_OUT)
+	$(PYTHON) scripts/added_cells.py $(call added_stages,$(ADDED_TILE)) --synth-cells $(call synth_cells,$(ADDED_TILE)) \
+		> $(ADDED_OUT)/ufd_tile.txt
+	$(PYTHON) scripts/added_cells.py $(call added_stages,$(ADDED_TOP)) --synth-cells $(call synth_cells,$(ADDED_TOP)) \
+		--block ufd_tile --block fakeram_256x128 > $(ADDED_OUT)/ufd_top.txt
+	head -12 $(ADDED_OUT)/ufd_tile.txt $(ADDED_OUT)/ufd_top.txt

@@ -48,14 +48,15 @@ proc kit_allow_slvt {} {
 }
 
 # Setup repair in LVT and RVT first. SLVT is allowed only for the paths that
-# are still short of the margin after that, and only by swapping the cells of
-# those paths: a swap on paths that meet speeds them up for nothing and costs
-# hold buffers.
+# are still short of the margin after that, and the router's hook keeps the
+# swap to the cells of those paths.
 proc repair_setup {margin} {
     repair_timing -setup -setup_margin $margin
     if {[worst_slack -max] < $margin} {
         kit_allow_slvt
-        repair_timing -setup -setup_margin $margin -sequence {vt_swap size} -few_cells
+        set ::slvt_swap_options {}
+        flow_hook slvt_swap
+        repair_timing -setup -setup_margin $margin {*}$::slvt_swap_options
         kit_dont_use
     }
 }

@@ -3,6 +3,17 @@ proc flow_setting {name default} {
     return $default
 }
 
+# Steps that go beyond OpenROAD's commands stand in the router's hooks, in the
+# folder that FLOW_HOOKS names; with none named the flow leaves them out.
+proc flow_hook {name} {
+    set folder [flow_setting FLOW_HOOKS ""]
+    if {$folder eq ""} { return 0 }
+    set file $folder/$name.tcl
+    if {![file exists $file]} { error "the hook $file is missing" }
+    uplevel #0 [list source $file]
+    return 1
+}
+
 # the stage's database for the next stage, and DEF for sign-off and pictures
 proc save_stage {name} {
     write_db $::build_dir/$name.odb

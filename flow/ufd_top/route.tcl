@@ -20,8 +20,7 @@ global_route -end_incremental
 detailed_route -output_drc $::build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
 # repair on the extracted wires, each round routed again
-repair_routed_timing -setup_margin [flow_setting ROUTED_SETUP_MARGIN_PS 5] -hold_margin 5 \
-    -extract_args "-ext_model_file $::kit_dir/rcx_patterns.rules"
+flow_hook routed_repair
 filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 global_connect
 check_placement
