@@ -357,3 +357,100 @@ no fault.
      - No change: the specification states that ROW_READY follows POWER alone, also in test mode, where the
        decoder does not run.
      - none; the register is not read in test mode
+
+Release 1.3 speed grade
+-----------------------
+
+The 1.0 GHz speed grade of release 1.3 (the plan, section Speed grade of release 1.3, with the sections on the label
+loop, tile port budgets, chip ports, the round cycle budget and the clock table) was reviewed against the
+specification, the constraints and sign-off configurations changed since 1af1374, the flow changes since then, and
+release 1.2.1's failing-path analysis at 1,000 ps. The reviewer timed the current layouts of both levels at SS in func,
+the top alone and flat, with the sign-off's extraction of the top; measured where each east-west spine link's
+registers sit against the two tiles' pin groups on release 1.2.1's top and on the current one; compared the SLVT,
+LVT and RVT views of the kit at TT and SS over about 170 cells; listed the commands of flow/ and constraints/ against
+OpenROAD's own; and ran scripts/slvt_share.py on a netlist at 20% SLVT. Rows SG-1 to SG-5 are its findings. The
+period arithmetic (919.0 ps for the label loop, 0.6 ns and 365 ps for the tile's ports, 2.8 us for the memory test),
+the failing-path table against the analysis, the SDC changes (only the two core-period lines and the scan-shift crossing
+bound, every other bound following clk_period, no new exception inside clk), the tile's port entry and the period
+goals of both configurations, the speed of an SLVT cell (a median of 17.5% faster than its LVT twin at SS), the SRAM
+write paths of the new top (collar registers and macro clock pins within 4 ps) and the bench's round interval, which
+follows the period, showed no fault. The new layouts close flat at SS in func, at +15.7 ps setup and +30.2 ps hold.
+The FF corner, the other modes and the sign-off itself were not run for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - SG-1
+     - The tile's 60% split rests on each spine link's register stage sitting at the link's midpoint (longest halo
+       leg 243 um) and on 50 to 60 ps per 100 um of buffered wire, which is said to leave the top 0.24 ns above its
+       longest leg. Neither holds in the layouts. The link stages sit beside one tile, and
+       g_east_west[4].u_link.to_a_data is 375 um from u_tile_6's west pins and 103 um from u_tile_4's (to_b_data
+       345 and 135 um in release 1.2.1). Flat at SS, u_tile_6/u_halo/u_bank_w/o_data[43] to
+       u_spine/g_east_west[4].u_link.to_a_data[43] spends 182 ps inside the tile and 611 ps in the top (15 repair
+       buffers, the clamp and the link's input mux over 375 um, about 146 ps per 100 um), plus 36 ps of setup,
+       against the top's 600 ps. It passes at +53.2 ps only because the tile uses half of its 365 ps. A tile that
+       used all of its budget would miss flat by about 130 ps with both levels meeting their own constraints.
+       Release 1.2.1's tile-boundary class (18 endpoints, -25.2 ps) is this effect.
+     - high
+     - The plan's tile port budgets now give the measured leg beside the estimate and say that the budget does not
+       guarantee the top's legs; the top's sign-off, which times the tile by its Liberty view, and the flat timing
+       hold them. Regions that keep each link stage at its midpoint are not made in release 1.3, whose rule allows a
+       floorplan change only for a path that fails, and none does; the item is listed in the README.
+     - the position of each link's registers against its two pin groups on the placed and the final top, within
+       10% of the midpoint; flat timing at SS of every link in both directions, with the tile's and the top's share
+       of each path beside the budget
+   * - SG-2
+     - The merge arbiter, root table and forest (381 endpoints, -80.1 ps) miss through clock skew, as the table
+       says. Yet the plan mends them with synthesis and SLVT, and rules out balancing because the tree builder is
+       said to balance gated against free branches by itself. Release 1.2.1 shows the opposite. Its launching
+       registers are clocked at 606 to 618 ps and the captures behind u_merge_gate at 467 to 525 ps, with -83 ps of
+       net skew on the worst path, more than its -80.1 ps miss. The 1.3 top keeps the skew. Of the arbiter's 5,023
+       clock pins at SS, 572 are reached at 625 to 650 ps and 4,044 at 700 to 725 ps. The worst arbiter path,
+       u_merge/u_table.read_b[0] (705.4 ps) to u_table.update_merged_root[1] (615.0 ps), closes at only +25.5 ps
+       after 59 ps of reconvergence credit, so no step of the plan acts on the skew that takes the class's margin.
+     - medium
+     - The plan's paragraph on useful skew now says that the skew stays and the class closes by faster paths, at
+       +25.5 ps, with delayed early leaf nets as the next step; listed in the README.
+     - the arbiter's clock arrivals at SS after the tree and on the final top, as one group spread under 25 ps;
+       the class's worst setup at SS; hold at FF into the delayed registers
+   * - SG-3
+     - The flow of commit 2622e3e calls a command and an option that only the router provides: the repair on
+       extracted wires at line 23 of flow/ufd_tile/route.tcl and flow/ufd_top/route.tcl, and a repair_timing option
+       in the SLVT pass at line 58 of flow/lib/kit.tcl. OpenROAD has neither, so the route step of both levels
+       stops there, and so does every repair_setup that reaches its SLVT pass. The tool's own commands then stand
+       outside tools/, against the project's rule that layout scripts keep to OpenROAD's commands. (The GDS writer
+       in both final.tcl predates 1.3.)
+     - medium
+     - Both calls moved into hooks under tools/ (tools/hooks/routed_repair.tcl and slvt_swap.tcl) in a commit of
+       their own, which flow/lib/stage.tcl's flow_hook sources from the folder that the make include names; the
+       stages' checksums include the hooks, and tools/README.rst lists them.
+     - a listing of the commands and repair_timing options in flow/ and constraints/ against OpenROAD's command
+       list, with five uses today and none from 1.3 after the fix; both levels rebuilt from routing with routed
+       setup and hold no worse than now (tile +6.0 and +13.0 ps, top +6.4 and +10.8 ps)
+   * - SG-4
+     - The plan sets SLVT ceilings of 15% at the tile and 10% at the top, but nothing holds them. check-slvt runs
+       scripts/slvt_share.py with its default of 32%, the flow's SLVT pass has no cap, and neither configuration has
+       an SLVT goal. A netlist at 20% SLVT passes check-slvt and is refused only with --limit 15 or 10. The current
+       layouts stand at 0.28% and 0.10%, but the tile of c0fda6d had already reached 11.7%.
+     - low
+     - check-slvt passes --limit 15 for the tile and --limit 10 for the top, and its twin runs
+       tests/cases/checks/slvt_fifth.v (20% SLVT), which passes at 32% and is refused at both ceilings.
+     - make check-slvt on both final DEFs; check-slvt-fails with the 20% netlist refused at both ceilings
+   * - SG-5
+     - The leakage figure is given per level, but the top's power figure counts the tile's own figure eight times
+       (power record, section Top). In the kit's TT views each swap adds a median of 12.0 nW and a mean of
+       16.9 nW. An SLVT cell leaks 10.1 times its LVT twin and 96 times its RVT twin, and most cells that a swap
+       can reach are RVT (23,137 of the tile's 31,604). At the ceilings (4,741 tile cells, 6,549 top cells) that
+       is 57 to 80 uW a tile and 0.54 to 0.75 mW in the top's figure, 1.2 to 1.7% of 45.0 mW, against the plan's
+       under 0.2%.
+     - low
+     - The plan states the leakage at each ceiling, at most 80 uW a tile and about 0.75 mW at the top with its eight
+       tiles, 1.7% of 45.0 mW. The release's sign-off gives the power measured at 1.0 GHz.
+     - the TT leakage of the final netlists' SLVT cells, summed from the kit's views; the sign-off's power at both
+       levels at 1.0 GHz against 3.30 and 45.0 mW

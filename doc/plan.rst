@@ -5,7 +5,7 @@ longspur-ufd decodes one stabilizer basis of a distance-15 surface-code patch in
 union-find decoder. Eight identical tiles hold the decoding graph of a sliding window of rounds. A top level joins them
 through a pipelined halo spine and a central merge arbiter, and holds the syndrome ingress, the correction egress, a
 32-bit AHB-Lite register port, memory BIST behind a test access port, and two 256x128 SRAMs (the round buffer and the
-correction log). The kit is ASAP7, the core clock is 0.9 GHz, and the four tiles of the upper row sit on a switchable
+correction log). The kit is ASAP7, the core clock is 1.0 GHz (release 1.3's speed grade; 0.9 GHz up to release 1.2.1), and the four tiles of the upper row sit on a switchable
 supply, VDD_SW, which the board turns off at distance 9 and below.
 
 This document is the specification. It fixes the decoding semantics that the reference model and the RTL share bit for
@@ -370,7 +370,7 @@ Clocks, resets and modes
      - period
      - contents
    * - clk
-     - 1.1111 ns (0.9 GHz, twice the 450 MHz digitizer clock)
+     - 1.0 ns (1.0 GHz, twice the 500 MHz digitizer clock; 1.1111 ns up to release 1.2.1)
      - tiles, spine, arbiter, round controller, ingress, egress, register file, SRAMs, BIST engine
    * - hclk
      - 2.5 ns, asynchronous to clk
@@ -868,10 +868,10 @@ Label loop
 The vertex update is one cycle, from a label register through the seven-way minimum back to a label register. At SS
 with 35 ps of setup uncertainty and a 5% late derate, the path has::
 
-   (1,111.1 ps - 35 ps) / 1.05 = 1,024.9 ps
+   (1,000 ps - 35 ps) / 1.05 = 919.0 ps
 
-for clock-to-output, logic, wire and setup. A hand estimate of the path in LVT was about 935 ps, which leaves about
-90 ps. One vertex synthesized alone in RVT gives about 0.86 ns from register to register before placement (tile
+for clock-to-output, logic, wire and setup. A hand estimate of the path in LVT was about 935 ps, so the loop needs
+synthesis for the shorter period and SLVT on its slowest cells (Speed grade below). One vertex synthesized alone in RVT gives about 0.86 ns from register to register before placement (tile
 document), since the loop holds only the OR with the edge's full flag, three compare-select levels and the preset
 multiplexer. After pessimism removal, the launching and capturing registers of neighbouring vertices share all but the
 last branch of the clock tree, which costs a few picoseconds more. SLVT goes only on cells of failing paths, and at most
@@ -890,12 +890,21 @@ setup for the receiving one, and about 20 ps for a clamp on the outputs of the u
    other legs, up to 446 um: wire 223 to 267 ps; in 80 + 267 = 347 ps; out 267 + 25 + 20 = 312 ps
    with the 5% derate:       top's leg at most 1.05 x 347 = 364 ps
 
-The tile may therefore use up to 1,111 - 35 - 364 = 712 ps of its own leg. It needs much less, about 80 ps of
+The tile may therefore use up to 1,000 - 35 - 364 = 601 ps of its own leg. It needs much less, about 80 ps of
 clock-to-output, 35 ps for the 60 um from the far (S) bank to the pins and 25 ps of output buffer, about 140 ps in all.
 The budget in the tile's constraints gives the top 60% of the period on every signal port, an input and output delay
-of 0.667 ns counted from the mean clock arrival at the tile's registers, with a minimum of 0. That leaves the top
-0.30 ns above its longest leg for detours and the skew between the spine's and the tile's port registers, and the tile
-1,111 - 35 - 667 = 409 ps against its 140 ps. In scan shift every port has 2.0 ns, a fifth of the test clock.
+of 0.6 ns counted from the mean clock arrival at the tile's registers, with a minimum of 0. That leaves the top
+0.24 ns above its longest leg for detours and the skew between the spine's and the tile's port registers, and the tile
+1,000 - 35 - 600 = 365 ps against its 140 ps. In scan shift every port has 2.0 ns, a fifth of the test clock.
+
+The estimate above takes each spine link's register stage at its link's midpoint, and the layouts do not keep it
+there. The link stages stand beside one of their two tiles: in release 1.3's top, u_spine/g_east_west[4]'s registers
+lie 375 um from u_tile_6's west pins and 103 um from u_tile_4's, and flat at SS the path from
+u_tile_6/u_halo/u_bank_w/o_data[43] spends 182 ps in the tile and 611 ps in the top, about 146 ps per 100 um with
+its repair buffers, the clamp and the link's input select, more than the top's 600 ps. It passes at +53.2 ps because
+the tile uses half of its share. The tile's budget therefore does not guarantee the top's legs. The top's sign-off,
+which times each tile by its own Liberty view, and the flat timing of the whole chip hold the real paths, and a
+change of the tile that lengthens a halo output's leg must be judged flat (doc/design_review.rst, SG-1).
 
 Chip ports
 ~~~~~~~~~~
@@ -904,12 +913,101 @@ The syndrome inputs have 500 ps of input delay and the correction outputs 555 ps
 block sits across the die. The AHB ports have 1.0 ns each way, and the test pins 2.0 ns. Every port is driven by a
 BUFx4 and loaded with 10 fF.
 
+Speed grade of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 runs the core clock at 1.0 GHz (1,000 ps) for a control system whose digitizer runs at 500 MHz. The
+uncertainty, derates, corners, hclk, tck, scan shift, the port budgets in nanoseconds and every cycle count stay as
+they are, so the vertex update stays one cycle and a halo beat still takes at most four cycles from tile to tile.
+Only the core period and the figures derived from it change: the tile's port budgets (60% of the period, 0.6 ns), the
+bound on the crossings (one core period) and the port registers' clock window (5%, 50 ps).
+
+Release 1.2.1's routed layouts were timed at 1,000 ps with every other constraint unchanged, one corner a session,
+at each level and flat. Setup fails at SS in func, func_swoff and mbist by up to 80 ps. Nothing fails at FF or in
+scan shift, no hold check fails at either corner, and neither level has an SLVT cell. The failing endpoints by
+class, func at SS (the other two modes differ by a few endpoints of the switched row and the SRAMs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - class
+     - failing endpoints
+     - worst slack
+     - cause
+   * - tile
+     - vertex label loop
+     - 181 (1,456 flat)
+     - -76.3 ps
+     - 13 to 15 gates of the seven-way minimum, 991 ps of cells and 6 ps of wire, half of them LVT
+   * - tile
+     - rst_n into the units' clock gates
+     - 158
+     - -15.1 ps
+     - the 600 ps input budget, then five to seven LVT buffers to enables checked at the gates' clock pins
+   * - tile
+     - halo banks, peel
+     - 2, 1
+     - -12.9 ps
+     - halo input budget; 11 to 15 mostly RVT gates
+   * - top
+     - merge arbiter, root table, forest
+     - 269, 12, 100
+     - -80.1 ps
+     - the launching registers sit 80 to 90 ps later in the tree than the gated capture registers, and the
+       derates widen that; 16 to 18 gates on the cursor paths
+   * - top
+     - corrections out
+     - 116
+     - -30.5 ps
+     - eight RVT buffers from u_egress to each cor_data pin with 104 ps of hold slack to spare
+   * - top
+     - SRAM write data
+     - 11
+     - -35.7 ps
+     - 66 ps of skew from the collar's select register to the macro's clock pin, and the hold chain on wd_in
+   * - top
+     - syndrome in, AHB counters on clk, tile halo pins into the spine links, ingress, egress
+     - 4, 2, 21, 4, 1
+     - -37.9 ps
+     - 9 gates after the 500 ps input budget; 23-gate increments; 215 to 357 um of wire from tiles 2 and 4
+
+The spine's own stages, the round controller, the bounded crossings (49.6 ps to spare) and every test mode pass.
+
+Each class is mended at its cause, in this order of cost:
+
+* Synthesis for 1,000 ps. Both levels are synthesized again at the new period, so that the mapping of the label
+  loop, the arbiter's selects and the counters is chosen for delay where it misses. Expected gain: 20 to 60 ps on
+  the deep classes, for a few percent of area.
+* Placement and repair in LVT and RVT, as before, with setup repair aiming 10 ps past zero after the tree and on
+  global routes, so that the estimates' error does not eat the margin, and a repair on the extracted wires after
+  detailed routing.
+* SLVT by swap, only on the cells of paths still short after that, which covers the label loop's slowest gates, the
+  rst_n tree to the clock gates' enables and the arbiter's cursor paths. An SLVT cell is about 15% faster than its
+  LVT twin, which is worth 60 to 100 ps on a path of 13 to 15 gates.
+* Routing-driven placement at the top. The arbiter's tables pack the spine's centre, and with the repairs that
+  1,000 ps needs its wires would overfill that area (a first layout left 15,786 routing violations there).
+* No RTL change, since no class misses by more than the gains above. A change in the RTL would need a 1,000 ps path
+  report as its reason and would be listed here with that path. No floorplan change: the tile keeps its frozen
+  outline and pins, and the top keeps its floorplan, as no path report points at it.
+* Useful skew is not used, and the arbiter's skew is not mended at its cause. It comes from its clock gates: the
+  tree builder leaves the registers behind one gate level about 75 ps earlier than those behind two (572 of the
+  arbiter's 5,023 clock pins at 625 to 650 ps at SS, 4,044 at 700 to 725 ps on release 1.3's top), and the class
+  closes by faster paths instead, its worst at +25.5 ps. Delaying the early leaf nets after the tree is the next step
+  if the class misses again (doc/design_review.rst, SG-2).
+
+The SLVT ceiling is 15% of the instances at the tile and 10% at the top, well below the 32% that the specification
+allows, so that a later fix has room; make check-slvt holds both. An SLVT cell of the kit leaks about ten times its
+LVT twin and about 96 times its RVT twin at TT, so a swap adds 12 nW (median) to 17 nW (mean) of leakage. At the
+ceilings, 4,741 cells of the tile and 6,549 of the top, that is at most 80 uW a tile and, with the eight tiles that
+the top's power counts, about 0.75 mW at the top, 1.7% of its goal of 45.0 mW (doc/design_review.rst, SG-5).
+
 Round cycle budget
 ------------------
 
-Each 1.0 us round (900 cycles) of the dense-syndrome workload must converge and emit its corrections before the next
-round arrives. The figure round_cycles counts from the syndrome beat accepted to the last correction beat accepted of
-its record, and its worst value must not exceed 900. The dense workload flips each spatial and timelike edge with
+Each 1.0 us round of the dense-syndrome workload must converge and emit its corrections before the next round
+arrives. The figure round_cycles counts from the syndrome beat accepted to the last correction beat accepted of its
+record, and its worst value must not exceed 900, the cycles of one round at 0.9 GHz, also at 1.0 GHz. The dense workload flips each spatial and timelike edge with
 probability 0.05 a round, so about 23% of the vertices carry events.
 
 The budget at WINDOW 5 below takes the phase lengths that the core document measured on 300 dense rounds at one beat
@@ -1015,7 +1113,7 @@ the decoder is idle, and runs March MS of the thesis summary "Methods and algori
 on each selected SRAM in turn, at clk, with all-zero and all-one words. The reference leaves the first, third and last
 elements free in direction, and these run ascending. The direction marks of the second and fourth elements are hard to
 read in the available text of the reference, and this specification reads them as ascending and descending, the usual
-form of the test. One SRAM takes 11 x 256 = 2,816 operations, about 3.1 us at 0.9 GHz.
+form of the test. One SRAM takes 11 x 256 = 2,816 operations, about 2.8 us at 1.0 GHz.
 
 Sign-off
 --------
