@@ -79,12 +79,19 @@ check-upf-fails:
 		$(CHECK_BUILD)/upf/bad_enable_final.log
 
 # SLVT share of each level
+# the plan's SLVT ceilings (Speed grade of release 1.3), under the 32% limit
+SLVT_TILE_CEILING ?= 15
+SLVT_TOP_CEILING ?= 10
 check-slvt:
-	python3 scripts/slvt_share.py $(CHECK_TILE_DEF)
-	python3 scripts/slvt_share.py $(CHECK_TOP_DEF)
+	python3 scripts/slvt_share.py $(CHECK_TILE_DEF) --limit $(SLVT_TILE_CEILING)
+	python3 scripts/slvt_share.py $(CHECK_TOP_DEF) --limit $(SLVT_TOP_CEILING)
 
+# a netlist at 20% SLVT passes the specification's 32% and neither ceiling
 check-slvt-fails:
 	! python3 scripts/slvt_share.py tests/cases/checks/slvt_heavy.v
+	python3 scripts/slvt_share.py tests/cases/checks/slvt_fifth.v
+	! python3 scripts/slvt_share.py tests/cases/checks/slvt_fifth.v --limit $(SLVT_TILE_CEILING)
+	! python3 scripts/slvt_share.py tests/cases/checks/slvt_fifth.v --limit $(SLVT_TOP_CEILING)
 	! python3 scripts/slvt_share.py tests/cases/checks/slvt_truncated.v
 	! python3 scripts/slvt_share.py $(CHECK_BUILD)/missing.def
 

@@ -26,7 +26,8 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
        names its tile and is enabled by the signal that the strategy names
    * - check-slvt
      - the final DEF of each level
-     - SLVT cells are at most 32% of the standard cells of each level
+     - SLVT cells are at most the plan's ceiling among the standard cells of each level (15% at the tile, 10% at
+       the top), under the specification's 32%
    * - check-clocks
      - the final database of each level, at SS and FF
      - every register on a port path arrives within 5% of the period (at least 30 ps) of its clock's mean arrival
@@ -50,23 +51,8 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
      - tests/regs/ufd_events_tb.sv on the RTL, the top's synthesized netlist with the tile's RTL, or the final
        netlists of both levels
      - STATUS.ROW_READY and EVENTS behave as the Register map states, the offsets unmapped in 1.2 read 0, and the run
-       prints BENCH PASS; the twin runs it on release 1.2's final netlist, which lacks both fields
-   * - eco-nets (flow/flow.mk)
-     - release 1.2's final netlist and flow/ufd_top/eco_taps.txt
-     - every net that the metal-only patch taps equals its stated function for every value of its cone's registers;
-       the twin claims the reset buffer net11100, which also carries MAX_CYCLES' clearing read
-   * - check-frozen-fails
-     - a copy of the top's final DEF with spare_02_xor2 moved by one site
-     - the sign-off's frozen check refuses it, naming the cell (a twin of the frozen check, which runs in the
-       sign-off)
-   * - check-base-tile (flow/flow.mk)
-     - the tile of release 1.2 rebuilt from commit 9ff3a4d, and the current tile
-     - their final database, DEF, GDS, netlist, LEF and three Liberty views are equal byte for byte
-   * - drc-carry-top
-     - release 1.2's and the current top GDS, the DRC draws of both
-     - each 10 um window whose shapes differ, by an XOR of the two GDS over the window grown by 1.6 um, is in a
-       passing draw of the current GDS, and the others carry their 1.2 results; the twin plants shapes in known
-       windows and must see exactly those
+       prints BENCH PASS; the twin runs it on the RTL with a copy of the register slave whose STATUS[16] and EVENTS
+       read 0, as in release 1.2, and must see both fields fail
    * - check-bist-rtl, check-bist
      - the RTL, or the final netlists of both levels
      - the memory test, started from the TAP, passes on both SRAMs
@@ -244,8 +230,9 @@ Bad inputs
      - ``FAIL PD_SW element u_tile_9 is no instance of the netlist``, and on both netlists ``FAIL iso_sw_7: 350 clamps
        of u_tile_7 take their enable from u_power/_050_, not from u_power/clamp_enable[2]``
    * - check-slvt-fails
-     - tests/cases/checks/slvt_heavy.v (2 of 5 cells SLVT), slvt_truncated.v, a missing file
-     - a share of 40.00%, an unreadable netlist, a missing file
+     - tests/cases/checks/slvt_heavy.v (2 of 5 cells SLVT), slvt_fifth.v (1 of 5) at each level's ceiling,
+       slvt_truncated.v, a missing file
+     - a share of 40.00%, 20.00% over 15% and over 10% (it passes at 32%), an unreadable netlist, a missing file
    * - check-xprop-fails
      - a copy of the RTL in which sts_done of ufd_tile_ctrl has lost its reset
      - ``u_tile_0 control outputs x0000000000000`` and the same for tiles 1 to 3
