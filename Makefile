@@ -27,6 +27,7 @@ include flow/flow.mk
 include flow/views.mk
 -include murphi/model.mk
 include checks.mk
+include flow/paths.mk
 
 # the continuous-integration set
 .PHONY: ci lock early-tile early-top

@@ -925,7 +925,8 @@ bound on the crossings (one core period) and the port registers' clock window (5
 Release 1.2.1's routed layouts were timed at 1,000 ps with every other constraint unchanged, one corner a session,
 at each level and flat. Setup fails at SS in func, func_swoff and mbist by up to 80 ps. Nothing fails at FF or in
 scan shift, no hold check fails at either corner, and neither level has an SLVT cell. The failing endpoints by
-class, func at SS (the other two modes differ by a few endpoints of the switched row and the SRAMs):
+class, func at SS (the other two modes differ by a few endpoints of the switched row and the SRAMs), as ``make
+path-classes`` gives them on release 1.2.1's build folders (runs/speed_grade_1_3.rst):
 
 .. list-table::
    :header-rows: 1
