@@ -39,6 +39,13 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# Setup repair before the spares: at 1,000 ps it moves control registers by
+# up to 12 um, which left an egress register 32.5 um from its nearest group
+# when the groups were placed first.
+estimate_parasitics -placement
+repair_setup 0
+detailed_placement
+
 # Spare groups for metal-only fixes, about 2% of the top's own logic cells,
 # at sites spread over the legalized control registers of each clock domain,
 # so that a group near a register has flip-flops on its clock, none farther
@@ -60,9 +67,6 @@ puts "spares: $placed groups of [spare_group_size] cells for [llength $control] 
 
 write_chains $block $::build_dir/chains.txt \
     {scan_in[16] scan_out[16] scan_in[17] scan_out[17] scan_in[18] scan_out[18] scan_in[19] scan_out[19]}
-
-estimate_parasitics -placement
-repair_setup 0
 detailed_placement
 check_placement
 

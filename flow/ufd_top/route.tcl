@@ -9,7 +9,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # global route, repair on its wires
 global_route -congestion_report_file $::build_dir/route.congestion.rpt
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+# Slews keep 20% in hand on global routes. The scan enable is held at 0 in
+# the mode the flow reads, and repair passes over constant nets, so its case
+# analysis is lifted for this repair: otherwise a scan enable net of 37 pins
+# came out of detailed routing 0.3% over its slew limit in the sign-off.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_setup [flow_setting SETUP_MARGIN_PS 10]
 repair_timing -hold -hold_margin 5
 detailed_placement
@@ -19,8 +25,18 @@ global_route -end_incremental
 # detailed route and fill
 detailed_route -output_drc $::build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
-# repair on the extracted wires, each round routed again
+# Repair on the extracted wires, each round routed again. The top aims 15 ps
+# past zero, since at 5 ps a path from cor_ready into an egress clock gate
+# met here and missed the sign-off by 4.5 ps.
+set ::routed_setup_margin 15
+set ::routed_design_args {-slew_margin 10 -cap_margin 10}
+
+# SLVT is open to this last repair, which changes few cells: with LVT and RVT
+# alone it ended 0.3 ps past zero, and syn_valid into u_ingress/syn_ready then
+# missed the sign-off by 13.6 ps.
+kit_allow_slvt
 flow_hook routed_repair
+kit_dont_use
 filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 global_connect
 check_placement
