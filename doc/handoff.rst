@@ -6,10 +6,10 @@ SRAMs and eight placements of ufd_tile, and ufd_tile is the hardened tile. ``mak
 levels from their final databases and collects them in build/handoff/ufd_tile and build/handoff/ufd_top, each folder
 with a manifest. The ports and registers are specified in `the interface <interface.rst>`_, and the pins, clamps,
 clocks and constraints are described in `the integration notes <integration.rst>`_. The figures of the release are
-those of the README's table of targets and measured results. In release 1.2.1 the top's views come from release
-1.2's routed database changed in metal alone (runs/eco_1_2_1.rst): its cells, their places, the fill and the chain
-lists are release 1.2's, and the tile's views are release 1.2's byte for byte. Its new register fields, STATUS[16]
-and EVENTS, are in the interface's register map.
+those of the README's table of targets and measured results. Release 1.3 is the 1.0 GHz speed grade: both levels'
+views are timed with the core clock at 1,000 ps (constraints/\*/func.sdc), hclk at 2,500 ps and tck at 10,000 ps, and
+both levels were laid out afresh from the RTL of release 1.2.1, whose register fields STATUS[16] and EVENTS are in the
+interface's register map. The tile keeps release 1.1's outline and pins, and the top its floorplan and bump map.
 
 Views
 -----
@@ -116,10 +116,9 @@ alternate along every row and every column. A supply bump over the upper row is 
 the number of M9 feed points under its pad and the reach of its landing, which is half the pad. B2_10 alone has no
 strap of its net under its pad, and its landing must reach the strap 13.14 um from its centre.
 
-The drops below are static, at the dense workload's own power, with each SRAM counted at 3 mW. The top's figures come
-from run top-9 and the tile's from run tile-10 and ``make check-ir-split``, all on the layouts of release 1.1
-(Whole sign-off of ufd_top, Whole sign-off of ufd_tile, and the README's table of targets and measured results). The
-tile's VDD drop adds to the top's VDD_AO and VDD_SW drops, and its VSS drop to the top's VSS drop.
+The drops below are static, at the dense workload's own power at 1.0 GHz, with each SRAM counted at 3 mW. They come
+from the release run of release 1.3 (runs tile-18 and top-18 and ``make check-ir-split`` there). The tile's VDD drop
+adds to the top's VDD_AO and VDD_SW drops, and its VSS drop to the top's VSS drop.
 
 .. list-table::
    :header-rows: 1
@@ -132,22 +131,22 @@ tile's VDD drop adds to the top's VDD_AO and VDD_SW drops, and its VSS drop to t
    * - VDD_AO
      - 13
      - 58
-     - 0.66%
-     - 0.14% (the tile's VDD, tiles 0 to 3)
+     - 0.68%
+     - 0.15% (the tile's VDD, tiles 0 to 3)
    * - VDD_SW
      - 4
      - 30
-     - 0.55%
-     - 0.14% (the tile's VDD, tiles 4 to 7)
+     - 0.64%
+     - 0.15% (the tile's VDD, tiles 4 to 7)
    * - VSS
      - 16
      - 93
-     - 0.44%
-     - 0.15%
+     - 0.50%
+     - 0.13%
 
-The largest sum is on VDD_AO, 0.80% at the workload's power and 1.01% at 1.25 times that power, against the
-specification's 3% (Project checks, Results). Release 1.0, before the clock gating, had 2.07% on VDD_SW. Where a later run changes these figures, the README's table gives the
-current ones.
+The largest sum is on VDD_AO, 0.82% at the workload's power and 1.03% at 1.25 times that power, against the
+specification's 3% (Project checks, Results). Release 1.2.1 at 0.9 GHz had 0.79% and 0.99%, and release 1.0, before
+the clock gating, 2.07% on VDD_SW.
 
 Switching VDD_SW
 ----------------
@@ -302,9 +301,9 @@ transfer after it are specified in the sections that the table names, together w
 Sign-off
 --------
 
-The release's whole sign-off runs, in ``make signoff`` on the layouts of release 1.2.1, give SIGNOFF PASS at both
-levels (Release runs, Release 1.2.1); the top's run also holds the frozen check against release 1.2. The table lists what they and the project's checks covered and
-what they left out.
+The release's whole sign-off runs, in ``make signoff`` on the layouts of release 1.3 at 1,000 ps, give SIGNOFF PASS
+at both levels (Release runs, Release 1.3). The table lists what they and the project's checks covered and what they
+left out.
 
 .. list-table::
    :header-rows: 1
@@ -325,9 +324,9 @@ what they left out.
        of the drop are estimates. No dynamic drop or electromigration is analysed.
    * - DRC
      - the GDS against the database, and the flow's deck on the windows that the command draws: 36 of the tile's 84
-       windows and 217 of the top's 1,083 in a whole run, and further draws of the tile (``make drc-draws-tile``,
-       31 draws that checked all 84 windows, and two more of the top, 367 of its 1,083 windows in all)
-     - The top's other 716 windows were not checked (runs/drc.rst). Markers in the rules that stock ASAP7 blocks also break (12 rules at the tile, 16 at the top)
+       windows and 217 of the top's 1,083 in a whole run; for release 1.3, 21 draws of the tile (83 of its 84
+       windows) and the release run's own draw of the top (217 windows)
+     - The tile's window 10,6 and the top's other 866 windows were not checked (runs/drc.rst). Markers in the rules that stock ASAP7 blocks also break (12 rules at the tile, 16 at the top)
        are counted and not judged.
    * - LVS
      - the metal and vias of the GDS traced to every pin and port, with opens, shorts and well taps
@@ -346,5 +345,5 @@ what they left out.
      -
 
 signoff/pending holds no row of the command's items. It holds one row of the project's own, drc-draws-top, for the top's windows that no draw has checked yet, and
-``signoff run --release`` passes at both levels (Release runs, Release 1.2.1). The other open points and known limits,
+``signoff run --release`` passes at both levels (Release runs, Release 1.3). The other open points and known limits,
 among them the mutant survivors, are listed in the README.

@@ -76,7 +76,7 @@ SDC procedures), which before the clock tree is the clock itself.
      - held by case analysis
    * - ufd_tile func
      - constraints/ufd_tile/func.sdc
-     - clk 1,111.1 ps
+     - clk 1,000 ps
      - scan_en = 0, test_mode = 0
    * - ufd_tile scan_shift
      - constraints/ufd_tile/scan_shift.sdc
@@ -84,7 +84,7 @@ SDC procedures), which before the clock tree is the clock itself.
      - scan_en = 1, test_mode = 1
    * - ufd_top func
      - constraints/ufd_top/func.sdc
-     - clk 1,111.1 ps, hclk 2,500 ps, tck 10,000 ps
+     - clk 1,000 ps, hclk 2,500 ps, tck 10,000 ps
      - scan_en = 0, test_mode = 0
    * - ufd_top func_swoff
      - func.sdc, then func_swoff.sdc
@@ -110,9 +110,10 @@ slot 0), which the plan estimates at 364 ps with the 5% derate. The tile's leg i
 of wire from the far bank to the pin edge, about 140 ps.
 
 The budget gives the top 60% of the period on every signal port of the tile, an input and an output delay of
-0.6 x 1,111.1 = 666.7 ps from the mean clock arrival at the tile's registers, with a minimum of 0. The tile keeps
-1,111.1 - 35 - 666.7 = 409 ps for its own leg, and the top 666.7 - 35 = 632 ps for its longest leg of 364 ps, which
-leaves room for the skew between the spine's registers and the tile's. In scan shift every tile port has 2,000 ps, a
+0.6 x 1,000 = 600 ps from the mean clock arrival at the tile's registers, with a minimum of 0 (666.7 ps at the
+1,111.1 ps period of releases 1.0 to 1.2.1). The tile keeps 1,000 - 35 - 600 = 365 ps for its own leg, and the top
+600 - 35 = 565 ps for its longest leg of 364 ps, which leaves room for the skew between the spine's registers and the
+tile's. In scan shift every tile port has 2,000 ps, a
 fifth of the test clock, as at the top.
 
 .. list-table::
@@ -122,10 +123,10 @@ fifth of the test clock, as at the top.
      - func, max / min (ps)
      - scan_shift, max / min (ps)
    * - inputs: rst_n, tile_id, ctl_*, syn_*, mrg_i_*, mrg_o_ready, cor_ready, halo_*_i_valid, halo_*_i_data, halo_*_i_stamp, halo_*_o_ready, scan_en, test_mode, scan_in
-     - 666.7 / 0
+     - 600 / 0
      - 2,000 / 0
    * - outputs: sts_*, mrg_o_valid, mrg_o_type, mrg_o_data, cor_*, halo_*_o_valid, halo_*_o_data, halo_*_o_stamp, halo_*_i_ready, scan_out
-     - 666.7 / 0
+     - 600 / 0
      - 2,000 / 0
 
 Exceptions
@@ -140,7 +141,7 @@ lies inside one clock but the one on the scan inputs in the functional modes, wh
    * - exception
      - modes
      - reason
-   * - set_max_delay 1,111.1 -ignore_clock_latency and set_false_path -hold, hclk to clk and clk to hclk
+   * - set_max_delay 1,000 (one core period) -ignore_clock_latency and set_false_path -hold, hclk to clk and clk to hclk
      - all of the top
      - the register requests and acknowledges cross by two-flop synchronizers, with the address and data held steady
        behind them
@@ -171,8 +172,10 @@ Scan outputs rest at zero outside shift: the flow gates each of the top's 20 sca
 Synthesis and scan
 ------------------
 
-Synthesis maps to the slow corner's LVT and RVT libraries. SLVT is loaded only for the placement's repair, which first
-repairs with LVT and RVT alone and then lets SLVT in, sizing and swapping thresholds only, where paths still miss.
+Synthesis maps to the slow corner's LVT and RVT libraries. SLVT is loaded only for the setup repairs of placement,
+the tree and global routing, each of which first repairs with LVT and RVT alone and then, where paths still miss its
+margin, lets SLVT in for the cells of those paths alone, sizing and swapping thresholds only. A last repair on the
+extracted wires after detailed routing (LVT and RVT) routes each round's changes again.
 Registers keep their RTL names and polarity, so that the equivalence check pairs them with the RTL, and register
 enables of eight bits or more become ICGx1 clock gates. The unit gates of the RTL (ufd_clock_gate, see the plan's
 section Clock gating) stand as instances, and the gates that synthesis infers behind them are clocked through them. The tile keeps its units (ufd_loader, ufd_vertex, ufd_halo,
@@ -356,6 +359,12 @@ end, where the register file, the TAP and the BIST engine sit. The core clock an
 under the channel between the lower row's middle slots, which leads them to the spine. Top signals route on M2 to M7;
 over the tiles only M7 is free.
 
+The top's global placement is driven by routing as well as by timing. The arbiter's root table and forest pack the
+spine's centre, and at 1,000 ps the repairs put more wire there than detailed routing could fill: the first layout of
+release 1.3 was placed by timing alone, had 6.5% of the die over capacity at placement and ended with 15,786 routing
+violations around x = 300 to 360 um. Placed for routing as well, 4.5% of the die is over capacity, the wire is 8%
+shorter at placement, and detailed routing ends clean (runs/speed_grade_1_3.rst).
+
 Top power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -473,7 +482,8 @@ its root table, forest arrays and request data, 2,196 in all (2,076 on clk, 72 o
 the sites are chosen farthest-point first among the legalized registers: the first is the register nearest the
 registers' centroid, and each next one is the register farthest from every site so far, which lowers the largest
 distance from a register to a group with each group. The 20 um bound at this step leaves 5 um of the 25 um reach to
-the later moves of repair and legalization. Each cell of a group, flip-flops first, then takes the free place nearest
+the later moves of repair and legalization; at the top the groups are placed after the placement's setup repair, which
+at 1,000 ps moves registers by up to 12 um. Each cell of a group, flip-flops first, then takes the free place nearest
 the group's site, and is placed FIRM, so that later legalization leaves the group whole. Two earlier schemes failed
 here: spares placed before legalization were pushed up to 35 um off their sites in the dense east end of the top,
 and groups placed FIRM at sites chosen from global placement ended 30 um from egress registers that legalization then
@@ -522,7 +532,8 @@ via layers except on the nets that the fix joins or creates and on the neighbour
 named. It does not keep logic, because the fix changes the next state of registers that are not spares; equiv and rtl
 then compare the fixed netlist with the changed RTL. A register that the fix holds in a spare flip-flop keeps the
 spare's name, so that the chains stay as they are: equiv compares against the resynthesised netlist with that
-register renamed to the spare (flow/ufd_top/eco_reference.tcl), and rtl lists it under [[retimed]].
+register renamed to the spare (release 1.2.1 did so with flow/ufd_top/eco_reference.tcl, at commit 1af1374), and
+rtl lists it under [[retimed]].
 Distance costs time. In a trial on the placed top (not kept), moving the XNOR2 and NAND2 of the compare in front of
 u_ingress/syn_ready onto the spares of a group 7.7 um away took its slack at SS from +20.3 to -12.7 ps, and onto a
 group about 45 um away to -200 ps, on placement estimates. A fix on a path of the top's control logic therefore takes
@@ -539,23 +550,24 @@ the cells left here.
    :header-rows: 1
 
    * - release
-     - group (site)
-     - cells used and their function
-     - left in the group
-   * - 1.2.1
-     - spare_02 (14.3, 4.7), clk
-     - nand2_0 (exec and hit), nand2_1 (link_addr[3:2] == 3, inverted), nor2_0 (read of index 14), nor2_1 (clearing
-       write to index 14), inv_0 (exec and hit), ao22_0 (OR into response_data[0]), ao22_1 (OR into
-       response_data[16])
-     - both flip-flops, aoi21, oai21, aoi22, oai22, xor2, xnor2, inv_1, buf, both delay buffers, ties
-   * - 1.2.1
-     - spare_09 (27.7, 75.2), clk
-     - dff_0 (EVENTS.CLOG_FULL_SEEN), nor2_0 (flag at index 14), nor2_1 (write data bit 0 at index 14), aoi22
-       (index 3 and ROW_READY), ao22_0 (flag kept or cleared), aoi21 (next value with the core reset)
-     - dff_1, both nand2, oai21, oai22, xor2, xnor2, ao22_1, both inverters, buf, both delay buffers, ties
+     - level
+     - spares placed
+     - used
+     - left
+   * - 1.3
+     - ufd_tile
+     - 546 in 26 groups
+     - 0
+     - 546
+   * - 1.3
+     - ufd_top
+     - 882 in 42 groups
+     - 0
+     - 882
 
-In release 1.2.1 the top uses 13 of its 819 spares and leaves 806; the tile uses none of its 546. The fix's nets and
-the cells it taps are listed in flow/ufd_top/eco_patch.tcl, and its run in runs/eco_1_2_1.rst.
+Release 1.3 lays both levels out afresh, so its spares are new and none is used. Release 1.2.1's fix used 13 of
+release 1.2's 819 top spares (groups spare_02 and spare_09); its ledger and patch are in the records of commit
+1af1374 (runs/eco_1_2_1.rst).
 
 Tile abstract
 -------------
@@ -659,8 +671,7 @@ Cell counts
 Spare cells
 ~~~~~~~~~~~
 
-The spares of release 1.2, as ``make check-spares`` and the tile's power split (``make power-analysis``) gave them on
-the release layouts:
+The spares of release 1.3, as ``make check-spares`` gave them on the release layouts, beside release 1.2's:
 
 .. list-table::
    :header-rows: 1
@@ -668,24 +679,23 @@ the release layouts:
    * - level
      - groups
      - cells
-     - area
      - farthest control register from a group of its clock
-     - power at TT, dense workload
+     - release 1.2
    * - ufd_tile
      - 26 on clk
      - 546 (52 flip-flops)
-     - 69.4 um2, 1.0% of the core
-     - 11.5 um (u_loader/slice_events[44])
-     - 0.109 mW of 1.684 mW (0.057 mW flip-flops, 0.052 mW clock tree)
+     - 11.6 um (u_halo/u_bank_s/i_ready)
+     - 26 groups, 546 cells, 11.5 um; 0.109 mW of the tile's 1.684 mW at TT
    * - ufd_top
-     - 35 on clk, 2 on hclk, 2 on tck
-     - 819 (78 flip-flops)
-     - 104.1 um2
-     - 20.1 um (u_egress/beat_data[2][18])
-     - 0.203 mW of 25.29 mW (0.079 mW flip-flops, 0.123 mW clock tree); with the eight tiles' spares, 1.08 mW
+     - 38 on clk, 2 on hclk, 2 on tck
+     - 882 (84 flip-flops)
+     - 19.4 um (u_regs/cfg_round_limit[13])
+     - 39 groups, 819 cells, 20.1 um; 0.203 mW of the top's 25.29 mW at TT
 
 2% of the logic cells gives 26 groups in the tile and about 30 in the top. In the top, two groups each for hclk and
-tck and the 20 um bound at the site choice raised the count to 39 (2.6% of its logic cells).
+tck and the 20 um bound at the site choice raise the count (2.8% of its logic cells in release 1.3). At 1,000 ps the
+top's setup repair at placement moves control registers by up to 12 um, so the top's groups are placed after that
+repair: placed before it, as in release 1.2, they left u_egress/fifo_data[1][65] 32.5 um from its nearest group.
 
 Layout
 ~~~~~~
@@ -757,14 +767,14 @@ The congestion lies between slots 2 and 3 of the spine, where the plan's count o
 .. figure:: figures/ufd_tile_place.png
 
    Placed ufd_tile, 119.7 x 61.3 um, pin edge at the top: the four halo banks in their strips along the edges and the
-   vertex array between them, and the spare groups framed in red. Placement of release 1.2's layout, commit 9ff3a4d
-   (``make images``).
+   vertex array between them, and the spare groups framed in red. Placement of release 1.3's layout, run tile-18,
+   commit 745e770 (``make images``).
 
 .. figure:: figures/ufd_top_place.png
 
    Placed ufd_top, 562.0 x 183.9 um: the lower row at R0 and the upper row at MX facing the spine, u_rbuf in the west
    end and u_clog in the east end, the merge arbiter's cells at the spine's centre, and the spare groups framed in red.
-   Placement of release 1.2's layout, commit 9ff3a4d.
+   Placement of release 1.3's layout, run top-18, commit 745e770.
 
 Results of the routed layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -785,7 +795,7 @@ Results of the routed layouts
 - The equivalence proof of the routed tile takes seconds; it needs the reset (rst_n).
 
 ``make images`` draws the routed layouts below from each level's final DEF with KLayout (flow/picture.py). They were
-drawn from a working build whose final DEF files equal those of the release run (runs/release.rst). Standard
+drawn in the release run of release 1.3 (runs/release.rst). Standard
 cells are filled in the colour of their unit, found by instance name, and the tiles and SRAMs are drawn as outlines
 with their signal pins. The whole-level pictures draw the signal wires under the cells, and the close views draw each
 routing layer in its own colour over the dimmed cells. Filler, decap and tap cells are left out, and each legend names
@@ -794,20 +804,20 @@ the colours.
 .. figure:: figures/ufd_tile_final.png
 
    Routed ufd_tile, 119.7 x 61.3 um, pin edge at the top: the vertex array, the four halo banks in their strips along
-   the edges (outlined), the signal pins on M5, and the 26 spare groups framed in red. Run tile-15, commit 9ff3a4d.
+   the edges (outlined), the signal pins on M5, and the 26 spare groups framed in red. Run tile-18, commit 745e770.
 
 .. figure:: figures/ufd_tile_pins.png
 
    The north-west corner of the routed ufd_tile (x 0 to 14 um, y 54 to 62 um): the signal pins on M5 at the edge,
-   reached from the core on M5 over the halo_w and halo_n strips. Run tile-15, commit 9ff3a4d.
+   reached from the core on M5 over the halo_w and halo_n strips. Run tile-18, commit 745e770.
 
 .. figure:: figures/ufd_top_final.png
 
    Routed ufd_top, 562.0 x 183.9 um: the tiles and SRAMs with their signal pins facing the spine, the channels
-   between the tiles (hatched), the top's cells by unit, with the merge arbiter at the spine's centre, and the 39
-   spare groups framed in red. Run top-14, commit 9ff3a4d.
+   between the tiles (hatched), the top's cells by unit, with the merge arbiter at the spine's centre, and the 42
+   spare groups framed in red. Run top-18, commit 745e770.
 
 .. figure:: figures/ufd_top_spine.png
 
    The spine under the channel between u_tile_6 and u_tile_7 (x 149 to 165 um, y 113.5 to 123 um): the upper row's
-   signal pins on M5, and the spine's wires on M2 to M7 over its cells. Run top-14, commit 9ff3a4d.
+   signal pins on M5, and the spine's wires on M2 to M7 over its cells. Run top-18, commit 745e770.

@@ -898,13 +898,14 @@ of 0.6 ns counted from the mean clock arrival at the tile's registers, with a mi
 1,000 - 35 - 600 = 365 ps against its 140 ps. In scan shift every port has 2.0 ns, a fifth of the test clock.
 
 The estimate above takes each spine link's register stage at its link's midpoint, and the layouts do not keep it
-there. The link stages stand beside one of their two tiles: in release 1.3's top, u_spine/g_east_west[4]'s registers
-lie 375 um from u_tile_6's west pins and 103 um from u_tile_4's, and flat at SS the path from
-u_tile_6/u_halo/u_bank_w/o_data[43] spends 182 ps in the tile and 611 ps in the top, about 146 ps per 100 um with
-its repair buffers, the clamp and the link's input select, more than the top's 600 ps. It passes at +53.2 ps because
-the tile uses half of its share. The tile's budget therefore does not guarantee the top's legs. The top's sign-off,
-which times each tile by its own Liberty view, and the flat timing of the whole chip hold the real paths, and a
-change of the tile that lengthens a halo output's leg must be judged flat (doc/design_review.rst, SG-1).
+there. The link stages stand beside one of their two tiles: in a working layout of release 1.3's top (top-c of
+runs/speed_grade_1_3.rst), u_spine/g_east_west[4]'s registers lie 375 um from u_tile_6's west pins and 103 um from
+u_tile_4's, and flat at SS the path from u_tile_6/u_halo/u_bank_w/o_data[43] spends 182 ps in the tile and 611 ps in
+the top, about 146 ps per 100 um with its repair buffers, the clamp and the link's input select, more than the top's
+600 ps. It passes at +53.2 ps because the tile uses half of its share. The tile's budget therefore does not guarantee
+the top's legs. The top's sign-off, which times each tile by its own Liberty view, and the flat timing of the whole
+chip hold the real paths, and a change of the tile that lengthens a halo output's leg must be judged flat
+(doc/design_review.rst, SG-1).
 
 Chip ports
 ~~~~~~~~~~
@@ -991,11 +992,11 @@ Each class is mended at its cause, in this order of cost:
 * No RTL change, since no class misses by more than the gains above. A change in the RTL would need a 1,000 ps path
   report as its reason and would be listed here with that path. No floorplan change: the tile keeps its frozen
   outline and pins, and the top keeps its floorplan, as no path report points at it.
-* Useful skew is not used, and the arbiter's skew is not mended at its cause. It comes from its clock gates: the
-  tree builder leaves the registers behind one gate level about 75 ps earlier than those behind two (572 of the
-  arbiter's 5,023 clock pins at 625 to 650 ps at SS, 4,044 at 700 to 725 ps on release 1.3's top), and the class
-  closes by faster paths instead, its worst at +25.5 ps. Delaying the early leaf nets after the tree is the next step
-  if the class misses again (doc/design_review.rst, SG-2).
+* Useful skew is not used, and the arbiter's skew is not mended at its cause. It comes from its clock gates: the tree
+  builder leaves the registers behind one gate level about 75 ps earlier than those behind two (572 of the arbiter's
+  5,023 clock pins at 625 to 650 ps at SS, 4,044 at 700 to 725 ps on the working layout top-c), and the class closes
+  by faster paths instead, its worst at +25.5 ps. Delaying the early leaf nets after the tree is the next step if the
+  class misses again (doc/design_review.rst, SG-2).
 
 The SLVT ceiling is 15% of the instances at the tile and 10% at the top, well below the 32% that the specification
 allows, so that a later fix has room; make check-slvt holds both. An SLVT cell of the kit leaks about ten times its

@@ -288,10 +288,37 @@ named, with the sign-off's own extraction. Setup is the worst over the modes at 
      - 0
      - as tile-14 and top-15
      - as tile-14 and top-15
+   * - tile-17, top-17, 2622e3e at 1,000 ps (tile-d and top-c of runs/speed_grade_1_3.rst)
+     - sign-off, FAIL (levels, record: the figures of 1.2.1 recorded); make check-spares failed at the top
+     - +9.6, +4.5
+     - 0
+     - +12.6, +10.7
+     - 0
+     - 0
+     - tile 31,604 placed (546 spares), 28,561 synthesized; top 65,494 placed (840 spares), 32,207 synthesized
+     - 7,338 die; 103,341 die
+   * - top-f to top-h, between bdb219b and 745e770 (runs/speed_grade_1_3.rst)
+     - sign-off, --only timing; FAIL (slew of 37 scan enable pins; top-h setup -13.6 ps on syn_valid)
+     - +2.6 (top-f), -13.6 (top-h)
+     - not kept
+     - +5.4 (top-f)
+     - 0
+     - 0
+     - not kept
+     - 103,341 die
+   * - tile-18, top-18, 745e770, release run of 1.3 at 1,000 ps
+     - sign-off, PASS at both levels
+     - +9.6, +20.7
+     - 0
+     - +12.6, +4.6
+     - 0
+     - 0
+     - tile 31,604 placed (546 spares), 28,561 synthesized; top 61,496 placed (882 spares), 32,207 synthesized
+     - 7,338 die; 103,341 die
 
 Records of the runs that decided something: `the window depth <window.rst>`_, `the spine height <spine.rst>`_, `the
 mutant draws <mutants.rst>`_, `the whole sign-off of ufd_tile <signoff_tile.rst>`_, `the whole sign-off of ufd_top
 <signoff_top.rst>`_, `flat timing across the hierarchy <flat_timing.rst>`_, `the cells that the top's layout adds
-<top_cells.rst>`_, `the full queue while decoding <bench_stall.rst>`_, `the release run <release.rst>`_, `power by unit <power.rst>`_, `the clock gating of release 1.1 <gating.rst>`_, `the spare cells of release 1.2 <spares.rst>`_, `the metal-only change of release 1.2.1 <eco_1_2_1.rst>`_ and `the d = 9 run
+<top_cells.rst>`_, `the full queue while decoding <bench_stall.rst>`_, `the release run <release.rst>`_, `power by unit <power.rst>`_, `the clock gating of release 1.1 <gating.rst>`_, `the spare cells of release 1.2 <spares.rst>`_, `the metal-only change of release 1.2.1 <eco_1_2_1.rst>`_, `the 1.0 GHz speed grade <speed_grade_1_3.rst>`_ and `the d = 9 run
 with every always-on flip-flop clocked <swoff_clocked.rst>`_. The
 figures of the last sign-off run of each level are in signoff.csv, which the command writes with ``--record``.

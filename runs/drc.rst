@@ -9,6 +9,24 @@ the die's grid from the shapes in its window file. Each release's draws ran on a
 both levels equals that release run's byte for byte. Draws run side by side (``DRC_PARALLEL``, default 3) on
 ``DRC_CORES`` cores each (default 4).
 
+Release 1.3
+-----------
+
+Release 1.3 lays both levels out afresh, so no window carries an earlier result. The tile's draws ran on a working
+build whose final GDS equals the release run's byte for byte (c9591e03800e119e), and the top's on the release run's
+own GDS (585c92f101574494).
+
+The tile: seeds 1 to 21 of ``signoff run signoff/ufd_tile.toml --only drc`` (36 windows each), every one passing
+with no marker outside the rules that stock blocks break, checked 83 of its 84 windows. Window 10,6 (x 99.8 to
+109.7 um, y 52.5 to 61.3 um, under the pin edge, with 57 cells of the north halo bank and the control) was taken by
+none of them. Had the draws chosen windows alike, 21 draws would have missed it with a chance of about one in
+100,000, so the command's choice gives it little weight; more seeds were stopped when the release's time ran out. It
+is listed, unchecked, in signoff/pending with the top's row.
+
+The top: the release run's own draw (seed 0, within ``make signoff``) checked 217 of the 1,083 windows (20.0%) and
+passed, as did the same draw in ``signoff run --release``. Seeds 1 and 2 were started after the release run and
+stopped unfinished when the release's time ran out, so the top's coverage of 1.3's GDS is 20.0%, against 90%.
+
 Release 1.2.1
 -------------
 

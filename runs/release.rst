@@ -1,6 +1,58 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Release 1.3, the 1.0 GHz speed grade, is commit 745e770. A fresh clone of that commit, with an empty build folder,
+ran ``make signoff`` alone on 15 cores (no CI run or DRC draw beside it), then ``make handoff`` and ``signoff run
+--release`` at both levels. Both levels were synthesized and laid out from the RTL of release 1.2.1 at 1,000 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make signoff`` at 745e770: both levels from synthesis to GDS, the views, the whole sign-off of each level,
+       the project's checks
+     - 74 min 0 s
+     - exit 0; ufd_tile SIGNOFF PASS (26 passed), ufd_top SIGNOFF PASS (28 passed); every project check passed
+       and every failing twin failed for its expected reason, check-events-fails and check-slvt-fails among them
+   * - ``make handoff`` at 745e770
+     - under a minute
+     - 12 files in build/handoff/ufd_tile and 14 in build/handoff/ufd_top, commit 745e770
+   * - ``signoff run --release``, ufd_tile
+     - 15 min 48 s
+     - SIGNOFF PASS (27 passed), nothing open
+   * - ``signoff run --release``, ufd_top
+     - 42 min 18 s, beside two DRC draws of the top
+     - SIGNOFF PASS (29 passed), nothing open
+
+The release run's layouts equal those of the working build on which the last timing runs and the tile's DRC draws ran
+(SHA-256, first 16 digits): the tile's final.gds c9591e03800e119e and final.odb 8e5bc1a1ed7f9613, the top's final.gds
+585c92f101574494, final.odb 69433e6618f5102e, final.def 955933367526df62 and final.v d6c0debd8c809b9d. The three
+results that the specification asks for, on the final netlists of the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - figure
+   * - d = 9 with every switched-tile output unknown
+     - 16 records equal to the model and no unknown in the 21,445 always-on flip-flops; carried on to 40
+       records, no unknown, every always-on flip-flop clocked after the resets but the 1,542 listed, none unlisted
+   * - static drop at 1.25 times the dense workload (``make check-ir-split``)
+     - VDD_AO 1.03%, VDD_SW 0.98%, VSS 0.79%, against 3% (top 0.676%, 0.640%, 0.503% and tile 0.145%,
+       0.145%, 0.129% at the workload's power)
+   * - BIST through the TAP on both SRAMs (``make check-bist``)
+     - rbuf and clog pass; with one stuck cell in u_rbuf's model, u_rbuf fails and u_clog passes
+
+Flat timing of the whole chip (``make flat-timing``) met every mode at SS and FF, at +19.3 ps setup and +4.8 ps hold at
+worst. The testbench ran at the new period (its runs print a clk period of 1.0000 ns), and the dense workload's worst
+round took 508 cycles, as before. The events test passed on the RTL, the synthesized and the final netlists (15,171
+clk cycles, 65 records).
+
 Release 1.2.1
 -------------
 

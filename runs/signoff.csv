@@ -1,28 +1,28 @@
 name,figure,value
 ufd_tile,bench_round_cycles,508
-ufd_tile,cell_area_um2,3812.58
+ufd_tile,cell_area_um2,3842.4
 ufd_tile,core_area_um2,6951.2
 ufd_tile,die_area_um2,7337.52
 ufd_tile,excepted_endpoints,0
 ufd_tile,exceptions,4
-ufd_tile,hold_slack_ns,0.009903
-ufd_tile,period_ns,1.1111
-ufd_tile,power_mw,1.68358
-ufd_tile,setup_slack_ns,0.030239
-ufd_tile,synth_cells,28272
+ufd_tile,hold_slack_ns,0.012603
+ufd_tile,period_ns,1
+ufd_tile,power_mw,1.86288
+ufd_tile,setup_slack_ns,0.009633
+ufd_tile,synth_cells,28561
 ufd_tile,timed_endpoints,14060
-ufd_tile,wire_length_um,226274
+ufd_tile,wire_length_um,223183
 ufd_top,bench_round_cycles,508
-ufd_top,cell_area_um2,8086.42
+ufd_top,cell_area_um2,8102.78
 ufd_top,core_area_um2,100137
 ufd_top,die_area_um2,103341
 ufd_top,excepted_endpoints,7764
 ufd_top,exceptions,22
-ufd_top,hold_slack_ns,0.004682
-ufd_top,max_delays_ns,1.1111
-ufd_top,period_ns,1.1111
-ufd_top,power_mw,25.2884
-ufd_top,setup_slack_ns,0.047311
-ufd_top,synth_cells,32402
-ufd_top,timed_endpoints,73894
-ufd_top,wire_length_um,787927
+ufd_top,hold_slack_ns,0.004559
+ufd_top,max_delays_ns,1
+ufd_top,period_ns,1
+ufd_top,power_mw,26.8732
+ufd_top,setup_slack_ns,0.020658
+ufd_top,synth_cells,32207
+ufd_top,timed_endpoints,73922
+ufd_top,wire_length_um,829544
