@@ -28,6 +28,7 @@ include flow/views.mk
 -include murphi/model.mk
 include checks.mk
 include flow/paths.mk
+include flow/budgets.mk
 
 # the continuous-integration set
 .PHONY: ci lock early-tile early-top

@@ -34,10 +34,10 @@ CHECK_SWOFF_BENCH = $(CHECK_BENCH_PARTS) $(CHECK_CASE_PARTS) tests/xprop/ufd_swi
 .PHONY: check-bist-fails check-scan check-scan-fails check-clocks check-clocks-fails
 
 checks: check-upf check-slvt check-clocks check-xprop check-swoff check-swoff-clocked check-bist check-scan check-ir-split \
-	check-register-states check-gating check-events check-events-synth check-events-final
+	check-register-states check-gating check-events check-events-synth check-events-final check-budgets
 checks-fail: check-upf-fails check-slvt-fails check-clocks-fails check-xprop-fails check-swoff-fails check-swoff-clocked-fails \
 	check-bist-fails check-scan-fails check-ir-split-fails check-register-states-fails check-gating-fails \
-	check-events-fails
+	check-events-fails check-budgets-fails
 
 # Power intent, on the synthesized top and then on its final netlist. The
 # final netlist is flat, so its run finds each isolation signal through the
