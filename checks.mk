@@ -106,26 +106,48 @@ check-ir-split-fails:
 	! python3 scripts/ir_split.py --tile tests/cases/checks/ir_tile.json --top $(CHECK_BUILD)/missing.json
 
 # clock insertion, skew and port-register window of both levels at each
-# corner; the top counts each tile's own mean latency behind its clock pin
+# corner; the top counts each tile's own mean latency behind its clock pin.
+# The top also lists the merge arbiter's registers by clock-gate depth, and
+# its clock gates in ufd_top_<corner>_gates.rpt.
+CLOCK_TILE_BUILD ?= build/ufd_tile
+CLOCK_THREADS ?= 4
+# largest spread of the arbiter's register clock arrivals at SS, in ps (design review, SG-2)
+CLOCK_ARBITER_SPREAD_PS ?= 25
 CLOCK_TILE_REPORTS = ufd_tile=$(CHECK_BUILD)/clocks/ufd_tile_%s.rpt
-clock_tree = FLOW_BUILD=$(call final_build,$(1)) FLOW_THREADS=4 CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) \
-	CLOCK_REPORT=$(CHECK_BUILD)/clocks/$(3).rpt $(4) $(LAYOUT) -exit scripts/clock_tree.tcl > $(CHECK_BUILD)/clocks/$(3).log 2>&1
+CLOCK_TOP_SETTINGS = TILE_BUILD=$(CLOCK_TILE_BUILD) CLOCK_ARBITER=u_merge
+clock_tree = FLOW_BUILD=$(if $(filter ufd_top,$(1)),$(TOP_FINAL),$(CLOCK_TILE_BUILD)) FLOW_THREADS=$(CLOCK_THREADS) \
+	CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_REPORT=$(CHECK_BUILD)/clocks/$(3).rpt $(4) $(LAYOUT) -exit scripts/clock_tree.tcl \
+	> $(CHECK_BUILD)/clocks/$(3).log 2>&1
 
 check-clocks:
-	$(call check_inputs,build/ufd_tile/final.odb $(TOP_FINAL)/final.odb)
+	$(call check_inputs,$(CLOCK_TILE_BUILD)/final.odb $(TOP_FINAL)/final.odb)
 	@mkdir -p $(CHECK_BUILD)/clocks
 	$(call clock_tree,ufd_tile,ss,ufd_tile_ss)
 	$(call clock_tree,ufd_tile,ff,ufd_tile_ff)
-	$(call clock_tree,ufd_top,ss,ufd_top_ss,CLOCK_BLOCK_REPORTS=$(CLOCK_TILE_REPORTS)) || (cat $(CHECK_BUILD)/clocks/ufd_top_ss.rpt; exit 1)
-	$(call clock_tree,ufd_top,ff,ufd_top_ff,CLOCK_BLOCK_REPORTS=$(CLOCK_TILE_REPORTS)) || (cat $(CHECK_BUILD)/clocks/ufd_top_ff.rpt; exit 1)
-	@cat $(foreach level,ufd_tile ufd_top,$(foreach corner,ss ff,$(CHECK_BUILD)/clocks/$(level)_$(corner).rpt))
+	status=0; \
+	$(call clock_tree,ufd_top,ss,ufd_top_ss,$(CLOCK_TOP_SETTINGS) CLOCK_BLOCK_REPORTS=$(CLOCK_TILE_REPORTS) \
+		CLOCK_ARBITER_SPREAD_PS=$(CLOCK_ARBITER_SPREAD_PS)) || status=1; \
+	$(call clock_tree,ufd_top,ff,ufd_top_ff,$(CLOCK_TOP_SETTINGS) CLOCK_BLOCK_REPORTS=$(CLOCK_TILE_REPORTS) \
+		CLOCK_ARBITER_SPREAD_PS=) || status=1; \
+	cat $(foreach level,ufd_tile ufd_top,$(foreach corner,ss ff,$(CHECK_BUILD)/clocks/$(level)_$(corner).rpt)); \
+	exit $$status
 
-# the placed tile, whose clock is still one unbuffered net
+# the placed tile, whose clock is still one unbuffered net; the final top
+# held to an arbiter spread of 1 ps, which must be its only failure; and an
+# arbiter name that matches no register
 check-clocks-fails:
-	$(call check_inputs,build/ufd_tile/place.odb)
+	$(call check_inputs,$(CLOCK_TILE_BUILD)/place.odb $(CLOCK_TILE_BUILD)/final.odb $(TOP_FINAL)/final.odb)
 	@mkdir -p $(CHECK_BUILD)/clocks
-	! $(call clock_tree,ufd_tile,ss,unbuilt,CLOCK_DB=build/ufd_tile/place.odb CLOCK_ESTIMATE=1)
+	! $(call clock_tree,ufd_tile,ss,unbuilt,CLOCK_DB=$(CLOCK_TILE_BUILD)/place.odb CLOCK_ESTIMATE=1)
 	grep '^FAIL clk port registers' $(CHECK_BUILD)/clocks/unbuilt.rpt
+	$(call clock_tree,ufd_tile,ss,tile_ss_for_arbiter)
+	! $(call clock_tree,ufd_top,ss,arbiter_tight,$(CLOCK_TOP_SETTINGS) CLOCK_ARBITER_SPREAD_PS=1 \
+		CLOCK_BLOCK_REPORTS=ufd_tile=$(CHECK_BUILD)/clocks/tile_%s_for_arbiter.rpt)
+	grep -E '^FAIL arbiter u_merge registers [1-9][0-9]* spread_ps [0-9.]+ bound_ps 1\.0$$' $(CHECK_BUILD)/clocks/arbiter_tight.rpt
+	test "$$(grep -c '^FAIL' $(CHECK_BUILD)/clocks/arbiter_tight.rpt)" = 1
+	! $(call clock_tree,ufd_top,ss,arbiter_absent,$(CLOCK_TOP_SETTINGS) CLOCK_ARBITER=u_no_arbiter \
+		CLOCK_BLOCK_REPORTS=ufd_tile=$(CHECK_BUILD)/clocks/tile_%s_for_arbiter.rpt)
+	grep '^FAIL arbiter u_no_arbiter: no register clock pin found' $(CHECK_BUILD)/clocks/arbiter_absent.rpt
 
 # control outputs known after reset, on the RTL
 check-xprop: $(CHECK_CELL_FILES)
