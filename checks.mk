@@ -31,11 +31,11 @@ CHECK_SWOFF_BENCH = $(CHECK_BENCH_PARTS) $(CHECK_CASE_PARTS) tests/xprop/ufd_swi
 .PHONY: checks checks-fail check-upf check-upf-fails check-slvt check-slvt-fails check-ir-split check-ir-split-fails
 .PHONY: check-xprop check-xprop-fails check-swoff-rtl check-swoff check-swoff-fails check-swoff-clocked
 .PHONY: check-swoff-clocked-fails check-bist-rtl check-bist
-.PHONY: check-bist-fails check-scan check-scan-fails check-clocks check-clocks-fails
+.PHONY: check-bist-fails check-scan check-scan-fails check-clocks check-clocks-fails check-arbiter-fails
 
 checks: check-upf check-slvt check-clocks check-xprop check-swoff check-swoff-clocked check-bist check-scan check-ir-split \
 	check-register-states check-gating check-events check-events-synth check-events-final check-budgets
-checks-fail: check-upf-fails check-slvt-fails check-clocks-fails check-xprop-fails check-swoff-fails check-swoff-clocked-fails \
+checks-fail: check-upf-fails check-slvt-fails check-clocks-fails check-arbiter-fails check-xprop-fails check-swoff-fails check-swoff-clocked-fails \
 	check-bist-fails check-scan-fails check-ir-split-fails check-register-states-fails check-gating-fails \
 	check-events-fails check-budgets-fails
 
@@ -132,14 +132,18 @@ check-clocks:
 	cat $(foreach level,ufd_tile ufd_top,$(foreach corner,ss ff,$(CHECK_BUILD)/clocks/$(level)_$(corner).rpt)); \
 	exit $$status
 
-# the placed tile, whose clock is still one unbuffered net; the final top
-# held to an arbiter spread of 1 ps, which must be its only failure; and an
-# arbiter name that matches no register
+# the placed tile, whose clock is still one unbuffered net
 check-clocks-fails:
-	$(call check_inputs,$(CLOCK_TILE_BUILD)/place.odb $(CLOCK_TILE_BUILD)/final.odb $(TOP_FINAL)/final.odb)
+	$(call check_inputs,$(CLOCK_TILE_BUILD)/place.odb)
 	@mkdir -p $(CHECK_BUILD)/clocks
 	! $(call clock_tree,ufd_tile,ss,unbuilt,CLOCK_DB=$(CLOCK_TILE_BUILD)/place.odb CLOCK_ESTIMATE=1)
 	grep '^FAIL clk port registers' $(CHECK_BUILD)/clocks/unbuilt.rpt
+
+# the final top held to an arbiter spread of 1 ps, which must be its only
+# failure, and an arbiter name that matches no register
+check-arbiter-fails:
+	$(call check_inputs,$(CLOCK_TILE_BUILD)/final.odb $(TOP_FINAL)/final.odb)
+	@mkdir -p $(CHECK_BUILD)/clocks
 	$(call clock_tree,ufd_tile,ss,tile_ss_for_arbiter)
 	! $(call clock_tree,ufd_top,ss,arbiter_tight,$(CLOCK_TOP_SETTINGS) CLOCK_ARBITER_SPREAD_PS=1 \
 		CLOCK_BLOCK_REPORTS=ufd_tile=$(CHECK_BUILD)/clocks/tile_%s_for_arbiter.rpt)
