@@ -77,7 +77,7 @@ final-tile: $(TILE_BUILD)/final.odb
 
 # tile: abstract for the top, LEF once and Liberty one corner a session
 TILE_ABSTRACT_STAGE ?= route
-TILE_VIEWS := $(TILE_BUILD)/ufd_tile.lef $(foreach corner,ss tt ff,$(TILE_BUILD)/ufd_tile_$(corner).lib)
+TILE_VIEWS := $(TILE_BUILD)/ufd_tile.lef $(foreach corner,ss tt ff,$(TILE_BUILD)/ufd_tile_$(corner).lib $(TILE_BUILD)/ufd_tile_insertion_$(corner).tcl)
 $(TILE_BUILD)/abstract.stamp: $(TILE_BUILD)/$(TILE_ABSTRACT_STAGE).odb flow-stamps
 	$(call content_stamp,$(TILE_BUILD)/$(TILE_ABSTRACT_STAGE).odb $(FLOW_LIBRARY) flow/ufd_tile/setup.tcl flow/ufd_tile/abstract.tcl constraints/ufd_tile/func.sdc)
 $(TILE_VIEWS) &: $(TILE_BUILD)/abstract.stamp
@@ -115,20 +115,20 @@ floorplan-top: $(TOP_BUILD)/floorplan.odb
 
 # top: placement, scan chains, repair and a global route
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.odb flow-stamps
-	$(call content_stamp,$(TOP_BUILD)/floorplan.odb $(FLOW_LIBRARY) flow/ufd_top/setup.tcl flow/ufd_top/place.tcl)
+	$(call content_stamp,$(TOP_BUILD)/floorplan.odb $(FLOW_LIBRARY) flow/ufd_top/setup.tcl flow/ufd_top/budgets.tcl flow/ufd_top/place.tcl)
 $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/chains.txt &: $(TOP_BUILD)/place.stamp
 	$(call run_layout,flow/ufd_top/place.tcl,$(TOP_BUILD),$(TOP_BUILD)/place.log,FLOW_SEED=$(FLOW_SEED))
 place-top: $(TOP_BUILD)/place.odb
 
 # top: clock trees and routing
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb flow-stamps
-	$(call content_stamp,$(TOP_BUILD)/place.odb $(FLOW_LIBRARY) flow/ufd_top/setup.tcl flow/ufd_top/cts.tcl)
+	$(call content_stamp,$(TOP_BUILD)/place.odb $(FLOW_LIBRARY) flow/ufd_top/setup.tcl flow/ufd_top/budgets.tcl flow/ufd_top/arbiter_leaves.tcl flow/ufd_top/cts.tcl)
 $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def &: $(TOP_BUILD)/cts.stamp
 	$(call run_layout,flow/ufd_top/cts.tcl,$(TOP_BUILD),$(TOP_BUILD)/cts.log)
 cts-top: $(TOP_BUILD)/cts.odb
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb flow-stamps
-	$(call content_stamp,$(TOP_BUILD)/cts.odb $(FLOW_LIBRARY) flow/ufd_top/setup.tcl flow/ufd_top/route.tcl)
+	$(call content_stamp,$(TOP_BUILD)/cts.odb $(FLOW_LIBRARY) flow/ufd_top/setup.tcl flow/ufd_top/budgets.tcl flow/ufd_top/arbiter_leaves.tcl flow/ufd_top/route.tcl)
 $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def &: $(TOP_BUILD)/route.stamp
 	$(call run_layout,flow/ufd_top/route.tcl,$(TOP_BUILD),$(TOP_BUILD)/route.log)
 route-top: $(TOP_BUILD)/route.odb

@@ -177,8 +177,16 @@ proc link_chain {block scan_in scan_out members} {
         }
     }
 
-    # the last stage drives the scan output in place of the RTL's tie
-    set out_net [port_net $block $scan_out]
+    # The last stage drives the scan output in place of the RTL's tie, or
+    # the output's hold gate where the output is already held.
+    set hold_gate [$block findInst [string map {[ _ ] {}} $scan_out]_hold]
+    if {$hold_gate ne "NULL"} {
+        set end_pin [$hold_gate findITerm A]
+        set out_net [$end_pin getNet]
+    } else {
+        set end_pin [$block findBTerm $scan_out]
+        set out_net [port_net $block $scan_out]
+    }
     foreach iterm [$out_net getITerms] {
         if {[$iterm isOutputSignal]} {
             set tie [$iterm getInst]
@@ -186,9 +194,8 @@ proc link_chain {block scan_in scan_out members} {
             if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
         }
     }
-    set port [$block findBTerm $scan_out]
-    $port disconnect
-    $port connect $previous
+    $end_pin disconnect
+    $end_pin connect $previous
     if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
         odb::dbNet_destroy $out_net
     }

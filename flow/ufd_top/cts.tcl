@@ -2,6 +2,7 @@ source [file dirname [info script]]/setup.tcl
 
 load_stage place
 read_sdc $::sdc_file
+source [file dirname [info script]]/budgets.tcl
 kit_wire_rc
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -15,6 +16,14 @@ set ::clock_tree_built 1
 
 # port budgets now count from the trees' mean arrivals
 read_sdc $::sdc_file
+source [file dirname [info script]]/budgets.tcl
+estimate_parasitics -placement
+
+# The arbiter's registers as one group (arbiter_leaves.tcl), by the
+# estimates of unrouted wires here and of global routes in the route stage
+source [file dirname [info script]]/arbiter_leaves.tcl
+even_arbiter_leaves 4.0
+detailed_placement
 estimate_parasitics -placement
 repair_setup [flow_setting SETUP_MARGIN_PS 10]
 repair_timing -hold -hold_margin 5

@@ -121,4 +121,95 @@ puts "scan: [swap_scan_flops $block scan_en] flip-flops swapped, [open_clock_gat
 source [file dirname [info script]]/pdn.tcl
 source [file dirname [info script]]/pins.tcl
 
+# Each halo link's register stage gets a region at the midpoint of the two
+# pin groups that it joins, so that neither leg spends more than the share of
+# the period that the tile's port budget leaves to the top. Unguided, the
+# placer pushed the stages of the links that cross the arbiter out of its way,
+# next to one of their tiles, and left the other leg 375 um long. Longer links
+# are placed first, and a box that meets one already placed moves towards the
+# spine's middle by its own height.
+proc pin_group_centre {inst pattern} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+    }
+    if {$count == 0} { error "no pin of [$inst getName] matches $pattern" }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set links {}
+for {set k 0} {$k < 6} {incr k} {
+    lappend links "u_spine/g_east_west\[$k\].u_link" u_tile_$k halo_e_* u_tile_[expr {$k + 2}] halo_w_*
+}
+for {set tx 0} {$tx < 4} {incr tx} {
+    lappend links "u_spine/g_north_south\[$tx\].u_link" u_tile_[expr {2 * $tx}] halo_s_* u_tile_[expr {2 * $tx + 1}] halo_n_*
+}
+set spine_bottom [expr {($lower_y + $tile_height) * $dbu}]
+set spine_top [expr {$upper_y * $dbu}]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2.0}]
+
+set stages {}
+foreach {link tile_a pins_a tile_b pins_b} $links {
+    lassign [pin_group_centre [$block findInst $tile_a] $pins_a] ax ay
+    lassign [pin_group_centre [$block findInst $tile_b] $pins_b] bx by
+    set members [lmap inst [$block getInsts] {
+        expr {[string first "$link." [string map {\\ ""} [$inst getName]]] == 0 ? $inst : [continue]}
+    }]
+    if {![llength $members]} { error "no cell of $link" }
+    set length [expr {abs($ax - $bx) + abs($ay - $by)}]
+    lappend stages [list $length $link $members [expr {($ax + $bx) / 2.0}] [expr {($ay + $by) / 2.0}]]
+}
+
+# a square at a quarter of the stage's own cell area, in whole rows
+set placed_boxes {}
+set row_dbu [expr {int(round($row_height * $dbu))}]
+foreach stage [lsort -real -decreasing -index 0 $stages] {
+    lassign $stage length link members mid_x mid_y
+    set area 0.0
+    foreach inst $members {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set side [expr {int(ceil(sqrt($area / 0.25) / $row_dbu)) * $row_dbu}]
+    set x0 [expr {int(round($mid_x - $side / 2.0))}]
+    if {$mid_y <= $spine_bottom} {
+        set y0 [expr {int($spine_bottom)}]
+        set step $row_dbu
+    } elseif {$mid_y >= $spine_top} {
+        set y0 [expr {int($spine_top) - $side}]
+        set step [expr {-$row_dbu}]
+    } else {
+        set y0 [expr {int(round($spine_middle - $side / 2.0))}]
+        set step $row_dbu
+    }
+    set free 0
+    while {!$free} {
+        set free 1
+        foreach box $placed_boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$x0 < $bx1 && $x0 + $side > $bx0 && $y0 < $by1 && $y0 + $side > $by0} {
+                set free 0
+                set y0 [expr {$step > 0 ? $by1 : $by0 - $side}]
+                break
+            }
+        }
+    }
+    set box [list $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]]
+    lappend placed_boxes $box
+    set name [string map {u_spine/ "" \[ _ \] "" .u_link ""} $link]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members { $group addInst $inst }
+    puts [format "link %s: %d cells in %.1f x %.1f um at (%.1f, %.1f), pins %.0f um apart" $link [llength $members] \
+        [microns $side] [microns $side] [microns [lindex $box 0]] [microns [lindex $box 1]] [microns $length]]
+}
+
 save_stage floorplan

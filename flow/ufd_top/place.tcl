@@ -2,9 +2,21 @@ source [file dirname [info script]]/setup.tcl
 
 load_stage floorplan
 read_sdc $::sdc_file
+source [file dirname [info script]]/budgets.tcl
 kit_wire_rc
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The router's repairs keep to the limits of the libraries and constraints,
+# with no sharper edges of their own on nets into or over the blocks.
+flow_hook repair_scope
+
+# Scan outputs are held by scan_en before placement. Their functional mode
+# output delay of 2,000 ps then reaches no register, where it otherwise made
+# the placer read the clock as missed by 1.7 ns and buffer for it.
+hold_scan_outputs $block [lmap index [lsort -integer [lmap bterm [$block getBTerms] {
+    expr {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index] ? $index : [continue]}
+}]] { string cat "scan_out\[$index\]" }] scan_en
 
 # Global placement, timing and routing driven, round the placed blocks. The
 # merge arbiter packs its tables at the spine's centre, and at 1,000 ps its
@@ -20,9 +32,6 @@ lappend lengths {*}[stitch_domain $block clk {scan_in[16] scan_in[17]} {scan_out
 lappend lengths {*}[stitch_domain $block hclk {scan_in[18]} {scan_out[18]} $row_band *_sync*first*]
 lappend lengths {*}[stitch_domain $block tck {scan_in[19]} {scan_out[19]} $row_band *_sync*first*]
 puts "scan chains: $lengths"
-hold_scan_outputs $block [lmap index [lsort -integer [lmap bterm [$block getBTerms] {
-    expr {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index] ? $index : [continue]}
-}]] { string cat "scan_out\[$index\]" }] scan_en
 
 # a buffer at every switching port, then electrical repair, legal places
 # and setup repair before the tree

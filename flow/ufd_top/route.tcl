@@ -3,6 +3,7 @@ source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 load_stage cts
 read_sdc $::sdc_file
+source [file dirname [info script]]/budgets.tcl
 kit_wire_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -24,6 +25,16 @@ global_route -end_incremental
 
 # detailed route and fill
 detailed_route -output_drc $::build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+
+# The arbiter's leaves once more, on extracted wires (arbiter_leaves.tcl),
+# since estimates left the drivers 5 to 15 ps off that they had sized
+source [file dirname [info script]]/arbiter_leaves.tcl
+extract_stage arbiter
+set resized [even_arbiter_leaves 2.0]
+if {[llength $resized]} {
+    route_resized $resized
+    detailed_route -output_drc $::build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+}
 
 # Repair on the extracted wires, each round routed again. The top aims 15 ps
 # past zero, since at 5 ps a path from cor_ready into an egress clock gate
