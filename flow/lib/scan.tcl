@@ -222,8 +222,10 @@ proc write_chains {block file ports} {
     close $channel
 }
 
-# The next stage that a link reaches through buffers and hold gates: the
-# flip-flop whose shift input it feeds, or else the scan output port.
+# The next stage that a link reaches through buffers, inverters and hold
+# gates: the flip-flop whose shift input it feeds, or else the scan output
+# port. Setup repair can put a pair of inverters on a link that shares its
+# net with logic.
 proc next_on_link {net} {
     set nets [list $net]
     for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
@@ -240,7 +242,8 @@ proc next_on_link {net} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
-                if {[string match BUF* [[$inst getMaster] getName]] || [string match scan_out*_hold [$inst getName]]} {
+                set master [[$inst getMaster] getName]
+                if {[string match BUF* $master] || [string match INV* $master] || [string match scan_out*_hold [$inst getName]]} {
                     lappend beyond [[$inst findITerm Y] getNet]
                 }
             }

@@ -166,7 +166,7 @@ foreach {link tile_a pins_a tile_b pins_b} $links {
     lappend stages [list $length $link $members [expr {($ax + $bx) / 2.0}] [expr {($ay + $by) / 2.0}]]
 }
 
-# a square at a quarter of the stage's own cell area, in whole rows
+# a square that the stage's cells fill to a quarter, in whole rows
 set placed_boxes {}
 set row_dbu [expr {int(round($row_height * $dbu))}]
 foreach stage [lsort -real -decreasing -index 0 $stages] {
