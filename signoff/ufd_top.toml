@@ -126,6 +126,12 @@ max = 45.0
 figure = "period_ns"
 max = 1.0
 
+# release 1.4: standard-cell area of the top's layout once its repairs keep to
+# the limits, 6,636.7 um2 against 8,102.8 um2 in release 1.3, rounded up by 1%
+[[goal]]
+figure = "cell_area_um2"
+max = 6704.0
+
 # STATUS.ROW_READY and EVENTS (Interface of the longspur-ufd decoder, Register map)
 [[extra_bench]]
 top = "ufd_events_tb"
