@@ -1004,6 +1004,154 @@ LVT twin and about 96 times its RVT twin at TT, so a swap adds 12 nW (median) to
 ceilings, 4,741 cells of the tile and 6,549 of the top, that is at most 80 uW a tile and, with the eight tiles that
 the top's power counts, about 0.75 mW at the top, 1.7% of its goal of 45.0 mW (doc/design_review.rst, SG-5).
 
+Release 1.4: the top's layout at its causes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 keeps the 1.0 GHz grade, the RTL, the tile's layout and every constraint, and lays out the top again to
+close three findings of release 1.3's layout at their causes: the spine's legs against the tile's port budget
+(doc/design_review.rst, SG-1), the merge arbiter's clock spread (SG-2), and the buffers that the top's layout adds.
+The figures below are from release 1.3's final top (745e770), read by the project's checks.
+
+**Legs against the tile's budget.** The tile's constraints leave the top 600 ps of every path between a tile pin and
+a top register, counted from the mean clock arrival at the tile's registers. ``make check-budgets`` reads every such
+path on the final top in one session at SS in func mode, after the tree, with each tile as a macro by its SS view and
+the wires extracted. The reference of a tile is the arrival at its clock pin plus its own mean insertion behind the
+pin at SS (335.3 ps), from a clock session on the tile's final database whose constraints leave out the port driver,
+since in the top the tile's clock pin is driven by a leaf of the top's tree. For an input pin, the top's share is the
+latest arrival at the pin less the tile's reference. For an output pin, it is the period plus the reference, less the
+arrival at the pin and the worst slack through it, which equals the leg to the capturing register plus setup and
+uncertainty, less that register's clock arrival and the reconvergence credit. Every data pin that the tile's
+constraints budget is judged against 600 ps. Pins held in func mode, tied, or read by neither side (1,808 of 5,160)
+are listed with their reason, and a pin with no path that is not on that list fails.
+
+On release 1.3, 281 of 3,352 pins are over. The link stages sit beside one of their two tiles, so one leg of four
+links is long, and the merge requests and corrections of the far tiles run 470 to 500 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - link (tiles)
+     - pin groups apart
+     - stage to side a, side b
+     - worst share, side a, side b
+   * - g_east_west[0] (0, 2)
+     - 276 um
+     - 241, 45 um
+     - 767.2, 477.7 ps
+   * - g_east_west[1] (1, 3)
+     - 28 um
+     - 7, 31 um
+     - 401.7, 382.3 ps
+   * - g_east_west[2] (2, 4)
+     - 154 um
+     - 79, 75 um
+     - 494.2, 500.4 ps
+   * - g_east_west[3] (3, 5)
+     - 154 um
+     - 32, 122 um
+     - 463.6, 583.9 ps
+   * - g_east_west[4] (4, 6)
+     - 469 um
+     - 136, 350 um
+     - 614.3, 797.1 ps
+   * - g_east_west[5] (5, 7)
+     - 220 um
+     - 24, 209 um
+     - 442.5, 744.1 ps
+   * - g_north_south[0] (0, 1)
+     - 70 um
+     - 64, 18 um
+     - 439.3, 334.5 ps
+   * - g_north_south[1] (2, 3)
+     - 178 um
+     - 113, 75 um
+     - 501.5, 480.4 ps
+   * - g_north_south[2] (4, 5)
+     - 178 um
+     - 83, 105 um
+     - 514.6, 580.9 ps
+   * - g_north_south[3] (6, 7)
+     - 70 um
+     - 51, 34 um
+     - 566.1, 680.2 ps
+
+The other classes over the budget are the merge requests (73 pins, worst 794.6 ps), the corrections (65, 759.1 ps),
+the syndrome inputs (8, 658.9 ps) and the status (1, 665.2 ps). The top's repairs see the tiles by their views, in
+which a tile uses well under its 400 ps, so they had no reason to shorten these legs.
+
+**The arbiter's clock.** The arbiter's 4,420 registers sit behind no clock gate (48), one (926, behind u_merge_gate)
+or two (3,446, behind 601 gates of four to eight registers). On release 1.3's final top at SS their late arrivals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate depth
+     - registers
+     - arrival (ps), least, mean, most
+     - spread
+   * - 0
+     - 48
+     - 677.4, 694.0, 702.0
+     - 24.6 ps
+   * - 1
+     - 926
+     - 690.9, 696.0, 703.1
+     - 12.2 ps
+   * - 2
+     - 3,446
+     - 685.2, 695.2, 707.2
+     - 22.0 ps
+   * - all
+     - 4,420
+     - 677.4, 695.4, 707.2
+     - 29.8 ps
+
+The three depths' means lie within 2 ps, so the tree does balance the gated branches against the free ones. The
+75 ps of SG-2 were read on a working layout over the arbiter's clock pins, clock gates included, and the level-2
+gates' own pins are reached 30 to 40 ps before their registers. The 29.8 ps of the final top come from single
+leaves: six free registers at 677 to 680 ps and the registers behind three level-2 gates at 705 to 707 ps.
+
+**Buffers.** The top's layout added 29,255 buffers to its 32,207 synthesized cells (make added-cells): setup repair
+14,583, hold 4,135, electrical repair 9,051 and the clock tree 1,486. By what their trees connect, 14,795 lie on
+logic alone, 12,057 on nets into a tile or an SRAM and 1,250 on ports. The large groups and their causes:
+
+* 7,773 electrical buffers at global routing on 8,662 nets into or over the tiles and SRAMs. The router cures such
+  nets against crosstalk by default, to an edge of about 113 ps, half of the SRAM view's default limit of 227 ps.
+  No view asks for it: the tile's SS view allows 303 to 320 ps at its inputs, the limit of their first cells, and
+  the sign-off checks the views' and the constraints' limits. It is the router's setting.
+* 14,617 buffers from the timing-driven global placement, which spent 21.6% of the cell area. Before the scan
+  chains exist, the scan outputs are driven by logic and carry the functional mode's output delay of 2,000 ps, so
+  the placer read the clock as missed by 1.7 ns and buffered for it. Once the outputs are held by scan_en these
+  paths are gone.
+* The hold buffers follow the scan links and the syndrome inputs (runs/top_cells.rst), and the clock tree follows
+  the tile's insertion. Neither is changed.
+
+**Fixes.**
+
+* A region per link. Each link's register stage is placed in an inclusive region, a square that its cells fill to
+  25%, at the midpoint of the two pin groups that it joins, the longest links first (flow/ufd_top/floorplan.tcl).
+  The die, rows, channels, tile places and pins are unchanged. Expected gain: each leg of the longest link from
+  350 to 240 um, within the budget. Cost: the four stages whose midpoints fall at the spine's centre take about
+  680 um2 of the arbiter's area as regions, which other cells may still use.
+* Budgets in the flow. The flow's place, clock and route stages hold every tile pin to the share that the tile leaves:
+  an input delay of 400 ps plus the tile's insertion on each tile output and an output delay that leaves 600 ps on
+  each tile input, both from the tile's clock pin, with 20 ps in hand (flow/ufd_top/budgets.tcl). The tile's
+  abstract writes its insertion for this. These delays are the flow's alone, and the sign-off keeps the tiles'
+  views. Expected gain: every class within the budget, at a few hundred buffers on the far legs.
+* The router's crosstalk cures off (tools/hooks/repair_scope.tcl). Expected gain: about 7,700 electrical buffers
+  and the setup repair behind them. Cost: none that a check measures; the nets keep the libraries' limits, 20% of
+  them in hand at global routing.
+* Scan outputs held before global placement (flow/ufd_top/place.tcl). Expected gain: most of the placer's 21.6%.
+* The arbiter's leaves evened out. After the tree, and again on extracted wires after detailed routing, every leaf
+  driver of arbiter registers whose registers' mean arrival lies more than 4 ps (2 ps on extracted wires) from the
+  arbiter's median is sized among the tree's buffers or the gate's sizes, and where that is not enough so is the
+  cell that feeds it alone, with the registers' slew kept within 50 ps (flow/ufd_top/arbiter_leaves.tcl). The
+  resized cells of the routed top are legalized with every other cell held and their nets routed again. Expected
+  gain: the arbiter within 25 ps. Cost: a few hundred clock cells of other sizes, and no useful skew is kept.
+
+The top's configuration holds the cell area reached with a goal (cell_area_um2 at most 6,704 um2, 1% over the
+6,636.7 um2 of the first layout that met the rest), so that a later change that gives the area back fails.
+
 Round cycle budget
 ------------------
 
