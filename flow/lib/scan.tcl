@@ -187,16 +187,19 @@ proc link_chain {block scan_in scan_out members} {
         set end_pin [$block findBTerm $scan_out]
         set out_net [port_net $block $scan_out]
     }
-    foreach iterm [$out_net getITerms] {
-        if {[$iterm isOutputSignal]} {
+    $end_pin disconnect
+    $end_pin connect $previous
+
+    # The old driver goes once nothing else reads its net. The placer can
+    # merge the RTL's tie of a held output with the tie of other constant
+    # pins, such as the tiles' indices, which must keep it.
+    set readers [lmap iterm [$out_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $readers] == 0 && [llength [$out_net getBTerms]] == 0} {
+        foreach iterm [$out_net getITerms] {
             set tie [$iterm getInst]
             $iterm disconnect
             if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
         }
-    }
-    $end_pin disconnect
-    $end_pin connect $previous
-    if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
         odb::dbNet_destroy $out_net
     }
 }
@@ -263,6 +266,28 @@ proc hold_scan_outputs {block ports scan_enable} {
     foreach name $ports {
         set port_side [port_net $block $name]
         set base [string map {[ _ ] {}} $name]
+
+        # A tie that the RTL's constant output shares with other pins, such
+        # as the tiles' indices, stays with them, and the port gets a tie of
+        # its own, which stitching later replaces.
+        set loads [lmap iterm [$port_side getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads]} {
+            set tie ""
+            foreach iterm [$port_side getITerms] {
+                if {[$iterm isOutputSignal]} { set tie $iterm }
+            }
+            if {$tie eq "" || ![string match TIE* [[[$tie getInst] getMaster] getName]]} {
+                error "$name shares its net with other pins and is not driven by a tie"
+            }
+            set own_tie [odb::dbInst_create $block [[$tie getInst] getMaster] ${base}_tie]
+            set port_side [odb::dbNet_create $block ${base}_tied]
+            [$block findBTerm $name] disconnect
+            [$block findBTerm $name] connect $port_side
+            [$own_tie findITerm [[$tie getMTerm] getName]] connect $port_side
+            set pin [lindex [[$block findBTerm $name] getBPins] 0]
+            $own_tie setLocation [[$pin getBBox] xMin] [[$pin getBBox] yMin]
+            $own_tie setPlacementStatus PLACED
+        }
         set chain_side [odb::dbNet_create $block ${base}_chain]
         foreach iterm [$port_side getITerms] {
             $iterm disconnect
