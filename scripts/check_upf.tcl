@@ -207,7 +207,34 @@ foreach command $handoff {
 if {[lsort $handoff_switched] ne [lsort $switched]} { fail "PD_SW holds $handoff_switched in $upf_file and $switched in $derived_file" }
 if {[dict size $strategies] == 0} { fail "$upf_file has no isolation strategy" }
 
-# tracing through buffers
+# tracing through buffers, and through pairs of inverters, which repair puts
+# in as buffers
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return "NULL"
+}
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return [$iterm getNet] }
+    }
+    return "NULL"
+}
+# the nets behind an inverter whose output feeds only inverters: the output
+# nets of those, or nothing
+proc inverter_pair_outputs {inst} {
+    set middle [output_net $inst]
+    if {$middle eq "NULL" || [llength [$middle getBTerms]]} { return {} }
+    set outputs {}
+    foreach iterm [$middle getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set second [$iterm getInst]
+        if {![string match INVx* [[$second getMaster] getName]]} { return {} }
+        if {[output_net $second] ne "NULL"} { lappend outputs [output_net $second] }
+    }
+    return $outputs
+}
 proc loads_through_buffers {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -220,6 +247,8 @@ proc loads_through_buffers {net} {
                     lappend loads {*}[loads_through_buffers [$out getNet]]
                 }
             }
+        } elseif {[string match INVx* $master] && [llength [inverter_pair_outputs $inst]]} {
+            foreach beyond [inverter_pair_outputs $inst] { lappend loads {*}[loads_through_buffers $beyond] }
         } else {
             lappend loads $iterm
         }
@@ -238,6 +267,15 @@ proc driver_through_buffers {net} {
     if {$inst ne "NULL" && [string match BUFx* [[$inst getMaster] getName]]} {
         foreach in [$inst getITerms] {
             if {[$in isInputSignal] && [$in getNet] ne "NULL"} { return [driver_through_buffers [$in getNet]] }
+        }
+    }
+    if {$inst ne "NULL" && [string match INVx* [[$inst getMaster] getName]]} {
+        set middle [input_net $inst]
+        if {$middle ne "NULL"} {
+            set first [driver $middle]
+            if {$first ne "NULL" && [string match INVx* [[$first getMaster] getName]] && [input_net $first] ne "NULL"} {
+                return [driver_through_buffers [input_net $first]]
+            }
         }
     }
     return $inst
