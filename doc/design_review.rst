@@ -454,3 +454,60 @@ The FF corner, the other modes and the sign-off itself were not run for this rev
        tiles, 1.7% of 45.0 mW. The release's sign-off gives the power measured at 1.0 GHz.
      - the TT leakage of the final netlists' SLVT cells, summed from the kit's views; the sign-off's power at both
        levels at 1.0 GHz against 3.30 and 45.0 mW
+
+Release 1.4 layout
+------------------
+
+Release 1.4's plan (the plan, section Release 1.4: the top's layout at its causes) was reviewed against the
+specification, the flow of commit 022aec5 and the working layout of that flow. The reviewer read the flow's scripts,
+the router's logs of the working top and the output of make check-budgets on it, and ran no timing or routing session
+of its own. The budget delays of the flow (an input delay of the insertion plus 420 ps, an output delay of 385 ps less
+the insertion, both from the tile's clock pin, which leave 580 ps), the tile's insertion of 335.3 ps, the view's
+clock-to-output, which holds the insertion, and the longest link's legs (241.7 and 241.3 um, 446.4 and 477.9 ps)
+showed no fault. Rows R14-1 to R14-3 are its findings. The rows SG-1 and SG-2 of release 1.3 are closed by this
+release (the README's table gives their figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - R14-1
+     - With the router's crosstalk cures off, the repair at global routing buffers 23 nets where release 1.3's
+       buffered 7,629, and nets of 240 to 520 um now run side by side in the spine up to the views' own slew
+       limits. No check of the sign-off or of the project measures coupling, so a delay or glitch that neighbours
+       cause cannot fail any run. The tile's SS view also tabulates input slew only up to 307.7 ps, while its pins
+       allow up to 320 ps.
+     - medium
+     - Open, listed in the README. The sign-off's electrical check holds every net to the views' and the
+       constraints' limits, and the flow keeps 20% of each slew limit in hand at global routing and 10% after
+       detailed routing, so the flow aims every tile input at about 290 ps or less, inside the view's table. Coupling is not
+       analysed for any release; release 1.3's cures were the router's own guess at it, not a measured margin.
+     - none yet: a coupling bound (flat timing at SS with doubled coupling capacitance on the spine's long nets)
+       is the next step
+   * - R14-2
+     - Each link's region holds only the 114 flip-flops whose names carry the link's name. The link's clock gates
+       and input selects are held by no region, and on the working top the worst leg of g_east_west[0] ends at
+       u_spine/clockgate$_24 (421.0 ps). The plan also gave the region's size as a quarter of the cells' area,
+       where the code makes a square that the cells fill to a quarter.
+     - low
+     - The flow's budget delays hold those legs, and make check-budgets judges every path from a tile pin to a top
+       register, clock-gate enables included, so a gate placed far away fails there. The plan and the script's
+       comment now give the size as the code makes it.
+     - make check-budgets on the final top (worst share 523.3 ps, every class within 600 ps)
+   * - R14-3
+     - Sizing the arbiter's leaves after detailed routing reopens routing. On the working top 290 clock cells were
+       resized, their cells moved by up to 3.2 um, 624 nets were routed again with an overflow of 137, and detailed
+       routing restarted from 1,170 violations and took 25 passes to reach none. Each resized cell's input net,
+       which feeds sibling leaves already judged, is routed again without a new measurement, and the router's
+       repair follows. The sizes offered are RVT alone, so a cell of another threshold would change threshold.
+     - medium
+     - The arbiter is measured again on the final top by make check-clocks, which fails over 25 ps (17.0 ps on
+       the working top); detailed routing must end with no violation, which the sign-off's routing and DRC checks
+       hold. Every clock cell of the top is RVT (the tree's buffers and the gates), so no threshold changes today.
+       Routing only the leaf's output net is left for a later release.
+     - make check-clocks on the final top; the sign-off's routing and drc checks

@@ -319,6 +319,6 @@ named, with the sign-off's own extraction. Setup is the worst over the modes at 
 Records of the runs that decided something: `the window depth <window.rst>`_, `the spine height <spine.rst>`_, `the
 mutant draws <mutants.rst>`_, `the whole sign-off of ufd_tile <signoff_tile.rst>`_, `the whole sign-off of ufd_top
 <signoff_top.rst>`_, `flat timing across the hierarchy <flat_timing.rst>`_, `the cells that the top's layout adds
-<top_cells.rst>`_, `the full queue while decoding <bench_stall.rst>`_, `the release run <release.rst>`_, `power by unit <power.rst>`_, `the clock gating of release 1.1 <gating.rst>`_, `the spare cells of release 1.2 <spares.rst>`_, `the metal-only change of release 1.2.1 <eco_1_2_1.rst>`_, `the 1.0 GHz speed grade <speed_grade_1_3.rst>`_ and `the d = 9 run
+<top_cells.rst>`_, `the full queue while decoding <bench_stall.rst>`_, `the release run <release.rst>`_, `power by unit <power.rst>`_, `the clock gating of release 1.1 <gating.rst>`_, `the spare cells of release 1.2 <spares.rst>`_, `the metal-only change of release 1.2.1 <eco_1_2_1.rst>`_, `the 1.0 GHz speed grade <speed_grade_1_3.rst>`_, `the top's layout of release 1.4 <layout_1_4.rst>`_ and `the d = 9 run
 with every always-on flip-flop clocked <swoff_clocked.rst>`_. The
 figures of the last sign-off run of each level are in signoff.csv, which the command writes with ``--record``.

@@ -9,6 +9,18 @@ the die's grid from the shapes in its window file. Each release's draws ran on a
 both levels equals that release run's byte for byte. Draws run side by side (``DRC_PARALLEL``, default 3) on
 ``DRC_CORES`` cores each (default 4).
 
+Release 1.4
+-----------
+
+Release 1.4 keeps the tile's layout, whose GDS equals release 1.3's byte for byte (md5 3e19777c215989ffe174ff97a54a5f12),
+so its draws carry over. Draws 22 to 31 of ``make drc-draws-tile`` on that GDS passed, each with no marker outside the
+rules that stock blocks break, and draw 31 took window 10,6, the last one unchecked::
+
+   draw 31 (build/drc/ufd_tile-31): drc pass, drc_violations 0, drc_stock_markers 19822, 36 windows in 415.9 s
+   coverage: 84 of 84 windows (100.0%) in 31 draws
+
+The top of release 1.4 was not drawn beyond the sign-off's own draw, since that release run failed on other checks.
+
 Release 1.3
 -----------
 

@@ -1,0 +1,145 @@
+The top's layout of release 1.4
+===============================
+
+Release 1.4 lays out the top again from release 1.3's netlist, tile views and floorplan to close three findings at
+their causes: spine legs that exceed the share of the period that the tile's constraints leave to the top, a merge
+arbiter clocked over 29.8 ps, and 29,255 repair and tree buffers (doc/plan.rst, Release 1.4). The tile's layout is
+unchanged, and its GDS is byte for byte release 1.3's (md5 3e19777c...). Each run below is the top's flow at 12
+threads from the floorplan or the stage named, with the flow's slack of its route stage, then the project's checks
+on the final top. check-budgets reads the tile's insertion as runs a to b did (368.4 ps, with the port driver of the
+tile's constraints) or as from run c on (335.3 ps, without it); the classes that fail are the same either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - route setup, hold
+     - buffers (setup, hold, electrical, tree)
+     - legs over 600 ps
+     - arbiter spread
+   * - release 1.3 (745e770)
+     - none
+     - +36.7, +5.2 ps
+     - 29,255 (14,583, 4,135, 9,051, 1,486)
+     - 281 pins, worst 797.1 ps
+     - 29.8 ps
+   * - x1
+     - 1.3's clock stage routed again with the router's crosstalk cures off
+     - +17.2, +5.4 ps
+     - route stage's electrical repair 13 buffers in 10 nets, against 7,773 in 7,629
+     - not run
+     - not run
+   * - x2
+     - 1.3's placement with the cures off and a report after global placement
+     - not routed
+     - the placer's own repair at 7.1% of the cell area, against 21.6%
+     - not run
+     - not run
+   * - a
+     - link regions, cures off, scan outputs held before placement
+     - +15.7, +12.7 ps
+     - 14,064 (6,656, 5,163, 659, 1,586)
+     - 42 pins, worst 686.8 ps (corrections)
+     - 43.9 ps
+   * - b
+     - a, with the tiles' budgets in the flow
+     - +15.7, +12.7 ps
+     - 13,077 (6,608, 4,357, 562, 1,550)
+     - none, worst 537.2 ps
+     - 32.8 ps
+   * - c
+     - b, arbiter leaves sized after the tree by estimates
+     - +30.1, +5.2 ps
+     - about the same
+     - not run
+     - 28.8 ps
+   * - d
+     - c, and again on global routes
+     - +34.6, +5.1 ps
+     - about the same
+     - not run
+     - 31.6 ps
+   * - e
+     - c, and again on extracted wires after detailed routing
+     - +30.0, +5.2 ps
+     - about the same
+     - not run
+     - 26.7 ps
+   * - f
+     - e, with the cell that feeds a leaf alone sized too, within 2 ps
+     - +19.7, +12.4 ps
+     - 12,549 (6,402, 4,045, 552, 1,550)
+     - none, worst 521.7 ps
+     - 16.9 ps
+   * - g
+     - f, with chains traced through inverters
+     - +28.3, +5.2 ps
+     - see the release run
+     - none, worst 523.3 ps
+     - 17.0 ps
+
+**The router's crosstalk cures (x1, x2).** Release 1.3's route log reports ``Found 8662 net(s) into or over blocks
+that need sharper edges`` and 7,773 buffers inserted in 7,629 nets by the repair at global routing, against 722 slew
+violations. With the cures off, the same repair on 1.3's clocked top found 10 slew violations and inserted 13
+buffers, and the setup repair after it started from -118.4 ps instead of -384.3 ps. At placement the placer's own
+timing-driven repair fell from 21.55% to 7.12% of the cell area.
+
+**The placer's miss of 1.7 ns (x2).** The report written right after global placement named the worst paths::
+
+   Startpoint: u_tap/mbist_control[3]$_DFFE_PN0P_
+   Endpoint: scan_out[11] (output port clocked by clk)
+                               -1758.04   slack (VIOLATED)
+
+The func mode gives the scan outputs 2,000 ps of output delay, and until the chains are stitched and the outputs
+held by scan_en, logic drives them. Holding the outputs before global placement takes these paths out, and the
+placer's repair then answers to the real paths.
+
+**Legs (a, b).** With the regions alone, every link stage sits at its midpoint (fraction 0.50 in the table of
+check-budgets), and the halo legs fell from 797.1 ps to 662.5 ps at worst, still 42 pins over: links' valid
+outputs, which fan out to 57 registers' enables, and the corrections of u_tile_6 to the egress at the east end
+(686.8 ps over 536 ps of leg). The flow's repairs read the tiles by their views, in which a tile uses far less than
+its 400 ps, so they had no reason to shorten these legs. With each tile pin given the delay that the tile's budget
+leaves (flow/ufd_top/budgets.tcl), every class met, the worst at 537.2 ps, for about a thousand fewer buffers.
+
+**The arbiter's clock (c to f).** The three gate depths' means lie within 10 ps, but single leaves sit apart: on run b
+the registers of clkbuf_leaf_169, 94, 103 and 105 (free registers) at 662 to 666 ps and those of the buffer behind
+one second-level gate at 694 ps, about a median of 676 ps. The tree builder with -max_skew 0 or -no_timing, on b's
+placement, spread the arbiter over 36.0 and 48.7 ps by estimates (34.2 ps as built), and a repair of the whole tree
+to 20 ps reached only 72.4 ps over the whole clock. Sizing each leaf driver towards the arbiter's median worked
+where the sizing could see the routed wires: by estimates after the tree the same drivers were judged within 4 ps
+and stayed 5 to 15 ps off after routing (c, 28.8 ps), global routes read the clock 70 ps late (d, 31.6 ps), and
+extracted wires after detailed routing, with the resized cells placed again and their nets routed again, reached
+26.7 ps (e) and 16.9 ps once the cell that feeds a late buffer alone could be sized as well (f). Run g resized 290
+cells there; detailed routing started again from 1,170 violations and ended with none.
+
+**Chains (f, g).** make check-spares failed on run f with 1,818 registers in no chain: the chain file ended the two
+clk chains after 187 and 211 stages, at u_spine/g_east_west[0].u_link.to_a_valid, whose QN net reached the next SI
+through an INVx5 pair of the setup repair. The trace now passes inverters too (flow/lib/scan.tcl), and the spare
+groups' splicing, which reads the same trace, changed with it, so run g differs from f in its spares and routing.
+Run g's chains hold 3,946, 3,946, 76 and 52 stages and every control register lies within 20.1 um of a spare group.
+
+**Sign-off of run f's top**, ``signoff run signoff/ufd_top.toml --only parasitics,slack,electrical,clocks,power,ir``:
+all six groups passed, setup +30.9 ps and hold +12.2 ps over every mode and corner, power 26.95 mW, clock power
+3.25 mW. Its cell area is 6,636.7 um2 against 8,102.8 um2 in release 1.3 (``--only size``), the figure that the
+top's new goal holds. Run g is the release's layout; its sign-off is the release run's (runs/release.rst).
+
+**The release run of 022aec5.** ``make signoff`` on a clean checkout of 022aec5 exited 2 after 2,964 s. The tile
+signed off (26 checks). The top failed five checks::
+
+   fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": u_tile_0.tile_id[0]
+   fail macros: 12 of 2646 macro inputs differ from the synthesised netlist: u_tile_6/tile_id[0], ...
+   fail final/test=dense_workload: ... ERROR corrections: tests/cases/dense/seg0 record 0 header 0x0281000, model 0x0400000
+   fail endpoints/func: 12 endpoints are unconstrained: u_tile_0/tile_id[0], ...
+
+The RTL ties the top's own scan outputs low through buffers from the same TIELO net that gives the tiles the 0 bits
+of their indices. With the outputs held before global placement, the placer dropped those buffers and merged the
+nets, and stitching then removed the tie from the merged net, so twelve tile_id pins were left undriven and the
+gate-level benches decoded with wrong tile indices. Stitching now removes an old driver only once nothing reads its
+net (flow/lib/scan.tcl). On the placement of the fixed flow every tile_id pin is tied as in release 1.3 and the four
+chains hold 3,948, 3,948, 76 and 52 stages; the later stages and the sign-off have not been run on it.
+
+check-upf refused the same run's final netlist: 176 switched-tile outputs reached an inverter of the setup repair
+before their clamp, and eight groups of clamps took their enable from such an inverter. Its trace passed buffers but
+not inverter pairs, which the repair uses as buffers. It now passes a pair of inverters where the first feeds only
+inverters (scripts/check_upf.tcl); it has not yet been run on a final netlist of the fixed flow.

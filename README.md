@@ -13,6 +13,25 @@ on a switchable supply, VDD_SW, that the board turns off at distance 9 and below
 signal pins facing the spine, the top's cells coloured by unit, the merge arbiter at the spine's centre, the channels
 between the tiles hatched and the 42 spare groups framed in red. `make images` draws it.*
 
+## Release 1.4, not yet signed off
+
+Release 1.4 lays out the top again to close release 1.3's review findings SG-1 and SG-2 and to recover its repair
+buffers (doc/plan.rst, Release 1.4). On the working layout of commit 022aec5 (runs/layout_1_4.rst, run g) every path
+between a tile pin and a top register met the tile's 600 ps share (make check-budgets, worst 523.3 ps, against 281
+pins over and 797.1 ps in release 1.3), the arbiter's 4,420 registers spanned 17.0 ps at SS (make check-clocks, bound
+25 ps, 29.8 ps in release 1.3), and the layout added 12,549 buffers against 29,255 (setup 6,402, hold 4,045,
+electrical 552, clock tree 1,550). The tile's layout and GDS are release 1.3's, and its window 10,6 was checked by the
+31st DRC draw, so all 84 windows of the tile's GDS are in passing draws.
+
+`make signoff` on a clean checkout of 022aec5 did not pass (exit 2 after 49 min). The tile signed off. The top failed
+gatesim, equiv, rtl, structure and constrained: holding the scan outputs before placement moved the RTL's shared
+constant-0 tie of the top's own scan outputs together with the tiles' tile_id pins that it also drove, and stitching
+then removed that tie, leaving 12 tile_id pins undriven or wrong, so the gate-level benches decoded with wrong tile
+indices. check-upf also refused the switched tiles' outputs and the clamp enables that repair had buffered with
+inverter pairs, which its trace did not pass. Both are fixed in the commit after 022aec5 (the port takes a tie of its
+own; check-upf passes inverter pairs as buffers), and neither fix has yet been through a whole sign-off. Release 1.3
+(745e770) stays the signed-off release.
+
 ## Release 1.3
 
 Release 1.3 is commit 745e770, the design's 1.0 GHz speed grade: the core clock runs at 1,000 ps, for a control system whose
