@@ -207,8 +207,15 @@ foreach command $handoff {
 if {[lsort $handoff_switched] ne [lsort $switched]} { fail "PD_SW holds $handoff_switched in $upf_file and $switched in $derived_file" }
 if {[dict size $strategies] == 0} { fail "$upf_file has no isolation strategy" }
 
-# tracing through buffers, and through pairs of inverters, which repair puts
-# in as buffers
+# tracing through buffers and inverters, which repair also uses as buffers;
+# a clamp must be reached, and its enable driven, through an even number of
+# inverters
+proc repeater_kind {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match BUFx* $master]} { return buffer }
+    if {[string match INVx* $master] || [string match CKINV* $master]} { return inverter }
+    return ""
+}
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getNet] }
@@ -221,39 +228,20 @@ proc input_net {inst} {
     }
     return "NULL"
 }
-# the nets behind an inverter whose output feeds only inverters: the output
-# nets of those, or nothing
-proc inverter_pair_outputs {inst} {
-    set middle [output_net $inst]
-    if {$middle eq "NULL" || [llength [$middle getBTerms]]} { return {} }
-    set outputs {}
-    foreach iterm [$middle getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set second [$iterm getInst]
-        if {![string match INVx* [[$second getMaster] getName]]} { return {} }
-        if {[output_net $second] ne "NULL"} { lappend outputs [output_net $second] }
-    }
-    return $outputs
-}
-proc loads_through_buffers {net} {
+# loads as pairs of a load and its inversion parity
+proc loads_through_buffers {net {parity 0}} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUFx* $master]} {
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend loads {*}[loads_through_buffers [$out getNet]]
-                }
-            }
-        } elseif {[string match INVx* $master] && [llength [inverter_pair_outputs $inst]]} {
-            foreach beyond [inverter_pair_outputs $inst] { lappend loads {*}[loads_through_buffers $beyond] }
+        set kind [repeater_kind $inst]
+        if {$kind ne "" && [output_net $inst] ne "NULL"} {
+            lappend loads {*}[loads_through_buffers [output_net $inst] [expr {$kind eq "inverter" ? 1 - $parity : $parity}]]
         } else {
-            lappend loads $iterm
+            lappend loads [list $iterm $parity]
         }
     }
-    foreach bterm [$net getBTerms] { lappend loads $bterm }
+    foreach bterm [$net getBTerms] { lappend loads [list $bterm $parity] }
     return $loads
 }
 proc driver {net} {
@@ -262,23 +250,16 @@ proc driver {net} {
     }
     return "NULL"
 }
+# the first driver that is no buffer or inverter, or NULL if the inverters
+# on the way are odd in number
 proc driver_through_buffers {net} {
+    set parity 0
     set inst [driver $net]
-    if {$inst ne "NULL" && [string match BUFx* [[$inst getMaster] getName]]} {
-        foreach in [$inst getITerms] {
-            if {[$in isInputSignal] && [$in getNet] ne "NULL"} { return [driver_through_buffers [$in getNet]] }
-        }
+    while {$inst ne "NULL" && [repeater_kind $inst] ne "" && [input_net $inst] ne "NULL"} {
+        if {[repeater_kind $inst] eq "inverter"} { set parity [expr {1 - $parity}] }
+        set inst [driver [input_net $inst]]
     }
-    if {$inst ne "NULL" && [string match INVx* [[$inst getMaster] getName]]} {
-        set middle [input_net $inst]
-        if {$middle ne "NULL"} {
-            set first [driver $middle]
-            if {$first ne "NULL" && [string match INVx* [[$first getMaster] getName]] && [input_net $first] ne "NULL"} {
-                return [driver_through_buffers [input_net $first]]
-            }
-        }
-    }
-    return $inst
+    return [expr {$parity ? "NULL" : $inst}]
 }
 
 # A flat netlist writes a hierarchical name with escaped dividers (u_power\/_044_).
@@ -394,11 +375,13 @@ foreach element $switched {
         if {$net eq "NULL"} { fail "$pin is unconnected" ; continue }
         set loads [loads_through_buffers $net]
         if {$loads eq {}} { fail "$pin drives nothing" ; continue }
-        foreach load $loads {
+        foreach entry $loads {
+            lassign $entry load parity
             if {[$load getObjectType] eq "dbBTerm"} { fail "$pin reaches the port [$load getName] unclamped" ; continue }
             set cell [$load getInst]
             set master [[$cell getMaster] getName]
             if {$master ni $masters} { fail "$pin reaches [plain [$cell getName]] ($master), no clamp of $strategy" ; continue }
+            if {$parity} { fail "$pin reaches [plain [$cell getName]] inverted" ; continue }
             foreach other [$cell getITerms] {
                 if {![$other isInputSignal] || $other eq $load} continue
                 set source "NULL"
