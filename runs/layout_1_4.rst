@@ -141,5 +141,7 @@ chains hold 3,948, 3,948, 76 and 52 stages; the later stages and the sign-off ha
 
 check-upf refused the same run's final netlist: 176 switched-tile outputs reached an inverter of the setup repair
 before their clamp, and eight groups of clamps took their enable from such an inverter. Its trace passed buffers but
-not inverter pairs, which the repair uses as buffers. It now passes a pair of inverters where the first feeds only
-inverters (scripts/check_upf.tcl); it has not yet been run on a final netlist of the fixed flow.
+not inverters, which the repair uses as buffers. It now traces through buffers and inverters alike and refuses a
+clamp reached, or an enable driven, through an odd number of inverters (scripts/check_upf.tcl). On 022aec5's final
+netlist it passes (1,400 clamps, each enable from u_power/clamp_enable), and check-upf-fails still refuses both of its
+damaged inputs; it has not been run on a final netlist of the fixed flow.
