@@ -28,7 +28,7 @@ gatesim, equiv, rtl, structure and constrained: holding the scan outputs before 
 constant-0 tie of the top's own scan outputs together with the tiles' tile_id pins that it also drove, and stitching
 then removed that tie, leaving 12 tile_id pins undriven or wrong, so the gate-level benches decoded with wrong tile
 indices. check-upf also refused the switched tiles' outputs and the clamp enables that repair had buffered with
-inverter pairs, which its trace did not pass. Both are fixed in the commit after 022aec5 (stitching keeps a tie that other
+inverter pairs, which its trace did not pass. Both are fixed in commits after 022aec5 (stitching keeps a tie that other
 pins read; check-upf traces inverters as it traces buffers, with their count even), and neither fix has yet been through a whole sign-off. Release 1.3
 (745e770) stays the signed-off release.
 
