@@ -145,3 +145,16 @@ not inverters, which the repair uses as buffers. It now traces through buffers a
 clamp reached, or an enable driven, through an odd number of inverters (scripts/check_upf.tcl). On 022aec5's final
 netlist it passes (1,400 clamps, each enable from u_power/clamp_enable), and check-upf-fails still refuses both of its
 damaged inputs; it has not been run on a final netlist of the fixed flow.
+
+**The fixed flow's top (run h, commit 50c9c6a).** Placement, tree, routing and the final stage ran on the fixed flow
+(route stage +15.7 ps setup, +10.1 ps hold by the flow's own extraction). make check-budgets passes (worst share
+544.1 ps), make check-clocks passes (the arbiter over 17.9 ps), and every tile_id pin is tied. make check-upf fails on
+its final netlist: the routed repair, to which SLVT is open, resized three clamps to cells that the isolation
+strategies do not list::
+
+   FAIL u_tile_4/mrg_o_data[9] reaches u_clamp/g_tile[0].g_bit[304].u_iso.u_cell (AND2x2_ASAP7_75t_SL), no clamp of iso_sw_4
+   FAIL u_tile_6/cor_data[10] reaches u_clamp/g_tile[2].g_bit[272].u_iso.u_cell (AND2x2_ASAP7_75t_SL), no clamp of iso_sw_6
+   FAIL u_tile_6/cor_valid reaches u_clamp/g_tile[2].g_bit[294].u_iso.u_cell (AND2x4_ASAP7_75t_SL), no clamp of iso_sw_6
+
+The clamps must keep the cells that the power intent names, so the next step is to hold them out of the repairs'
+resizing; no whole sign-off has run on this flow.

@@ -29,8 +29,9 @@ constant-0 tie of the top's own scan outputs together with the tiles' tile_id pi
 then removed that tie, leaving 12 tile_id pins undriven or wrong, so the gate-level benches decoded with wrong tile
 indices. check-upf also refused the switched tiles' outputs and the clamp enables that repair had buffered with
 inverter pairs, which its trace did not pass. Both are fixed in commits after 022aec5 (stitching keeps a tie that other
-pins read; check-upf traces inverters as it traces buffers, with their count even), and neither fix has yet been through a whole sign-off. Release 1.3
-(745e770) stays the signed-off release.
+pins read; check-upf traces inverters as it traces buffers, with their count even), and neither fix has yet been through a whole sign-off. On the fixed flow's layout (runs/layout_1_4.rst, run h)
+check-budgets and check-clocks pass and every tile_id pin is tied, but check-upf fails on three clamps that the routed
+repair resized to SLVT cells the power intent does not list. Release 1.3 (745e770) stays the signed-off release.
 
 ## Release 1.3
 
