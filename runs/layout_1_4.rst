@@ -158,3 +158,8 @@ strategies do not list::
 
 The clamps must keep the cells that the power intent names, so the next step is to hold them out of the repairs'
 resizing; no whole sign-off has run on this flow.
+
+Holding every u_clamp instance with dont_touch at placement was tried and not kept: the placement stopped with
+``[ERROR ODB-0370] Attempt to disconnect term Y of dont_touch instance u_clamp/g_tile\[0\].g_bit\[0\].u_iso.u_cell``,
+since the scan outputs' hold step reconnects the clamped scan outputs of the upper row, and repair must still buffer
+behind the clamps. The clamps' cells are to be held by their masters alone.
