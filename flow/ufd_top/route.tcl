@@ -18,7 +18,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_setup [flow_setting SETUP_MARGIN_PS 10]
-repair_timing -hold -hold_margin 5
+# Hold on global routes: misses alone, with a margin just under zero. At zero
+# or above, the router also pads every endpoint that meets hold narrowly, and
+# on estimated wires it padded 1,682 endpoints with 3,226 buffers (4,455 at a
+# margin of 5 ps), most of which the extracted wires did not need. The repair
+# on extracted wires below keeps its 5 ps margin and pads where the routed
+# wires are narrow.
+repair_timing -hold -hold_margin -0.1
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
