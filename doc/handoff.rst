@@ -101,6 +101,31 @@ signoff`` writes its figures there. ``make handoff`` first requires the committe
 that the floorplan gives (``make bumps``), and it fails when a view is missing or empty. ``make handoff-fails`` shows
 the manifest refusing a folder with an empty netlist.
 
+The tile's boundary
+-------------------
+
+The tile's constraints (constraints/ufd_tile/func.sdc) give each of its data ports a budget of 400 ps of the 1,000 ps
+period, counted from the mean clock arrival at the tile's registers, and leave the other 600 ps of every path
+between a tile pin and a top register to the top. From release 1.4 the top keeps within that share on its final
+layout, and ``make check-budgets`` holds it there: it reads every such path at SS in func mode, with each tile as a
+macro by its SS view and the top's wires extracted, counts from each tile's clock pin plus the tile's own mean
+insertion behind it (335.3 ps), and fails if any pin's share of the top exceeds 600 ps (doc/plan.rst, Release 1.4,
+for the method). On the release layout every one of the 3,352 budgeted pins is within it; the classes and their
+worst shares are in the README's table for release 1.4.
+
+So the integrator may rely on this: a new tile layout, a metal-only fix of the tile among them, that meets the tile's
+own constraints at every corner, keeps its clock insertion, outline and pins, and is timed from constraints without
+port drivers, meets setup at the top on every path across the tile's boundary without a new top layout. Release 1.3
+did not give this: there the top spent up to 797.1 ps of such paths and passed only because the tile used about half
+its budget. The guarantee covers setup at SS in func mode, the mode that sets the budgets. Hold at the boundary is
+not budgeted; it is met by the top's own hold repair against the tile's FF view, so a changed tile needs the top
+timed again at FF (``signoff run --only slack`` on the top with the new views). A tile whose mean insertion moves
+changes the shares of its inputs and of its outputs by that amount in opposite directions, so make check-budgets
+must then run again with the new tile.
+
+The tile's timing views are written one corner in a session (flow/ufd_tile/abstract.tcl), so that the FF view
+carries the fast clock-to-output and the top's hold is judged against it.
+
 Supplies, bumps and IR drop
 ---------------------------
 

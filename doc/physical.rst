@@ -564,6 +564,20 @@ the cells left here.
      - 882 in 42 groups
      - 0
      - 882
+   * - 1.4
+     - ufd_tile
+     - 546 in 26 groups (release 1.3's layout)
+     - 0
+     - 546
+   * - 1.4
+     - ufd_top
+     - 966 in 46 groups
+     - 0
+     - 966
+
+Release 1.4 keeps the tile's layout of release 1.3 and lays the top out afresh, so the top's spares are new: 46
+groups, every control register within 20.1 um of a group of its clock (u_ingress/write_data[85] to spare_20), the
+widest group 3.7 um across. None is used at either level.
 
 Release 1.3 lays both levels out afresh, so its spares are new and none is used. Release 1.2.1's fix used 13 of
 release 1.2's 819 top spares (groups spare_02 and spare_09); its ledger and patch are in the records of commit

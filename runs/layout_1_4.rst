@@ -75,8 +75,20 @@ tile's constraints) or as from run c on (335.3 ps, without it); the classes that
    * - g
      - f, with chains traced through inverters
      - +28.3, +5.2 ps
-     - see the release run
+     - 12,812 (6,558, 4,130, 574, 1,550)
      - none, worst 523.3 ps
+     - 17.0 ps
+   * - h
+     - g, with stitching that keeps a shared tie (f4f00bb), from the floorplan
+     - +15.7, +10.1 ps
+     - 15,137 (6,379, 6,473, 538, 1,747)
+     - none, worst 544.1 ps
+     - 17.9 ps
+   * - i
+     - h, with hold on global routes repaired to misses alone (fedaf92), from the route stage
+     - +17.5, +10.2 ps
+     - 12,688 (6,379, 4,027, 535, 1,747)
+     - none, worst 552.0 ps
      - 17.0 ps
 
 **The router's crosstalk cures (x1, x2).** Release 1.3's route log reports ``Found 8662 net(s) into or over blocks
@@ -163,3 +175,66 @@ Holding every u_clamp instance with dont_touch at placement was tried and not ke
 ``[ERROR ODB-0370] Attempt to disconnect term Y of dont_touch instance u_clamp/g_tile\[0\].g_bit\[0\].u_iso.u_cell``,
 since the scan outputs' hold step reconnects the clamped scan outputs of the upper row, and repair must still buffer
 behind the clamps. The clamps' cells are to be held by their masters alone.
+
+**The clamps' cells (run h).** The three clamps that the routed repair resized are AND2 cells of the SLVT library,
+which the route stage opens to its last repair (flow/ufd_top/route.tcl). The power intent's comment already said that
+the router may resize a clamp or change its threshold voltage and that every AND2 it can use is listed; the list
+lacked the SLVT cells. The four strategies now list AND2x2, x4 and x6 in RVT, LVT and SLVT (upf/ufd_top.upf, bdcff0d).
+make check-upf then passed on run h's synthesized and final netlists (1,400 clamps, each enable from
+u_power/clamp_enable) and check-upf-fails still refused both damaged copies. On the same layout ``signoff run
+signoff/ufd_top.toml --only structure,constrained,equiv,rtl,gatesim`` passed all five groups that the release run of
+022aec5 had failed, and make checks passed except check-ir-split, which reads a whole sign-off's report.
+
+**Area of run h.** ``--only`` of the layout groups on run h passed everything but the new goal: cell area 6,824.3 um2
+against at most 6,704 (the working layout f's 6,636.7 um2 and 1%). Against run g, the release run's layout of 022aec5
+(6,653.8 um2), the clock tree had 1,699 buffers on clk instead of 1,502 and 17 levels instead of 15, from a placement
+that differs only by the ties that stitching now keeps, and the hold buffers were 6,473 against 4,130: 1,464 at the
+clock stage (1,108), 4,455 at the repair on global routes (3,046) and the rest after detailed routing. The route log
+showed where they came from. The repair on global routes started from a worst hold slack of +0.2 ps, so no endpoint
+missed hold, yet it inserted 4,455 buffers; with a margin of 0 instead of 5 ps the router reported that it pads the
+endpoints that meet hold narrowly (1,682 of them) unless the margin is just under zero, and inserted 3,226 buffers
+(tools/log_excerpts.rst). Those paddings were made on estimated wires, before the repair on extracted wires that
+follows detailed routing, which pads again with its own 5 ps margin.
+
+Three trials from run h's databases, judged at the end of the route stage (area from the route stage's report, less
+the macros):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - hold margin at the clock stage, on global routes
+     - route setup, hold
+     - top's own cell area
+   * - run h
+     - 5, 5 ps
+     - +15.7, +10.1 ps
+     - 6,824 um2
+   * - h0
+     - 5, 0 ps
+     - +15.5, +12.7 ps
+     - 6,736 um2
+   * - b
+     - 5, -0.1 ps
+     - +17.5, +10.2 ps
+     - 6,635 um2
+   * - c
+     - -0.1, -0.1 ps
+     - +15.8, +7.6 ps
+     - 6,655 um2
+
+Trial b was kept as run i (flow/ufd_top/route.tcl, fedaf92): on global routes the repair fixes misses alone, and the
+repair on extracted wires, with its 5 ps margin, started from five misses (worst -7.4 ps at u_clog/u_macro/wd_in[68],
+an SRAM input) and inserted 2,400 hold buffers, against 3,046 and then more in run g. Trial c, which also stops the
+padding at the clock stage, ended with less hold slack and more area than b; why was not analysed. Run i's route stage, run again at 12 threads through ``make final-top``, gave the
+same slacks and area as trial b at 6 threads.
+
+**Sign-off of run i's top**, ``signoff run signoff/ufd_top.toml --only size,goals,parasitics,slack,electrical,clocks,
+sdc,exceptions,power,ir,placement,routing,macros,grid,structure,equiv,constrained``: every group passed but goals,
+whose only miss was bench_round_cycles, which a run without the bench does not measure. Cell area 6,635.5 um2 (goal
+6,704), setup +27.6 ps and hold +10.2 ps over every mode and corner, power 27.24 mW. This run was started without its
+own --out and so wrote into, and first emptied, the working build's sign-off folder; that folder serves only the
+working checks, and the release run is made on a clean checkout. make checks and make check-spares passed on run i:
+check-budgets worst share 552.0 ps (u_tile_5/cor_valid to u_egress/beat_data[5][21]), the arbiter over 17.0 ps, 966
+spare cells in 46 groups with every control register within 20.1 um of a group, check-upf on both netlists, the scan
+chains with the row on and off, four-state d = 9, BIST through the TAP, gating and events.
