@@ -30,7 +30,12 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
        the top), under the specification's 32%
    * - check-clocks
      - the final database of each level, at SS and FF
-     - every register on a port path arrives within 5% of the period (at least 30 ps) of its clock's mean arrival
+     - every register on a port path arrives within 5% of the period (at least 30 ps) of its clock's mean arrival,
+       and the merge arbiter's registers at the top span 25 ps or less
+   * - check-budgets
+     - the top's final database with each tile by its SS view, and the tile's final database, at SS in func mode
+     - the top's share of every path between a tile pin and a top register is at most the 600 ps that the tile's
+       port budget leaves
    * - check-xprop
      - the RTL
      - no control output is unknown once its reset has acted
@@ -93,7 +98,8 @@ and VSS, the domain PD_AO (the top's scope, so its own logic, both SRAMs and u_t
 isolation strategies, iso_sw_4 to iso_sw_7. Strategy iso_sw_N applies with ``-elements`` to the outputs of u_tile_N
 alone and names ``u_power/clamp_enable[N-4]`` as its isolation signal, with clamp value 0, the enable low to isolate
 and the clamps in the parent domain. The interface cells of every strategy are AND2 cells of drive x2, x4 and x6 in
-the R and L threshold voltages, because the router resizes some clamps and changes the threshold voltage of others.
+the R, L and SL threshold voltages, because the router resizes some clamps and changes the threshold voltage of
+others, and its last repair after routing may use SLVT.
 The clamps already stand in the netlist as ufd_iso_and cells of u_clamp, so the strategies describe them and must not
 be implemented a second time. Both domains run at the same voltage and have no level shifter.
 
@@ -141,7 +147,20 @@ functional SDC, and reports for each clock the insertion delay at every register
 most) and the skew. At the top, a tile's clock pin counts with the tile's own mean insertion, taken from the tile's
 report of the same corner, so that the figures stand for the registers inside it. Registers that launch to an output
 or capture from an input must lie within 5% of the period, and at least 30 ps, of the mean. The window is the one that
-the sign-off applies to ASAP7 at a single level.
+the sign-off applies to ASAP7 at a single level. At the top it also lists the merge arbiter's registers by clock-gate
+depth and fails if all of them together span more than 25 ps at a corner.
+
+Tile port budgets
+-----------------
+
+``make check-budgets`` (scripts/check_budgets.tcl and scripts/check_budgets.py) times the final top at SS in func
+mode with each tile as a macro by its SS view and the top's wires extracted, and counts from each tile's clock pin
+plus the tile's own mean insertion at SS, measured on the tile's final database with constraints that leave out the
+port driver. For every data pin that the tile's constraints budget it takes the top's share of the path (for an input
+the latest arrival at the pin less that reference; for an output the period plus the reference, less the arrival at
+the pin and the worst slack through it) and fails if any share exceeds 600 ps. Pins held in func mode, tied, or read
+by neither side are listed with their reason, and a pin with no path that is not on that list fails. The method is
+in the plan, section Release 1.4.
 
 Flat timing
 -----------
@@ -248,6 +267,14 @@ Bad inputs
    * - check-clocks-fails
      - the placed tile, whose clock is one unbuffered net, with wires estimated from the placement
      - ``FAIL clk port registers 3222 worst_offset_ps -681.4``
+   * - check-arbiter-fails
+     - the top's final database with a bound of 1 ps, and with an arbiter instance that does not exist
+     - ``FAIL arbiter u_merge registers 4420 spread_ps ... bound_ps 1.0`` and ``no register clock pin found``
+   * - check-budgets-fails
+     - release 1.3's table of shares (tests/cases/budgets/release_1_3.tsv), and a copy with every share over the
+       budget set 1 ps under it
+     - the first fails on u_tile_6/halo_w_o_data[7] at 797.1 ps (102 of 143 pins over); the copy passes; a copy
+       with a row cut short fails as unreadable
    * - flat-timing-fails
      - the tile's SPEF cut down to its first net
      - 242,136 loaded drivers without parasitics

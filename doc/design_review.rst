@@ -511,3 +511,16 @@ release (the README's table gives their figures).
        hold. Every clock cell of the top is RVT (the tree's buffers and the gates), so no threshold changes today.
        Routing only the leaf's output net is left for a later release.
      - make check-clocks on the final top; the sign-off's routing and drc checks
+
+On the release layout of 1.4 (commit 674d699, whose ``make signoff`` on a clean checkout passed at both levels), the
+tests that SG-1 and SG-2 ask for were run, and both rows are closed:
+
+* SG-1: every halo link's register stage stands at 0.49 to 0.50 of the way between its two pin groups (make
+  check-budgets' table of links), within the 10% asked for. make check-budgets read every path between a tile pin and
+  a top register at SS in func mode and found none of the 3,352 budgeted pins over the 600 ps that the tile's budget
+  leaves (worst 552.0 ps, u_tile_5/cor_valid to u_egress/beat_data[5][21]; the halo links' worst 486.4 ps, against
+  797.1 ps in release 1.3). Flat timing met every mode at SS and FF (+4.5 ps setup, +10.2 ps hold).
+* SG-2: the arbiter's 4,420 clock pins span 17.0 ps at SS on the final top and 11.7 ps at FF (make check-clocks,
+  bound 25 ps), against 29.8 ps in release 1.3; the three gate depths' means lie within 1.3 ps at SS. At the top's
+  sign-off the arbiter holds the top's worst setup in func at SS, +27.6 ps at u_merge/clockgate$_503/ENA, and its
+  worst hold at FF is +10.2 ps at u_merge/head_data[3][12]/SI. No useful skew is planned or kept.

@@ -9,7 +9,10 @@ clocks and constraints are described in `the integration notes <integration.rst>
 those of the README's table of targets and measured results. Release 1.3 is the 1.0 GHz speed grade: both levels'
 views are timed with the core clock at 1,000 ps (constraints/\*/func.sdc), hclk at 2,500 ps and tck at 10,000 ps, and
 both levels were laid out afresh from the RTL of release 1.2.1, whose register fields STATUS[16] and EVENTS are in the
-interface's register map. The tile keeps release 1.1's outline and pins, and the top its floorplan and bump map.
+interface's register map. The tile keeps release 1.1's outline and pins, and the top its floorplan and bump map. Release 1.4 keeps the RTL
+and the tile's layout of release 1.3 (its GDS is the same byte for byte) and lays the top out again, with each halo
+link's register stage placed at the midpoint of its two pin groups, so that the top keeps within the share of every
+path that the tile's budget leaves to it (section The tile's boundary).
 
 Views
 -----
@@ -142,7 +145,7 @@ the number of M9 feed points under its pad and the reach of its landing, which i
 strap of its net under its pad, and its landing must reach the strap 13.14 um from its centre.
 
 The drops below are static, at the dense workload's own power at 1.0 GHz, with each SRAM counted at 3 mW. They come
-from the release run of release 1.3 (runs tile-18 and top-18 and ``make check-ir-split`` there). The tile's VDD drop
+from the release run of release 1.4 (runs tile-19 and top-19 and ``make check-ir-split`` there). The tile's VDD drop
 adds to the top's VDD_AO and VDD_SW drops, and its VSS drop to the top's VSS drop.
 
 .. list-table::
@@ -156,7 +159,7 @@ adds to the top's VDD_AO and VDD_SW drops, and its VSS drop to the top's VSS dro
    * - VDD_AO
      - 13
      - 58
-     - 0.68%
+     - 0.67%
      - 0.15% (the tile's VDD, tiles 0 to 3)
    * - VDD_SW
      - 4
@@ -169,8 +172,8 @@ adds to the top's VDD_AO and VDD_SW drops, and its VSS drop to the top's VSS dro
      - 0.50%
      - 0.13%
 
-The largest sum is on VDD_AO, 0.82% at the workload's power and 1.03% at 1.25 times that power, against the
-specification's 3% (Project checks, Results). Release 1.2.1 at 0.9 GHz had 0.79% and 0.99%, and release 1.0, before
+The largest sum is on VDD_AO, 0.82% at the workload's power and 1.02% at 1.25 times that power, against the
+specification's 3% (Project checks, Results). Release 1.3 had 0.82% and 1.03%, release 1.2.1 at 0.9 GHz 0.79% and 0.99%, and release 1.0, before
 the clock gating, 2.07% on VDD_SW.
 
 Switching VDD_SW
@@ -326,8 +329,8 @@ transfer after it are specified in the sections that the table names, together w
 Sign-off
 --------
 
-The release's whole sign-off runs, in ``make signoff`` on the layouts of release 1.3 at 1,000 ps, give SIGNOFF PASS
-at both levels (Release runs, Release 1.3). The table lists what they and the project's checks covered and what they
+The release's whole sign-off runs, in ``make signoff`` on the layouts of release 1.4 at 1,000 ps, give SIGNOFF PASS
+at both levels (Release runs, Release 1.4). The table lists what they and the project's checks covered and what they
 left out.
 
 .. list-table::
@@ -349,9 +352,9 @@ left out.
        of the drop are estimates. No dynamic drop or electromigration is analysed.
    * - DRC
      - the GDS against the database, and the flow's deck on the windows that the command draws: 36 of the tile's 84
-       windows and 217 of the top's 1,083 in a whole run; for release 1.3, 21 draws of the tile (83 of its 84
-       windows) and the release run's own draw of the top (217 windows)
-     - The tile's window 10,6 and the top's other 866 windows were not checked (runs/drc.rst). Markers in the rules that stock ASAP7 blocks also break (12 rules at the tile, 16 at the top)
+       windows and 217 of the top's 1,083 in a whole run; for release 1.4, 31 draws of the tile's GDS (all 84 of
+       its windows) and 4 draws of the top (446 of its 1,083 windows)
+     - The top's other 637 windows were not checked (runs/drc.rst). Markers in the rules that stock ASAP7 blocks also break (12 rules at the tile, 16 at the top)
        are counted and not judged.
    * - LVS
      - the metal and vias of the GDS traced to every pin and port, with opens, shorts and well taps
@@ -365,10 +368,11 @@ left out.
      - The scan paths are covered by the scan shift simulation. The clock gates' effect at the ports is covered by the
        lockstep run against the ungated RTL (``make check-gating``), not by the equivalence proof.
    * - project checks
-     - power intent, SLVT share, clock windows, reset state, d = 9 with the row off, BIST, scan shift, register states,
-       flat timing and the IR split, all passing (Project checks, Results)
+     - power intent, SLVT share, clock windows and the arbiter's spread, reset state, d = 9 with the row off, BIST,
+       scan shift, register states, flat timing, the IR split and the top's share of each tile port path
+       (check-budgets), all passing (Project checks, Results)
      -
 
 signoff/pending holds no row of the command's items. It holds one row of the project's own, drc-draws-top, for the top's windows that no draw has checked yet, and
-``signoff run --release`` passes at both levels (Release runs, Release 1.3). The other open points and known limits,
+``signoff run --release`` passes at both levels (Release runs, Release 1.4). The other open points and known limits,
 among them the mutant survivors, are listed in the README.

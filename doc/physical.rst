@@ -787,8 +787,9 @@ The congestion lies between slots 2 and 3 of the spine, where the plan's count o
 .. figure:: figures/ufd_top_place.png
 
    Placed ufd_top, 562.0 x 183.9 um: the lower row at R0 and the upper row at MX facing the spine, u_rbuf in the west
-   end and u_clog in the east end, the merge arbiter's cells at the spine's centre, and the spare groups framed in red.
-   Placement of release 1.3's layout, run top-18, commit 745e770.
+   end and u_clog in the east end, the merge arbiter's cells at the spine's centre, the halo links' register stages in
+   their regions at the midpoints of their pin groups, and the spare groups framed in red. Placement of release 1.4's
+   layout, run top-19, commit 674d699.
 
 Results of the routed layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -808,8 +809,9 @@ Results of the routed layouts
 - One VDD_AO bump over the east end (B2_10) finds its strap 13.1 um from its centre, just past its pad.
 - The equivalence proof of the routed tile takes seconds; it needs the reset (rst_n).
 
-``make images`` draws the routed layouts below from each level's final DEF with KLayout (flow/picture.py). They were
-drawn in the release run of release 1.3 (runs/release.rst). Standard
+``make images`` draws the routed layouts below from each level's final DEF with KLayout (flow/picture.py). The tile's
+were drawn in the release run of release 1.3, whose tile layout release 1.4 keeps, and the top's from release 1.4's
+layout, on a working build whose final DEF equals the release run's byte for byte (runs/release.rst). Standard
 cells are filled in the colour of their unit, found by instance name, and the tiles and SRAMs are drawn as outlines
 with their signal pins. The whole-level pictures draw the signal wires under the cells, and the close views draw each
 routing layer in its own colour over the dimmed cells. Filler, decap and tap cells are left out, and each legend names
@@ -828,10 +830,10 @@ the colours.
 .. figure:: figures/ufd_top_final.png
 
    Routed ufd_top, 562.0 x 183.9 um: the tiles and SRAMs with their signal pins facing the spine, the channels
-   between the tiles (hatched), the top's cells by unit, with the merge arbiter at the spine's centre, and the 42
-   spare groups framed in red. Run top-18, commit 745e770.
+   between the tiles (hatched), the top's cells by unit, with the merge arbiter at the spine's centre, and the 46
+   spare groups framed in red. Run top-19, commit 674d699.
 
 .. figure:: figures/ufd_top_spine.png
 
    The spine under the channel between u_tile_6 and u_tile_7 (x 149 to 165 um, y 113.5 to 123 um): the upper row's
-   signal pins on M5, and the spine's wires on M2 to M7 over its cells. Run top-18, commit 745e770.
+   signal pins on M5, and the spine's wires on M2 to M7 over its cells. Run top-19, commit 674d699.

@@ -315,6 +315,24 @@ named, with the sign-off's own extraction. Setup is the worst over the modes at 
      - 0
      - tile 31,604 placed (546 spares), 28,561 synthesized; top 61,496 placed (882 spares), 32,207 synthesized
      - 7,338 die; 103,341 die
+   * - top-a to top-i, between f5c1ba6 and fedaf92, release 1.4's top (runs/layout_1_4.rst)
+     - route and --only groups; top-h FAIL (goals: cell area 6,824.3 um2)
+     - +15.7 to +34.6 (flow's route stage)
+     - 0
+     - +5.1 to +12.7
+     - 0
+     - 0
+     - see runs/layout_1_4.rst
+     - 103,341 die
+   * - tile-19, top-19, 674d699, release run of 1.4 (the tile is release 1.3's layout)
+     - sign-off, PASS at both levels; --release PASS at both levels
+     - +9.6, +27.6
+     - 0
+     - +12.6, +10.2
+     - 0
+     - 0
+     - tile 31,604 placed (546 spares), 28,561 synthesized; top 45,255 placed (966 spares), 32,207 synthesized
+     - 7,338 die, 3,842 cells; 103,341 die, 6,635 cells
 
 Records of the runs that decided something: `the window depth <window.rst>`_, `the spine height <spine.rst>`_, `the
 mutant draws <mutants.rst>`_, `the whole sign-off of ufd_tile <signoff_tile.rst>`_, `the whole sign-off of ufd_top

@@ -19,7 +19,18 @@ rules that stock blocks break, and draw 31 took window 10,6, the last one unchec
    draw 31 (build/drc/ufd_tile-31): drc pass, drc_violations 0, drc_stock_markers 19822, 36 windows in 415.9 s
    coverage: 84 of 84 windows (100.0%) in 31 draws
 
-The top of release 1.4 was not drawn beyond the sign-off's own draw, since that release run failed on other checks.
+The top of release 1.4 (commit 674d699, final.gds 4fdb404ff1bc05f5, the same in the release run and the working
+build): the release run's own draw (seed 0, within ``make signoff``) passed, and ``make drc-draws-top`` ran seeds 1 to
+3 on the working build after the release runs, three at a time on four cores each (about 50 minutes a draw). Every draw
+passed with no marker outside the 16 rules that stock blocks break. scripts/drc_windows.py over the four::
+
+   draw 0 (release run): drc pass, drc_violations 0, drc_stock_markers 169093, 217 windows in 1622.7 s
+   draw 1 (build/drc/ufd_top-1): drc pass, drc_violations 0, drc_stock_markers 170828, 217 windows in 2994.0 s
+   draw 2 (build/drc/ufd_top-2): drc pass, drc_violations 0, drc_stock_markers 170581, 217 windows in 2942.7 s
+   draw 3 (build/drc/ufd_top-3): drc pass, drc_violations 0, drc_stock_markers 166732, 217 windows in 2961.2 s
+   coverage: 446 of 1083 windows (41.2%) in 4 draws
+
+The top's coverage of 1.4's GDS is 41.2%, against 90%, and drc-draws-top stays listed in signoff/pending.
 
 Release 1.3
 -----------

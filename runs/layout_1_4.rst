@@ -238,3 +238,33 @@ working checks, and the release run is made on a clean checkout. make checks and
 check-budgets worst share 552.0 ps (u_tile_5/cor_valid to u_egress/beat_data[5][21]), the arbiter over 17.0 ps, 966
 spare cells in 46 groups with every control register within 20.1 um of a group, check-upf on both netlists, the scan
 chains with the row on and off, four-state d = 9, BIST through the TAP, gating and events.
+
+**Power of the top's own cells.** scripts/power_units.py (the first step of ``make power-analysis``) on the sign-off
+folders of the two release runs splits the dense workload's power at TT by unit. The top's own cells are the total
+less the eight tiles (8 x 1.8629 mW, the tile's own report) and the two SRAMs (3.1571 and 3.1415 mW, each with the
+3 mW that the locked limits add):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (745e770)
+     - release 1.4 (674d699)
+   * - whole top
+     - 26.873 mW
+     - 27.238 mW
+   * - top's own cells
+     - 5.672 mW
+     - 6.037 mW
+   * - of them the clock tree and glue buffers (unit "glue")
+     - 3.033 mW (18,881 cells)
+     - 3.441 mW (10,845 cells)
+   * - data logic, all units
+     - 0.312 mW
+     - 0.242 mW
+   * - u_spine, u_merge
+     - 1.071, 0.689 mW
+     - 1.060, 0.653 mW
+
+The repair buffers that 1.4 removed carried little of the power: the data logic fell by 0.07 mW. The clock tree's
+share rose by 0.43 mW (2.95 to 3.38 mW in the tree column), with 1,747 tree buffers against 1,486.

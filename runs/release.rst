@@ -1,6 +1,60 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+Release 1.4, the top laid out again at 1.0 GHz, is commit 674d699. A fresh clone of that commit, with an empty build
+folder, ran ``make signoff`` alone on 15 cores, then ``make handoff``. ``signoff run --release`` then ran at each level
+in the project's folder, one level at a time and alone, on the working build, whose layouts equal the clone's byte
+for byte (below), so that the lock is compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make signoff`` at 674d699: both levels from synthesis to GDS, the views, the whole sign-off of each level,
+       the project's checks
+     - 64 min 44 s
+     - exit 0; ufd_tile SIGNOFF PASS (26 passed), ufd_top SIGNOFF PASS (28 passed); every project check passed,
+       check-budgets and the arbiter's item of check-clocks among them, and every failing twin failed for its
+       expected reason
+   * - ``make handoff`` at 674d699
+     - under a minute
+     - 12 files in build/handoff/ufd_tile and 14 in build/handoff/ufd_top, commit 674d699
+   * - ``signoff run --release``, ufd_tile
+     - 8 min 48 s
+     - SIGNOFF PASS (28 passed), lock and record among them, nothing open
+   * - ``signoff run --release``, ufd_top
+     - 27 min 22 s
+     - SIGNOFF PASS (30 passed), lock, levels and record among them, nothing open
+
+The lock item is not applicable in the clone, which stands outside the project's folder. The release run's layouts
+(SHA-256, first 16 digits): the tile's final.gds c9591e03800e119e and final.odb 8e5bc1a1ed7f9613, release 1.3's; the
+top's final.gds 4fdb404ff1bc05f5, final.odb f750f3b60bcdde2f, final.def 5f84a2f6a1682caf and final.v
+2fcf389a5005a69c, equal to run i of runs/layout_1_4.rst. The three results that the specification asks for, on the
+final netlists of the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - figure
+   * - d = 9 with every switched-tile output unknown
+     - 16 records equal to the model and no unknown in the 21,453 always-on flip-flops; carried on to 40 records, no
+       unknown, every always-on flip-flop clocked after the resets but the 1,542 listed, none unlisted
+   * - static drop at 1.25 times the dense workload (``make check-ir-split``)
+     - VDD_AO 1.02%, VDD_SW 0.98%, VSS 0.79%, against 3% (top 0.673%, 0.640%, 0.503% and tile 0.145%, 0.145%,
+       0.129% at the workload's power)
+   * - BIST through the TAP on both SRAMs (``make check-bist``)
+     - rbuf and clog pass; with one stuck cell in u_rbuf's model, u_rbuf fails
+
+Flat timing of the whole chip (``make flat-timing``) met every mode at SS and FF, at +4.5 ps setup and +10.2 ps hold
+at worst. make check-budgets held every one of 3,352 tile pins within the 600 ps share (worst 552.0 ps), and the
+merge arbiter's registers spanned 17.0 ps at SS and 11.7 ps at FF. The dense workload's worst round took 508 cycles.
+
 Release 1.3
 -----------
 

@@ -1,37 +1,79 @@
 # longspur-ufd
 
+## Release 1.4
+
+Release 1.4 is commit 674d699: the top laid out again, at 1.0 GHz with every target of releases 1.0 to 1.3 kept, to
+close release 1.3's review findings SG-1 (spine legs over the share that the tile's budget leaves to the top) and SG-2
+(the merge arbiter's clock spread), and to recover the top's repair buffers at their causes (doc/plan.rst, Release
+1.4; runs/layout_1_4.rst). The RTL, the tile's layout, the die, rows, channels, tile places and pins are release
+1.3's; the tile's GDS is release 1.3's byte for byte. `make signoff` on a clean checkout of 674d699, run alone, exited
+0 after 64 min 44 s with SIGNOFF PASS at both levels (tile 26 checks, top 28) and every project check passing, its
+failing twins failing; `make handoff` and `signoff run --release` at both levels passed (runs/release.rst). What the
+integrator may now rely on at the tile's boundary is in doc/handoff.rst, The tile's boundary.
+
+What changed in the top's flow: a placement region for each halo link's register stage at the midpoint of its two
+pin groups (flow/ufd_top/floorplan.tcl); the tiles' port budgets given to the flow's repairs
+(flow/ufd_top/budgets.tcl); the scan outputs held by scan_en before global placement, so that the placer no longer
+buffers for a 1.7 ns miss that stitching removes; the router's crosstalk cure on nets into or over blocks, which no
+limit of the views asks for, left off; the arbiter's clock leaves sized towards its median after the tree and again
+on extracted wires (flow/ufd_top/arbiter_leaves.tcl); and hold on global routes repaired to misses alone, with the
+padding of narrow endpoints left to the repair on extracted wires (flow/ufd_top/route.tcl). New checks: `make
+check-budgets` (every path between a tile pin and a top register at SS against the tile's 600 ps share) and the
+arbiter's spread in `make check-clocks` (25 ps), each with a twin that fails; the top's configuration holds the cell
+area with a goal of 6,704 um2.
+
+| figure | release 1.3 (745e770) | release 1.4 (674d699) |
+|---|---|---|
+| halo links' worst share of the top, side a and side b (budget 600 ps at SS) | east_west[0] 767.2, 477.7; [1] 401.7, 382.3; [2] 494.2, 500.4; [3] 463.6, 583.9; [4] 614.3, 797.1; [5] 442.5, 744.1; north_south[0] 439.3, 334.5; [1] 501.5, 480.4; [2] 514.6, 580.9; [3] 566.1, 680.2 ps | east_west[0] 409.0, 419.9; [1] 322.6, 410.6; [2] 415.9, 445.1; [3] 422.8, 418.2; [4] 440.4, 452.4; [5] 452.6, 462.4; north_south[0] 299.0, 342.5; [1] 418.6, 446.4; [2] 427.2, 432.3; [3] 404.5, 486.4 ps |
+| all tile port paths against the 600 ps share | 281 of 3,352 pins over, worst 797.1 ps | none over, worst 552.0 ps (u_tile_5/cor_valid to u_egress) |
+| link stages, place between their pin groups | beside one tile | fraction 0.49 to 0.50 of the way (10% allowed) |
+| merge arbiter's clock spread, 4,420 registers | 29.8 ps at SS | 17.0 ps at SS (bound 25 ps), 11.7 ps at FF |
+| setup, hold at the tile | +9.6 ps, +12.6 ps | +9.6 ps, +12.6 ps (same layout) |
+| setup, hold at the top | +20.7 ps, +4.6 ps | +27.6 ps, +10.2 ps |
+| setup, hold flat across the hierarchy (make flat-timing) | +19.3 ps, +4.8 ps | +4.5 ps, +10.2 ps |
+| top's layout buffers: setup repair, hold, electrical repair, clock tree | 14,583, 4,135, 9,051, 1,486 (29,255) | 6,379, 4,027, 535, 1,747 (12,688) |
+| top's placed cells, cell area | 61,496, 8,102.8 um2 | 45,255, 6,635.5 um2 (goal at most 6,704) |
+| power at TT, dense workload: top's own cells, clock, whole top | 5.67 mW, 3.10 mW, 26.87 mW | 6.04 mW, 3.53 mW, 27.24 mW |
+| static IR at 1.25 times the power, tile and top added | VDD_AO 1.03%, VDD_SW 0.98%, VSS 0.79% | VDD_AO 1.02%, VDD_SW 0.98%, VSS 0.79% |
+| SLVT share, tile and top (ceilings 15% and 10%) | 0.28%, 0.25% | 0.28%, 0.12% |
+| spares | top 882 in 42 groups, farthest register 19.4 um; tile 546 in 26 | top 966 in 46 groups, farthest 20.1 um; tile 546 in 26, 11.6 um; none used |
+| worst dense round | 508 cycles | 508 cycles |
+| DRC windows | tile 83 of 84; top 217 of 1,083 (20.0%) | tile 84 of 84; top 446 of 1,083 windows (41.2%) in 4 passing draws of 1.4's GDS |
+| sign-off verdict | PASS at both levels, `--release` passes | PASS at both levels, `--release` passes at both levels |
+
+SG-1 and SG-2 are closed on the release layout (doc/design_review.rst). The buffer target of 19,500 is met with
+12,688, and the clock tree is the one class that grew. The top's own power rose by 0.37 mW, of it 0.43 mW in the
+clock: the tree has 261 more buffers than release 1.3's, with up to 17 levels on clk where 1.4's working layout g
+had 15 and 1,550 buffers. Run g's placement differs from the release's only by the ties that scan stitching now
+keeps, so the tree builder's clustering, not a changed setting, made the difference; no cause beyond that was found.
+On runs g and i the tree builder reported that the margin it keeps back for later additions takes up the whole skew
+limit of 30 ps, so it balances as tightly as it can. A wider limit was not tried, since the port windows (50 ps) and
+the arbiter's bound (25 ps) need the balance. Flat setup at SS fell from +19.3 to +4.5 ps and passes. Its worst
+path, u_merge/u_forest.phase[1] to u_merge/u_table.update_root_a[3], lies inside the top, and the top's own sign-off
+times it at +51.0 ps; the 46 ps between the two readings were not analysed and are listed under Open points. The
+crosstalk that the router's cure guarded against is not measured by the sign-off (doc/design_review.rst, R14-1), and
+stays open.
+
+Release 1.3 stays buildable from commit 745e770, and releases 1.0 to 1.2.1 from their commits as the Release 1.3
+section says: `git clone` the repository, `git checkout` the commit, then `make signoff` and `make handoff` in that
+checkout (runs/release.rst).
+
+## The design
+
 longspur-ufd is a distributed union-find decoder for one stabilizer basis of a distance-15 surface-code patch,
-built for ASAP7 at 1.0 GHz (release 1.3; 0.9 GHz up to release 1.2.1). Eight hardened tiles, each holding a 4x4
+built for ASAP7 at 1.0 GHz (releases 1.3 and 1.4; 0.9 GHz up to release 1.2.1). Eight hardened tiles, each holding a 4x4
 stabilizer patch over a window of four rounds, sit in two rows around a spine with a merge arbiter, two 256x128 SRAMs
 (the round buffer and the correction log), a 32-bit AHB-Lite register port, and memory BIST behind a test access
 port. The four tiles of the upper row are
 on a switchable supply, VDD_SW, that the board turns off at distance 9 and below.
 
-![Routed ufd_top, release 1.3 layout](doc/figures/ufd_top_final.png)
+![Routed ufd_top, release 1.4 layout](doc/figures/ufd_top_final.png)
 
-*Routed ufd_top (562 x 184 um), layout of release 1.3 (commit 745e770, run top-18): the tiles and SRAMs as outlines with their
-signal pins facing the spine, the top's cells coloured by unit, the merge arbiter at the spine's centre, the channels
-between the tiles hatched and the 42 spare groups framed in red. `make images` draws it.*
-
-## Release 1.4, not yet signed off
-
-Release 1.4 lays out the top again to close release 1.3's review findings SG-1 and SG-2 and to recover its repair
-buffers (doc/plan.rst, Release 1.4). On the working layout of commit 022aec5 (runs/layout_1_4.rst, run g) every path
-between a tile pin and a top register met the tile's 600 ps share (make check-budgets, worst 523.3 ps, against 281
-pins over and 797.1 ps in release 1.3), the arbiter's 4,420 registers spanned 17.0 ps at SS (make check-clocks, bound
-25 ps, 29.8 ps in release 1.3), and the layout added 12,549 buffers against 29,255 (setup 6,402, hold 4,045,
-electrical 552, clock tree 1,550). The tile's layout and GDS are release 1.3's, and its window 10,6 was checked by the
-31st DRC draw, so all 84 windows of the tile's GDS are in passing draws.
-
-`make signoff` on a clean checkout of 022aec5 did not pass (exit 2 after 49 min). The tile signed off. The top failed
-gatesim, equiv, rtl, structure and constrained: holding the scan outputs before placement moved the RTL's shared
-constant-0 tie of the top's own scan outputs together with the tiles' tile_id pins that it also drove, and stitching
-then removed that tie, leaving 12 tile_id pins undriven or wrong, so the gate-level benches decoded with wrong tile
-indices. check-upf also refused the switched tiles' outputs and the clamp enables that repair had buffered with
-inverter pairs, which its trace did not pass. Both are fixed in commits after 022aec5 (stitching keeps a tie that other
-pins read; check-upf traces inverters as it traces buffers, with their count even), and neither fix has yet been through a whole sign-off. On the fixed flow's layout (runs/layout_1_4.rst, run h)
-check-budgets and check-clocks pass and every tile_id pin is tied, but check-upf fails on three clamps that the routed
-repair resized to SLVT cells the power intent does not list. Release 1.3 (745e770) stays the signed-off release.
+*Routed ufd_top (562 x 184 um), layout of release 1.4 (commit 674d699, run i of runs/layout_1_4.rst, the same layout as
+the release run's): the tiles and SRAMs as outlines with their signal pins facing the spine, the top's cells coloured
+by unit, the merge arbiter at the spine's centre, the halo links' register stages in their regions at the midpoints
+of their pin groups, the channels between the tiles hatched and the 46 spare groups framed in red. `make images`
+draws it.*
 
 ## Release 1.3
 
@@ -80,47 +122,59 @@ checkout` the commit, then `make signoff` and `make handoff` in that checkout, a
 
 ## Targets and measured results
 
-Figures of the release run (tile-18 and top-18, `make signoff` on a clean checkout of the release commit), unless the
+Figures of release 1.4's release run (tile-19 and top-19, `make signoff` on a clean checkout of 674d699), unless the
 row says otherwise. Setup is at SS, hold the worst of SS and FF, all at the 1,000 ps period.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels (tile 26 checks, top 28); `--release` passes at both levels (27 and 29 checks) | release run |
-| speed grade | clk at 1.0 ns at both levels, a goal of each configuration | period 1.0 ns at both levels, goals met | tile-18, top-18 |
-| core clock, tile | setup and hold met in func and scan_shift | setup +9.6 ps, hold +12.6 ps | tile-18 |
-| core clock, top | setup and hold met in all four modes | setup +20.7 ps, hold +4.6 ps | top-18 |
-| flat timing, all modes | met at SS and FF | setup +19.3 ps, hold +4.8 ps | make flat-timing |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels (tile 26 checks, top 28); `--release` passes at both levels (28 and 30 checks) | release run |
+| speed grade | clk at 1.0 ns at both levels, a goal of each configuration | period 1.0 ns at both levels, goals met | tile-19, top-19 |
+| core clock, tile | setup and hold met in func and scan_shift | setup +9.6 ps, hold +12.6 ps | tile-19 |
+| core clock, top | setup and hold met in all four modes | setup +27.6 ps, hold +10.2 ps | top-19 |
+| flat timing, all modes | met at SS and FF | setup +4.5 ps, hold +10.2 ps | make flat-timing |
 | worst dense round | at most 900 cycles | 508 cycles | bench |
-| power, dense workload at TT, at 1.0 GHz | tile at most 3.30 mW, top at most 45.0 mW (release 1.1's goals) | tile 1.86 mW, top 26.9 mW | tile-18, top-18 |
+| power, dense workload at TT, at 1.0 GHz | tile at most 3.30 mW, top at most 45.0 mW (release 1.1's goals) | tile 1.86 mW, top 27.2 mW | tile-19, top-19 |
+| top's share of each tile port path | within the 600 ps that the tile's port budget leaves, at SS | 3,352 pins, none over, worst 552.0 ps | make check-budgets |
+| top's layout buffers | 19,500 or fewer (a third below release 1.3's 29,255) | 12,688: setup repair 6,379, hold 4,027, electrical repair 535, clock tree 1,747 | make added-cells |
+| top's cell area | at most 6,704 um2 (goal of the top's configuration) | 6,635.5 um2 | top-19 |
 | STATUS.ROW_READY and EVENTS | as the Register map states, on RTL and netlists | tests/regs/ufd_events_tb.sv passes on the RTL, the synthesized and the final netlists, and fails on a register slave that reads them as release 1.2 did | make check-events |
 | ports unchanged by the clock gates | every output equal to the ungated RTL's, cycle for cycle | 13 of 13 testbench runs equal | make check-gating |
-| tile size | about 26,000 instances | 27,652 logic cells (28,561 synthesized, 31,604 placed, of them 546 spares) | tile-18 |
-| top's own logic | planned 32,000 (first estimate 16,000) | 31,265 logic cells (32,207 synthesized), 61,496 placed, of them 882 spares | top-18 |
-| whole design | about 224,000 instances | 252,481 logic cells at all levels | top-18 |
-| tile utilization, aspect | 52%, about 2:1 | 53.7% placed, 55.6% routed with the spares; 119.7 x 61.3 um | tile-18, make check-floorplan |
-| tile outline | at most 7,410 um2 (the specification's goal) | 7,337.5 um2, frozen since release 1.1 with its pins | tile-18 |
-| spare cells | about 2% of the logic cells, every control register within about 25 um of a group | tile 546 in 26 groups, farthest register 11.6 um; top 882 in 42 groups, farthest 19.4 um; none used | make check-spares |
+| tile size | about 26,000 instances | 27,652 logic cells (28,561 synthesized, 31,604 placed, of them 546 spares) | tile-19 |
+| top's own logic | planned 32,000 (first estimate 16,000) | 31,265 logic cells (32,207 synthesized), 45,255 placed, of them 966 spares | top-19 |
+| whole design | about 224,000 instances | 252,481 logic cells at all levels | top-19 |
+| tile utilization, aspect | 52%, about 2:1 | 53.7% placed, 55.6% routed with the spares; 119.7 x 61.3 um | tile-19, make check-floorplan |
+| tile outline | at most 7,410 um2 (the specification's goal) | 7,337.5 um2, frozen since release 1.1 with its pins | tile-19 |
+| spare cells | about 2% of the logic cells, every control register within about 25 um of a group | tile 546 in 26 groups, farthest register 11.6 um; top 966 in 46 groups, farthest 20.1 um; none used | make check-spares |
 | channels | at most 12 um | 4.32 um | make check-floorplan |
-| SLVT share | at most 32% per level; the plan's ceilings 15% (tile) and 10% (top) | tile 0.28%, top 0.25% | make check-slvt |
-| clock skew at port registers | ASAP7: 5% of the period (50 ps), or 30 ps | tile +21.7 ps, top -21.2 ps from the mean at worst, within the 50 ps window | make check-clocks |
-| static IR drop | 3% per rail at 1.25 times the power | VDD_AO 1.03%, VDD_SW 0.98%, VSS 0.79% (top and tile drops added, times 1.25) | make check-ir-split |
-| d = 9 with the switched row unknown | decodes, no unknown in an always-on flip-flop | 16 records equal, 21,445 flip-flops clean | make check-swoff |
+| SLVT share | at most 32% per level; the plan's ceilings 15% (tile) and 10% (top) | tile 0.28%, top 0.12% | make check-slvt |
+| clock skew at port registers | ASAP7: 5% of the period (50 ps), or 30 ps | tile +21.7 ps, top -29.5 ps from the mean at worst, within the 50 ps window; the merge arbiter's 4,420 registers over 17.0 ps at SS, against the project's 25 ps | make check-clocks |
+| static IR drop | 3% per rail at 1.25 times the power | VDD_AO 1.02%, VDD_SW 0.98%, VSS 0.79% (top and tile drops added, times 1.25) | make check-ir-split |
+| d = 9 with the switched row unknown | decodes, no unknown in an always-on flip-flop | 16 records equal, 21,453 flip-flops clean | make check-swoff |
 | the same, every always-on flip-flop clocked | every one clocked after the resets, or listed with its reason | 40 records equal, no unknown; 1,542 listed (slots and responders of tiles 4 to 7, tile 0's second merge entry), none unlisted | make check-swoff-clocked |
 | BIST on both SRAMs, final netlists | passes; fails on a stuck cell | passes; fails on u_rbuf with one stuck cell | make check-bist |
 | scan shift, every chain | flushes with VDD_SW on and off | 20 chains on, 12 on and 8 clamped off | make check-scan |
 | power intent | each clamp under the strategy of its tile | 4 strategies, 1,400 clamps, synthesized and final netlists | make check-upf |
 | full queue while decoding | syn_ready low for 20 rounds, every record correct | 18,436 cycles low, 400 of 400 records, at 0.9 GHz | make bench-stall, 069cc26 (same RTL) |
-| mutants | 26 of 30, 14 of 20 in control | top 29 and 17, tile 27 and 16 | tile-18, top-18 |
-| coverage | 90% of lines and branches | top 98.6% and 95.9%, tile 98.9% and 97.9% | tile-18, top-18 |
-| DRC on every window | every tile window, 90% of the top's | tile: 83 of 84 windows in 21 passing draws of the release GDS, window 10,6 listed; top: 217 of 1,083 (20.0%), the release run's own draw of 1.3's GDS, which passed | make drc-draws-tile, drc-draws-top |
+| mutants | 26 of 30, 14 of 20 in control | top 29 and 17, tile 27 and 16 | tile-19, top-19 |
+| coverage | 90% of lines and branches | top 98.6% and 95.9%, tile 98.9% and 97.9% | tile-19, top-19 |
+| DRC on every window | every tile window, 90% of the top's | tile: 84 of 84 windows in 31 passing draws of the tile's GDS (release 1.3's, unchanged); top: 446 of 1,083 windows (41.2%) in 4 passing draws of 1.4's GDS | make drc-draws-tile, drc-draws-top |
 
 ## Open points and known limits
 
-- DRC on every window: the tile's 21 passing draws of release 1.3's GDS checked 83 of its 84 windows; window 10,6,
-  under the pin edge, was taken by none of them and is listed unchecked (runs/drc.rst). The top's coverage of 1.3's
-  GDS is the release run's own draw, 217 of 1,083 windows (20.0%), against 90%; two further draws were stopped
-  unfinished when the release's time ran out. Both stand in signoff/pending (drc-draws-tile, drc-draws-top), and
-  every draw passed with no marker outside the rules that stock blocks break.
+- DRC on every window: all 84 of the tile's windows are in passing draws of its GDS, which release 1.4 keeps byte for
+  byte from release 1.3 (runs/drc.rst). The top's GDS of release 1.4: 4 draws, the release run's own and seeds 1 to 3 of make drc-draws-top,
+  checked 446 of its 1,083 windows (41.2%), against 90%; the draws were stopped there for the release's time. It stands in signoff/pending
+  (drc-draws-top), and every draw passed with no marker outside the rules that stock blocks break.
+- Crosstalk is not measured by the sign-off, and release 1.4 turned off the router's default cure of nets into or
+  over the tiles and SRAMs, which no limit of the views or constraints asks for (doc/design_review.rst, R14-1). The
+  router's hold padding of narrow endpoints, a guard against coupling and variation, is kept on the extracted wires
+  after routing (runs/layout_1_4.rst, run i).
+- Flat timing reads the top's worst setup path, u_merge/u_forest.phase[1] to u_merge/u_table.update_root_a[3],
+  at +4.5 ps, where the top's own sign-off reads +51.0 ps on the same path. It passes; the cause of the 46 ps between
+  the two readings was not analysed.
+- The top's clock tree grew to 1,747 buffers (1,486 in release 1.3), and its clock power from 3.10 to 3.53 mW, on a
+  placement that differs from the working layout g (1,550 buffers) only by the ties that scan stitching now keeps;
+  no change of the tree's settings was tried (README, Release 1.4).
 - The top's spine link stages (about 2 mW), the arbiter's pass control and the ingress run on the free clock. Their
   inputs come from the tiles or the ports with no notice that a register of the top could see a cycle early, so a gate
   there would rest on the tiles keeping to their command sequence (doc/plan.rst, Top gates).
@@ -132,13 +186,6 @@ row says otherwise. Setup is at SS, hold the worst of SS and FF, all at the 1,00
   (1.08 mW of 25.3 mW in release 1.2). A spare 8 to 25 um from a control path adds wire that a path with less than
   about 40 ps of slack may not absorb, and at 1,000 ps the top's setup slack is smaller than at 0.9 GHz
   (doc/physical.rst, Spare cells, with the ledger of used spares).
-- The tile's port budget (60% of the period outside the tile) does not guarantee the spine's legs: the link stages
-  stand beside one of their tiles, and in a working layout the longest halo leg in the top took 611 ps at SS against
-  the top's 600 ps. It passes because the tile uses half of its share; the top's sign-off, which times each tile by
-  its Liberty view, and the flat timing hold the real paths (doc/plan.rst, Tile port budgets; doc/design_review.rst,
-  SG-1).
-- The merge arbiter's registers behind one clock-gate level are clocked about 75 ps before those behind two, and the
-  class closes by faster paths rather than by a balanced tree (doc/plan.rst, Speed grade of release 1.3; SG-2).
 - The flow's own extraction and timing read port paths into clock gates and some slews up to 10 ps and 0.3% kinder
   than the sign-off, so the top's routed repair aims 15 ps past zero and keeps 10% of the slew limits in hand
   (runs/speed_grade_1_3.rst).
@@ -151,9 +198,9 @@ row says otherwise. Setup is at SS, hold the worst of SS and FF, all at the 1,00
   power and IR figures hold about 0.3 mW more than the specification's count; SRAM timing and power rest on the
   typical-only view and are estimates.
 - Survivors of the mutant draws: four at the top and seven at the tile, each with its reason in runs/mutants.rst.
-- The top's layout adds about 33,300 cells to its 32,207 synthesized ones besides the 882 spares, most of them repair
-  buffers on the spine's long nets and at the tiles' pin edges (runs/top_cells.rst for release 1.1's count, `make
-  added-cells` for this one's).
+- The top's layout adds 12,688 repair and tree buffers to its 32,207 synthesized cells (29,255 in release 1.3),
+  besides 338 port buffers, the taps and the 966 spares (`make added-cells` on the release layout; runs/top_cells.rst
+  for release 1.1's count). Of the buffers, 4,005 lie on nets into the tiles or SRAMs and 1,526 on ports.
 - A core reset must hold rst_n low for at least three clk cycles, so that every gated register takes it
   (doc/interface.rst, Resets). A shorter pulse is outside the specification and is not tested.
 
