@@ -353,8 +353,8 @@ left out.
    * - DRC
      - the GDS against the database, and the flow's deck on the windows that the command draws: 36 of the tile's 84
        windows and 217 of the top's 1,083 in a whole run; for release 1.4, 31 draws of the tile's GDS (all 84 of
-       its windows) and 4 draws of the top (446 of its 1,083 windows)
-     - The top's other 637 windows were not checked (runs/drc.rst). Markers in the rules that stock ASAP7 blocks also break (12 rules at the tile, 16 at the top)
+       its windows) and 7 draws of the top (570 of its 1,083 windows)
+     - The top's other 513 windows were not checked (runs/drc.rst). Markers in the rules that stock ASAP7 blocks also break (12 rules at the tile, 16 at the top)
        are counted and not judged.
    * - LVS
      - the metal and vias of the GDS traced to every pin and port, with opens, shorts and well taps

@@ -38,7 +38,7 @@ area with a goal of 6,704 um2.
 | SLVT share, tile and top (ceilings 15% and 10%) | 0.28%, 0.25% | 0.28%, 0.12% |
 | spares | top 882 in 42 groups, farthest register 19.4 um; tile 546 in 26 | top 966 in 46 groups, farthest 20.1 um; tile 546 in 26, 11.6 um; none used |
 | worst dense round | 508 cycles | 508 cycles |
-| DRC windows | tile 83 of 84; top 217 of 1,083 (20.0%) | tile 84 of 84; top 446 of 1,083 windows (41.2%) in 4 passing draws of 1.4's GDS |
+| DRC windows | tile 83 of 84; top 217 of 1,083 (20.0%) | tile 84 of 84; top 570 of 1,083 windows (52.6%) in 7 passing draws of 1.4's GDS |
 | sign-off verdict | PASS at both levels, `--release` passes | PASS at both levels, `--release` passes at both levels |
 
 SG-1 and SG-2 are closed on the release layout (doc/design_review.rst). The buffer target of 19,500 is met with
@@ -157,13 +157,14 @@ row says otherwise. Setup is at SS, hold the worst of SS and FF, all at the 1,00
 | full queue while decoding | syn_ready low for 20 rounds, every record correct | 18,436 cycles low, 400 of 400 records, at 0.9 GHz | make bench-stall, 069cc26 (same RTL) |
 | mutants | 26 of 30, 14 of 20 in control | top 29 and 17, tile 27 and 16 | tile-19, top-19 |
 | coverage | 90% of lines and branches | top 98.6% and 95.9%, tile 98.9% and 97.9% | tile-19, top-19 |
-| DRC on every window | every tile window, 90% of the top's | tile: 84 of 84 windows in 31 passing draws of the tile's GDS (release 1.3's, unchanged); top: 446 of 1,083 windows (41.2%) in 4 passing draws of 1.4's GDS | make drc-draws-tile, drc-draws-top |
+| DRC on every window | every tile window, 90% of the top's | tile: 84 of 84 windows in 31 passing draws of the tile's GDS (release 1.3's, unchanged); top: 570 of 1,083 windows (52.6%) in 7 passing draws of 1.4's GDS | make drc-draws-tile, drc-draws-top |
 
 ## Open points and known limits
 
 - DRC on every window: all 84 of the tile's windows are in passing draws of its GDS, which release 1.4 keeps byte for
-  byte from release 1.3 (runs/drc.rst). The top's GDS of release 1.4: 4 draws, the release run's own and seeds 1 to 3 of make drc-draws-top,
-  checked 446 of its 1,083 windows (41.2%), against 90%; the draws were stopped there for the release's time. It stands in signoff/pending
+  byte from release 1.3 (runs/drc.rst). The top's GDS of release 1.4: 7 draws, the release run's own and seeds 1 to 6 of
+  make drc-draws-top, checked 570 of its 1,083 windows (52.6%), against 90%; the draws were stopped there for the
+  release's time. It stands in signoff/pending
   (drc-draws-top), and every draw passed with no marker outside the rules that stock blocks break.
 - Crosstalk is not measured by the sign-off, and release 1.4 turned off the router's default cure of nets into or
   over the tiles and SRAMs, which no limit of the views or constraints asks for (doc/design_review.rst, R14-1). The
@@ -217,9 +218,9 @@ the project's quick checks with their failing twins, among them the lockstep run
 ungated copy (`make check-gating`). The project needs the installed `signoff` command, the ASAP7 kit
 under `$FLOW_HOME`, Verilator, OpenROAD, tclsh, Python 3 (with the klayout module for `make images`) and the tools
 named in [tools/README.rst](tools/README.rst).
-`make model` runs the Murphi models (Debian package rumur) outside CI. CI took 19.3 minutes on a clean checkout of
-commit 74ff312 with an empty HOME, on 15 cores shared with the release run of 1.2.1 and two DRC draws (10.4 minutes
-at 9e360c4 on an idle machine); the new register test now counts in its mutants and coverage.
+`make model` runs the Murphi models (Debian package rumur) outside CI. CI took 17.2 minutes on a clean checkout of
+commit 47b2e65 with an empty HOME, on 15 cores shared with three DRC draws of the top (about 12 minutes at ca6c506 on
+an idle machine).
 
 `make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of the tile and then of
 the top with their figures written to runs/signoff.csv, and the project's checks on the final netlists
