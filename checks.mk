@@ -34,10 +34,10 @@ CHECK_SWOFF_BENCH = $(CHECK_BENCH_PARTS) $(CHECK_CASE_PARTS) tests/xprop/ufd_swi
 .PHONY: check-bist-fails check-scan check-scan-fails check-clocks check-clocks-fails check-arbiter-fails
 
 checks: check-upf check-slvt check-clocks check-xprop check-swoff check-swoff-clocked check-bist check-scan check-ir-split \
-	check-register-states check-gating check-events check-events-synth check-events-final check-budgets
+	check-register-states check-gating check-events check-events-synth check-events-final check-budgets check-views
 checks-fail: check-upf-fails check-slvt-fails check-clocks-fails check-arbiter-fails check-xprop-fails check-swoff-fails check-swoff-clocked-fails \
 	check-bist-fails check-scan-fails check-ir-split-fails check-register-states-fails check-gating-fails \
-	check-events-fails check-budgets-fails
+	check-events-fails check-budgets-fails check-views-fails
 
 # Power intent, on the synthesized top and then on its final netlist. The
 # final netlist is flat, so its run finds each isolation signal through the
@@ -94,6 +94,23 @@ check-slvt-fails:
 	! python3 scripts/slvt_share.py tests/cases/checks/slvt_fifth.v --limit $(SLVT_TOP_CEILING)
 	! python3 scripts/slvt_share.py tests/cases/checks/slvt_truncated.v
 	! python3 scripts/slvt_share.py $(CHECK_BUILD)/missing.def
+
+# every limit of the tile's timing views within the tables that time it
+.PHONY: check-views check-views-fails
+CHECK_TILE_VIEWS = $(foreach corner,ss tt ff,build/ufd_tile/views/ufd_tile_$(corner).lib)
+check-views:
+	python3 scripts/check_views.py $(CHECK_TILE_VIEWS)
+
+# a copy of the SS view whose ctl_valid allows 330 ps over tables that end at
+# its old limit
+VIEWS_FAILS = $(CHECK_BUILD)/views
+check-views-fails:
+	@mkdir -p $(VIEWS_FAILS)
+	awk '/pin\("ctl_valid"\)/ { found = 1 } found && /max_transition/ { sub(/: [0-9.]+;/, ": 330.0;"); found = 0 } { print }' \
+		build/ufd_tile/views/ufd_tile_ss.lib > $(VIEWS_FAILS)/ufd_tile_ss.lib
+	! python3 scripts/check_views.py $(VIEWS_FAILS)/ufd_tile_ss.lib > $(VIEWS_FAILS)/run.log 2>&1
+	grep 'ctl_valid: max_transition 330.000 ps over its tables' $(VIEWS_FAILS)/run.log
+	! python3 scripts/check_views.py $(VIEWS_FAILS)/missing.lib
 
 # static drop of both levels added up
 check-ir-split:
