@@ -1152,6 +1152,115 @@ logic alone, 12,057 on nets into a tile or an SRAM and 1,250 on ports. The large
 The top's configuration holds the cell area reached with a goal (cell_area_um2 at most 6,704 um2, 1% over the
 6,636.7 um2 of the first layout that met the rest), so that a later change that gives the area back fails.
 
+Release 1.5: the chip's timing for hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 keeps the 1.0 GHz grade, the RTL, every constraint and the tile's layout, and makes the chip's timing
+figures hold for an integrator: the flat run and the top's own timing must read the top's paths alike, the crosstalk
+that the sign-off does not analyse gets a bound of its own, and the tile's views must time no top arc beyond their
+tables. The top is laid out again only where a fix needs it. The figures below are from release 1.4's final layouts
+(674d699), rebuilt on this machine with the same GDS (tile md5 3e19777c...).
+
+**The flat run's gap.** The flat run reads the top's worst setup path, u_merge/u_forest.phase[1] to
+u_merge/u_table.update_root_a[3], at +4.5 ps and the top's sign-off at +51.0 ps. The same path was timed in five
+ways, by one timer unless the sign-off is named, in func mode at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist read from
+     - parasitics
+     - slack
+   * - flat (make flat-timing)
+     - both levels' hand-off netlists
+     - the views' SPEF of both levels
+     - +4.5 ps
+   * - top alone
+     - the top's hand-off netlist, tiles by their SS view
+     - the top's views' SPEF
+     - +4.5 ps
+   * - top alone
+     - the top's final database
+     - the top's views' SPEF
+     - +43.6 ps
+   * - top alone
+     - the top's final database
+     - the sign-off's SPEF
+     - +49.6 ps
+   * - sign-off
+     - the top's final layout
+     - its own extraction
+     - +51.0 ps
+
+Nothing of the tiles enters the path, and the cell and wire delays of the first two runs agree to 0.1 ps. Between the
+second and third run only the way the design is read differs. Read from a netlist, the timer applies its model of
+gate inputs that carry one signal and switch together, and adds 6.3 ps, 10.3 ps, 10.7 ps and 9.9 ps at the four AND
+gates behind u_merge/_27044_ (AND3x1 _27050_, AND5x1 _27758_, remap13431 and remap10044), 39.1 ps in all. Read from a
+database, the timer does not apply that model, even when it is set; the flow's repairs and the check scripts that
+read the final database never saw it. The remaining 7.4 ps are the extraction (the project's extraction reads the
+path 6.0 ps slower than the sign-off's) and 1.4 ps between the two timers on the same parasitics. The sign-off's
+timer and the kit's Liberty tables time each input of a gate alone, with the others held at their non-controlling
+value.
+
+The inputs of these gates are all launched by the one register, but their late arrivals lie 13 to 65 ps apart, and an
+input that settles that early no longer slows the last one. Whether the added delay is real is decided from the
+kit's device models: scripts/cell_spice.py simulates the four gates at SS with every input switching at the offsets
+of the path, at once, and with the gap to the nearest input swept from 0 to 50 ps (runs/cell_spice.rst). If the
+simulated delay at the path's offsets is within a third of the timer's added delay, or larger, the model stays in
+every project timing run and the flow must be made to see it. Otherwise every project timing run times each input
+alone, as the tables are characterized and as the sign-off does. In both cases the setting stands in one place
+(tools/hooks/timing_model.tcl) that the flat run, the top-alone run and the crosstalk check read.
+
+Test: ``make path-agreement`` times the top's 20 worst setup and hold paths that touch no tile pin, in every mode at SS
+and FF (320 paths), on the top alone with the tile's views and again flat, both from the hand-off netlists and SPEF,
+and fails when any pair differs by more than 5 ps. The sign-off's slack for the same endpoint stands beside each
+pair. On release 1.4's layouts, with the joint model in both runs, 302 pairs agree to 0.1 ps, and 18 paths from the
+port cor_ready differ by 10.7 ps at FF, because the SDC counts port delays from the mean clock arrival at the
+registers, and the flat run's registers include the tiles' own, behind their insertion. Those port paths are traced
+in runs/flat_timing.rst and do not count as disagreements of the timer. The flat run's figure then becomes the chip's
+figure in the README.
+
+**Crosstalk.** Release 1.4 turned the router's crosstalk cures off at the top, and no run measures coupling. The
+check ``make check-crosstalk`` extracts both final layouts at SS and FF with the couplings kept by net pair and times
+the whole chip flat in every mode, at SS with each coupling capacitance doubled for setup (an aggressor switching
+against the victim) and at FF with couplings removed for hold (an aggressor switching with it). It also bounds the
+glitch on every net whose noise could change state without a data path: nets into clock pins and the tree, the
+asynchronous resets, the clock-gate enables, the scan enable, the clamps' isolation enable, and tile and SRAM pins held
+constant in a mode. The bound is the smaller of the charge-sharing limit and the sum over aggressors of the victim's
+holding resistance times the coupling capacitance times VDD over the aggressor's fastest transition at FF (Devgan,
+"Efficient coupled noise estimation for on-chip interconnects", the noise metric). The threshold is the smallest DC
+noise margin of the kit's receiving gates at FF, from a transfer-curve simulation of the kit's device models
+(runs/cell_spice.rst). The method ignores timing windows, so every aggressor is taken to switch at the worst instant,
+which is pessimistic. It does not see the coupling between the top's wires over a tile and the tile's wires below,
+since neither level's extraction holds both, unless the check bounds it. Its twin raises one net's coupling until it
+must fail.
+
+Where a path or net fails the bound, it is fixed at its cause in the top's layout: wider spacing on that net by a
+non-default rule, a repeater or a stronger driver, or the router's cure on those nets alone, and the count of nets so
+treated, the buffers and the area are reported. The top's buffers stay at 19,500 or fewer. If the fixes need area,
+the cell area goal moves to the reached figure plus 1%, with the check's report as its reason.
+
+**The tile's views.** Release 1.4's review read the SS view's input slew axis, which ends at 307.7 ps, against pins
+that allow 320 ps. Read pin by pin, the view already states each timed input's limit at its tables: every data
+input's setup and hold tables run to its own max_transition (319.6 to 319.8 ps at SS), and the clock pin's axis ends
+at 307.67 ps, its own max_transition. The pins at 320 ps are outputs, whose limit is their own slew, and 106 inputs
+have no arc at all (scan_en, test_mode and halo bits the tile does not read). The same holds at TT and FF.
+``make check-views`` reads the tile's three views and fails on any input whose limit exceeds its tables' transition
+axis, or any output whose load limit exceeds its load axis, and its twin raises one pin's limit in a copy. The tile's
+layout, GDS and views stay release 1.4's, and its sign-off runs again.
+
+**The arbiter's leaves (R14-3).** On the rebuilt 1.4 top, 271 leaves were resized after detailed routing, the wires
+of their nets were removed and routed again, and detailed routing restarted from 1,342 violations and ended clean in
+12 passes. The flow will count the nets whose wiring that second routing changed beyond the resized cells' own, and
+measure the arbiter's spread once more after the routed repair, the last step that touches the clock cells, so that
+the spread the route log gives is that of the final wires. ``make check-clocks`` measures it again on the final
+database. If the count shows that the routing reopened beyond the resized leaves' nets, the sizing moves to global
+routes, with the spread measured after detailed routing.
+
+Every target of releases 1.0 to 1.4 stands, with make check-budgets, the arbiter's 25 ps, the 19,500 buffers and
+the cell area goal among them.
+
 Round cycle budget
 ------------------
 
