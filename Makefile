@@ -64,6 +64,6 @@ signoff:
 	signoff run signoff/ufd_tile.toml --record || status=1; \
 	signoff run signoff/ufd_top.toml --record || status=1; \
 	$(MAKE) -k equiv-tile-final check-floorplan check-floorplan-fails check-spares check-spares-fails checks checks-fail \
-		flat-timing flat-timing-fails \
+		flat-timing flat-timing-fails path-agreement path-agreement-fails \
 		|| status=1; \
 	exit $$status

@@ -70,6 +70,13 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
    * - flat-timing (flow/views.mk)
      - the final netlists and SPEF of both levels, every mode at SS and FF
      - no setup or hold path fails, every loaded net is annotated and every SDC name matches
+   * - path-agreement (flow/paths.mk)
+     - the hand-off netlists and SPEF of both levels, every top mode at SS and FF
+     - the top's 20 worst setup and hold paths that touch no tile pin read within 5 ps on the top alone and flat
+   * - check-views
+     - the tile's timing views at SS, TT and FF
+     - every timed input's max_transition and every timed output's max_capacitance lie within the axes of the
+       tables that time the pin
    * - check-register-states
      - the RTL loader and the tile's final netlist
      - the loader's east_boundary takes the RTL's next state in every start state of the registers that feed it
@@ -170,6 +177,33 @@ under each of the eight instance paths, and times one mode at one corner a sessi
 worst and total slack and the failing endpoints for setup and hold, the loaded drivers left without parasitics and the
 SDC names that match nothing, and fails on any of them. runs/flat_timing.rst compares it with the sign-off's timing,
 which reads the tile's Liberty views.
+
+Path agreement
+--------------
+
+scripts/path_agreement.tcl times the top in two ways, one mode and corner a session: alone from its final database
+with each tile as its Liberty view, and flat from the hand-off netlists with the tiles as modules under their paths,
+both on the views' SPEF. Each lists its own 20 worst setup paths and 20 worst hold paths, one an endpoint, that touch
+no tile pin, and the other times each of them again from its startpoint to its endpoint. scripts/path_agreement.py
+pairs the slacks and fails when any pair differs by more than 5 ps. A port's delay counts from its clock's mean
+arrival at the registers, which flat includes the tiles' own, so each session writes its means and the difference
+is taken off a port path's flat slack before the comparison (9.0 ps for clk at FF on release 1.4's layout). The
+sign-off's worst slack of the same endpoint stands beside each pair when the top's sign-off run is there
+(build/signoff/ufd_top), with its startpoint where that differs. Both sessions set the timer's model of gate inputs
+that switch together from one hook, off, as the tables are characterized (runs/flat_timing.rst, Release 1.5). The
+twin runs the flat session of func at SS with that model on, which charges arcs that the database's session does
+not, and must fail.
+
+Timing views
+------------
+
+scripts/check_views.py reads each of the tile's three timing views. For every input that an arc uses, the last
+value of every transition axis that looks the pin up (its own transition in setup and hold tables, the related
+pin's in clock-to-output arcs, the clock pin's own insertion) must be at least the pin's max_transition, so that
+no arc at the top is timed beyond its table while the top's nets keep the view's limit. For every output with arcs,
+the last load value must be at least its max_capacitance. Inputs with no arc (scan_en, test_mode and halo bits that
+the tile does not read) are counted and not judged. The SRAM's view is the kit's and is not read. The twin gives
+ctl_valid a limit of 330 ps in a copy of the SS view, over tables that end at 319.8 ps, and must fail on that pin.
 
 Reset state
 -----------

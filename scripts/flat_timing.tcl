@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../flow/lib/kit.tcl
+source [file dirname [info script]]/../flow/lib/stage.tcl
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -12,6 +13,7 @@ read_kit $corner
 read_verilog $tile_views/ufd_tile.v
 read_verilog $views_dir/ufd_top.v
 link_design -hier ufd_top
+if {![flow_hook timing_model]} { error "no hooks folder, so the timing model is not set" }
 
 # parasitics of the top, then of each tile under its own path
 read_spef $views_dir/ufd_top_$corner.spef

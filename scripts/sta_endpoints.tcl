@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../flow/lib/kit.tcl
+source [file dirname [info script]]/../flow/lib/stage.tcl
 
 set level $::env(ENDPOINTS_LEVEL)
 set mode $::env(ENDPOINTS_MODE)
@@ -15,6 +16,7 @@ if {$level eq "flat"} {
     read_verilog $tile_views/ufd_tile.v
     read_verilog $top_views/ufd_top.v
     link_design -hier ufd_top
+    if {![flow_hook timing_model]} { error "no hooks folder, so the timing model is not set" }
 
     read_spef $top_views/ufd_top_$corner.spef
     set tiles [get_cells -filter "is_hierarchical == 1" *]
