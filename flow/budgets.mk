@@ -23,7 +23,7 @@ budgets_tile_clock = FLOW_BUILD=$(BUDGETS_OUT) FLOW_THREADS=$(FLOW_THREADS) CLOC
 	CLOCK_REPORT=$(BUDGETS_OUT)/ufd_tile_ss.rpt $(LAYOUT) -exit scripts/clock_tree.tcl > $(BUDGETS_OUT)/ufd_tile_ss.log 2>&1
 
 # the top at ss in func mode, each tile by its abstract
-budgets_top = FLOW_BUILD=$(BUDGETS_OUT) FLOW_THREADS=$(FLOW_THREADS) BUDGETS_TOP_DB=$(BUDGETS_TOP)/final.odb \
+budgets_top = FLOW_BUILD=$(BUDGETS_OUT) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=tools/hooks BUDGETS_TOP_DB=$(BUDGETS_TOP)/final.odb \
 	BUDGETS_TILE=$(BUDGETS_TILE) BUDGETS_TILE_CLOCK=$(BUDGETS_OUT)/ufd_tile_ss.rpt BUDGETS_SDC=constraints/ufd_top/func.sdc \
 	BUDGETS_SHARE=$(BUDGETS_SPINE_SHARE) $(LAYOUT) -exit scripts/check_budgets.tcl > $(BUDGETS_OUT)/ufd_top_ss.log 2>&1
 

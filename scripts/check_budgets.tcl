@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../flow/lib/kit.tcl
+source [file dirname [info script]]/../flow/lib/stage.tcl
 
 set out_dir $::env(FLOW_BUILD)
 set tile_dir $::env(BUDGETS_TILE)
@@ -8,6 +9,7 @@ set_thread_count $::env(FLOW_THREADS)
 # the top at the slow corner, each tile by its abstract
 read_kit ss [dict create $tile_dir/ufd_tile.lef [dict create ss $tile_dir/ufd_tile_ss.lib]]
 read_db $::env(BUDGETS_TOP_DB)
+if {![flow_hook timing_model]} { error "no hooks folder, so the timing model is not set" }
 extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
 write_spef $out_dir/ufd_top_ss.spef
 read_spef $out_dir/ufd_top_ss.spef

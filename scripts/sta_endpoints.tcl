@@ -16,7 +16,6 @@ if {$level eq "flat"} {
     read_verilog $tile_views/ufd_tile.v
     read_verilog $top_views/ufd_top.v
     link_design -hier ufd_top
-    if {![flow_hook timing_model]} { error "no hooks folder, so the timing model is not set" }
 
     read_spef $top_views/ufd_top_$corner.spef
     set tiles [get_cells -filter "is_hierarchical == 1" *]
@@ -43,6 +42,8 @@ if {$level eq "flat"} {
     }
     read_spef $spef
 }
+
+if {![flow_hook timing_model]} { error "no hooks folder, so the timing model is not set" }
 
 # mode constraints after the tree
 set ::clock_tree_built 1

@@ -20,16 +20,28 @@ proc leaf_slew {pins} {
     return $worst
 }
 
-proc even_arbiter_leaves {tolerance} {
+# the arbiter's register clock pins by the cell that drives them
+proc arbiter_leaves {} {
     set leaves {}
-    set arrivals {}
     foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
         if {![string match u_merge/* [get_full_name $pin]]} continue
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
         dict lappend leaves [get_full_name $driver] $pin
-        lappend arrivals [rise_arrival $pin]
     }
-    if {![llength $arrivals]} { error "no clock pin of the arbiter's registers" }
+    if {![dict size $leaves]} { error "no clock pin of the arbiter's registers" }
+    return $leaves
+}
+
+proc report_arbiter_spread {label} {
+    set arrivals [lmap pin [concat {*}[dict values [arbiter_leaves]]] { rise_arrival $pin }]
+    puts [format "arbiter spread %s: %d registers, %.1f to %.1f ps, %.1f ps" $label [llength $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+}
+
+proc even_arbiter_leaves {tolerance} {
+    set leaves [arbiter_leaves]
+    set arrivals [lmap pin [concat {*}[dict values $leaves]] { rise_arrival $pin }]
     set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
     set sizes {
         BUF {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R}
@@ -57,7 +69,7 @@ proc even_arbiter_leaves {tolerance} {
                 }
                 replace_cell $cell $best
                 set cell_name [get_full_name $cell]
-                if {$best ne $original && $cell_name ni $resized} { lappend resized $cell_name }
+                if {$best ne $original} { dict set resized $cell_name $best }
                 if {$best_error <= $tolerance} break
                 set input [get_pins -of_objects $cell -filter "lib_pin_name == A || lib_pin_name == CLK"]
                 if {[llength $input] != 1} break
@@ -69,7 +81,7 @@ proc even_arbiter_leaves {tolerance} {
         }
     }
     set arrivals [lmap pin [concat {*}[dict values $leaves]] { rise_arrival $pin }]
-    puts [format "arbiter leaves: %d resized, registers %.1f to %.1f ps about a median of %.1f ps" [llength $resized] \
+    puts [format "arbiter leaves: %d resized, registers %.1f to %.1f ps about a median of %.1f ps" [dict size $resized] \
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
     return $resized
 }

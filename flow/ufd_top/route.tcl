@@ -29,18 +29,28 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
-# detailed route and fill
-detailed_route -output_drc $::build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-
-# The arbiter's leaves once more, on extracted wires (arbiter_leaves.tcl),
-# since estimates left the drivers 5 to 15 ps off that they had sized
+# The arbiter's leaves are sized on the extracted wires of a trial route
+# (arbiter_leaves.tcl), since estimates left the drivers 5 to 15 ps off that
+# they had sized. The trial is then taken back, wires and all, and the sizes
+# go onto the global routes, so that the one detailed route sees them and no
+# finished route is opened again for them.
 source [file dirname [info script]]/arbiter_leaves.tcl
+flow_hook trial_open
+detailed_route -output_drc $::build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 extract_stage arbiter
-set resized [even_arbiter_leaves 2.0]
-if {[llength $resized]} {
-    route_resized $resized
-    detailed_route -output_drc $::build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+set leaf_sizes [even_arbiter_leaves 2.0]
+flow_hook trial_undo
+dict for {name master} $leaf_sizes {
+    replace_cell [get_cells $name] $master
 }
+if {[dict size $leaf_sizes]} {
+    route_resized [dict keys $leaf_sizes]
+}
+
+# detailed route
+detailed_route -output_drc $::build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+extract_stage arbiter_routed
+report_arbiter_spread "after detailed routing, SS"
 
 # Repair on the extracted wires, each round routed again. The top aims 15 ps
 # past zero, since at 5 ps a path from cor_ready into an egress clock gate
@@ -59,5 +69,6 @@ global_connect
 check_placement
 
 extract_stage route
+report_arbiter_spread "after the last routing, SS"
 report_stage route
 save_stage route
