@@ -568,3 +568,104 @@ check-events-fails: $(CHECK_CELL_FILES)
 	$(call expect_four_state_failure,$(EVENTS_BUILD)/old/sim.log,ufd_events_tb,$(filter-out rtl/ufd_ahb_regs.sv,$(RTL_FILES)) \
 		$(EVENTS_OLD_REGS) $(EVENTS_BENCH),$(EVENTS_ROW_READY_ERROR))
 	grep -E '$(EVENTS_FULL_ERROR)' $(EVENTS_BUILD)/old/sim.log
+
+# Crosstalk bound on the final layouts. Both levels are extracted at SS and FF
+# with every coupling listed by pair of nets. The chip is timed flat in every
+# mode, with the couplings doubled for setup at SS and left out for hold at
+# FF. The glitch bound covers every net that must stay quiet, and takes each
+# driver's fastest edge at FF with no pin held by the constraints.
+CROSSTALK_BUILD ?= build/crosstalk
+CROSSTALK_TILE_BUILD ?= $(TILE_BUILD)
+CROSSTALK_TOP_BUILD ?= $(TOP_FINAL)
+CROSSTALK_TILE_NETLIST ?= $(TILE_VIEWS_DIR)/ufd_tile.v
+CROSSTALK_TOP_NETLIST ?= $(TOP_VIEWS_DIR)/ufd_top.v
+CROSSTALK_NOISE_MARGINS ?= build/spice/noise_margins.tsv
+CROSSTALK_THREADS ?= 4
+CROSSTALK_TIMING_FACTOR ?= bound
+CROSSTALK_QUIET_FACTOR ?= 0
+CROSSTALK_ISOLATION_PINS ?= u_clamp/*/B
+CROSSTALK_PORT_DRIVER = $(shell sed -n 's/^set_driving_cell -lib_cell \([^ ]*\) .*/\1/p' constraints/ufd_top/func.sdc)
+CROSSTALK_INPUTS = $(CROSSTALK_TILE_BUILD)/final.odb $(CROSSTALK_TOP_BUILD)/final.odb $(CROSSTALK_TILE_NETLIST) \
+	$(CROSSTALK_TOP_NETLIST) $(CROSSTALK_TILE_BUILD)/ufd_tile.lef $(foreach corner,ss ff,$(CROSSTALK_TILE_BUILD)/ufd_tile_$(corner).lib)
+CROSSTALK_RUNS := $(foreach mode,$(TOP_MODES),$(mode)_ss $(mode)_ff)
+CROSSTALK_SPEF = $(CROSSTALK_BUILD)/ufd_$(1)_$(2).spef
+CROSSTALK_HELD = $(foreach mode,$(TOP_MODES),$(CROSSTALK_BUILD)/$(mode)_held.tsv)
+CROSSTALK_SUMMARY := $(CROSSTALK_BUILD)/summary.txt
+
+check-crosstalk check-crosstalk-fails: FLOW_THREADS = $(CROSSTALK_THREADS)
+
+# one session of the script: log name, step, settings
+crosstalk_session = $(call run_layout,scripts/check_crosstalk.tcl,$(CROSSTALK_BUILD),$(CROSSTALK_BUILD)/$(1).log,\
+	CROSSTALK_STEP=$(2) CROSSTALK_TILE_NETLIST=$(CROSSTALK_TILE_NETLIST) CROSSTALK_TOP_NETLIST=$(CROSSTALK_TOP_NETLIST) \
+	CROSSTALK_PORT_DRIVER=$(CROSSTALK_PORT_DRIVER) CROSSTALK_ISOLATION_PINS='$(CROSSTALK_ISOLATION_PINS)' $(3))$(newline)
+crosstalk_extract = $(call crosstalk_session,extract_$(1)_$(2),extract,CROSSTALK_LEVEL=ufd_$(1) CROSSTALK_CORNER=$(2) \
+	CROSSTALK_DB=$(3)/final.odb TILE_BUILD=$(CROSSTALK_TILE_BUILD))
+crosstalk_timing = $(call crosstalk_session,$(1)_$(2),timing,CROSSTALK_MODE=$(1) CROSSTALK_CORNER=$(2) \
+	CROSSTALK_CHECK=$(3) CROSSTALK_FACTOR=$(4) CROSSTALK_SDC="$(top_sdc_$(1))" CROSSTALK_HELD=$(5) \
+	CROSSTALK_TOP_SPEF=$(call CROSSTALK_SPEF,top,$(2)) CROSSTALK_TILE_SPEF=$(call CROSSTALK_SPEF,tile,$(2)))
+
+# the glitch bound on the FF extraction: top SPEF, report folder
+crosstalk_glitch = $(PYTHON) scripts/crosstalk_glitch.py --top-spef $(1) --tile-spef $(call CROSSTALK_SPEF,tile,ff) \
+	--victims $(CROSSTALK_BUILD)/victims.tsv $(addprefix --victims ,$(CROSSTALK_HELD)) --slews $(CROSSTALK_BUILD)/slews.tsv \
+	--noise-margins $(CROSSTALK_NOISE_MARGINS) --corner ff --report $(2)/glitch.rpt --table $(2)/glitch.tsv \
+	--summary $(2)/glitch.summary > $(2)/glitch.log 2>&1
+
+.PHONY: check-crosstalk check-crosstalk-fails
+check-crosstalk:
+	$(call check_inputs,$(CROSSTALK_INPUTS))
+	@test -n "$(CROSSTALK_PORT_DRIVER)" || { echo "cannot run: no driving cell in constraints/ufd_top/func.sdc"; exit 1; }
+	@mkdir -p $(CROSSTALK_BUILD)
+	rm -f $(CROSSTALK_BUILD)/*.summary $(CROSSTALK_BUILD)/*_held.tsv $(CROSSTALK_BUILD)/victims.tsv \
+		$(CROSSTALK_BUILD)/slews.tsv $(CROSSTALK_BUILD)/glitch.* $(CROSSTALK_SUMMARY)
+	$(foreach corner,ss ff,$(call crosstalk_extract,tile,$(corner),$(CROSSTALK_TILE_BUILD)))
+	$(foreach corner,ss ff,$(call crosstalk_extract,top,$(corner),$(CROSSTALK_TOP_BUILD)))
+	$(foreach mode,$(TOP_MODES),$(call crosstalk_timing,$(mode),ss,setup,$(CROSSTALK_TIMING_FACTOR),0) \
+		$(call crosstalk_timing,$(mode),ff,hold,$(CROSSTALK_TIMING_FACTOR),1))
+	sed '/^ *set_case_analysis/d' constraints/ufd_top/func.sdc > $(CROSSTALK_BUILD)/unheld.sdc
+	! cmp -s constraints/ufd_top/func.sdc $(CROSSTALK_BUILD)/unheld.sdc
+	$(call crosstalk_session,victims,victims,CROSSTALK_CORNER=ff CROSSTALK_FACTOR=$(CROSSTALK_QUIET_FACTOR) \
+		CROSSTALK_SDC=$(CROSSTALK_BUILD)/unheld.sdc CROSSTALK_TOP_SPEF=$(call CROSSTALK_SPEF,top,ff) \
+		CROSSTALK_TILE_SPEF=$(call CROSSTALK_SPEF,tile,ff))
+	$(call crosstalk_glitch,$(call CROSSTALK_SPEF,top,ff),$(CROSSTALK_BUILD)) || true
+	@cat $(CROSSTALK_BUILD)/glitch.log
+	@{ printf '%-11s %-6s %6s %-5s %10s %12s %9s %9s %11s  %s\n' mode corner factor check wns_ps tns_ps failing \
+		unmatched unannotated verdict; \
+	  cat $(foreach run,$(CROSSTALK_RUNS),$(CROSSTALK_BUILD)/$(run).summary); \
+	  cat $(CROSSTALK_BUILD)/glitch.summary 2>/dev/null || echo "glitch $$(grep -m1 ERROR $(CROSSTALK_BUILD)/glitch.log) FAIL"; \
+	} > $(CROSSTALK_SUMMARY)
+	@lines=$$(tail -n +2 $(CROSSTALK_SUMMARY) | wc -l); passed=$$(grep -c ' pass$$' $(CROSSTALK_SUMMARY)); \
+	if [ $$lines = $(words $(CROSSTALK_RUNS) glitch) ] && [ $$passed = $$lines ]; then verdict=pass; else verdict=FAIL; fi; \
+	echo "verdict $$verdict" >> $(CROSSTALK_SUMMARY)
+	@cat $(CROSSTALK_SUMMARY)
+	@grep -q '^verdict pass$$' $(CROSSTALK_SUMMARY)
+
+# The largest coupling of one top clock net, in its own list and in its
+# aggressor's, raised a thousandfold in a copy of the FF extraction. The
+# glitch bound must then fail on that net, which passes on the extraction
+# itself.
+CROSSTALK_FAILS := $(CROSSTALK_BUILD)/fails
+CROSSTALK_FAILS_NET ?= clknet_0_u_merge__04588_
+CROSSTALK_FAILS_FACTOR ?= 1000
+CROSSTALK_RAISE := FNR == NR { \
+		if ($$1 == "*D_NET") { inside = ($$2 == key); next; } \
+		if (key == "" && $$2 == net && $$1 ~ /^\*[0-9]+$$/) key = $$1; \
+		if ($$1 ~ /^\*(CONN|CAP|RES|END)$$/) section = $$1; \
+		else if (inside && section == "*CAP" && NF == 4 && $$4 > largest) { largest = $$4; first = $$2; second = $$3; } \
+		next; \
+	}; \
+	FNR == 1 && first == "" { print "no coupling of " net " found" > "/dev/stderr"; exit 1; }; \
+	NF == 4 && (($$2 == first && $$3 == second) || ($$2 == second && $$3 == first)) { $$4 = $$4 * factor; raised++; }; \
+	{ print; }; \
+	END { if (raised != 2) { print "raised " raised " couplings, not 2" > "/dev/stderr"; exit 1; } }
+
+check-crosstalk-fails:
+	$(call check_inputs,$(call CROSSTALK_SPEF,top,ff) $(call CROSSTALK_SPEF,tile,ff) $(CROSSTALK_BUILD)/victims.tsv \
+		$(CROSSTALK_BUILD)/slews.tsv $(CROSSTALK_HELD) $(CROSSTALK_BUILD)/glitch.tsv $(CROSSTALK_BUILD)/glitch.rpt)
+	@mkdir -p $(CROSSTALK_FAILS)
+	grep -qP '^\Q$(CROSSTALK_FAILS_NET)\E\t' $(CROSSTALK_BUILD)/glitch.tsv
+	! grep '^FAIL glitch $(CROSSTALK_FAILS_NET) ' $(CROSSTALK_BUILD)/glitch.rpt
+	awk -v net='$(CROSSTALK_FAILS_NET)' -v factor=$(CROSSTALK_FAILS_FACTOR) '$(CROSSTALK_RAISE)' \
+		$(call CROSSTALK_SPEF,top,ff) $(call CROSSTALK_SPEF,top,ff) > $(CROSSTALK_FAILS)/ufd_top_ff.spef
+	! $(call crosstalk_glitch,$(CROSSTALK_FAILS)/ufd_top_ff.spef,$(CROSSTALK_FAILS))
+	@cat $(CROSSTALK_FAILS)/glitch.log
+	grep '^FAIL glitch $(CROSSTALK_FAILS_NET) bound' $(CROSSTALK_FAILS)/glitch.rpt

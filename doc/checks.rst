@@ -77,6 +77,12 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
      - the tile's timing views at SS, TT and FF
      - every timed input's max_transition and every timed output's max_capacitance lie within the axes of the
        tables that time the pin
+   * - check-crosstalk
+     - the final databases and netlists of both levels, extracted again with their couplings, and the noise margins
+       of build/spice/noise_margins.tsv
+     - in every mode no setup path fails at SS and no hold path at FF with the couplings doubled on late paths and
+       left out on early ones, and no quiet net's glitch bound at FF exceeds the smallest noise margin of the kit's
+       gates (outside ``make checks``; a listed miss)
    * - check-register-states
      - the RTL loader and the tile's final netlist
      - the loader's east_boundary takes the RTL's next state in every start state of the registers that feed it
@@ -268,6 +274,131 @@ and adds the tile's VDD drop to the top's VDD_AO and VDD_SW drops and the tile's
 sum must be at most 2.4% at the workload's power, which is 3% at 1.25 times that power. It fails when either report
 is missing or leaves a rail unanalysed.
 
+Crosstalk
+---------
+
+scripts/check_crosstalk.tcl extracts the final database of each level at SS and at FF with every coupling listed by
+the pair of nets that it joins. No coupling is grounded for being small, because the extraction's default threshold
+of 0.1 fF per pair grounds 58% of the tile's coupling and 34% of the top's. The router's option for the list stands in
+tools/hooks/coupling_extract.tcl. Coupling makes up 80% of the top's net capacitance and 82% of the tile's. The kit has
+one set of extraction rules, so the files of the two corners differ only in the numbering of some nodes.
+
+The chip is then timed flat as in flat timing, with the tile's netlist as a module under each instance and the tile's
+SPEF read under its path, in all four modes with each mode's committed SDC. The timer's setting for gate inputs that
+switch together is read from tools/hooks/timing_model.tcl after linking. The timer multiplies every coupling by a
+factor and counts it as ground: 2, the Miller factor of an aggressor that switches the other way, and 0 for one that
+switches along. Late paths take 2 and early paths 0 (the SPEF is read once with -max and once with -min), so that a
+setup check at SS has its data and launch clock slowed and its capture clock not, and a hold check at FF has its
+data and launch clock sped and its capture clock slowed. A single factor on every net would give the capture clock
+the same treatment as the data and credit the check with the difference. Each session writes the worst and total
+slack, the failing endpoints grouped by the units of their start and end points, and the five worst paths of each
+path group to build/crosstalk/MODE_CORNER.rpt. It fails on negative slack, on a loaded driver without parasitics and
+on an SDC name that matches nothing.
+
+The glitch bound covers every net on which a glitch can change a state without passing a data path. The script finds
+these victims by their pins and follows each one back through buffers and inverters to the driver of the net:
+
+* the clock pins of registers, SRAMs and clock gates, followed through clock gates as well, so that every net of the
+  trees counts
+* the asynchronous set and reset pins
+* the enable and the test enable of every clock gate
+* the scan enable of every scan flip-flop, and with it the whole scan_en distribution
+* the enables of the clamps (``CROSSTALK_ISOLATION_PINS``, the pins u_clamp/*/B that func_swoff.sdc holds)
+* every tile pin and SRAM input whose driver is held constant by the mode's SDC, found in each mode's FF session
+
+A held pin that is constant also with no constraint is tied, and is left out. The 600 such drivers are tie cells on
+the tiles' tile_id pins and on the halo inputs at the edges of the mesh.
+
+scripts/crosstalk_glitch.py reads the FF extraction of both levels and joins each top net to the tile nets behind the
+tile pins that it reaches, so that a victim is the whole net from its driver. For each victim it sums the coupling to
+each aggressor and the wire's grounded capacitance, and takes the smaller of two bounds on the peak:
+
+* (R_hold + R_wire) times the sum over aggressors of Cc VDD / t, the noise metric of Devgan, "Efficient coupled noise
+  estimation for on-chip interconnects", section on the noise metric
+* the charge-sharing limit VDD Cc / (Cc + Cg), with Cc the coupling to every aggressor that switches and Cg the
+  wire's grounded capacitance and the Liberty capacitance of the input pins on the driver's own net
+
+R_hold is read from the FF Liberty tables of the driver's cell, at the smallest input transition and the two largest
+loads. It is the larger of the delay's slope against load over ln 2 and the output transition's slope over
+ln((1 - lower) / (1 - upper)), with the library's own slew thresholds, and the largest over the cell's arcs and both
+edges. For the kit's cells the delay gives the larger figure (963 ohm against 701 ohm for BUFx4_ASAP7_75t_R). The
+SRAM's view gives a delay that no load changes, so its 318 ohm come from the transition. A chip input is driven by
+the SDC's driving cell. A tie cell has no tables, so the charge-sharing limit alone bounds its nets. R_wire is the
+largest resistance from the driver to any node of the victim along the extracted resistors, which is never less than
+the effective resistance. t is the faster edge of the aggressor's driver at FF, from a session whose couplings are
+left out and whose constraints are func.sdc without its case analysis, so that every net can switch. That slew runs
+from 10% to 90% of the swing (20% to 80% for the SRAM), which overstates the edge's slope. An aggressor without an
+edge, a tie cell or a spare cell's output, counts as ground. For a net that crosses into a tile, Cg leaves out the
+pins beyond the tile's edge, which can only raise the bound.
+
+The threshold is the smallest NML or NMH of any cell at FF in build/spice/noise_margins.tsv (runs/cell_spice.rst), at
+present the NML of INVx1_ASAP7_75t_SL, 212.9 mV or 0.276 of the 0.77 V supply. build/crosstalk/glitch.rpt lists every
+victim over it and the worst 25 with both bounds, and glitch.tsv holds every victim.
+
+build/crosstalk/summary.txt has one line for each mode and corner and one for the glitch bound, and the verdict. The
+target fails on any failing line, on a missing input or noise margin file, on a session that stops and on a line of
+a SPEF, victim or margin file that cannot be read. The run takes about 4 minutes at 4 threads. The twin reads the
+check's outputs, so the check must have run first, and it runs the glitch bound alone.
+
+The check does not cover:
+
+* the coupling between the top's wires over a tile and the tile's own wires below, since each level's extraction
+  holds only its own wires and the top's sees the tile as its abstract
+* timing windows and logic, since every aggressor is taken to switch at the worst instant and in the direction that
+  hurts, and the noise of all of them adds
+* noise that reaches a victim through a gate from the gate's inputs
+* the receivers' immunity to a glitch shorter than their delay, which needs more than the DC margin to switch them
+* inductance
+* a faster aggressor than victim, for which the Miller factor can exceed 2 (up to 3) or fall below 0 (to -1)
+* the glitch on data nets, whose coupling enters the timing bound only, and tie-driven tile pins
+* the TT corner
+
+``make check-crosstalk`` and its twin stand outside ``make checks`` and ``make signoff``, like the DRC draws, because
+the check fails on the release layouts and stays a listed miss in signoff/pending. On the final layouts built with the
+flow of commit 6d23a48 (tile of release 1.4, top with the route stage of Release 1.5), slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - failing endpoints
+     - hold at FF
+     - failing endpoints
+   * - func
+     - -457.1
+     - 23,653
+     - -114.4
+     - 15,379
+   * - func_swoff
+     - -457.1
+     - 22,959
+     - -106.3
+     - 14,337
+   * - scan_shift
+     - -165.6
+     - 276
+     - -114.4
+     - 15,387
+   * - mbist
+     - -457.1
+     - 23,624
+     - -114.4
+     - 15,287
+
+With a factor of 1 on every coupling, which counts it as ground, the same extraction gives +19.7 ps of setup and
++10.5 ps of hold in func. In func at SS the failing endpoints lie in every unit: 2,599 inside u_merge (worst
+-358.8 ps), 95 at the write data of u_clog from u_egress (-354.7 ps), and 80 in each tile (-190.8 ps, the vertex
+label loop). At FF, 481 hold endpoints of each tile fail (-35.3 ps) and 138 of the spine's link registers behind
+u_tile_7's halo outputs (-112.3 ps). Of 9,825 glitch victims, 2,186 are over the threshold, the worst net521 at
+706.9 mV (0.92 of the supply). The nets over the threshold are the long ones: at the top, 727 of the 785 victims of
+25 um or more are over, and 49 of the 2,010 under 10 um; they run 30% of their length on M6, against 5% for those that
+pass, and couple to a median of 206 nets with 5.5 fF, against 45 nets and 0.43 fF. In the eight tiles, most of
+those over are clock nets and the scan enable distribution. With the extraction's default threshold of 0.1 fF a pair,
+which grounds the smaller couplings, a single factor of 2 gave -138.2 ps of setup in func, so the many small
+couplings account for much of the result. Three layouts of the top that aimed at the bound are recorded in
+runs/layout_1_5.rst; none brings it near zero, and the tiles' part needs the tile laid out again.
+
 Bad inputs
 ----------
 
@@ -334,6 +465,10 @@ Bad inputs
    * - check-east-boundary-reads-fails
      - the netlist's tile_index bits 1 and 2 swapped
      - 14 of 128 start states differ in each read
+   * - check-crosstalk-fails
+     - a copy of the top's FF extraction in which the largest coupling of the clock net clknet_0_u_merge__04588_
+       (26.2 mV on the extraction itself) is 1,000 times larger in both nets' lists
+     - ``FAIL glitch clknet_0_u_merge__04588_ bound 769.3 mV over 212.9 mV``
 
 Results
 -------
