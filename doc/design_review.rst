@@ -524,3 +524,70 @@ tests that SG-1 and SG-2 ask for were run, and both rows are closed:
   bound 25 ps), against 29.8 ps in release 1.3; the three gate depths' means lie within 1.3 ps at SS. At the top's
   sign-off the arbiter holds the top's worst setup in func at SS, +27.6 ps at u_merge/clockgate$_503/ENA, and its
   worst hold at FF is +10.2 ps at u_merge/head_data[3][12]/SI. No useful skew is planned or kept.
+
+Release 1.5 plan
+----------------
+
+Release 1.5's plan (the plan, section Release 1.5: the chip's timing for hand-off) was reviewed against the
+specification and release 1.4's rebuilt layouts. The reviewer read the flow's logs, the tile's three timing views pin
+by pin, a partial sign-off run of the top, and the first runs of the path comparison, and ran timing sessions of its
+own on both levels' databases and hand-off netlists, with the joint-input model on and off and with every coupling
+doubled or removed. The tile's views showed no fault: every timed input's limit lies within its tables at SS, TT and
+FF, and the clock pin's limit equals its axis (307.67 ps at SS). The plan's range for the data inputs was wrong
+(319.09 to 319.85 ps at SS, not 319.6 to 319.8) and is corrected. Rows R15-1 to R15-5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - R15-1
+     - The plan said that a session reading a database does not apply the timer's joint-input model. It does, on
+       other arcs: on the top's database the worst path through u_merge/_27010_, _27806_ and remap10044/B reads
+       +36.2 ps with the model and +45.0 ps without, and on the tile's database the worst path from a vertex's growth
+       register to a neighbour's label +20.4 ps with it and +34.3 ps without. With the model off, the database and
+       the netlist sessions agree exactly (+18.43 ps worst setup on the top), so one setting makes them agree only
+       if it is off everywhere the project times.
+     - high
+     - Every project session that times either a database or a netlist (flat timing, the path agreement, the path
+       classes, check-budgets, the crosstalk check) sets the model off through one hook, as the Liberty tables are
+       characterized and as the sign-off times. The circuit simulation covers the four arcs of the netlist session;
+       at the path's own arrivals they add 2.6 ps in all. The flow's stages and the tile's views keep the timer's
+       default, which only makes them more cautious; the views are not written again.
+     - make path-agreement (database against netlist, 345 paths within 1.7 ps) and its twin with the model on in the
+       flat session (13 paths over 5 ps); runs/flat_timing.rst, Release 1.5
+   * - R15-2
+     - make path-agreement, as first written, read the same hand-off netlist, SPEF and setting in both sessions, so it
+       could not fail on the gap it was written for, and it failed by its own rule on 18 paths from cor_ready at FF
+       (+10.7 ps), whose input delay counts from a mean clock arrival that the flat run takes over the tiles'
+       registers too. The plan's count of agreeing pairs was also wrong (260 of 320 at 0.0 ps, not 302).
+     - high
+     - The top's session reads the final database, the flat session the hand-off netlists, each lists its own 20
+       worst setup and hold paths clear of the tiles and the other times them, and a port path's flat slack is
+       corrected by the difference of the two sessions' mean arrivals, which each writes. The twin turns the joint
+       model on in the flat session.
+     - make path-agreement and path-agreement-fails on the release layout
+   * - R15-4
+     - The plan lets the top's cell area goal move to the reached figure plus 1% if crosstalk fixes need area, while
+       its last paragraph keeps every target. The goal leaves 68.5 um2 over release 1.4's 6,635.5 um2, about 870
+       buffers.
+     - medium
+     - The goal is the project's own guard on the area that release 1.4 reached (the plan, section Release 1.4), not
+       a limit of the specification, and no limit of the specification moves. The goal moves only with the
+       crosstalk check's report as its reason, stated in the README; no fix of this release needed it.
+     - the top's sign-off, goal cell_area_um2
+   * - R15-5
+     - The plan counts only the nets that the arbiter's second routing changes, but the routed repair that follows
+       it reopened more on release 1.4's flow: 2,400 hold buffers, 139 resizes, 1,440 routed nets without wires and
+       a restart from 1,023 violations, and nothing showed whether the leaf sizing caused those hold misses.
+     - medium
+     - The leaves are now sized on a trial route that is taken back, so the one detailed route sees the sizes. The
+       route stage was also run with the sizing off: the routed repair then inserted 2,409 hold buffers and left
+       1,431 nets without wires, against 2,439 and 1,491 with it, so the repair's padding of narrow hold endpoints
+       to its 5 ps margin, not the sizing, reopens those nets. The spread is 18.0 ps after detailed routing and
+       17.9 ps after the last routing (20.4 and 20.2 ps without the sizing).
+     - the route log's spread lines; make check-clocks on the final top; runs/layout_1_5.rst

@@ -1194,14 +1194,13 @@ ways, by one timer unless the sign-off is named, in func mode at SS:
      - +51.0 ps
 
 Nothing of the tiles enters the path, and the cell and wire delays of the first two runs agree to 0.1 ps. Between the
-second and third run only the way the design is read differs. Read from a netlist, the timer applies its model of
-gate inputs that carry one signal and switch together, and adds 6.3 ps, 10.3 ps, 10.7 ps and 9.9 ps at the four AND
-gates behind u_merge/_27044_ (AND3x1 _27050_, AND5x1 _27758_, remap13431 and remap10044), 39.1 ps in all. Read from a
-database, the timer does not apply that model, even when it is set; the flow's repairs and the check scripts that
-read the final database never saw it. The remaining 7.4 ps are the extraction (the project's extraction reads the
-path 6.0 ps slower than the sign-off's) and 1.4 ps between the two timers on the same parasitics. The sign-off's
-timer and the kit's Liberty tables time each input of a gate alone, with the others held at their non-controlling
-value.
+second and third run only the way the design is read differs. Read from a netlist, the timer's model of gate inputs
+that carry one signal and switch together adds 6.3 ps, 10.3 ps, 10.7 ps and 9.9 ps at the four AND gates behind
+u_merge/_27044_ (AND3x1 _27050_, AND5x1 _27758_, remap13431 and remap10044), 39.1 ps in all. Read from a database,
+the same model charges other arcs and none of these four (R15-1 of the design review). With the model off, both
+sessions give the same slack. The remaining 7.4 ps are the extraction (the project's extraction reads the path 6.0 ps
+slower than the sign-off's) and 1.4 ps between the two timers on the same parasitics. The sign-off's timer and the
+kit's Liberty tables time each input of a gate alone, with the others held at their non-controlling value.
 
 The inputs of these gates are all launched by the one register, but their late arrivals lie 13 to 65 ps apart, and an
 input that settles that early no longer slows the last one. Whether the added delay is real is decided from the
@@ -1210,16 +1209,17 @@ of the path, at once, and with the gap to the nearest input swept from 0 to 50 p
 simulated delay at the path's offsets is within a third of the timer's added delay, or larger, the model stays in
 every project timing run and the flow must be made to see it. Otherwise every project timing run times each input
 alone, as the tables are characterized and as the sign-off does. In both cases the setting stands in one place
-(tools/hooks/timing_model.tcl) that the flat run, the top-alone run and the crosstalk check read.
+(tools/hooks/timing_model.tcl) that every project session reads, whether it reads a database or a netlist: the flat
+run, the path agreement, the path classes, check-budgets and the crosstalk check. The flow's stages keep the timer's
+default.
 
-Test: ``make path-agreement`` times the top's 20 worst setup and hold paths that touch no tile pin, in every mode at SS
-and FF (320 paths), on the top alone with the tile's views and again flat, both from the hand-off netlists and SPEF,
-and fails when any pair differs by more than 5 ps. The sign-off's slack for the same endpoint stands beside each
-pair. On release 1.4's layouts, with the joint model in both runs, 302 pairs agree to 0.1 ps, and 18 paths from the
-port cor_ready differ by 10.7 ps at FF, because the SDC counts port delays from the mean clock arrival at the
-registers, and the flat run's registers include the tiles' own, behind their insertion. Those port paths are traced
-in runs/flat_timing.rst and do not count as disagreements of the timer. The flat run's figure then becomes the chip's
-figure in the README.
+Test: ``make path-agreement`` times the top in every mode at SS and FF alone from its final database, with the
+tile's views, and flat from the hand-off netlists, both on the views' SPEF. Each session lists its own 20 worst setup
+and hold paths that touch no tile pin, the other times them again, and the check fails when any pair differs by more
+than 5 ps. The sign-off's slack for the same endpoint stands beside each pair. The SDC counts port delays from the
+mean clock arrival at the registers, and the flat run's registers include the tiles' own, behind their insertion, so a
+port path's flat slack is corrected by the difference of the two means. Its twin turns the joint model on in the flat
+session and must fail. The flat run's figure then becomes the chip's figure in the README.
 
 **Crosstalk.** Release 1.4 turned the router's crosstalk cures off at the top, and no run measures coupling. The
 check ``make check-crosstalk`` extracts both final layouts at SS and FF with the couplings kept by net pair and times
@@ -1243,7 +1243,7 @@ the cell area goal moves to the reached figure plus 1%, with the check's report 
 
 **The tile's views.** Release 1.4's review read the SS view's input slew axis, which ends at 307.7 ps, against pins
 that allow 320 ps. Read pin by pin, the view already states each timed input's limit at its tables: every data
-input's setup and hold tables run to its own max_transition (319.6 to 319.8 ps at SS), and the clock pin's axis ends
+input's setup and hold tables run to its own max_transition (319.09 to 319.85 ps at SS), and the clock pin's axis ends
 at 307.67 ps, its own max_transition. The pins at 320 ps are outputs, whose limit is their own slew, and 106 inputs
 have no arc at all (scan_en, test_mode and halo bits the tile does not read). The same holds at TT and FF.
 ``make check-views`` reads the tile's three views and fails on any input whose limit exceeds its tables' transition

@@ -192,3 +192,43 @@ u_egress/write_record[4] with 22.1 ps flat, where the sign-off, on its own extra
 at FF both give 8.1 ps, on a path inside the tiles from a vertex's growth register to the peeling unit. The remaining
 differences on the top's own paths come from the two extractions and from the mean clock arrival, which the flat run
 takes over the tiles' registers as well.
+
+Release 1.5
+-----------
+
+On release 1.4's final layouts the flat run read the top's worst setup path, u_merge/u_forest.phase[1] to
+u_merge/u_table.update_root_a[3], at +4.5 ps and the top's sign-off at +51.0 ps. The path touches no tile pin. It
+was timed five ways in func mode at SS, by the project's timer unless the sign-off is named (the plan, section
+Release 1.5, has the table): flat and on the top alone from the hand-off netlist both read +4.5 ps, the top alone
+from its final database +43.6 ps on the same SPEF, +49.6 ps on the sign-off's SPEF, and the sign-off +51.0 ps.
+
+The 39.1 ps between the netlist and the database sessions lie in four AND gates. The delay calculation of the
+netlist session adds an entry for inputs that switch together, which the database's session does not give for
+these arcs (tools/log_excerpts.rst)::
+
+   arc                           table delay, netlist   added    table delay, database
+   u_merge/_27050_ A->Y rise     34.5 ps                +6.3     34.5 ps, nothing added
+   u_merge/_27758_ A->Y rise     48.3 ps                +10.3    48.2 ps, nothing added
+   u_merge/remap13431 A->Y rise  48.1 ps                +10.7    48.1 ps, nothing added
+   u_merge/remap10044 A->Y rise  61.2 ps                +9.9     61.2 ps, nothing added
+
+Every input of these gates is launched by u_forest.phase[1] (one input of _27758_ by phase[0]), but their late
+arrivals lie 13 to 65 ps before the last one. A circuit simulation of the four gates with the kit's device models at
+SS (runs/cell_spice.rst) gives 0.0 to 1.8 ps at the path's own arrivals, 2.6 ps in all against the timer's 37.2 ps,
+and 6.9 to 17.5 ps only when every input switches at the same instant. The timer's model therefore adds about
+fourteen times what the gates do on this path, and every project session that times a netlist now times each input
+alone, as the Liberty tables are characterized and as the sign-off does (tools/hooks/timing_model.tcl). The
+remaining 7.4 ps between the database session and the sign-off are the extraction (6.0 ps, the project's extraction
+reads this path slower) and the two timers on the same parasitics (1.4 ps).
+
+With the model off, a session that reads the final database and one that reads the hand-off netlist give the same
+slack on the top's worst paths. The model is also the timer's default in the flow's stages, which read databases, and
+there it charges other arcs (on release 1.4's tile, the worst path from a vertex's growth register to a neighbour's
+label read +20.4 ps with it and +34.3 ps without). The flow keeps that default, which only makes its repairs more
+cautious, and the tile's views were written with it.
+
+``make path-agreement`` now compares the two readings on the top's worst paths clear of the tiles. On the top of
+commit 6d23a48 (the route stage with the trial route), 345 different paths over the four modes at SS and FF, 20 of
+the worst setup and 20 of the worst hold paths of each run by each side, agreed within 1.7 ps once a port path's
+flat slack was corrected by the difference of the mean clock arrivals (9.0 ps for clk at FF, where the flat mean
+includes the tiles' registers). Its twin, with the joint model on in the flat session, fails on 13 paths.
