@@ -610,8 +610,14 @@ crosstalk_glitch = $(PYTHON) scripts/crosstalk_glitch.py --top-spef $(1) --tile-
 	--noise-margins $(CROSSTALK_NOISE_MARGINS) --corner ff --report $(2)/glitch.rpt --table $(2)/glitch.tsv \
 	--summary $(2)/glitch.summary > $(2)/glitch.log 2>&1
 
+# noise margins of the kit's receiving gates, by circuit simulation
+.PHONY: cell-spice
+$(CROSSTALK_NOISE_MARGINS): scripts/cell_spice.py
+	$(PYTHON) scripts/cell_spice.py --out $(dir $@)
+cell-spice: $(CROSSTALK_NOISE_MARGINS)
+
 .PHONY: check-crosstalk check-crosstalk-fails
-check-crosstalk:
+check-crosstalk: $(CROSSTALK_NOISE_MARGINS)
 	$(call check_inputs,$(CROSSTALK_INPUTS))
 	@test -n "$(CROSSTALK_PORT_DRIVER)" || { echo "cannot run: no driving cell in constraints/ufd_top/func.sdc"; exit 1; }
 	@mkdir -p $(CROSSTALK_BUILD)

@@ -571,6 +571,22 @@ FF, and the clock pin's limit equals its axis (307.67 ps at SS). The plan's rang
        corrected by the difference of the two sessions' mean arrivals, which each writes. The twin turns the joint
        model on in the flat session.
      - make path-agreement and path-agreement-fails on the release layout
+   * - R15-3
+     - The crosstalk method is no bound and cannot pass. With every coupling of the views' SPEF doubled, flat setup
+       in func falls from +4.5 to -91.5 ps on 220 endpoints (u_clog/u_macro/addr_in[2], whose last net has 31.1 fF of
+       coupling against 22.1 fF to ground), and the capture clock of that path moves 22.1 ps later, a credit that a
+       setup bound may not take. With every coupling removed, hold at FF falls to +1.7 ps, again with a capture
+       clock 14.1 ps earlier. The tile alone with its couplings doubled fails by -10.1 ps, and the plan has no remedy
+       for the tile, whose layout it keeps.
+     - high
+     - The check reads the couplings twice, doubled for late paths and left out for early ones, so that neither
+       check takes a credit from its capture clock, and keeps every coupling pair. On the release layouts it fails
+       by -457.1 ps of setup and -114.4 ps of hold, and 2,186 quiet nets exceed the noise margin. Three layouts of
+       the top aimed at it (the router's cures at the route stage, twice the spacing on long nets, a 60 ps setup
+       margin) reached -340.3 ps at best, and the tiles' own paths fail by -190.8 ps in all of them, which only a
+       new tile layout can change. The bound stays a listed miss with these figures, the project's estimate and not
+       the sign-off's.
+     - make check-crosstalk and its twin on the release layouts; runs/layout_1_5.rst
    * - R15-4
      - The plan lets the top's cell area goal move to the reached figure plus 1% if crosstalk fixes need area, while
        its last paragraph keeps every target. The goal leaves 68.5 um2 over release 1.4's 6,635.5 um2, about 870
@@ -591,3 +607,15 @@ FF, and the clock pin's limit equals its axis (307.67 ps at SS). The plan's rang
        to its 5 ps margin, not the sizing, reopens those nets. The spread is 18.0 ps after detailed routing and
        17.9 ps after the last routing (20.4 and 20.2 ps without the sizing).
      - the route log's spread lines; make check-clocks on the final top; runs/layout_1_5.rst
+
+On the release layout of 1.5 (commit 1b38b8b, whose ``make signoff`` on a clean checkout passed at both levels), the
+rows of release 1.4 stand as follows:
+
+* R14-1, views: closed. make check-views finds every timed limit of the tile's three views within its tables; the
+  307.7 ps axis belongs to the clock pin, whose own limit it is.
+* R14-1, crosstalk: open, now measured. make check-crosstalk fails by -457.1 ps of setup at SS, -114.4 ps of hold at
+  FF and 2,186 quiet nets over the noise margin, and three top layouts aimed at it reached -340.3 ps at best (R15-3,
+  runs/layout_1_5.rst). It stands in signoff/pending.
+* R14-3: closed. The leaves are sized on a trial route that is taken back, the one detailed route sees the sizes, and
+  the spread is 18.0 ps after detailed routing and 17.9 ps after the last routing at SS (13.1 ps at FF, make
+  check-clocks).

@@ -326,11 +326,37 @@ transfer after it are specified in the sections that the table names, together w
      - the gated row clock: u_tile_4 to u_tile_7
      - Interface, Switched row, and Periphery, Power control and clamps
 
+Flat timing and crosstalk
+-------------------------
+
+The chip's own timing is ``make flat-timing``: both levels' hand-off netlists and SPEF, the tiles as modules under
+their instance paths, one mode and corner a session with the committed SDC. From release 1.5 it times each input of a
+gate alone, as the kit's Liberty tables are characterized and as the sign-off does. The router's default model of
+inputs that switch together added 39.1 ps to the top's worst path in release 1.4's flat run, where a simulation of
+the gates with the kit's device models gave 2.6 ps at the path's own arrivals (runs/flat_timing.rst, Release 1.5).
+``make path-agreement`` times the top's worst paths clear of the tiles on the top alone from its final database and
+flat, both ways, and holds them within 5 ps, so the flat figure and the top's own agree wherever the tiles play no
+part. The integrator may rely on the flat figures of the README for the whole chip at SS and FF, with couplings
+counted once, as in the sign-off. The project's extraction reads the top's worst path about 6 ps slower than the
+sign-off's, so the flat figures are the more cautious. To repeat: ``make views flat-timing path-agreement`` after
+``make final-tile abstract-tile final-top``.
+
+Crosstalk is not judged by the sign-off. ``make check-crosstalk`` is the project's own bound: both levels extracted
+with every coupling by pair, the chip timed flat with each coupling doubled on late paths and left out on early ones,
+and a glitch bound on every net that must stay quiet (clocks, asynchronous resets, clock-gate and scan enables, the
+clamps' enables, held tile and SRAM pins) against the kit's least noise margin (doc/checks.rst, Crosstalk). It fails
+on the release layouts, inside the tiles as well as at the top, by -457.1 ps of setup and -114.4 ps of hold, with
+2,186 quiet nets over the margin. The bound takes every aggressor as switching at the worst instant, so it says how
+much margin coupling could take, not that the chip fails; but it also means that the release's timing margins do not
+cover coupling, and an integrator who needs crosstalk signed off must run a timing-window noise analysis on the hand-off
+SPEF or the final databases. The couplings are in the hand-off SPEF only as ground capacitance; ``make check-crosstalk``
+writes files with every pair into build/crosstalk.
+
 Sign-off
 --------
 
-The release's whole sign-off runs, in ``make signoff`` on the layouts of release 1.4 at 1,000 ps, give SIGNOFF PASS
-at both levels (Release runs, Release 1.4). The table lists what they and the project's checks covered and what they
+The release's whole sign-off runs, in ``make signoff`` on the layouts of release 1.5 at 1,000 ps, give SIGNOFF PASS
+at both levels (Release runs, Release 1.5). The table lists what they and the project's checks covered and what they
 left out.
 
 .. list-table::
@@ -352,9 +378,9 @@ left out.
        of the drop are estimates. No dynamic drop or electromigration is analysed.
    * - DRC
      - the GDS against the database, and the flow's deck on the windows that the command draws: 36 of the tile's 84
-       windows and 217 of the top's 1,083 in a whole run; for release 1.4, 31 draws of the tile's GDS (all 84 of
-       its windows) and 7 draws of the top (570 of its 1,083 windows)
-     - The top's other 513 windows were not checked (runs/drc.rst). Markers in the rules that stock ASAP7 blocks also break (12 rules at the tile, 16 at the top)
+       windows and 217 of the top's 1,083 in a whole run; 31 draws of the tile's GDS, unchanged since release 1.3
+       (all 84 of its windows), and the release run's draw of the top's 1.5 GDS (217 of its 1,083 windows)
+     - The top's other windows were not checked (runs/drc.rst). Markers in the rules that stock ASAP7 blocks also break (12 rules at the tile, 16 at the top)
        are counted and not judged.
    * - LVS
      - the metal and vias of the GDS traced to every pin and port, with opens, shorts and well taps
@@ -369,10 +395,12 @@ left out.
        lockstep run against the ungated RTL (``make check-gating``), not by the equivalence proof.
    * - project checks
      - power intent, SLVT share, clock windows and the arbiter's spread, reset state, d = 9 with the row off, BIST,
-       scan shift, register states, flat timing, the IR split and the top's share of each tile port path
-       (check-budgets), all passing (Project checks, Results)
-     -
+       scan shift, register states, flat timing and the path agreement, the IR split, the tile's views against their
+       tables and the top's share of each tile port path (check-budgets), all passing (Project checks, Results)
+     - The crosstalk bound (check-crosstalk) fails and is the project's estimate, not the sign-off's (Flat timing and
+       crosstalk, above).
 
-signoff/pending holds no row of the command's items. It holds one row of the project's own, drc-draws-top, for the top's windows that no draw has checked yet, and
-``signoff run --release`` passes at both levels (Release runs, Release 1.4). The other open points and known limits,
+signoff/pending holds no row of the command's items. It holds two rows of the project's own: drc-draws-top, for the
+top's windows that no draw has checked yet, and check-crosstalk, and ``signoff run --release`` passes at both levels (Release
+runs, Release 1.5). The other open points and known limits,
 among them the mutant survivors, are listed in the README.

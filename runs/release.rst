@@ -1,6 +1,61 @@
 Release runs
 ============
 
+Release 1.5
+-----------
+
+Release 1.5, the chip's timing made fit for hand-off, is commit 1b38b8b. A fresh clone of that commit, with an empty
+build folder, ran ``make signoff`` alone on 15 cores, then ``make handoff``. ``signoff run --release`` then ran at each
+level in the project's folder, one level at a time and alone, on the working build, whose layouts equal the clone's
+byte for byte (below), so that the lock is compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make signoff`` at 1b38b8b: both levels from synthesis to GDS, the views, the whole sign-off of each level,
+       the project's checks, flat timing and the path agreement
+     - 76 min 58 s
+     - exit 0; ufd_tile SIGNOFF PASS (26 passed), ufd_top SIGNOFF PASS (28 passed); every project check passed,
+       check-views and path-agreement among them, and every failing twin failed for its expected reason
+   * - ``make handoff`` at 1b38b8b
+     - under a minute
+     - 12 files in build/handoff/ufd_tile and 14 in build/handoff/ufd_top, commit 1b38b8b
+   * - ``signoff run --release``, ufd_tile
+     - 8 min 46 s
+     - SIGNOFF PASS (28 passed), lock and record among them, nothing open
+   * - ``signoff run --release``, ufd_top
+     - 30 min 55 s
+     - SIGNOFF PASS (30 passed), lock, levels and record among them, nothing open
+
+The release run's layouts (SHA-256, first 16 digits): the tile's final.gds c9591e03800e119e and final.odb
+8e5bc1a1ed7f9613, release 1.3's and 1.4's; the top's final.gds 9b9b1265bb6452a4 and final.odb 2a3232835f4efcab,
+equal to run j of runs/layout_1_5.rst. The three results that the specification asks for, on the final netlists of
+the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - figure
+   * - d = 9 with every switched-tile output unknown
+     - 16 records equal to the model and no unknown in the 21,453 always-on flip-flops; carried on to 40 records, no
+       unknown, every always-on flip-flop clocked after the resets but the 1,542 listed, none unlisted
+   * - static drop at 1.25 times the dense workload (``make check-ir-split``)
+     - VDD_AO 1.02%, VDD_SW 0.98%, VSS 0.79%, against 3% (top 0.673%, 0.640%, 0.503% and tile 0.145%, 0.145%,
+       0.129% at the workload's power)
+   * - BIST through the TAP on both SRAMs (``make check-bist``)
+     - rbuf and clog pass; with one stuck cell in u_rbuf's model, u_rbuf fails
+
+Flat timing of the whole chip (``make flat-timing``) met every mode at SS and FF, at +19.7 ps setup and +10.5 ps hold
+at worst, and ``make path-agreement`` held 345 of the top's worst paths clear of the tiles within 1.7 ps between the
+top alone and flat; its twin failed on 13 paths. make check-budgets held every one of 3,352 tile pins within the
+600 ps share (worst 548.1 ps), and the merge arbiter's registers spanned 17.9 ps at SS and 13.1 ps at FF. The dense
+workload's worst round took 508 cycles. ``make check-crosstalk``, outside ``make signoff``, ran on the working build
+with the same layouts and failed as doc/checks.rst, Crosstalk, records; its twin failed on its raised net.
+
 Release 1.4
 -----------
 

@@ -13,16 +13,16 @@ ufd_tile,synth_cells,28561
 ufd_tile,timed_endpoints,14060
 ufd_tile,wire_length_um,223183
 ufd_top,bench_round_cycles,508
-ufd_top,cell_area_um2,6635.46
+ufd_top,cell_area_um2,6637.84
 ufd_top,core_area_um2,100137
 ufd_top,die_area_um2,103341
 ufd_top,excepted_endpoints,7764
 ufd_top,exceptions,22
-ufd_top,hold_slack_ns,0.010221
+ufd_top,hold_slack_ns,0.010236
 ufd_top,max_delays_ns,1
 ufd_top,period_ns,1
-ufd_top,power_mw,27.2385
-ufd_top,setup_slack_ns,0.027557
+ufd_top,power_mw,27.238
+ufd_top,setup_slack_ns,0.029475
 ufd_top,synth_cells,32207
 ufd_top,timed_endpoints,73954
-ufd_top,wire_length_um,816019
+ufd_top,wire_length_um,814000

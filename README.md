@@ -1,5 +1,65 @@
 # longspur-ufd
 
+## Release 1.5
+
+Release 1.5 is commit 1b38b8b: the chip's timing made fit for hand-off, at 1.0 GHz with every target of releases 1.0
+to 1.4 kept (doc/plan.rst, Release 1.5). The RTL, the constraints, the tile's layout and the top's netlist,
+floorplan, placement and clock tree are release 1.4's; the tile's GDS is release 1.4's byte for byte. `make signoff`
+on a clean checkout of 1b38b8b, run alone, exited 0 after 76 min 58 s with SIGNOFF PASS at both levels (tile 26
+checks, top 28) and every project check passing, its failing twins failing; `make handoff` and `signoff run
+--release` at both levels passed (runs/release.rst). The crosstalk bound that the release adds is the project's own
+estimate, not part of the sign-off, and it fails (below).
+
+What changed:
+
+- The flat run's 46 ps on the top's worst path were traced: 39.1 ps were the timer's model of gate inputs that switch
+  together, which it applied only to the netlist it read in the flat run, 6.0 ps the project's extraction against
+  the sign-off's, and 1.4 ps the two timers. A circuit simulation of the four gates with the kit's device models gave
+  2.6 ps at the path's own arrivals, so every project timing session now times each gate input alone, as the Liberty
+  tables and the sign-off do (runs/flat_timing.rst, runs/cell_spice.rst). `make path-agreement` holds the top's
+  worst paths clear of the tiles within 5 ps between the top alone and flat, in every mode at SS and FF. The flat
+  run's figure is now the chip's figure.
+- `make check-crosstalk` bounds crosstalk on the final layouts of both levels (doc/checks.rst, Crosstalk). It fails,
+  and three layouts of the top aimed at it did not bring it near a pass (runs/layout_1_5.rst). It stays a listed miss.
+- `make check-views` holds every pin limit of the tile's timing views within its tables; they already were, so the
+  views are release 1.4's.
+- The merge arbiter's clock leaves are sized on the extracted wires of a trial route that is then taken back, so the
+  one detailed route sees the sizes (flow/ufd_top/route.tcl); release 1.4 sized them after detailed routing and routed
+  again from 1,342 violations.
+
+| figure | release 1.4 (674d699) | release 1.5 (1b38b8b) |
+|---|---|---|
+| flat setup, worst path | +4.5 ps, u_merge/u_forest.phase[1] to u_merge/u_table.update_root_a[3] (the joint-input model on) | +19.7 ps, u_merge/got_end[4] to u_merge/head_data[1][42] (sign-off +30.7 ps on that endpoint) |
+| flat hold, worst path | +10.2 ps | +10.5 ps, u_merge/u_forest.mark[26] to u_merge/head_data[3][12]/SI at FF |
+| top's paths alone against flat (make path-agreement) | not compared | 345 paths in 4 modes at SS and FF, within 1.7 ps |
+| top setup, hold (sign-off) | +27.6 ps at u_merge/clockgate$_503/ENA, +10.2 ps at u_merge/head_data[3][12]/SI | +29.5 ps at u_ingress/syn_ready from syn_valid, +10.2 ps at u_merge/head_data[1][33]/SI |
+| tile setup, hold (sign-off) | +9.6 ps, +12.6 ps | +9.6 ps at u_loader/events_q[9] from rst_n, +12.6 ps at u_ctrl/mrg_o_type[0]/SI (same layout) |
+| crosstalk bound, setup at SS and hold at FF (make check-crosstalk) | not measured | -457.1 ps (23,653 endpoints in func), -114.4 ps (15,379); the tiles alone -190.8 and -35.3 ps |
+| crosstalk bound, glitch on quiet nets | not measured | 2,186 of 9,825 nets over the 212.9 mV noise margin, worst 706.9 mV |
+| nets treated for crosstalk | none | none kept; three trial layouts in runs/layout_1_5.rst |
+| top's layout buffers: setup, hold, electrical, clock tree | 6,379, 4,027, 535, 1,747 (12,688) | 6,379, 4,066, 537, 1,747 (12,729) |
+| top's cell area (goal 6,704 um2) | 6,635.5 um2 | 6,637.8 um2 |
+| power at TT, dense workload: top's own cells, clock, whole top | 6.04 mW, 3.53 mW, 27.24 mW | 6.04 mW, 3.53 mW, 27.24 mW |
+| static IR at 1.25 times the power, tile and top added | VDD_AO 1.02%, VDD_SW 0.98%, VSS 0.79% | VDD_AO 1.02%, VDD_SW 0.98%, VSS 0.79% |
+| SLVT share, tile and top | 0.28%, 0.12% | 0.28%, 0.13% |
+| merge arbiter's clock spread, 4,420 registers (bound 25 ps) | 17.0 ps at SS, 11.7 ps at FF | 17.9 ps at SS, 13.1 ps at FF |
+| worst share of a tile port path (budget 600 ps) | 552.0 ps | 548.1 ps, u_tile_5/cor_valid to u_egress/beat_data[5][21] |
+| worst dense round | 508 cycles | 508 cycles |
+| DRC windows | tile 84 of 84; top 570 of 1,083 (52.6%) | tile 84 of 84 (the same GDS); top 217 of 1,083 (20.0%) in the release run's passing draw of 1.5's GDS |
+| sign-off verdict | PASS at both levels, `--release` passes | PASS at both levels, `--release` passes at both levels (28 and 30 checks) |
+
+Closed by this release: the flat run's gap (traced, fixed in the project's timing sessions, and held by make
+path-agreement), R14-3 (the arbiter's leaves sized where no finished route is opened; spread 17.9 ps after the last
+routing), and the view-coverage part of R14-1 (the tables cover every pin's limit, make check-views). Open: the
+crosstalk part of R14-1, now measured by make check-crosstalk, which fails by -457.1 ps of setup, -114.4 ps of hold
+and 2,186 quiet nets; the tiles' own paths fail it by -190.8 ps, which only a new tile layout could change (signoff/
+pending, doc/design_review.rst R15-3). The release's timing margins therefore do not cover coupling, and
+doc/handoff.rst, Flat timing and crosstalk, says what the integrator may rely on and how to repeat both analyses.
+
+Releases 1.0 to 1.4 stay buildable from their commits: `git clone` the repository, `git checkout` the commit (674d699
+for release 1.4, 745e770 for 1.3, the others as the Release 1.3 section says), then `make signoff` and `make handoff`
+in that checkout (runs/release.rst).
+
 ## Release 1.4
 
 Release 1.4 is commit 674d699: the top laid out again, at 1.0 GHz with every target of releases 1.0 to 1.3 kept, to
@@ -122,32 +182,33 @@ checkout` the commit, then `make signoff` and `make handoff` in that checkout, a
 
 ## Targets and measured results
 
-Figures of release 1.4's release run (tile-19 and top-19, `make signoff` on a clean checkout of 674d699), unless the
+Figures of release 1.5's release run (tile-20 and top-20, `make signoff` on a clean checkout of 1b38b8b), unless the
 row says otherwise. Setup is at SS, hold the worst of SS and FF, all at the 1,000 ps period.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | PASS at both levels (tile 26 checks, top 28); `--release` passes at both levels (28 and 30 checks) | release run |
-| speed grade | clk at 1.0 ns at both levels, a goal of each configuration | period 1.0 ns at both levels, goals met | tile-19, top-19 |
-| core clock, tile | setup and hold met in func and scan_shift | setup +9.6 ps, hold +12.6 ps | tile-19 |
-| core clock, top | setup and hold met in all four modes | setup +27.6 ps, hold +10.2 ps | top-19 |
-| flat timing, all modes | met at SS and FF | setup +4.5 ps, hold +10.2 ps | make flat-timing |
+| speed grade | clk at 1.0 ns at both levels, a goal of each configuration | period 1.0 ns at both levels, goals met | tile-20, top-20 |
+| core clock, tile | setup and hold met in func and scan_shift | setup +9.6 ps, hold +12.6 ps | tile-20 |
+| core clock, top | setup and hold met in all four modes | setup +29.5 ps, hold +10.2 ps | top-20 |
+| flat timing, all modes, the chip's figure | met at SS and FF | setup +19.7 ps, hold +10.5 ps; the top's worst paths clear of the tiles within 1.7 ps of the top alone | make flat-timing, make path-agreement |
+| crosstalk (the project's bound, not sign-off) | no limit of the specification; the project's check | fails: setup -457.1 ps at SS, hold -114.4 ps at FF, 2,186 of 9,825 quiet nets over the noise margin (listed miss) | make check-crosstalk |
 | worst dense round | at most 900 cycles | 508 cycles | bench |
-| power, dense workload at TT, at 1.0 GHz | tile at most 3.30 mW, top at most 45.0 mW (release 1.1's goals) | tile 1.86 mW, top 27.2 mW | tile-19, top-19 |
-| top's share of each tile port path | within the 600 ps that the tile's port budget leaves, at SS | 3,352 pins, none over, worst 552.0 ps | make check-budgets |
-| top's layout buffers | 19,500 or fewer (a third below release 1.3's 29,255) | 12,688: setup repair 6,379, hold 4,027, electrical repair 535, clock tree 1,747 | make added-cells |
-| top's cell area | at most 6,704 um2 (goal of the top's configuration) | 6,635.5 um2 | top-19 |
+| power, dense workload at TT, at 1.0 GHz | tile at most 3.30 mW, top at most 45.0 mW (release 1.1's goals) | tile 1.86 mW, top 27.2 mW | tile-20, top-20 |
+| top's share of each tile port path | within the 600 ps that the tile's port budget leaves, at SS | 3,352 pins, none over, worst 548.1 ps | make check-budgets |
+| top's layout buffers | 19,500 or fewer (a third below release 1.3's 29,255) | 12,729: setup repair 6,379, hold 4,066, electrical repair 537, clock tree 1,747 | make added-cells |
+| top's cell area | at most 6,704 um2 (goal of the top's configuration) | 6,637.8 um2 | top-20 |
 | STATUS.ROW_READY and EVENTS | as the Register map states, on RTL and netlists | tests/regs/ufd_events_tb.sv passes on the RTL, the synthesized and the final netlists, and fails on a register slave that reads them as release 1.2 did | make check-events |
 | ports unchanged by the clock gates | every output equal to the ungated RTL's, cycle for cycle | 13 of 13 testbench runs equal | make check-gating |
-| tile size | about 26,000 instances | 27,652 logic cells (28,561 synthesized, 31,604 placed, of them 546 spares) | tile-19 |
-| top's own logic | planned 32,000 (first estimate 16,000) | 31,265 logic cells (32,207 synthesized), 45,255 placed, of them 966 spares | top-19 |
-| whole design | about 224,000 instances | 252,481 logic cells at all levels | top-19 |
-| tile utilization, aspect | 52%, about 2:1 | 53.7% placed, 55.6% routed with the spares; 119.7 x 61.3 um | tile-19, make check-floorplan |
-| tile outline | at most 7,410 um2 (the specification's goal) | 7,337.5 um2, frozen since release 1.1 with its pins | tile-19 |
+| tile size | about 26,000 instances | 27,652 logic cells (28,561 synthesized, 31,604 placed, of them 546 spares) | tile-20 |
+| top's own logic | planned 32,000 (first estimate 16,000) | 31,265 logic cells (32,207 synthesized), 45,296 placed, of them 966 spares | top-20 |
+| whole design | about 224,000 instances | 252,481 logic cells at all levels | top-20 |
+| tile utilization, aspect | 52%, about 2:1 | 53.7% placed, 55.6% routed with the spares; 119.7 x 61.3 um | tile-20, make check-floorplan |
+| tile outline | at most 7,410 um2 (the specification's goal) | 7,337.5 um2, frozen since release 1.1 with its pins | tile-20 |
 | spare cells | about 2% of the logic cells, every control register within about 25 um of a group | tile 546 in 26 groups, farthest register 11.6 um; top 966 in 46 groups, farthest 20.1 um; none used | make check-spares |
 | channels | at most 12 um | 4.32 um | make check-floorplan |
-| SLVT share | at most 32% per level; the plan's ceilings 15% (tile) and 10% (top) | tile 0.28%, top 0.12% | make check-slvt |
-| clock skew at port registers | ASAP7: 5% of the period (50 ps), or 30 ps | tile +21.7 ps, top -29.5 ps from the mean at worst, within the 50 ps window; the merge arbiter's 4,420 registers over 17.0 ps at SS, against the project's 25 ps | make check-clocks |
+| SLVT share | at most 32% per level; the plan's ceilings 15% (tile) and 10% (top) | tile 0.28%, top 0.13% | make check-slvt |
+| clock skew at port registers | ASAP7: 5% of the period (50 ps), or 30 ps | tile +21.7 ps, top -29.0 ps from the mean at worst, within the 50 ps window; the merge arbiter's 4,420 registers over 17.9 ps at SS and 13.1 ps at FF, against the project's 25 ps | make check-clocks |
 | static IR drop | 3% per rail at 1.25 times the power | VDD_AO 1.02%, VDD_SW 0.98%, VSS 0.79% (top and tile drops added, times 1.25) | make check-ir-split |
 | d = 9 with the switched row unknown | decodes, no unknown in an always-on flip-flop | 16 records equal, 21,453 flip-flops clean | make check-swoff |
 | the same, every always-on flip-flop clocked | every one clocked after the resets, or listed with its reason | 40 records equal, no unknown; 1,542 listed (slots and responders of tiles 4 to 7, tile 0's second merge entry), none unlisted | make check-swoff-clocked |
@@ -155,24 +216,27 @@ row says otherwise. Setup is at SS, hold the worst of SS and FF, all at the 1,00
 | scan shift, every chain | flushes with VDD_SW on and off | 20 chains on, 12 on and 8 clamped off | make check-scan |
 | power intent | each clamp under the strategy of its tile | 4 strategies, 1,400 clamps, synthesized and final netlists | make check-upf |
 | full queue while decoding | syn_ready low for 20 rounds, every record correct | 18,436 cycles low, 400 of 400 records, at 0.9 GHz | make bench-stall, 069cc26 (same RTL) |
-| mutants | 26 of 30, 14 of 20 in control | top 29 and 17, tile 27 and 16 | tile-19, top-19 |
-| coverage | 90% of lines and branches | top 98.6% and 95.9%, tile 98.9% and 97.9% | tile-19, top-19 |
-| DRC on every window | every tile window, 90% of the top's | tile: 84 of 84 windows in 31 passing draws of the tile's GDS (release 1.3's, unchanged); top: 570 of 1,083 windows (52.6%) in 7 passing draws of 1.4's GDS | make drc-draws-tile, drc-draws-top |
+| mutants | 26 of 30, 14 of 20 in control | top 29 and 17, tile 27 and 16 | tile-20, top-20 |
+| coverage | 90% of lines and branches | top 98.6% and 95.9%, tile 98.9% and 97.9% | tile-20, top-20 |
+| DRC on every window | every tile window, 90% of the top's | tile: 84 of 84 windows in 31 passing draws of the tile's GDS (release 1.3's, unchanged); top: 217 of 1,083 (20.0%) in the release run's passing draw of 1.5's GDS | make drc-draws-tile, drc-draws-top |
 
 ## Open points and known limits
 
-- DRC on every window: all 84 of the tile's windows are in passing draws of its GDS, which release 1.4 keeps byte for
-  byte from release 1.3 (runs/drc.rst). The top's GDS of release 1.4: 7 draws, the release run's own and seeds 1 to 6 of
-  make drc-draws-top, checked 570 of its 1,083 windows (52.6%), against 90%; the draws were stopped there for the
-  release's time. It stands in signoff/pending
+- DRC on every window: all 84 of the tile's windows are in passing draws of its GDS, which release 1.5 keeps byte for
+  byte from releases 1.3 and 1.4 (runs/drc.rst). The top's GDS of release 1.5: the release run's own draw checked 217 of its 1,083 windows (20.0%), against 90%; the
+  draws of 1.4's GDS do not carry, since the route stage changed the top. It stands in signoff/pending
   (drc-draws-top), and every draw passed with no marker outside the rules that stock blocks break.
-- Crosstalk is not measured by the sign-off, and release 1.4 turned off the router's default cure of nets into or
-  over the tiles and SRAMs, which no limit of the views or constraints asks for (doc/design_review.rst, R14-1). The
-  router's hold padding of narrow endpoints, a guard against coupling and variation, is kept on the extracted wires
-  after routing (runs/layout_1_4.rst, run i).
-- Flat timing reads the top's worst setup path, u_merge/u_forest.phase[1] to u_merge/u_table.update_root_a[3],
-  at +4.5 ps, where the top's own sign-off reads +51.0 ps on the same path. It passes; the cause of the 46 ps between
-  the two readings was not analysed.
+- Crosstalk is not measured by the sign-off. The project's bound, make check-crosstalk, fails on the release layouts:
+  setup -457.1 ps at SS and hold -114.4 ps at FF with every coupling doubled on late paths and left out on early ones,
+  and 2,186 of 9,825 quiet nets over the kit's least noise margin. Coupling is about 80% of the nets' capacitance on
+  the kit's extraction rules, the bound ignores timing windows, and the tiles' own paths fail it by -190.8 ps. Three
+  top layouts aimed at it (the router's cures, twice the spacing on long nets, a 60 ps setup margin) reached -340.3 ps
+  at best and were not kept (runs/layout_1_5.rst). It stands in signoff/pending (check-crosstalk).
+- The flow's stages keep the router's default model of gate inputs that switch together, which charges some arcs
+  more than the tables do, so their repairs are more cautious than the sign-off needs; the tile's views were written
+  with it. Every project timing session times inputs alone (runs/flat_timing.rst, Release 1.5). The circuit
+  simulation gave up to 17.5 ps on one AND5 when all its inputs switch at once, which neither the tables nor the
+  sign-off model; at the worst path's own arrivals it is 2.6 ps.
 - The top's clock tree grew to 1,747 buffers (1,486 in release 1.3), and its clock power from 3.10 to 3.53 mW, on a
   placement that differs from the working layout g (1,550 buffers) only by the ties that scan stitching now keeps;
   no change of the tree's settings was tried (README, Release 1.4).
@@ -199,9 +263,10 @@ row says otherwise. Setup is at SS, hold the worst of SS and FF, all at the 1,00
   power and IR figures hold about 0.3 mW more than the specification's count; SRAM timing and power rest on the
   typical-only view and are estimates.
 - Survivors of the mutant draws: four at the top and seven at the tile, each with its reason in runs/mutants.rst.
-- The top's layout adds 12,688 repair and tree buffers to its 32,207 synthesized cells (29,255 in release 1.3),
+- The top's layout adds 12,729 repair and tree buffers to its 32,207 synthesized cells (29,255 in release 1.3),
   besides 338 port buffers, the taps and the 966 spares (`make added-cells` on the release layout; runs/top_cells.rst
-  for release 1.1's count). Of the buffers, 4,005 lie on nets into the tiles or SRAMs and 1,526 on ports.
+  for release 1.1's count). Of release 1.4's buffers, 4,005 lay on nets into the tiles or SRAMs and 1,526 on ports;
+  release 1.5's were not classed again.
 - A core reset must hold rst_n low for at least three clk cycles, so that every gated register takes it
   (doc/interface.rst, Resets). A shorter pulse is outside the specification and is not tested.
 
@@ -229,8 +294,10 @@ a manifest into build/handoff/ (doc/handoff.rst). `make bench-stall` runs the fu
 power-analysis` splits the sign-off's power by unit (runs/power.rst), `make added-cells` counts the cells that each
 layout step adds at both levels, `make path-classes` times both levels and the whole chip a corner a session and
 sorts the failing endpoints by class (the plan's table of release 1.2.1 at 1,000 ps), `make drc-draws-tile` and
-`make drc-draws-top` run further DRC draws until the windows checked cover each die, and `make images` draws the
-layout pictures. Build output goes to `build/`.
+`make drc-draws-top` run further DRC draws until the windows checked cover each die, `make check-crosstalk` bounds
+crosstalk on the final layouts (the project's estimate, not sign-off; after `make cell-spice`, which
+simulates the kit's cells in ngspice for the noise margins), and `make images` draws
+the layout pictures. Build output goes to `build/`.
 
 ## Contents
 
