@@ -831,9 +831,9 @@ the colours.
 
    Routed ufd_top, 562.0 x 183.9 um: the tiles and SRAMs with their signal pins facing the spine, the channels
    between the tiles (hatched), the top's cells by unit, with the merge arbiter at the spine's centre, and the 46
-   spare groups framed in red. Run top-19, commit 674d699.
+   spare groups framed in red. Run top-20, commit 1b38b8b.
 
 .. figure:: figures/ufd_top_spine.png
 
    The spine under the channel between u_tile_6 and u_tile_7 (x 149 to 165 um, y 113.5 to 123 um): the upper row's
-   signal pins on M5, and the spine's wires on M2 to M7 over its cells. Run top-19, commit 674d699.
+   signal pins on M5, and the spine's wires on M2 to M7 over its cells. Run top-20, commit 1b38b8b.

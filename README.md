@@ -127,9 +127,9 @@ stabilizer patch over a window of four rounds, sit in two rows around a spine wi
 port. The four tiles of the upper row are
 on a switchable supply, VDD_SW, that the board turns off at distance 9 and below.
 
-![Routed ufd_top, release 1.4 layout](doc/figures/ufd_top_final.png)
+![Routed ufd_top, release 1.5 layout](doc/figures/ufd_top_final.png)
 
-*Routed ufd_top (562 x 184 um), layout of release 1.4 (commit 674d699, run i of runs/layout_1_4.rst, the same layout as
+*Routed ufd_top (562 x 184 um), layout of release 1.5 (commit 1b38b8b, run j of runs/layout_1_5.rst, the same layout as
 the release run's): the tiles and SRAMs as outlines with their signal pins facing the spine, the top's cells coloured
 by unit, the merge arbiter at the spine's centre, the halo links' register stages in their regions at the midpoints
 of their pin groups, the channels between the tiles hatched and the 46 spare groups framed in red. `make images`
