@@ -379,7 +379,7 @@ left out.
    * - DRC
      - the GDS against the database, and the flow's deck on the windows that the command draws: 36 of the tile's 84
        windows and 217 of the top's 1,083 in a whole run; 31 draws of the tile's GDS, unchanged since release 1.3
-       (all 84 of its windows), and the release run's draw of the top's 1.5 GDS (217 of its 1,083 windows)
+       (all 84 of its windows), and 4 draws of the top's 1.5 GDS (438 of its 1,083 windows)
      - The top's other windows were not checked (runs/drc.rst). Markers in the rules that stock ASAP7 blocks also break (12 rules at the tile, 16 at the top)
        are counted and not judged.
    * - LVS

@@ -45,7 +45,7 @@ What changed:
 | merge arbiter's clock spread, 4,420 registers (bound 25 ps) | 17.0 ps at SS, 11.7 ps at FF | 17.9 ps at SS, 13.1 ps at FF |
 | worst share of a tile port path (budget 600 ps) | 552.0 ps | 548.1 ps, u_tile_5/cor_valid to u_egress/beat_data[5][21] |
 | worst dense round | 508 cycles | 508 cycles |
-| DRC windows | tile 84 of 84; top 570 of 1,083 (52.6%) | tile 84 of 84 (the same GDS); top 217 of 1,083 (20.0%) in the release run's passing draw of 1.5's GDS |
+| DRC windows | tile 84 of 84; top 570 of 1,083 (52.6%) | tile 84 of 84 (the same GDS); top 438 of 1,083 (40.4%) in 4 passing draws of 1.5's GDS |
 | sign-off verdict | PASS at both levels, `--release` passes | PASS at both levels, `--release` passes at both levels (28 and 30 checks) |
 
 Closed by this release: the flat run's gap (traced, fixed in the project's timing sessions, and held by make
@@ -218,13 +218,14 @@ row says otherwise. Setup is at SS, hold the worst of SS and FF, all at the 1,00
 | full queue while decoding | syn_ready low for 20 rounds, every record correct | 18,436 cycles low, 400 of 400 records, at 0.9 GHz | make bench-stall, 069cc26 (same RTL) |
 | mutants | 26 of 30, 14 of 20 in control | top 29 and 17, tile 27 and 16 | tile-20, top-20 |
 | coverage | 90% of lines and branches | top 98.6% and 95.9%, tile 98.9% and 97.9% | tile-20, top-20 |
-| DRC on every window | every tile window, 90% of the top's | tile: 84 of 84 windows in 31 passing draws of the tile's GDS (release 1.3's, unchanged); top: 217 of 1,083 (20.0%) in the release run's passing draw of 1.5's GDS | make drc-draws-tile, drc-draws-top |
+| DRC on every window | every tile window, 90% of the top's | tile: 84 of 84 windows in 31 passing draws of the tile's GDS (release 1.3's, unchanged); top: 438 of 1,083 windows (40.4%) in 4 passing draws of 1.5's GDS | make drc-draws-tile, drc-draws-top |
 
 ## Open points and known limits
 
 - DRC on every window: all 84 of the tile's windows are in passing draws of its GDS, which release 1.5 keeps byte for
-  byte from releases 1.3 and 1.4 (runs/drc.rst). The top's GDS of release 1.5: the release run's own draw checked 217 of its 1,083 windows (20.0%), against 90%; the
-  draws of 1.4's GDS do not carry, since the route stage changed the top. It stands in signoff/pending
+  byte from releases 1.3 and 1.4 (runs/drc.rst). The top's GDS of release 1.5: 4 draws, the release run's own and seeds 1 to 3 of make drc-draws-top, checked 438 of
+  its 1,083 windows (40.4%), against 90%; the draws of 1.4's GDS do not carry, since the route stage routed the top
+  afresh, and further draws were stopped for the release's time. It stands in signoff/pending
   (drc-draws-top), and every draw passed with no marker outside the rules that stock blocks break.
 - Crosstalk is not measured by the sign-off. The project's bound, make check-crosstalk, fails on the release layouts:
   setup -457.1 ps at SS and hold -114.4 ps at FF with every coupling doubled on late paths and left out on early ones,
@@ -283,8 +284,8 @@ the project's quick checks with their failing twins, among them the lockstep run
 ungated copy (`make check-gating`). The project needs the installed `signoff` command, the ASAP7 kit
 under `$FLOW_HOME`, Verilator, OpenROAD, tclsh, Python 3 (with the klayout module for `make images`) and the tools
 named in [tools/README.rst](tools/README.rst).
-`make model` runs the Murphi models (Debian package rumur) outside CI. CI took 17.2 minutes on a clean checkout of
-commit 47b2e65 with an empty HOME, on 15 cores shared with three DRC draws of the top (about 12 minutes at ca6c506 on
+`make model` runs the Murphi models (Debian package rumur) outside CI. CI took 19.4 minutes on a clean checkout of
+commit f6173c3 with an empty HOME, on 15 cores shared with three DRC draws of the top (about 12 minutes at ca6c506 on
 an idle machine).
 
 `make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of the tile and then of
