@@ -139,8 +139,8 @@ Clocks
      - relation
      - notes
    * - clk
-     - 1.1111 ns
-     - twice the 450 MHz digitizer clock
+     - 1.0 ns
+     - twice the 500 MHz digitizer clock; the design also serves 1.1111 ns (twice 450 MHz)
      - the switched row gets it through a clock gate whose SE is scan_en
    * - hclk
      - 2.5 ns
@@ -169,9 +169,9 @@ Constraints per mode
      - case analysis
      - notes
    * - func
-     - clk 1.1111 ns, hclk 2.5 ns, tck 10 ns
+     - clk 1.0 ns, hclk 2.5 ns, tck 10 ns
      - scan_en 0, test_mode 0
-     - crossings and asynchronous reset inputs bounded at 1.1111 ns, hold not checked on them; SRAM paths derated 10%
+     - crossings and asynchronous reset inputs bounded at 1.0 ns, hold not checked on them; SRAM paths derated 10%
    * - func_swoff
      - as func
      - as func, and the clamp enables 0
@@ -183,7 +183,7 @@ Constraints per mode
    * - scan_shift
      - all three at 10 ns
      - scan_en 1, test_mode 1
-     - every port at 2.0 ns; crossings keep their 1.1111 ns bound
+     - every port at 2.0 ns; crossings keep their 1.0 ns bound
 
 Every mode uses a 5% derate on cells and nets, early and late, and counts port delays from the mean clock arrival at
 the port registers. The tile's own constraints (func and scan_shift) give the top 0.667 ns of every signal port's cycle,

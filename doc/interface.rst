@@ -25,7 +25,7 @@ Ports of ufd_top
      - in
      - 1
      -
-     - core clock, 1.1111 ns
+     - core clock, 1.0 ns (also served at 1.1111 ns)
    * - rst_n
      - in
      - 1
@@ -204,8 +204,8 @@ AHB-Lite slave
 
 The slave answers a transfer when ahb_hsel, ahb_hready and ahb_htrans[1] are all 1 (NONSEQ or SEQ). IDLE and BUSY
 transfers and transfers to other slaves get a zero-wait OKAY. Every register transfer crosses into the clk domain by a
-request and acknowledge handshake, so it takes wait states, six or seven at the nominal clocks and never more than 16
-while clk runs. The register port needs clk: with clk stopped a transfer waits until it runs.
+request and acknowledge handshake, so it takes wait states, six to eight at the nominal clocks and never more than 16
+at the nominal clocks while clk runs. The register port needs clk: with clk stopped a transfer waits until it runs.
 
 Only bits [11:2] of the address are decoded. Reads of any size return the whole word, and writes of a size other than a
 word (ahb_hsize other than 2) are ignored with an OKAY response. ahb_hburst and ahb_hprot are ignored, and a burst is
@@ -220,7 +220,7 @@ Register map
 ------------
 
 The registers live in the clk domain and are reset by rst_n. Status bits are copies registered in clk, one cycle behind
-the state that they show.
+the state that they show. Bits that a register does not list read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -320,13 +320,12 @@ the window, zeroes the carry and sets the first-round flag; at other times it is
 to CTRL also writes ENABLE.
 
 DIST
-   A write takes effect only while STATUS.IDLE is 1, with an odd value from 3 to 15, and with a value above 9 only while
+   A write takes effect only while STATUS.IDLE is 1, with an odd value from 3 to 15 judged by bits [3:0], and with a value above 9 only while
    ROW_ACTIVE is 1. Any other write is ignored. A write that changes the distance performs a CLEAR. DIST resets to 9,
    the largest distance that the always-on row serves, because ROW_ACTIVE resets to 0.
 
 STATUS IDLE is 1 while the round controller has no step, flush step or clear in progress. COUNT is the number of
-queued rounds. CLOG_FULL is 1 while the correction log holds 64 records. ROW_ON is 1 while the switched row takes part
-in decoding. BIST_PASS is 1 after a run in which at least one SRAM was tested and none failed, and BIST_FAIL after a
+queued rounds. CLOG_FULL is 1 while the correction log holds 64 records. ROW_ON is 1 while POWER.ROW_ACTIVE is 1. BIST_PASS is 1 after a run in which at least one SRAM was tested and none failed, and BIST_FAIL after a
 run with a mismatch. PROTOCOL_ERROR is set by a halo or merge protocol error of a participating tile or of the arbiter
 and stays set until a core reset. ROW_READY is 1 while the switched row is ready, that is while its reset is released
 and its clamps are open, which is the condition under which POWER.ROW_ACTIVE can be set. It rises within three cycles of
@@ -421,11 +420,12 @@ Memory BIST
 
 A run starts on a rise of MBIST_CTRL.START, seen in clk through its synchronizer, while BIST_CTRL.CORE_ENABLE is 1 and
 the decoder is idle with an empty queue and an empty correction log. The select bits are taken one cycle after the
-start. The engine runs the five March elements of the plan on the round buffer and then on the correction log, each if
+start. The BIST owns each selected SRAM from the accepted start until the run ends. The engine runs the five March elements of the plan on the round buffer and then on the correction log, each if
 selected, with all-zero and all-one words, 2,816 operations and about ten cycles of overhead per SRAM. BIST_BUSY is 1
 during the run, and at its end done rises and each tested SRAM gets pass (no mismatch) or fail. Selecting neither SRAM
 gives a run that ends at once with done and no pass or fail. START must stay 1 through the run: a fall of START (a TAP
-write or a TAP reset) or a clear of CORE_ENABLE ends the run at once, with done left at 0.
+write or a TAP reset) or a clear of CORE_ENABLE ends the run at once, with done left at 0. A run ended early sets no
+BIST_DONE, and BIST_PASS reads 0 after it.
 
 While the BIST owns the round buffer, syn_ready is 0 and the queue is emptied. Software stops the syndrome stream
 before it starts a run, because a beat accepted in the cycles before the BIST takes the buffer is dropped with its
@@ -543,7 +543,7 @@ in reset, and the tiles of the switched row are clamped whenever their reset is 
        still take effect and a read's data are lost.
      - ahb_hreadyout 1 and ahb_hresp 0 between transfers; every transfer gets ERROR; ahb_irq 0.
      - a transfer whose address phase is sampled at the third rising edge of hclk after hresetn rises, or later, is
-       served, with extra wait states while an abandoned handshake ends.
+       served, within the bound of 16 wait states.
    * - trst_n (TAP), or five tck cycles with tms high
      - at once for trst_n
      - the TAP controller (Test-Logic-Reset), the instruction register (IDCODE) and the MBIST_CTRL update register (0).

@@ -41,8 +41,8 @@ acknowledge form a four-phase handshake, each through a ufd_sync in the receivin
 and the write data are held in hclk flip-flops from before the request rises until the acknowledge has been seen, so the
 clk side copies them without a synchronizer when the request arrives. In the same way the clk side writes the read data
 and the error flag one cycle before it raises the acknowledge and keeps them until the request has fallen, and the hclk
-side copies them into ahb_hrdata and ahb_hresp when the acknowledge arrives. A register transfer takes seven wait
-states in simulation at the nominal clocks.
+side copies them into ahb_hrdata and ahb_hresp when the acknowledge arrives. A register transfer takes six to eight wait
+states at the nominal clocks.
 
 The clk side executes a transfer in three cycles. It copies the held transfer, performs the read or write in the next
 cycle with the read multiplexer registered, and raises the acknowledge in the third. Status inputs and event pulses
@@ -150,8 +150,8 @@ waits in the hclk side until the acknowledge of the previous one has fallen.
 
 The hclk side is in reset from the second rising edge of hclk after hresetn falls until the second rising edge after it
 rises, because hresetn passes through a ufd_sync. While in reset the slave drives ahb_hreadyout to 1 and answers every
-transfer whose address phase it samples with the two-cycle ERROR response, so a transfer at the first edge after
-hresetn rises gets ERROR and the next one is served. A transfer cut by hresetn is abandoned, and its request may still
+transfer whose address phase it samples with the two-cycle ERROR response, so a transfer at the first or second edge
+after hresetn rises gets ERROR and one at the third is served. A transfer cut by hresetn is abandoned, and its request may still
 be executed once in clk. The registers keep their values.
 
 The core reset is rst_n after the top's ufd_sync. While it is asserted the clk side still answers every request, with
