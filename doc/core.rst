@@ -17,11 +17,12 @@ Participating tiles
 -------------------
 
 A tile takes part in a step when it holds at least one active vertex at the distance and, for tiles 4 to 7, when
-POWER.ROW_ACTIVE is 1. Tile k = 2tx + ty takes part when 8 ty <= d and 4 tx + 1 < d, which gives tile 0 alone at
-d = 3 and 5, tiles 0 and 2 at d = 7, tiles 0 to 3 at d = 9, tiles 0 to 5 at d = 11 and 13, and all eight at d = 15. The
-controller latches this set, with the distance, whenever it is idle, so both stay fixed through a step. Every change
-of the set comes with a change of DIST or ROW_ACTIVE, which performs CLEAR. A tile that does not take part gets no
-command, is not waited for, sends no union and no correction beat, and its record bits are 0.
+POWER.ROW_ACTIVE is 1. Tile k = 2tx + ty takes part when 8 ty <= d and 4 tx + 1 < d, which gives tile 0 alone at d = 3
+and 5, tiles 0 and 2 at d = 7, tiles 0 to 3 at d = 9, tiles 0 to 5 at d = 11 and 13, and all eight at d = 15. The
+controller latches this set, with the distance, whenever it is idle outside a flush, so both stay fixed through a step
+and through every step of a flush. Every change of the set comes with a change of DIST or ROW_ACTIVE, which performs
+CLEAR. A tile that does not take part gets no command, is not waited for, sends no union and no correction beat, and its
+record bits are 0.
 
 Round sequence
 --------------
@@ -58,11 +59,12 @@ gets its age when it becomes the fourth, so its count leaves out the wait before
 Flush and clear
 ~~~~~~~~~~~~~~~
 
-A flush request waits until the controller is idle, no clear is pending and the queue is empty, whatever ENABLE is.
-Its WINDOW-1 steps then run back to back, each a LOAD of an empty slice with ctl_flush set, and no queued round is
-taken before the last one commits. A clear request, from CTRL.CLEAR or from an accepted change of DIST or ROW_ACTIVE,
-is held until the controller is idle and runs before any other step. It issues CLEAR to the participating tiles,
-empties the controller's filled flags and sets the first-round flag.
+A flush request waits until the controller is idle, no clear is pending and the queue is empty, whatever ENABLE is. Its
+WINDOW-1 steps then run back to back, each a LOAD of an empty slice with ctl_flush set, and no queued round is taken
+before the last one commits. The controller reports itself busy from the first flush step to the last commit, including
+the cycle between two steps. A clear request, from CTRL.CLEAR or from an accepted change of DIST or ROW_ACTIVE, is held
+until the controller is idle and runs before any other step, but after the last step of a flush that has started. It
+issues CLEAR to the participating tiles, empties the controller's filled flags and sets the first-round flag.
 
 Queue and record path
 ---------------------

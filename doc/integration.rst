@@ -156,7 +156,8 @@ only works while clk runs.
 
 The TAP resets asynchronously on trst_n. The test equipment must hold tms at 1 while trst_n rises, because in
 Test-Logic-Reset with tms at 1 every TAP flip-flop keeps its reset value, so a release close to a tck edge is
-harmless. rst_n and hresetn assert at once and are released through synchronizers.
+harmless. rst_n and hresetn each enter a two-flop synchronizer as data, so both the assertion and the release take
+hold at the third rising edge of their clock.
 
 Constraints per mode
 --------------------

@@ -320,19 +320,21 @@ the window, zeroes the carry and sets the first-round flag; at other times it is
 to CTRL also writes ENABLE.
 
 DIST
-   A write takes effect only while STATUS.IDLE is 1, with an odd value from 3 to 15 judged by bits [3:0], and with a value above 9 only while
-   ROW_ACTIVE is 1. Any other write is ignored. A write that changes the distance performs a CLEAR. DIST resets to 9,
-   the largest distance that the always-on row serves, because ROW_ACTIVE resets to 0.
+   A write takes effect only while STATUS.IDLE is 1, with an odd value from 3 to 15 judged by bits [3:0], and with a
+   value above 9 only while ROW_ACTIVE is 1. Any other write is ignored. A write that changes the distance performs a
+   CLEAR. DIST resets to 9, the largest distance that the always-on row serves, because ROW_ACTIVE resets to 0.
 
-STATUS IDLE is 1 while the round controller has no step, flush step or clear in progress. COUNT is the number of
-queued rounds. CLOG_FULL is 1 while the correction log holds 64 records. ROW_ON is 1 while POWER.ROW_ACTIVE is 1. BIST_PASS is 1 after a run in which at least one SRAM was tested and none failed, and BIST_FAIL after a
-run with a mismatch. PROTOCOL_ERROR is set by a halo or merge protocol error of a participating tile or of the arbiter
-and stays set until a core reset. ROW_READY is 1 while the switched row is ready, that is while its reset is released
-and its clamps are open, which is the condition under which POWER.ROW_ACTIVE can be set. It rises within three cycles of
-the write of POWER = 0x7 in the power-up sequence below, once the row's reset has been released, and falls within five
-cycles of a write that clears CLAMP_RELEASE, ROW_RESET_RELEASE or ROW_CLK_EN. The decoder does not sense VDD_SW,
-so ROW_READY shows the state that POWER has set up and is 0 after the power-down sequence. In test mode, where the
-TAP's CLAMP_TEST_RELEASE drives the clamps, ROW_READY still follows POWER alone. Bits [31:17] read 0.
+STATUS IDLE is 1 while the round controller has no step, flush step or clear in progress, and it stays 0 from the start
+of a flush's first step to its last commit. COUNT is the number of queued rounds. CLOG_FULL is 1 while the correction
+log holds 64 records. ROW_ON is 1 while POWER.ROW_ACTIVE is 1. BIST_PASS is 1 after a run in which at least one SRAM was
+tested and none failed, and BIST_FAIL after a run with a mismatch. PROTOCOL_ERROR is set by a halo or merge protocol
+error of a participating tile or of the arbiter and stays set until a core reset. ROW_READY is 1 while the switched row
+is ready, that is while its reset is released and its clamps are open, which is the condition under which
+POWER.ROW_ACTIVE can be set. It rises within three cycles of the write of POWER = 0x7 in the power-up sequence below,
+once the row's reset has been released, and falls within five cycles of a write that clears CLAMP_RELEASE,
+ROW_RESET_RELEASE or ROW_CLK_EN. The decoder does not sense VDD_SW, so ROW_READY shows the state that POWER has set up
+and is 0 after the power-down sequence. In test mode, where the TAP's CLAMP_TEST_RELEASE drives the clamps, ROW_READY
+still follows POWER alone. Bits [31:17] read 0.
 
 POWER
    Bits 0 to 2 are written only by a write whose bit 3 is 0 while ROW_ACTIVE is 0, so they cannot change while the row
@@ -391,6 +393,10 @@ Requests that meet
      - CTRL.CLEAR, DIST or POWER.ROW_ACTIVE against the start of a step
      - the write is taken when the controller was idle one cycle earlier; if a step started in between, that step
        finishes with the old settings and the CLEAR runs before the next step
+   * - register write and flush start in one cycle
+     - CTRL.CLEAR, DIST or POWER.ROW_ACTIVE against the start of a flush's first step
+     - the write is taken when the controller was idle one cycle earlier; every flush step runs with the old
+       settings and the CLEAR runs after the flush's last commit. A later write during the flush is ignored
    * - FLUSH write against a running flush
      - write of 1 while FLUSH reads 1
      - absorbed into the flush, except one that meets its last cycle, which starts a second flush on the empty window
@@ -409,8 +415,9 @@ Requests that meet
      - the register takes the count of that step
    * - BIST start
      - TAP START rise against a round start or queued beats
-     - the BIST starts only when the controller is idle, the queue is empty and the correction log is empty; a rise at
-       another time is dropped and START must be written 0 and then 1 again
+     - the BIST starts only when the controller is idle, the queue is empty and the correction log is empty one cycle
+       after the rise is seen, and syn_ready is 0 from the cycle after the rise; a rise at another time, or one in
+       whose cycle a beat was taken, is dropped and START must be written 0 and then 1 again
    * - MARK and PARITY beats to a tile
      - marks of several joining edges
      - the order of MARK beats is free, and MARK_END comes last
@@ -418,20 +425,20 @@ Requests that meet
 Memory BIST
 -----------
 
-A run starts on a rise of MBIST_CTRL.START, seen in clk through its synchronizer, while BIST_CTRL.CORE_ENABLE is 1 and
-the decoder is idle with an empty queue and an empty correction log. The select bits are taken one cycle after the
-start. The BIST owns each selected SRAM from the accepted start until the run ends. The engine runs the five March elements of the plan on the round buffer and then on the correction log, each if
-selected, with all-zero and all-one words, 2,816 operations and about ten cycles of overhead per SRAM. BIST_BUSY is 1
-during the run, and at its end done rises and each tested SRAM gets pass (no mismatch) or fail. Selecting neither SRAM
-gives a run that ends at once with done and no pass or fail. START must stay 1 through the run: a fall of START (a TAP
-write or a TAP reset) or a clear of CORE_ENABLE ends the run at once, with done left at 0. A run ended early sets no
-BIST_DONE, and BIST_PASS reads 0 after it.
+A run starts on a rise of MBIST_CTRL.START, seen in clk through its synchronizer, while BIST_CTRL.CORE_ENABLE is 1, if
+one cycle later the decoder is idle with an empty queue and an empty correction log. syn_ready is 0 from the cycle after
+the rise, so a beat taken before the start is judged is in the queue and drops the start. The select bits are taken one
+cycle after the start, and the BIST owns each selected SRAM from the accepted start until the run ends. The engine runs
+the five March elements of the plan on the round buffer and then on the correction log, each if selected, with all-zero
+and all-one words, 2,816 operations and about ten cycles of overhead per SRAM. BIST_BUSY is 1 during the run, and at its
+end done rises and each tested SRAM gets pass (no mismatch) or fail. Selecting neither SRAM gives a run that ends at
+once with done and no pass or fail. START must stay 1 through the run: a fall of START (a TAP write or a TAP reset) or a
+clear of CORE_ENABLE ends the run at once, with done left at 0. A run ended early sets no BIST_DONE, and BIST_PASS reads
+0 after it.
 
-While the BIST owns the round buffer, syn_ready is 0 and the queue is emptied. Software stops the syndrome stream
-before it starts a run, because a beat accepted in the cycles before the BIST takes the buffer is dropped with its
-stamp. While either SRAM is under test the decoder starts no step, and while the correction log is under test the egress
-sends nothing. The window of the tiles is kept. After a run both tested SRAMs hold zeros, the queue is empty, and the
-next beat gets the next stamp.
+While the BIST owns the round buffer, syn_ready is 0 and the queue is emptied. While either SRAM is under test the
+decoder starts no step, and while the correction log is under test the egress sends nothing. The window of the tiles is
+kept. After a run both tested SRAMs hold zeros, the queue is empty, and the next beat gets the next stamp.
 
 Test access port
 ----------------

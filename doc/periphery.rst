@@ -38,11 +38,12 @@ Register file and its crossings
 The slave's hclk side holds one transfer at a time. It takes the address phase, takes ahb_hwdata in the first data
 cycle, raises a request one cycle later, and waits with ahb_hreadyout at 0 for the acknowledge. The request and the
 acknowledge form a four-phase handshake, each through a ufd_sync in the receiving domain. The address, the write flag
-and the write data are held in hclk flip-flops from before the request rises until the acknowledge has been seen, so the
-clk side copies them without a synchronizer when the request arrives. In the same way the clk side writes the read data
-and the error flag one cycle before it raises the acknowledge and keeps them until the request has fallen, and the hclk
-side copies them into ahb_hrdata and ahb_hresp when the acknowledge arrives. A register transfer takes six to eight wait
-states at the nominal clocks.
+and the write data are held in hclk flip-flops from before the request rises until the next transfer's address phase, so
+the clk side copies them without a synchronizer when the request arrives. They have no reset, so a request that hresetn
+cuts still carries the transfer as it was issued. In the same way the clk side writes the read data and the error flag
+one cycle before it raises the acknowledge and keeps them until the request has fallen, and the hclk side copies them
+into ahb_hrdata and ahb_hresp when the acknowledge arrives. A register transfer takes six to eight wait states at the
+nominal clocks.
 
 The clk side executes a transfer in three cycles. It copies the held transfer, performs the read or write in the next
 cycle with the read multiplexer registered, and raises the acknowledge in the third. Status inputs and event pulses
@@ -151,8 +152,8 @@ waits in the hclk side until the acknowledge of the previous one has fallen.
 The hclk side is in reset from the second rising edge of hclk after hresetn falls until the second rising edge after it
 rises, because hresetn passes through a ufd_sync. While in reset the slave drives ahb_hreadyout to 1 and answers every
 transfer whose address phase it samples with the two-cycle ERROR response, so a transfer at the first or second edge
-after hresetn rises gets ERROR and one at the third is served. A transfer cut by hresetn is abandoned, and its request may still
-be executed once in clk. The registers keep their values.
+after hresetn rises gets ERROR and one at the third is served. A transfer cut by hresetn is abandoned, and its request
+may still be executed once in clk. The registers keep their values.
 
 The core reset is rst_n after the top's ufd_sync. While it is asserted the clk side still answers every request, with
 the read data at 0 and the error flag at 1, so a transfer that meets a core reset ends with ERROR. A request that arrives
@@ -263,12 +264,15 @@ next SRAM or ends the run.
    * - busy, one SRAM selected (simulated)
      - 2,827
 
-A START rise is accepted only while BIST_CTRL.CORE_ENABLE is 1 and the core reports the decoder idle. From the cycle
-after it is accepted, the engine holds both SRAMs (rbuf_owned and clog_owned), and after arming it keeps only the
-selected ones. The collar takes its SRAM one cycle after the engine selects it, and the engine hands an SRAM back to
-the core one cycle after the collar has released it, so that the core never loses an access in the changeover. A fall
-of START, once through its synchronizer, or of CORE_ENABLE stops a run at the next clk edge. The operation already in
-the collar's registers completes, done stays 0, and the SRAMs return to the core one cycle later.
+A START rise is judged in the cycle after it is seen, and accepted only while BIST_CTRL.CORE_ENABLE is 1 and the core
+reports the decoder idle with an empty queue and log. From the cycle after the rise the engine asks the ingress to hold
+syn_ready at 0, so a beat taken in the cycle of the rise is counted in the queue by then and drops the start, and no
+beat is taken while the start is judged. From the cycle after it is accepted, the engine holds both SRAMs (rbuf_owned
+and clog_owned), and after arming it keeps only the selected ones. The collar takes its SRAM one cycle after the engine
+selects it, and the engine hands an SRAM back to the core one cycle after the collar has released it, so that the core
+never loses an access in the changeover. A fall of START, once through its synchronizer, or of CORE_ENABLE stops a run
+at the next clk edge. The operation already in the collar's registers completes, done stays 0, and the SRAMs return to
+the core one cycle later.
 
 Power control and clamps
 ------------------------

@@ -177,6 +177,8 @@ module ufd_ahb_regs (
   assign access = ahb_hsel && ahb_hready && ahb_htrans[1];
 
   // A transfer that reaches the slave while it is still in reset gets an error response.
+  // The held address and data have no reset, so that a request cut by the reset
+  // still carries the transfer as it was issued while clk copies it.
   always_ff @(posedge hclk) begin
     if (!hreset_n) begin
       request <= 1'b0;
@@ -194,10 +196,6 @@ module ufd_ahb_regs (
         ahb_hresp <= 1'b0;
       end
       ahb_hrdata <= '0;
-      bus_addr <= '0;
-      bus_write <= 1'b0;
-      bus_word <= 1'b0;
-      bus_wdata <= '0;
     end else begin
       case (bus_state)
         BUS_IDLE: begin

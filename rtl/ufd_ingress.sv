@@ -4,6 +4,7 @@ module ufd_ingress
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  bist_hold,
+  input  logic                  bist_claim,
 
   input  logic                  syn_valid,
   output logic                  syn_ready,
@@ -104,7 +105,7 @@ module ufd_ingress
   // queue count and head
   // The march overwrites every row, so the queue is dropped while the BIST owns the buffer.
   assign count_next = count + {8'd0, accept} - {8'd0, take_grant};
-  assign ready_next = (count_next != 9'd256) && !bist_hold;
+  assign ready_next = (count_next != 9'd256) && !bist_hold && !bist_claim;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

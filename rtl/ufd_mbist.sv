@@ -7,6 +7,7 @@ module ufd_mbist (
   input  logic       tap_start,
   input  logic       tap_select_rbuf,
   input  logic       tap_select_clog,
+  output logic       start_claim,
   output logic       rbuf_owned,
   output logic       clog_owned,
   output logic       bist_select_rbuf,
@@ -60,6 +61,8 @@ module ufd_mbist (
   logic mismatch_rbuf;
   logic mismatch_clog;
   logic stop;
+  logic start_rise;
+  logic start_pending;
   logic accept;
 
   // tap control from the tck domain
@@ -121,17 +124,24 @@ module ufd_mbist (
   // run abort
   assign stop = busy && (!start || !core_enable);
 
-  assign accept = state == IDLE && start && !start_q && core_enable && decoder_idle;
+  // A start is judged a cycle after its rise, with the syndrome port closed from
+  // the rise on, so that a beat taken meanwhile is already in the queue count and
+  // drops the start instead of being overwritten by the march.
+  assign start_rise = state == IDLE && start && !start_q && core_enable;
+  assign accept = state == IDLE && start_pending && start && core_enable && decoder_idle;
+  assign start_claim = start_rise || start_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mismatch_rbuf <= 1'b0;
       mismatch_clog <= 1'b0;
       start_q <= 1'b0;
+      start_pending <= 1'b0;
     end else begin
       mismatch_rbuf <= bist_mismatch_rbuf;
       mismatch_clog <= bist_mismatch_clog;
       start_q <= start;
+      start_pending <= start_rise;
     end
   end
 

@@ -110,7 +110,7 @@ module ufd_round_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       distance_q <= 4'd15;
-    end else if (state == STATE_IDLE) begin
+    end else if ((state == STATE_IDLE) && !flushing) begin
       distance_q <= distance;
     end
   end
@@ -129,13 +129,15 @@ module ufd_round_ctrl
     end
   end
 
-  // requests held until the controller is idle
+  // Requests held until the controller is idle. A clear that the register
+  // file takes as a flush starts waits for the flush's last commit, so that
+  // every flush step runs with the settings of the first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_pending <= 1'b0;
     end else if (clear_request) begin
       clear_pending <= 1'b1;
-    end else if ((state == STATE_IDLE) && clear_pending) begin
+    end else if ((state == STATE_IDLE) && clear_pending && !flushing) begin
       clear_pending <= 1'b0;
     end
   end
@@ -155,8 +157,9 @@ module ufd_round_ctrl
   // Round start. A pending flush takes the queued rounds first, also with
   // ENABLE at 0, so that it never waits on software. A flush runs its steps
   // back to back.
-  assign settled = (state == STATE_IDLE) && !clear_pending && !clear_request && (distance == distance_q) && !bist_hold;
   assign flushing = (flush_steps != '0);
+  assign settled = (state == STATE_IDLE) && !bist_hold
+                && (flushing || (!clear_pending && !clear_request && (distance == distance_q)));
   assign start_round = settled && !flushing && (enable || flush_pending) && log_room && (queue_count != '0);
   assign start_flush = settled && flush_pending && log_room && (flushing || (queue_count == '0));
   assign take_request = (state == STATE_TAKE);
@@ -183,7 +186,7 @@ module ufd_round_ctrl
     issue_op = OP_NOP;
     case (state)
       STATE_IDLE: begin
-        if (clear_pending) begin
+        if (clear_pending && !flushing) begin
           issue = 1'b1;
           issue_op = OP_CLEAR;
         end else if (start_flush) begin
@@ -224,7 +227,7 @@ module ufd_round_ctrl
     end else begin
       case (state)
         STATE_IDLE: begin
-          if (clear_pending) begin
+          if (clear_pending && !flushing) begin
             state <= STATE_CLEAR;
           end else if (start_round) begin
             state <= STATE_TAKE;
@@ -269,7 +272,7 @@ module ufd_round_ctrl
     end
   end
 
-  assign idle = (state == STATE_IDLE);
+  assign idle = (state == STATE_IDLE) && !flushing;
 
   // tile commands
   always_ff @(posedge clk) begin
@@ -298,7 +301,7 @@ module ufd_round_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctl_tiles <= '0;
-    end else if (state == STATE_IDLE) begin
+    end else if ((state == STATE_IDLE) && !flushing) begin
       ctl_tiles <= participants;
     end
   end

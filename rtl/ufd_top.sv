@@ -77,6 +77,7 @@ module ufd_top
   logic                                rbuf_owned;
   logic                                clog_owned;
   logic                                bist_hold;
+  logic                                bist_claim;
   logic                                bist_select_rbuf;
   logic                                bist_select_clog;
   logic                                bist_ce_rbuf;
@@ -352,6 +353,7 @@ module ufd_top
     .tap_start(mbist_control[0]),
     .tap_select_rbuf(mbist_control[1]),
     .tap_select_clog(mbist_control[2]),
+    .start_claim(bist_claim),
     .rbuf_owned(rbuf_owned),
     .clog_owned(clog_owned),
     .bist_select_rbuf(bist_select_rbuf),
@@ -460,6 +462,7 @@ module ufd_top
     .clk(clk),
     .rst_n(core_rst_n),
     .bist_hold(rbuf_owned),
+    .bist_claim(bist_claim),
     .syn_valid(syn_valid),
     .syn_ready(syn_ready),
     .syn_data(syn_data),

@@ -33,9 +33,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # The register requests and acknowledges cross between hclk and clk by
-# two-flop synchronizers, with the request's address and data held steady
-# behind them, so every path between the two clocks is bounded at one core
-# period instead of being timed.
+# two-flop synchronizers. The request's address and data are held from a
+# cycle before the request rises until the next transfer's address phase,
+# and the response from before the acknowledge rises until the request
+# falls, so every path between the two clocks is bounded at one core period
+# instead of being timed.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
