@@ -137,3 +137,33 @@ max = 6704.0
 top = "ufd_events_tb"
 files = ["tb/ufd_ahb_master.sv", "tests/regs/ufd_events_tb.sv"]
 timescale = "1ns/1ps"
+
+# writes of CLEAR, DIST and ROW_ACTIVE against every phase of a flush (Interface of the longspur-ufd decoder,
+# Requests that meet)
+[[extra_bench]]
+top = "ufd_flush_race_tb"
+files = ["tb/ufd_case_pkg.sv", "tb/ufd_ahb_master.sv", "tb/ufd_syndrome_source.sv", "tb/ufd_correction_checker.sv",
+    "tests/flush/ufd_flush_race_tb.sv"]
+timescale = "1ns/1ps"
+
+# dense rounds at distance 15 within the round budget of 900 cycles (Plan of the longspur-ufd decoder,
+# Round cycle budget)
+[[extra_bench]]
+top = "ufd_dense_late_tb"
+files = ["tb/ufd_case_pkg.sv", "tb/ufd_ahb_master.sv", "tb/ufd_syndrome_source.sv", "tb/ufd_correction_checker.sv",
+    "tests/rounds/ufd_dense_late_tb.sv"]
+timescale = "1ns/1ps"
+
+# register writes abandoned by hresetn in every phase of clk against hclk (Interface of the longspur-ufd decoder,
+# Resets); the copy of the held transfer is watched in the make target alone, which binds a monitor into the slave
+[[extra_bench]]
+top = "ufd_link_reset_tb"
+files = ["tb/ufd_ahb_master.sv", "tests/regs/ufd_link_reset_tb.sv"]
+timescale = "1ns/1ps"
+
+# a syndrome beat offered around the acceptance of a BIST start (Interface of the longspur-ufd decoder, Memory BIST)
+[[extra_bench]]
+top = "ufd_bist_start_tb"
+files = ["tb/ufd_case_pkg.sv", "tb/ufd_ahb_master.sv", "tb/ufd_tap_driver.sv", "tb/ufd_syndrome_source.sv",
+    "tb/ufd_correction_checker.sv", "tests/bist/ufd_bist_start_tb.sv"]
+timescale = "1ns/1ps"
