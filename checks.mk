@@ -34,10 +34,12 @@ CHECK_SWOFF_BENCH = $(CHECK_BENCH_PARTS) $(CHECK_CASE_PARTS) tests/xprop/ufd_swi
 .PHONY: check-bist-fails check-scan check-scan-fails check-clocks check-clocks-fails check-arbiter-fails
 
 checks: check-upf check-slvt check-clocks check-xprop check-swoff check-swoff-clocked check-bist check-scan check-ir-split \
-	check-register-states check-gating check-events check-events-synth check-events-final check-budgets check-views
+	check-register-states check-gating check-events check-events-synth check-events-final check-budgets check-views \
+	check-flush-race check-link-reset check-bist-start
 checks-fail: check-upf-fails check-slvt-fails check-clocks-fails check-arbiter-fails check-xprop-fails check-swoff-fails check-swoff-clocked-fails \
 	check-bist-fails check-scan-fails check-ir-split-fails check-register-states-fails check-gating-fails \
-	check-events-fails check-budgets-fails check-views-fails
+	check-events-fails check-budgets-fails check-views-fails check-flush-race-fails check-dense-late-fails \
+	check-link-reset-fails check-bist-start-fails
 
 # Power intent, on the synthesized top and then on its final netlist. The
 # final netlist is flat, so its run finds each isolation signal through the
@@ -568,6 +570,107 @@ check-events-fails: $(CHECK_CELL_FILES)
 	$(call expect_four_state_failure,$(EVENTS_BUILD)/old/sim.log,ufd_events_tb,$(filter-out rtl/ufd_ahb_regs.sv,$(RTL_FILES)) \
 		$(EVENTS_OLD_REGS) $(EVENTS_BENCH),$(EVENTS_ROW_READY_ERROR))
 	grep -E '$(EVENTS_FULL_ERROR)' $(EVENTS_BUILD)/old/sim.log
+
+# release 1.5's RTL, for the runs that must fail on it: folder, then the
+# sources in compile order
+RELEASE_15 := 1b38b8b
+define release_15_rtl
+	@mkdir -p $(1)/rtl
+	for file in $$(git ls-tree --name-only $(RELEASE_15) rtl/); do git show $(RELEASE_15):$$file > $(1)/$$file; done
+endef
+release_15_files = $(1)/rtl/ufd_pkg.sv $$(ls $(1)/rtl/*.sv | grep -v '/ufd_pkg.sv$$')
+
+# rounds held in the window through a flush, against writes of CLEAR, DIST and
+# ROW_ACTIVE in every phase of the flush steps
+FLUSH_RACE_BUILD := build/flush_race
+FLUSH_RACE_BENCH = $(CHECK_SRAM) $(CHECK_CASE_PARTS) tb/ufd_ahb_master.sv tests/flush/ufd_flush_race_tb.sv
+FLUSH_RACE_ERROR := ERROR flush: .*: [0-9]+ records of 3 after the flush
+
+.PHONY: check-flush-race check-flush-race-synth check-flush-race-final check-flush-race-fails
+check-flush-race: $(CHECK_CELL_FILES)
+	$(call run_four_state,$(FLUSH_RACE_BUILD)/rtl/sim.log,ufd_flush_race_tb,$(RTL_FILES) $(FLUSH_RACE_BENCH),BENCH PASS)
+
+check-flush-race-synth: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_EVENTS_SYNTH))
+	$(call run_four_state,$(FLUSH_RACE_BUILD)/synth/sim.log,ufd_flush_race_tb,$(TILE_RTL) $(CHECK_EVENTS_SYNTH) \
+		$(FLUSH_RACE_BENCH),BENCH PASS)
+
+check-flush-race-final: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_EVENTS_FINAL) $(CHECK_TILE_NETLIST))
+	$(call run_four_state,$(FLUSH_RACE_BUILD)/final/sim.log,ufd_flush_race_tb,rtl/ufd_pkg.sv $(CHECK_EVENTS_FINAL) \
+		$(CHECK_TILE_NETLIST) $(FLUSH_RACE_BENCH),BENCH PASS)
+
+check-flush-race-fails: $(CHECK_CELL_FILES)
+	$(call release_15_rtl,$(FLUSH_RACE_BUILD)/old)
+	$(call expect_four_state_failure,$(FLUSH_RACE_BUILD)/old/sim.log,ufd_flush_race_tb,\
+		$(call release_15_files,$(FLUSH_RACE_BUILD)/old) $(FLUSH_RACE_BENCH),$(FLUSH_RACE_ERROR))
+
+# dense rounds at distance 15 whose last window needs eight iterations, one
+# beat every 900 cycles at 1.0 GHz, against LIMIT = 900
+DENSE_LATE_BUILD := build/dense_late
+DENSE_LATE_BENCH = $(CHECK_SRAM) $(CHECK_CASE_PARTS) tb/ufd_ahb_master.sv tests/rounds/ufd_dense_late_tb.sv
+DENSE_LATE_ERROR := ERROR rounds: MAX_CYCLES reads [0-9]+, exceeds 900
+
+.PHONY: check-dense-late check-dense-late-synth check-dense-late-final check-dense-late-fails
+check-dense-late: $(CHECK_CELL_FILES)
+	$(call run_four_state,$(DENSE_LATE_BUILD)/rtl/sim.log,ufd_dense_late_tb,$(RTL_FILES) $(DENSE_LATE_BENCH),BENCH PASS)
+
+check-dense-late-synth: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_EVENTS_SYNTH))
+	$(call run_four_state,$(DENSE_LATE_BUILD)/synth/sim.log,ufd_dense_late_tb,$(TILE_RTL) $(CHECK_EVENTS_SYNTH) \
+		$(DENSE_LATE_BENCH),BENCH PASS)
+
+check-dense-late-final: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_EVENTS_FINAL) $(CHECK_TILE_NETLIST))
+	$(call run_four_state,$(DENSE_LATE_BUILD)/final/sim.log,ufd_dense_late_tb,rtl/ufd_pkg.sv $(CHECK_EVENTS_FINAL) \
+		$(CHECK_TILE_NETLIST) $(DENSE_LATE_BENCH),BENCH PASS)
+
+check-dense-late-fails: $(CHECK_CELL_FILES)
+	$(call release_15_rtl,$(DENSE_LATE_BUILD)/old)
+	$(call expect_four_state_failure,$(DENSE_LATE_BUILD)/old/sim.log,ufd_dense_late_tb,\
+		$(call release_15_files,$(DENSE_LATE_BUILD)/old) $(DENSE_LATE_BENCH),$(DENSE_LATE_ERROR))
+
+# Transfers abandoned by hresetn in every phase of clk against hclk. The
+# watch is bound into the register slave, so it runs on the RTL alone.
+LINK_RESET_BUILD := build/link_reset
+LINK_RESET_BENCH = $(CHECK_SRAM) tb/ufd_ahb_master.sv tests/regs/ufd_link_reset_tb.sv
+LINK_RESET_WATCH = tests/regs/ufd_link_watch.sv
+LINK_RESET_ERROR := ERROR link: copy at .* differs from the transfer issued
+
+.PHONY: check-link-reset check-link-reset-fails
+check-link-reset: $(CHECK_CELL_FILES)
+	$(call run_four_state,$(LINK_RESET_BUILD)/rtl/sim.log,ufd_link_reset_tb,$(RTL_FILES) $(LINK_RESET_BENCH) \
+		$(LINK_RESET_WATCH),BENCH PASS)
+	@grep -E '^link: [0-9]+ copies checked, [1-9][0-9]* after the reset took hold, 0 differ' $(LINK_RESET_BUILD)/rtl/sim.log
+
+check-link-reset-fails: $(CHECK_CELL_FILES)
+	$(call release_15_rtl,$(LINK_RESET_BUILD)/old)
+	$(call expect_four_state_failure,$(LINK_RESET_BUILD)/old/sim.log,ufd_link_reset_tb,\
+		$(call release_15_files,$(LINK_RESET_BUILD)/old) $(LINK_RESET_BENCH) $(LINK_RESET_WATCH),$(LINK_RESET_ERROR))
+
+# a beat offered in every cycle around the acceptance of a BIST start
+BIST_START_BUILD := build/bist_start
+BIST_START_BENCH = $(CHECK_SRAM) $(CHECK_CASE_PARTS) $(CHECK_BENCH_PARTS) tests/bist/ufd_bist_start_tb.sv
+BIST_START_ERROR := ERROR bist start: offer -?[0-9]+: 1 records for 2 beats taken
+
+.PHONY: check-bist-start check-bist-start-synth check-bist-start-final check-bist-start-fails
+check-bist-start: $(CHECK_CELL_FILES)
+	$(call run_four_state,$(BIST_START_BUILD)/rtl/sim.log,ufd_bist_start_tb,$(RTL_FILES) $(BIST_START_BENCH),BENCH PASS)
+
+check-bist-start-synth: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_EVENTS_SYNTH))
+	$(call run_four_state,$(BIST_START_BUILD)/synth/sim.log,ufd_bist_start_tb,$(TILE_RTL) $(CHECK_EVENTS_SYNTH) \
+		$(BIST_START_BENCH),BENCH PASS)
+
+check-bist-start-final: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_EVENTS_FINAL) $(CHECK_TILE_NETLIST))
+	$(call run_four_state,$(BIST_START_BUILD)/final/sim.log,ufd_bist_start_tb,rtl/ufd_pkg.sv $(CHECK_EVENTS_FINAL) \
+		$(CHECK_TILE_NETLIST) $(BIST_START_BENCH),BENCH PASS)
+
+check-bist-start-fails: $(CHECK_CELL_FILES)
+	$(call release_15_rtl,$(BIST_START_BUILD)/old)
+	$(call expect_four_state_failure,$(BIST_START_BUILD)/old/sim.log,ufd_bist_start_tb,\
+		$(call release_15_files,$(BIST_START_BUILD)/old) $(BIST_START_BENCH),$(BIST_START_ERROR))
 
 # Crosstalk bound on the final layouts. Both levels are extracted at SS and FF
 # with every coupling listed by pair of nets. The chip is timed flat in every

@@ -268,6 +268,55 @@ def mixed():
     return segments
 
 
+def typed(distance, beats):
+    workload = Workload(distance)
+    workload.physical = False
+    for beat in beats:
+        workload.beats.append(beat)
+        workload.flips.append(set())
+        workload.measurements.append(set())
+    return workload
+
+
+# three rounds held in the window while a flush runs
+def flush_race():
+    workload = Workload(9)
+    workload.add_round(measurements=[(0, 3)])
+    workload.add_round(measurements=[(1, 3), (1, 5)])
+    workload.add_round(measurements=[(2, 3), (2, 5)])
+    return [Segment(workload, row_active=False)]
+
+
+# the first two rounds of flush_race, around the start of a BIST run
+def bist_start():
+    workload = Workload(9)
+    workload.add_round(measurements=[(0, 3)])
+    workload.add_round(measurements=[(1, 3), (1, 5)])
+    return [Segment(workload, row_active=False)]
+
+
+# 34 dense-workload rounds whose last window needs eight iterations
+DENSE_LATE = """
+22606fdcec6d0843babca2195648372a 10308cd82c7b8263bcdc66989a443b2a 50f0acd9747b0863f0c462081a903b2b
+90f04cd865f19269e0c4638cda98fb29 10f0ecd931d9504d20c0a28cc2bc570e 40f0ec897001344dc7c3620c02bd5548
+90f16d3931013cfde6436a8c42d9d408 91b1e909210164e1fe53b28c6d514d01 12f1e121a13124693ccb704c3f11cd40
+dafde22d60896469dc13dcd42c104d40 dafd224d83b9e629590f0cc4f9117500 9a3f7249f3bb9710c929cc45e081754c
+39fdbf4a3659f501ca700c4dc881654c 9dfdde08360919193e11184da8a7c148 dbac9049360759983e109c156885c6c8
+9b6c875ab607593f5eb5b579beb5f6d8 d32c867bee075b395eb37c5be2b5bad8 d36d46e9b5c79b78c233f47a62b51ad8
+92a446c3b5dc597bb2b94563e2f51e98 bead41f7b5fe2afb22bd85e3a2f10e98 fead05f235fe22fbeab9a5ec62f5dd98
+36ad9bf3f5fe82fbaaa1656eda761d11 4ea15bb7757e7bff2ae1adea5a77ddd9 c8bfdef79c6df27a6ac1656e5bf55dd8
+1cb898f7c95d79b8a28fa52d7be5cf4b 9c89807569d54c26e78fe54c79ec8f4b 1c8d40b720d71476b70ee5d43bf546c3
+3e5980f7e6dc9172830d24d529d502cb 0e7a10dfa4d47372670da1d73fd682c3 5a6a84ffe4d46374330d35c777d4b2c0
+6569b6ff62d4617ceb0cb5c4f7d646d0 8569f6fa63d2a40459044de464d757d0 a3e9b7fe0ad48175ff0d85c4171655d0
+476d76feea54d0f59b81c5441326f4d0
+"""
+
+
+def dense_late():
+    beats = [int(word, 16) for word in DENSE_LATE.split()]
+    return [Segment(typed(15, beats), flush=False)]
+
+
 CASES = {
     "dense": lambda: [Segment(dense())],
     "d9": lambda: [Segment(d9(), row_active=False)],
@@ -286,6 +335,9 @@ CASES = {
     "mixed": mixed,
     "edge_sweep": edge_sweep,
     "queue_stall": lambda: [Segment(dense(400))],
+    "flush_race": flush_race,
+    "bist_start": bist_start,
+    "dense_late": dense_late,
 }
 
 
