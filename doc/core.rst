@@ -27,7 +27,8 @@ record bits are 0.
 Round sequence
 --------------
 
-A step runs as follows. Cycle counts are from a run of 300 dense rounds at WINDOW 5 with one beat every 900 cycles.
+A step runs as follows. Cycle counts are from a run of 4,000 dense rounds at distance 15 with one beat every 900
+cycles.
 
 #. The beat is accepted and written to the round buffer one cycle later, at its stamp. The controller requests the
    head of the queue, the ingress reads that row in the next cycle without a write, and the controller issues LOAD in
@@ -36,8 +37,8 @@ A step runs as follows. Cycle counts are from a run of 300 dense rounds at WINDO
    cycles from acceptance to LOAD when the queue was empty.
 #. LOAD reaches the tiles through the spine's command stage. The barrier closes 6 cycles after LOAD is issued.
 #. ITER repeats while a participating tile reports sts_odd or the arbiter reports an odd cluster, at most 31 times.
-   The mean ITER takes 96 cycles, of which 22 are unions at the arbiter.
-#. FINAL takes a mean of 110 cycles, with 29 unions, a forest phase of 38 cycles (75 at most) and 22 cycles from
+   The mean ITER takes 79 cycles, of which 18 are unions at the arbiter.
+#. FINAL takes a mean of 97 cycles, with 24 unions, a forest phase of 33 cycles (71 at most) and 19 cycles from
    MARK_END to the last tile's status.
 #. The commit waits until every participating tile's correction beat is held, writes the record's four rows in four
    cycles when the commit slice was filled, and the egress sends its last beat 6 cycles after the header row is
@@ -137,8 +138,9 @@ of the protocol.
    * - stage
      - work
    * - select
-     - pops END heads at once, writes the lowest tile's REG head into its 16 entries, or takes the union head with
-       the smallest (slice, tile) when every participating tile has registered and shows a union or has ended
+     - pops END heads at once, writes the lowest tile's REG head into its 16 entries, or takes a union head: in an
+       ITER pass the lowest tile's whose other tile has registered, in the final pass the one with the smallest
+       (slice, tile) when every participating tile has registered and shows a union or has ended
    * - read
      - reads root, parity and boundary flag of both ends through 128-to-1 multiplexers, applies the bypass from an
        accepted union in the update stage, and registers both roots, the merged root, parity and flag, and accept
@@ -165,7 +167,7 @@ In the final pass the accepted unions pass through a four-entry queue into the f
 which keeps a parent pointer, the edge's (slice, side, position) and a has-parent flag per slot. An edge (a, b) hangs b
 below a when b has no parent, else a below b, and otherwise first reroots b's tree at b by turning each edge on the path
 from b to its old root around, one edge per cycle. The select stage takes a union only while the queue has room for
-every union in flight. In the dense run the reroots cost at most 9 cycles a step.
+every union in flight. In the dense run the reroots cost at most 11 cycles a step.
 
 After the pass has drained, the forest runs four phases.
 
@@ -191,15 +193,15 @@ After the pass has drained, the forest runs four phases.
        (side E or S) in the same cycle, then MARK_END goes to every participating tile
 
 The walks count each edge once per odd slot below it, so their cost is the sum of the depths of the odd slots. In the
-dense run the four phases took 38 cycles on average and 75 at most.
+dense run the four phases took 33 cycles on average and 71 at most.
 
-Cycle budget at WINDOW 5
-------------------------
+Cycle budget
+------------
 
-The fixed part of each phase below comes from the design and was measured on 300 rounds of the dense workload (d = 15,
-p = 0.05, seed 2026) at WINDOW 5, with one beat every 900 cycles. Union counts come from the same run, in which the
-tiles drop repeated slot pairs, and the iteration counts agree with the model's statistics (3.38 a step on average, 6
-at most).
+The fixed part of each phase below comes from the design and was measured on 4,000 rounds of the dense workload
+(d = 15, p = 0.05, two segments of 2,000 rounds with seeds 715008 and 715016) at WINDOW 4, with one beat every 900
+cycles. Union counts come from the same run, in which the tiles drop repeated slot pairs, and every step ran as many
+ITER passes as the model's iteration count (3.2 a step on average, 8 at most).
 
 .. list-table::
    :header-rows: 1
@@ -208,39 +210,38 @@ at most).
      - cycles, mean
      - cycles, worst seen
      - of which
-   * - beat to LOAD
-     - 3
-     - 3
-     - write, head read, LOAD with the events
-   * - LOAD to first ITER
-     - 6
-     - 6
-     - command stage, tile reset, status stage, barrier
+   * - beat to first ITER
+     - 8
+     - 8
+     - write, head read, LOAD with the events, command stage, tile reset, status stage and barrier
    * - ITER, fixed part
-     - 74 each
-     - 95 each
-     - tile grow, settle and slots to the first REG (27 on average), the exchange of 2 x WINDOW + 3 cycles before
-       unions can flow, 3 cycles from the last union to PARITY, 10 cycles from PARITY to the next command
+     - 60 each
+     - 90 each
+     - the command stage and the slowest tile's grow, settle and slots until every REG is in (44 on average, 72 at
+       most), 5 cycles in which no union is ready, 4 cycles from the last union to PARITY, 8 cycles from PARITY to
+       the next command
    * - unions of the step, all passes
-     - 104
-     - 212
-     - one a cycle, of which 29 on average in the final pass, which repeats the last iteration's unions
+     - 83
+     - 192
+     - one a cycle, of which 24 on average in the final pass, which repeats the last iteration's unions
    * - FINAL, fixed part
-     - 81
-     - 125
-     - REG at 6 cycles, forest phases (38 on average, 75 at most), 22 cycles from MARK_END to the tiles' status
+     - 74
+     - 123
+     - every REG in by cycle 15, forest phases (33 on average, 71 at most), 19 cycles from MARK_END to the tiles'
+       status
    * - commit and emission
-     - 11
-     - 11
-     - four rows written, then 6 cycles to the last beat
+     - 12
+     - 12
+     - commit request and check, four rows written, then 6 cycles to the last beat
    * - round_cycles
-     - 449
-     - 758
+     - 371
+     - 789
      -
 
-Over these 300 rounds the worst round_cycles was 758, no step was late, and every record matched the model. The same
-run at WINDOW 4 gave 389 on average and 722 at worst. A bound made by adding the worst value of each line (6
-iterations of 95 cycles, 7 x 48 = 336 unions, which is the model's largest count of slot pairs, and a final pass of
-125) comes to 1,051 cycles, so the margin at WINDOW 5 rests on long settles, many unions and six iterations not
-meeting in one step. Most of an iteration's fixed part is the tile's settle and the exchange, at one halo beat every
-two cycles. The arbiter adds 3 cycles after the last union of an iteration, and the forest phases of the final pass.
+Over these 4,000 rounds no step was late and every record matched the model. The longest round measured on the RTL
+took 864 cycles, a round of eight iterations and 298 unions from the plan's Round cycle budget, and a 34-round dense
+sequence whose last window needs eight iterations and 243 unions takes 841. A union of an ITER pass flows as soon as
+the tiles at both its ends have registered, so the unions of the tiles that have finished overlap the settle and the
+exchange of the slowest tile, and the arbiter then takes one a cycle. Most of an iteration's fixed part is the slowest
+tile's settle and slots and its exchange at one halo beat every two cycles. The final pass keeps the (slice, tile) order
+that its forest needs, so its unions wait for a head from every tile, and the forest phases follow.

@@ -179,9 +179,11 @@ every union).
 
 A tile sends one union for each full cross-tile edge that it owns whose two end pieces have slots, in the order slice
 ascending, then W before N, then position (lr for W, lc for N) ascending. It may drop a repeated slot pair, which
-changes only the cycle count. The arbiter takes unions in a single global order: slice ascending, then tile index k
-ascending, then each tile's own order. It waits until every participating tile has a union at its head or has ended,
-and takes the smallest (slice, k).
+changes only the cycle count. In the final pass the arbiter takes unions in a single global order: slice ascending,
+then tile index k ascending, then each tile's own order. It waits until every participating tile has a union at its
+head or has ended, and takes the smallest (slice, k). The forest of joining edges depends on that order. The classes
+and parities that an ITER pass answers do not, so an ITER pass takes the union of the lowest tile whose other tile has
+registered.
 
 Entry e of the root table holds the root, parity and boundary flag of its cluster. At the start of each merge pass
 every entry is cleared to root e, with the parity and boundary flag that its tile registered. Union(a, b) reads ra =
@@ -1269,55 +1271,77 @@ arrives. The figure round_cycles counts from the syndrome beat accepted to the l
 record, and its worst value must not exceed 900, the cycles of one round at 0.9 GHz, also at 1.0 GHz. The dense workload flips each spatial and timelike edge with
 probability 0.05 a round, so about 23% of the vertices carry events.
 
-The budget at WINDOW 5 below takes the phase lengths that the core document measured on 300 dense rounds at one beat
-every 900 cycles, and the iteration and union counts of the model's 2,000 dense rounds. An iteration's fixed part is
-the tile's grow, settle and slots (27 cycles on average), the exchange of 2 x WINDOW + 3 = 13 cycles at one halo beat
-every two cycles, 3 cycles from the last union to PARITY and 10 from PARITY to the next command. Unions cost one cycle
-each at the arbiter, the tiles drop repeated slot pairs, and the final pass repeats the last iteration's unions.
+The budget at WINDOW 4 rests on a cost measured on the RTL and on the model's counts of iterations and unions. Over
+the 4,000 dense rounds at d = 15 of the core document's Cycle budget, round_cycles fits
+
+   round_cycles = 85.5 + 53.6 n + 1.35 U
+
+where n is the number of ITER passes of the step and U the number of unions that the tiles send over all its passes,
+the final pass included. The rounds scatter about the fit with a standard deviation of 16 cycles and lie at most 92
+cycles above it. A union costs more than its cycle at the arbiter because windows with many unions also settle longer.
+scripts/round_tail.py decodes the dense workload with the model in segments of 2,000 rounds (seed 700000 + 1000 d +
+segment), counts the unions that the tiles send after dropping repeated slot pairs, which matched the RTL on every pass
+of the 4,000 rounds, and applies the fit to every full window.
 
 .. list-table::
    :header-rows: 1
 
-   * - phase
-     - mean
-     - worst seen
-     - bound
-   * - beat accepted to LOAD
-     - 3
-     - 3
-     - 3
-   * - LOAD to the first ITER
-     - 6
-     - 6
-     - 6
-   * - ITER, fixed part (74 each on average, 95 at most)
-     - 3.38 x 74 = 250
-     -
-     - 6 x 95 = 570
-   * - unions of every pass
-     - 104
-     - 212
-     - 7 x 48 = 336
-   * - FINAL, fixed part (REG, forest, marks, status)
-     - 81
-     - 125
-     - 125
-   * - commit of four rows and emission of the last beat
-     - 11
-     - 11
-     - 11
-   * - round_cycles
-     - 449 measured
-     - 758 measured
-     - 1,051
+   * - distance
+     - rounds
+     - most iterations (rounds)
+     - most unions
+     - estimate, mean
+     - estimate, worst
+   * - 15
+     - 199,700
+     - 8 (52)
+     - 298
+     - 372
+     - 917
+   * - 13
+     - 19,970
+     - 8 (1)
+     - 150
+     - 321
+     - 661
+   * - 11
+     - 19,970
+     - 8 (2)
+     - 150
+     - 292
+     - 717
+   * - 9
+     - 19,970
+     - 8 (4)
+     - 88
+     - 253
+     - 606
+   * - 7
+     - 19,970
+     - 6 (60)
+     - 33
+     - 217
+     - 442
+   * - 5
+     - 19,970
+     - 4 (1,334)
+     - 0
+     - 193
+     - 300
+   * - 3
+     - 19,970
+     - 2 (12,441)
+     - 0
+     - 172
+     - 193
 
-The bound adds the worst value of each line: six iterations (the model's largest count), the longest fixed part seen,
-the model's largest count of distinct slot pairs in one pass for each of seven passes, and the longest final pass. It
-exceeds 900, while the worst round measured at WINDOW 5 took 758 cycles and the same run at WINDOW 4 took 722. The
-margin therefore rests on long settles, many unions and six iterations not meeting in one round, which the
-dense_workload run of the testbench and the core's longer runs measure. The model also shows that 16 slots a tile
-overflow on 18.6% of the dense rounds at WINDOW 5, against 2.7% at WINDOW 4 and 0.15% at WINDOW 3, which weighs against
-WINDOW 5 whatever the area.
+Only five rounds, all at d = 15 with eight iterations and 220 to 298 unions, have an estimate within 92 cycles of 900.
+Their segments were run on the RTL, where the five rounds took 794, 795, 828, 845 and 864 cycles. Every other round
+stays below 900 with the largest excess added, so none of the 200,000 is expected to exceed 900, and the longest
+leaves 36 cycles. The model gave no round of more than eight iterations at d = 15. A round of ten iterations would cost
+about 620 cycles besides its unions, so it would exceed 900 with more than about 205 unions. The model also shows that
+16 slots a tile overflow on 18.6% of the dense rounds at WINDOW 5, against 2.7% at WINDOW 4 and 0.15% at WINDOW 3, which
+weighs against WINDOW 5 whatever the area.
 
 Power grid, bumps and IR drop
 -----------------------------

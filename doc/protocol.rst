@@ -56,11 +56,14 @@ from the beat. END follows the last union. FINAL sends REG, the unions and END i
 the same way, without an exchange.
 
 The arbiter keeps a two-entry input buffer per tile with a registered ready. Its
-oldest entry is the tile's head. The arbiter takes a REG head at once. It takes a
-union only when every participating tile's REG has been written and every
-participating tile has a union at its head or has sent END, and then takes the
-union with the smallest (slice, tile index). Tiles that do not take part are
-never waited for. A union or END before REG, a second REG, or any beat outside a
+oldest entry is the tile's head. The arbiter takes a REG head at once. In the
+final pass it takes a union only when every participating tile's REG has been
+written and every participating tile has a union at its head or has sent END,
+and then takes the union with the smallest (slice, tile index), because the
+forest of joining edges depends on that order. The classes and parities that an
+ITER pass answers do not depend on the order, so an ITER pass takes the union
+head of the lowest tile whose other tile has registered. Tiles that do not take
+part are never waited for. A union or END before REG, a second REG, or any beat outside a
 pass is a protocol error.
 
 The answers PARITY, MARK and MARK_END have no ready. The arbiter sends them only
@@ -101,8 +104,7 @@ pipeline.
      - Takes the lowest tile's REG head if there is one and writes that tile's 16
        entries at the end of the cycle (root = own index, parity and bflag from
        the beat, registered = slotted bit). Otherwise, when the union rule above
-       holds, takes the smallest (slice, tile index) union head into the read
-       register.
+       holds, takes the union head that it chooses into the read register.
    * - read (R)
      - Reads root, parity and bflag of a and of b through the multiplexers.
        Applies the bypass, then registers root_a, root_b, parity_a, parity_b,
@@ -118,8 +120,10 @@ uses U's merged root, parity and bflag instead of the table's. The bypass must b
 qualified by accept. A rejected union has root_a = root_b, and its merged parity
 is zero.
 
-A REG written in S is read by a union two cycles later at the earliest, and no
-REG arrives once unions flow, so REG needs no bypass. A union can leave S every
+A union is taken only after the REGs of both its tiles have been written, so it
+reads them two cycles later at the earliest and REG needs no bypass. A REG
+writes entries that no union has reached, so it never meets an update of the
+same entries. A union can leave S every
 cycle. When every participating tile's head is END and R and U are empty, the
 odd flags (parity AND NOT bflag) of the table form the PARITY beats in the next
 cycle. A forwarding compare in U was the alternative. It was not taken because
@@ -167,7 +171,8 @@ merge.
        values they combine, so one run covers every REG value.
      - The geometry of which tile may join which (any slot of another tile is
        allowed). Leaf stripping and the MARK contents, which read the finished
-       forest after the pass. Unslotted entries.
+       forest after the pass. Unslotted entries. The take rule of an ITER pass,
+       which needs no order and no head from every tile.
 
 .. list-table:: Properties checked
    :header-rows: 1

@@ -52,6 +52,7 @@ module ufd_merge
   logic [NUM_TILES-1:0]         bad;
   logic [NUM_TILES-1:0]         reg_pick;
   logic [NUM_TILES-1:0]         ended;
+  logic [NUM_TILES-1:0]         union_ready;
   logic [NUM_TILES-1:0]         union_wins;
   logic                         union_rule;
   logic                         take_reg;
@@ -218,11 +219,15 @@ module ufd_merge
     end
   end
 
-  // select: a union once every participating tile has one at its head or has ended
+  // select: unions
+  // An ITER pass takes the lowest tile's union whose other tile has registered,
+  // because its classes and parities do not depend on the order. The final pass
+  // waits until every tile has registered and shows a union or END, and takes
+  // the smallest (slice, tile), which the forest needs.
   always_comb begin
     union_rule = 1'b1;
     for (int k = 0; k < NUM_TILES; k++) begin
-      if (members[k] && !(reg_done[k] && ((head_union[k] && !bad[k]) || ended[k]))) begin
+      if (final_pass && members[k] && !(reg_done[k] && ((head_union[k] && !bad[k]) || ended[k]))) begin
         union_rule = 1'b0;
       end
     end
@@ -230,10 +235,16 @@ module ufd_merge
 
   always_comb begin
     for (int k = 0; k < NUM_TILES; k++) begin
-      union_wins[k] = head_union[k] && !bad[k];
+      union_ready[k] = head_union[k] && !bad[k] && (final_pass || reg_done[head_data[k][13:11]] || !members[head_data[k][13:11]]);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < NUM_TILES; k++) begin
+      union_wins[k] = union_ready[k];
       for (int j = 0; j < NUM_TILES; j++) begin
-        if ((j != k) && head_union[j] && !bad[j]) begin
-          if ((head_data[j][16:14] < head_data[k][16:14]) || ((head_data[j][16:14] == head_data[k][16:14]) && (j < k))) begin
+        if ((j != k) && union_ready[j]) begin
+          if (final_pass ? ((head_data[j][16:14] < head_data[k][16:14]) || ((head_data[j][16:14] == head_data[k][16:14]) && (j < k))) : (j < k)) begin
             union_wins[k] = 1'b0;
           end
         end
