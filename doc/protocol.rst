@@ -163,16 +163,23 @@ merge.
        the iteration limit is covered. Flush, the queue, AHB, BIST and resets of
        one domain.
    * - root_table
-     - Three tiles with two slots each (6 entries), two slices. Each tile sends
-       REG, up to two unions in slice order and END, at free times, with at most
-       four unions per pass. The S, R and U stages clocked together, the bypass,
-       the parallel update of root, parity and bflag, and an untimed union-find
-       beside them. Parity and bflag are held as the set of entries whose REG
-       values they combine, so one run covers every REG value.
+     - Three tiles with two slots each (6 entries), two slices. Passes of both
+       kinds, chosen freely at each start. Each tile sends REG, up to two
+       unions and END, at free times, with at most four unions in a final pass
+       (in slice order) and three in an ITER pass. The take rules of both
+       passes, so that in an ITER pass a REG can be taken while unions of other
+       tiles are in R and U, and in the same cycle as a union. The S, R and U
+       stages clocked together, the bypass, the parallel update of root, parity
+       and bflag, and an untimed union-find beside them. Parity and bflag are
+       held as the set of entries whose REG values they combine, so one run
+       covers every REG value.
      - The geometry of which tile may join which (any slot of another tile is
        allowed). Leaf stripping and the MARK contents, which read the finished
-       forest after the pass. Unslotted entries. The take rule of an ITER pass,
-       which needs no order and no head from every tile.
+       forest after the pass. Unslotted entries, and tiles that do not take
+       part. The slice of an ITER pass's unions, which its take rule does not
+       read. The second entry of the input buffer, so that a tile's next beat
+       waits for its head to be taken. A fourth union in an ITER pass, which
+       took the run past five minutes.
 
 .. list-table:: Properties checked
    :header-rows: 1
@@ -194,8 +201,9 @@ merge.
        unsent.
    * - ownership
      - halo_merge: the switched-off tile drives no beat. root_table: no union
-       reads an entry that no REG has written, and no REG is taken while a union
-       is in flight.
+       reads an entry that no REG has written. In the final pass no REG is
+       taken while a union is in flight, and in an ITER pass no REG writes the
+       entries of a tile that a union in R or U has read.
    * - records
      - halo_merge: the beats of one record carry one round's stamp.
    * - deadlock and progress
@@ -210,7 +218,13 @@ merge.
        two classes, and the count of accepted unions equals entries minus
        classes once every tile is registered.
    * - order
-     - root_table: unions enter R in ascending (slice, tile index).
+     - root_table: in the final pass, unions enter R in ascending (slice, tile
+       index).
+   * - answer of a pass
+     - root_table: when a pass answers, every union sent has passed U, and each
+       entry's parity and bflag sets equal its class in the union-find of the
+       unions sent. In an ITER pass this holds for every order in which the take
+       rule lets the unions in.
 
 Results
 -------
@@ -229,13 +243,13 @@ The runs below were measured with rumur 2025.02.02 on four threads.
    * - halo_merge
      - 1,548,820
      - 9,641,080
-     - 85
+     - 132
      - 186
    * - root_table
-     - 2,144,870
-     - 3,591,993
-     - 83
-     - 323
+     - 2,612,614
+     - 4,911,342
+     - 165
+     - 334
 
 Most of the time goes to the progress check. Without it, halo_merge explores
 the same states in 10 s.
@@ -290,12 +304,24 @@ Each variant below fails. The traces are short, and each gives a directed test.
      - Tile 2's slice 0 union is taken while tile 1 has not yet presented its
        own slice 0 union. That union is taken next, after one of a higher tile
        index in the same slice: "union taken out of (slice, tile) order".
+   * - root_table 4
+     - an ITER pass takes a union before its other tile has registered
+     - Tile 1 registers and sends a union from its slot 0 to tile 0's slot 1
+       before tile 0 has sent REG. The union is taken and reaches R: "union
+       reads an entry that no REG has written".
+   * - root_table 5
+     - an ITER pass answers while a union is still in U
+     - Tiles 0 and 1 register, tile 0 sends a union to tile 1's slot 0, which
+       is taken in the same cycle as tile 2's REG. Every tile then ends, and the
+       pass answers with the union in U: "answered classes differ from the
+       union-find of the unions sent".
 
 With FAULT 0 both models pass, so the protocol as stated above shows no error at
 these sizes. The variants show that its less obvious rules are needed: the
 inbound bank waits for the slots, a switched-on row joins only through CLEAR, the
-arbiter waits only for participating tiles, and the bypass is qualified by
-accept.
+arbiter waits only for participating tiles, the bypass is qualified by
+accept, and an ITER pass waits for the REG of a union's other tile and answers
+only once U is empty.
 
 Decisions
 ~~~~~~~~~

@@ -7,6 +7,7 @@ const
   SLICES : 2;
   UNIONS : 2;
   BUDGET : 4;
+  ITER_BUDGET : 3;
 
 type
   tile_t : 0..TILES-1;
@@ -53,6 +54,8 @@ type
   end;
 
 var
+  final_pass : boolean;
+  reg_done : array [tile_t] of boolean;
   source : array [tile_t] of source_state_t;
   head : array [tile_t] of head_t;
   read_stage : read_stage_t;
@@ -66,6 +69,7 @@ var
   reference : array [entry_t] of entry_t;
   accepted : 0..ENTRIES;
   sent : total_t;
+  applied : total_t;
 
 -- untimed union-find, each entry names the smallest member of its class
 function matches_class(e : entry_t; members : set_t) : boolean;
@@ -94,7 +98,7 @@ begin
   rb := reference[b];
   low := (ra < rb) ? ra : rb;
   for i : entry_t do
-    if reference[i] = ra | reference[i] = rb then
+    if registered[i] & (reference[i] = ra | reference[i] = rb) then
       reference[i] := low;
     end;
   end;
@@ -108,9 +112,11 @@ begin
   undefine head[t].other;
 end;
 
-procedure start_pass();
+procedure start_pass(final : boolean);
 begin
+  final_pass := final;
   for t : tile_t do
+    reg_done[t] := false;
     source[t].phase := SEND_REG;
     source[t].count := 0;
     undefine source[t].slice;
@@ -131,11 +137,14 @@ begin
   end;
   accepted := 0;
   sent := 0;
+  applied := 0;
 end;
 
-startstate "reset"
-begin
-  start_pass();
+ruleset final : boolean do
+  startstate "reset"
+  begin
+    start_pass(final);
+  end;
 end;
 
 -- tile sources, each fills its own head register while it is empty
@@ -151,18 +160,22 @@ end;
 
 ruleset t : tile_t; s : slice_t; own : slot_t; other : entry_t do
   rule "tile sends UNION"
-    source[t].phase = SEND_UNION & head[t].kind = IDLE_HEAD & source[t].count < UNIONS & sent < BUDGET
-    & (source[t].count = 0 | s >= source[t].slice)
+    source[t].phase = SEND_UNION & head[t].kind = IDLE_HEAD & source[t].count < UNIONS
+    & sent < (final_pass ? BUDGET : ITER_BUDGET)
+    & (final_pass -> (source[t].count = 0 | s >= source[t].slice))
+    & (final_pass | s = 0)
     & other / SLOTS != t
   ==>
   begin
     head[t].kind := UNION_BEAT;
-    head[t].slice := s;
     head[t].own := t * SLOTS + own;
     head[t].other := other;
     source[t].count := source[t].count + 1;
     sent := sent + 1;
-    source[t].slice := s;
+    if final_pass then
+      head[t].slice := s;
+      source[t].slice := s;
+    end;
   end;
 end;
 
@@ -217,8 +230,9 @@ begin
     all_heads := forall e : entry_t do registered[e] end;
   end;
 
+  -- final pass, the smallest (slice, tile) once every tile shows a union or END
   take_union := false;
-  if !take_reg & all_heads then
+  if final_pass & !take_reg & all_heads then
     for t : tile_t do
       if head[t].kind = UNION_BEAT then
         if !take_union then
@@ -227,6 +241,18 @@ begin
         elsif head[t].slice < head[union_tile].slice then
           union_tile := t;
         end;
+      end;
+    end;
+  end;
+
+  -- ITER pass, the lowest tile whose other tile has registered, also beside a REG
+  -- Variant 4 does not wait for the other tile's REG.
+  if !final_pass then
+    for t : tile_t do
+      if !take_union & head[t].kind = UNION_BEAT
+         & (reg_done[head[t].other / SLOTS] | FAULT = 4) then
+        take_union := true;
+        union_tile := t;
       end;
     end;
   end;
@@ -299,11 +325,17 @@ begin
       accepted := accepted + 1;
     end;
     reference_union(update_stage.a, update_stage.b);
+    applied := applied + 1;
   end;
 
   -- REG writes its tile's entries in the select cycle
   if take_reg then
-    assert !read_stage.valid & !update_stage.valid "REG taken with a union in flight";
+    if final_pass then
+      assert !read_stage.valid & !update_stage.valid "REG taken with a union in flight";
+    end;
+    assert !(read_stage.valid & (read_stage.a / SLOTS = reg_tile | read_stage.b / SLOTS = reg_tile))
+      & !(update_stage.valid & (update_stage.a / SLOTS = reg_tile | update_stage.b / SLOTS = reg_tile))
+      "REG of a tile that a union in flight has read";
     for j : slot_t do
       root[reg_tile * SLOTS + j] := reg_tile * SLOTS + j;
       reference[reg_tile * SLOTS + j] := reg_tile * SLOTS + j;
@@ -313,17 +345,20 @@ begin
       end;
       registered[reg_tile * SLOTS + j] := true;
     end;
+    reg_done[reg_tile] := true;
     clear_head(reg_tile);
   end;
 
-  -- order of accepted unions follows (slice, tile)
+  -- order of accepted unions follows (slice, tile) in the final pass
   if take_union then
-    if !isundefined(last_slice) then
-      assert last_slice < head[union_tile].slice
-        | (last_slice = head[union_tile].slice & last_tile <= union_tile) "union taken out of (slice, tile) order";
+    if final_pass then
+      if !isundefined(last_slice) then
+        assert last_slice < head[union_tile].slice
+          | (last_slice = head[union_tile].slice & last_tile <= union_tile) "union taken out of (slice, tile) order";
+      end;
+      last_slice := head[union_tile].slice;
+      last_tile := union_tile;
     end;
-    last_slice := head[union_tile].slice;
-    last_tile := union_tile;
     next_read.valid := true;
     next_read.a := head[union_tile].own;
     next_read.b := head[union_tile].other;
@@ -335,11 +370,20 @@ begin
 end;
 
 -- answer and next pass once every tile has ended and the pipeline is empty
-rule "answer and clear"
-  forall t : tile_t do head[t].kind = END_BEAT end & !read_stage.valid & !update_stage.valid
-==>
-begin
-  start_pass();
+-- Variant 5 answers an ITER pass with a union still in U.
+ruleset final : boolean do
+  rule "answer and clear"
+    forall t : tile_t do head[t].kind = END_BEAT end & !read_stage.valid
+    & (!update_stage.valid | (FAULT = 5 & !final_pass))
+  ==>
+  begin
+    assert applied = sent
+      & forall e : entry_t do
+          registered[e] & matches_class(e, parity[e]) & matches_class(e, bflag[e])
+        end
+      "answered classes differ from the union-find of the unions sent";
+    start_pass(final);
+  end;
 end;
 
 invariant "table equals the untimed union-find"
