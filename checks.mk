@@ -35,11 +35,11 @@ CHECK_SWOFF_BENCH = $(CHECK_BENCH_PARTS) $(CHECK_CASE_PARTS) tests/xprop/ufd_swi
 
 checks: check-upf check-slvt check-clocks check-xprop check-swoff check-swoff-clocked check-bist check-scan check-ir-split \
 	check-register-states check-gating check-events check-events-synth check-events-final check-budgets check-views \
-	check-flush-race check-link-reset check-bist-start check-dense-late
+	check-flush-race check-link-reset check-bist-start check-dense-late check-merge-order
 checks-fail: check-upf-fails check-slvt-fails check-clocks-fails check-arbiter-fails check-xprop-fails check-swoff-fails check-swoff-clocked-fails \
 	check-bist-fails check-scan-fails check-ir-split-fails check-register-states-fails check-gating-fails \
 	check-events-fails check-budgets-fails check-views-fails check-flush-race-fails check-dense-late-fails \
-	check-link-reset-fails check-bist-start-fails
+	check-link-reset-fails check-bist-start-fails check-merge-order-fails
 
 # Power intent, on the synthesized top and then on its final netlist. The
 # final netlist is flat, so its run finds each isolation signal through the
@@ -629,6 +629,33 @@ check-dense-late-fails: $(CHECK_CELL_FILES)
 	$(call release_15_rtl,$(DENSE_LATE_BUILD)/old)
 	$(call expect_four_state_failure,$(DENSE_LATE_BUILD)/old/sim.log,ufd_dense_late_tb,\
 		$(call release_15_files,$(DENSE_LATE_BUILD)/old) $(DENSE_LATE_BENCH),$(DENSE_LATE_ERROR))
+
+# The arbiter alone, driven cycle by cycle at its tile ports with tile 2
+# registering last. The twins take a union in an ITER pass before its other
+# tile's REG, and answer PARITY with a union still in the update stage.
+MERGE_ORDER_BUILD := build/merge_order
+MERGE_ORDER_RTL = rtl/ufd_pkg.sv rtl/ufd_clock_gate.sv rtl/ufd_merge_table.sv rtl/ufd_merge_forest.sv rtl/ufd_merge.sv
+MERGE_ORDER_BENCH = tests/merge/ufd_merge_order_tb.sv
+MERGE_ORDER_EARLY_ERROR := ERROR merge order: .*: union [0-9a-f]+ taken before its other tile [0-9] registered
+MERGE_ORDER_ANSWER_ERROR := ERROR merge order: .*: PARITY at cycle [0-9]+ with the union taken at cycle [0-9]+ still in the update stage
+
+.PHONY: check-merge-order check-merge-order-fails
+check-merge-order: $(CHECK_CELL_FILES)
+	$(call run_four_state,$(MERGE_ORDER_BUILD)/rtl/sim.log,ufd_merge_order_tb,$(MERGE_ORDER_RTL) $(MERGE_ORDER_BENCH),BENCH PASS)
+
+check-merge-order-fails: $(CHECK_CELL_FILES)
+	@mkdir -p $(MERGE_ORDER_BUILD)/early/rtl $(MERGE_ORDER_BUILD)/answer/rtl
+	cp $(MERGE_ORDER_RTL) $(MERGE_ORDER_BUILD)/early/rtl/
+	sed "s/reg_done\[head_data\[k\]\[13:11\]\]/1'b1/" rtl/ufd_merge.sv > $(MERGE_ORDER_BUILD)/early/rtl/ufd_merge.sv
+	! cmp -s rtl/ufd_merge.sv $(MERGE_ORDER_BUILD)/early/rtl/ufd_merge.sv
+	$(call expect_four_state_failure,$(MERGE_ORDER_BUILD)/early/sim.log,ufd_merge_order_tb,\
+		$(addprefix $(MERGE_ORDER_BUILD)/early/,$(MERGE_ORDER_RTL)) $(MERGE_ORDER_BENCH),$(MERGE_ORDER_EARLY_ERROR))
+	cp $(MERGE_ORDER_RTL) $(MERGE_ORDER_BUILD)/answer/rtl/
+	sed 's/assign busy = read_valid || update_valid;/assign busy = read_valid;/' rtl/ufd_merge_table.sv \
+		> $(MERGE_ORDER_BUILD)/answer/rtl/ufd_merge_table.sv
+	! cmp -s rtl/ufd_merge_table.sv $(MERGE_ORDER_BUILD)/answer/rtl/ufd_merge_table.sv
+	$(call expect_four_state_failure,$(MERGE_ORDER_BUILD)/answer/sim.log,ufd_merge_order_tb,\
+		$(addprefix $(MERGE_ORDER_BUILD)/answer/,$(MERGE_ORDER_RTL)) $(MERGE_ORDER_BENCH),$(MERGE_ORDER_ANSWER_ERROR))
 
 # Transfers abandoned by hresetn in every phase of clk against hclk. The
 # watch is bound into the register slave, so it runs on the RTL alone.
