@@ -151,17 +151,22 @@ merge.
      - Three tiles, A (tile 0), B (tile 1) and C (the switched row), with links
        A-B and A-C. WINDOW 2 and two round stamps. Outbound register, spine
        stage and inbound ready per link and direction. The boundary responder on
-       A-C while the row is off. REG, UNION and END per tile, the arbiter's take
-       rule, a union pipeline of two, PARITY, MARK and MARK_END. LOAD, ITER and
-       FINAL with the barrier, correction beats to egress, and switching the row
-       with its CLEAR.
+       A-C while the row is off. REG, UNION and END per tile, where each union
+       names a freely chosen other tile, which may be one that does not take
+       part. The take rules of both passes: an ITER pass takes a union once its
+       other tile has registered or does not take part, and the final pass
+       waits for a union or END from every participating tile. A union pipeline
+       of two, PARITY, MARK and MARK_END. LOAD, ITER and FINAL with the barrier,
+       correction beats to egress, and switching the row with its CLEAR.
      - Beat contents other than slice, stamp and active. Tile B's other sides
        and the mesh-edge responders, which follow the A-C rule. Cycle timing
        (every step is a separate interleaved event, and a command reaches every
        tile and clears its sts_done in one step). At most one union per tile
-       and pass. The odd flags are free, so iteration counts are unbounded and
-       the iteration limit is covered. Flush, the queue, AHB, BIST and resets of
-       one domain.
+       and pass. The geometry of a union's other tile (B and C may join,
+       although they share no link). The order in which unions are taken, which
+       root_table checks. The odd flags are free, so iteration counts are
+       unbounded and the iteration limit is covered. Flush, the queue, AHB, BIST
+       and resets of one domain.
    * - root_table
      - Three tiles with two slots each (6 entries), two slices. Passes of both
        kinds, chosen freely at each start. Each tile sends REG, up to two
@@ -200,12 +205,18 @@ merge.
        empty when a command is issued, and a tile never ends ITER with beats
        unsent.
    * - ownership
-     - halo_merge: the switched-off tile drives no beat. root_table: no union
+     - halo_merge: the switched-off tile drives no beat, and no union is taken
+       before its other tile has registered, unless that tile does not take
+       part. root_table: no union
        reads an entry that no REG has written. In the final pass no REG is
        taken while a union is in flight, and in an ITER pass no REG writes the
        entries of a tile that a union in R or U has read.
    * - records
      - halo_merge: the beats of one record carry one round's stamp.
+   * - reach
+     - halo_merge: some state of an ITER pass has a union in the pipeline while
+       a participating tile has not yet registered. Rumur reports a cover
+       property that is never hit as an error, so the run fails without it.
    * - deadlock and progress
      - halo_merge: no state without an enabled rule, and from every state a
        FINAL can be reached. root_table: the same for the end of the pass.
@@ -241,10 +252,10 @@ The runs below were measured with rumur 2025.02.02 on four threads.
      - time (s)
      - state size (bits)
    * - halo_merge
-     - 1,548,820
-     - 9,641,080
-     - 132
-     - 186
+     - 1,950,804
+     - 11,996,056
+     - 180
+     - 192
    * - root_table
      - 2,612,614
      - 4,911,342
@@ -252,7 +263,7 @@ The runs below were measured with rumur 2025.02.02 on four threads.
      - 334
 
 Most of the time goes to the progress check. Without it, halo_merge explores
-the same states in 10 s.
+the same states in 22 s. The cover property of halo_merge is hit 166,560 times.
 
 Broken variants
 ~~~~~~~~~~~~~~~
@@ -282,10 +293,17 @@ Each variant below fails. The traces are short, and each gives a directed test.
        again, and the next LOAD leaves A's slice 0 filled while C's is empty.
        A's first beat to C carries active 1: "halo active bit disagrees".
    * - halo_merge 4
-     - the arbiter waits for every tile, switched-off ones too
-     - With the row off, A and B finish their exchange through the responder
-       and send REG and a union each. The union rule waits for a head from C,
-       which never comes: deadlock after 34 steps.
+     - the arbiter waits for switched-off tiles too (for a head in the final
+       pass, for the REG of a union's other tile in an ITER pass)
+     - With the row off, A and B finish their exchange through the responder,
+       register, and each send a union toward C. The ITER pass waits for a REG
+       from C, which never comes: deadlock after 33 steps.
+   * - halo_merge 5
+     - an ITER pass takes a union before its other tile has registered
+     - B or C takes both of A's beats, completes its exchange, registers and
+       sends a union toward A before the arbiter has taken a REG from A. The
+       arbiter takes the union: "union taken before its other tile's REG". With
+       four threads the trace differs between runs (15 or 16 steps).
    * - root_table 1
      - no bypass
      - Tile 0 sends the same union (its slot 0 to tile 1's slot 0) twice in a

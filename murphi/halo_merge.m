@@ -54,6 +54,7 @@ var
   sent : array [channel_t] of count_t;
   received : array [channel_t] of count_t;
   merge_out : array [tile_t] of merge_kind_t;
+  union_other : array [tile_t] of tile_t;
   pass : pass_t;
   got_reg : array [tile_t] of boolean;
   got_end : array [tile_t] of boolean;
@@ -186,6 +187,7 @@ begin
   for t : tile_t do
     reset_tile(t);
     merge_out[t] := NO_BEAT;
+    undefine union_other[t];
     clear_slot(t);
   end;
   for c : channel_t do
@@ -373,14 +375,18 @@ ruleset t : tile_t do
     tile[t].reg_sent := true;
   end;
 
-  rule "tile sends UNION"
-    takes_part(t) & merge_out[t] = NO_BEAT
-    & (tile[t].phase = TILE_MERGE | tile[t].phase = TILE_FINAL_MERGE)
-    & tile[t].reg_sent & !tile[t].union_sent
-  ==>
-  begin
-    merge_out[t] := UNION_BEAT;
-    tile[t].union_sent := true;
+  -- the other tile may be any, also one that does not take part
+  ruleset other : tile_t do
+    rule "tile sends UNION"
+      takes_part(t) & merge_out[t] = NO_BEAT & other != t
+      & (tile[t].phase = TILE_MERGE | tile[t].phase = TILE_FINAL_MERGE)
+      & tile[t].reg_sent & !tile[t].union_sent
+    ==>
+    begin
+      merge_out[t] := UNION_BEAT;
+      union_other[t] := other;
+      tile[t].union_sent := true;
+    end;
   end;
 
   rule "tile sends END"
@@ -395,7 +401,7 @@ ruleset t : tile_t do
   end;
 end;
 
--- arbiter
+-- arbiter, the final pass waits for a union or END from every participating tile
 function every_head() : boolean;
 begin
   -- variant 4 also waits for tiles that do not take part
@@ -405,6 +411,25 @@ begin
   return forall t : tile_t do
     takes_part(t) -> (got_reg[t] & (merge_out[t] = UNION_BEAT | got_end[t]))
   end;
+end;
+
+-- an ITER pass takes a union once its other tile has registered or does not take part
+function union_ready(t : tile_t) : boolean;
+var other : tile_t;
+begin
+  if pass != PASS_ITER then
+    return every_head();
+  end;
+  other := union_other[t];
+  -- variant 5 does not wait for the other tile's REG
+  if FAULT = 5 then
+    return true;
+  end;
+  -- variant 4 waits for a switched-off other tile as well
+  if FAULT = 4 then
+    return got_reg[other];
+  end;
+  return got_reg[other] | !takes_part(other);
 end;
 
 ruleset t : tile_t do
@@ -419,13 +444,17 @@ ruleset t : tile_t do
   end;
 
   rule "arbiter takes UNION"
-    merge_out[t] = UNION_BEAT & inflight < 2 & every_head()
+    merge_out[t] = UNION_BEAT & inflight < 2 & union_ready(t)
   ==>
+  var other : tile_t;
   begin
+    other := union_other[t];
     assert pass != PASS_IDLE & takes_part(t) "UNION outside a merge pass";
-    assert !got_end[t] "UNION after END";
+    assert got_reg[t] & !got_end[t] "UNION without REG or after END";
+    assert got_reg[other] | !takes_part(other) "union taken before its other tile's REG";
     inflight := inflight + 1;
     merge_out[t] := NO_BEAT;
+    undefine union_other[t];
   end;
 
   rule "arbiter takes END"
@@ -533,6 +562,10 @@ invariant "beat only toward a tile that expects it"
        & (tile[receiver(c)].phase = TILE_GROW | tile[receiver(c)].phase = TILE_EXCHANGE
           | tile[receiver(c)].phase = TILE_MERGE | tile[receiver(c)].phase = TILE_WAIT_PARITY))
   end;
+
+-- an ITER pass may take a union before every tile has registered, and a run that never does fails
+cover "union in flight before every REG"
+  pass = PASS_ITER & inflight > 0 & exists t : tile_t do takes_part(t) & !got_reg[t] end;
 
 invariant "switched-off tile is silent"
   !row_on -> (!outbound[3].valid & merge_out[2] = NO_BEAT & !egress[2].valid);

@@ -2,7 +2,7 @@ MODEL_BUILD ?= build/murphi
 MODEL_THREADS ?= 4
 MODEL_TIME_LIMIT ?= 300
 MODEL_NAMES := halo_merge root_table
-MODEL_FAULTS := halo_merge:1 halo_merge:2 halo_merge:3 halo_merge:4 root_table:1 root_table:2 root_table:3 root_table:4 root_table:5
+MODEL_FAULTS := halo_merge:1 halo_merge:2 halo_merge:3 halo_merge:4 halo_merge:5 root_table:1 root_table:2 root_table:3 root_table:4 root_table:5
 
 .PHONY: model model-faults
 
