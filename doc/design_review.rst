@@ -619,3 +619,46 @@ rows of release 1.4 stand as follows:
 * R14-3: closed. The leaves are sized on a trial route that is taken back, the one detailed route sees the sizes, and
   the spread is 18.0 ps after detailed routing and 17.9 ps after the last routing at SS (13.1 ps at FF, make
   check-clocks).
+
+Release 1.6 arbiter take rule
+-----------------------------
+
+Release 1.6 lets an ITER pass take a union as soon as both its tiles have registered (the plan, section Round cycle
+budget, and the protocol document). The change was reviewed against the plan, the protocol and core documents and the
+arbiter's RTL by a reviewer who had no part in it. The reviewer worked through a late tile's REG while unions of other
+tiles flow, a REG and a union in one cycle, the bypass with unions out of order, order-free parity and boundary flags,
+END and PARITY, protocol errors, tiles that do not take part and a clear in mid-pass, and found no fault in the RTL.
+The same reviewer read the release's other three RTL changes (the flush, the register link under hresetn and the BIST
+start) and found none. The select stage's timing at 1.0 GHz was left to the layout, whose sign-off passes. Rows
+R16-1 and R16-2 are the findings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R16-1
+     - The message model halo_merge still took a union only when every tile showed a union or END, in both pass kinds,
+       while its contents table claimed the arbiter's take rule. With three tiles in an ITER pass, A registered with a
+       union toward B, B registered and C not yet registered, the RTL takes A's union and the model waits for C, so no
+       explored state held a union in the pipeline before every REG.
+     - low
+     - Each UNION of halo_merge now carries a freely chosen other tile. An ITER pass takes it once that tile has
+       registered or does not take part, and the final pass keeps the wait for every head. The model asserts the rule
+       when a union is taken, and a cover fails the run unless some ITER state holds a union in flight before every
+       REG. A new broken variant that skips the other tile's REG is caught (1,950,804 states, 180 s).
+     - make model and make model-faults
+   * - R16-2
+     - No test forced the interleavings that the new rule allows: a REG in the cycle a union is taken, a late REG with
+       unions in the read and update stages, a union held until its other tile registers. The top-level cases reach
+       them only by chance, and the protocol model's two new broken variants were not tests.
+     - low
+     - tests/merge/ufd_merge_order_tb.sv drives the arbiter alone with tile 2 registering last, reaches each
+       interleaving (it fails if one is missed), and checks every PARITY and MARK against a reference union-find, the
+       take rule at the root table's ports and the final pass's (slice, tile) order. Its twins are the model's
+       variants 4 and 5 made in the RTL, and both fail. On release 1.5's RTL the results agree and only the
+       interleaving count fails, since the ordered rule cannot reach two of them.
+     - make check-merge-order and check-merge-order-fails
