@@ -35,7 +35,8 @@ CHECK_SWOFF_BENCH = $(CHECK_BENCH_PARTS) $(CHECK_CASE_PARTS) tests/xprop/ufd_swi
 
 checks: check-upf check-slvt check-clocks check-xprop check-swoff check-swoff-clocked check-bist check-scan check-ir-split \
 	check-register-states check-gating check-events check-events-synth check-events-final check-budgets check-views \
-	check-flush-race check-link-reset check-bist-start check-dense-late check-merge-order
+	check-flush-race check-flush-race-synth check-flush-race-final check-link-reset check-bist-start check-bist-start-synth \
+	check-bist-start-final check-dense-late check-dense-late-synth check-dense-late-final check-merge-order
 checks-fail: check-upf-fails check-slvt-fails check-clocks-fails check-arbiter-fails check-xprop-fails check-swoff-fails check-swoff-clocked-fails \
 	check-bist-fails check-scan-fails check-ir-split-fails check-register-states-fails check-gating-fails \
 	check-events-fails check-budgets-fails check-views-fails check-flush-race-fails check-dense-late-fails \

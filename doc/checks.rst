@@ -58,6 +58,37 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
      - STATUS.ROW_READY and EVENTS behave as the Register map states, the offsets unmapped in 1.2 read 0, and the run
        prints BENCH PASS; the twin runs it on the RTL with a copy of the register slave whose STATUS[16] and EVENTS
        read 0, as in release 1.2, and must see both fields fail
+   * - check-flush-race, check-flush-race-synth, check-flush-race-final
+     - tests/flush/ufd_flush_race_tb.sv on the RTL, the top's synthesized netlist with the tile's RTL, or the final
+       netlists of both levels
+     - three rounds held in the window keep their records through a flush while CTRL.CLEAR, DIST or
+       POWER.ROW_ACTIVE is written in every phase of the flush's steps; a write during the flush is ignored, and one
+       issued after FLUSH_DONE is taken (doc/interface.rst, Requests that meet). The twin runs release 1.5's RTL and
+       must lose a round
+   * - check-dense-late, check-dense-late-synth, check-dense-late-final
+     - tests/rounds/ufd_dense_late_tb.sv on the RTL, the top's synthesized netlist with the tile's RTL, or the final
+       netlists of both levels
+     - the 34 dense rounds of tests/cases/dense_late at d = 15, one beat every 900 cycles, give the model's records,
+       no LATE against LIMIT 900, MAX_CYCLES and every beat-to-last-beat time at most 900 (the plan, Round cycle
+       budget). The twin runs release 1.5's RTL and must read MAX_CYCLES over 900
+   * - check-link-reset
+     - tests/regs/ufd_link_reset_tb.sv with the watch tests/regs/ufd_link_watch.sv bound into the register slave,
+       on the RTL
+     - register writes cut by hresetn one hclk edge after their request rises, in every phase of clk at 1.0 and
+       1.1111 ns against hclk: every copy that clk makes of the held transfer equals the transfer issued, at least one
+       copy falls after the reset took hold, and no other register changes. The twin runs release 1.5's RTL and must
+       see a copy differ
+   * - check-bist-start, check-bist-start-synth, check-bist-start-final
+     - tests/bist/ufd_bist_start_tb.sv on the RTL, the top's synthesized netlist with the tile's RTL, or the final
+       netlists of both levels
+     - a second beat offered in each of 19 cycles around a BIST start: every beat taken gets the model's record, and
+       a dropped start runs when START is written again. The twin runs release 1.5's RTL and must lose a beat
+   * - check-merge-order
+     - tests/merge/ufd_merge_order_tb.sv on the merge arbiter's RTL alone
+     - two ITER passes and a final pass with tile 2 registering last reach each interleaving of the ITER take rule,
+       every PARITY and MARK equals a reference union-find, no union is taken before both its tiles' REGs, and the
+       final pass keeps the (slice, tile) order. The twins are the protocol model's broken variants 4 and 5 made in
+       the RTL, and both must fail
    * - check-bist-rtl, check-bist
      - the RTL, or the final netlists of both levels
      - the memory test, started from the TAP, passes on both SRAMs

@@ -115,3 +115,13 @@ west bank bit 16 before its clamp (17), the forest's token clear (101), the slot
 (105) and ``!bflag`` in the piece parity of u_tile_4's vertex (3,3,2) (107), each for the reason given above. The
 row clock gate's SE pin is no longer drawn. No survivor lies in a clock-gate enable: the lockstep check
 (make check-gating) fails on a gate that opens one cycle late, which the bench alone would not see.
+
+Release 1.6
+-----------
+
+Release 1.6 changed the RTL of five top units and none of the tile's. The top's draw in the working run top-k and in
+the release run catches 29 of 30 and 17 of 20, with the four new benches counted as extra benches, and its survivors
+are the same four faults under the same numbers: u_tile_4's west bank bit 16 before its clamp (17), the forest's
+token clear (101), the slot need of u_tile_6's vertex (2,3,0) (105) and ``!bflag`` in the piece parity of u_tile_4's
+vertex (3,3,2) (107). The tile's draw is unchanged, with its seven survivors. The mutants check of the top took 66
+minutes in run top-k, on a machine shared with DRC draws, since every surviving mutant runs every bench.
