@@ -360,6 +360,15 @@ named, with the sign-off's own extraction. Setup is the worst over the modes at 
      - 0
      - top 32,265 synthesized
      - 103,341 die, 6,641 cells
+   * - tile-21, top-21, 793e440, release run of 1.6 (the tile is release 1.3's layout)
+     - sign-off, PASS at both levels; --release PASS at the tile, the top's --release stopped unfinished
+     - +9.6, +30.0
+     - 0
+     - +12.6, +7.0
+     - 0
+     - 0
+     - tile 31,604 placed (546 spares), 28,561 synthesized; top 44,564 placed (987 spares), 32,265 synthesized
+     - 7,338 die, 3,842 cells; 103,341 die, 6,641 cells
 
 Records of the runs that decided something: `the window depth <window.rst>`_, `the spine height <spine.rst>`_, `the
 mutant draws <mutants.rst>`_, `the whole sign-off of ufd_tile <signoff_tile.rst>`_, `the whole sign-off of ufd_top

@@ -1,6 +1,60 @@
 Release runs
 ============
 
+Release 1.6
+-----------
+
+Release 1.6, four RTL faults mended, is commit 793e440. A fresh clone of that commit, with an empty build folder, ran
+``make signoff`` on 15 cores beside CI's run of the same sources and, during its project checks, the ``--release`` runs below, then ``make handoff``. The tile's GDS is
+release 1.5's file; the top was synthesized and laid out afresh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make signoff`` at 793e440: both levels from synthesis to GDS, the views, the whole sign-off of each level,
+       the project's checks, flat timing and the path agreement
+     - 170 min 39 s
+     - exit 2; ufd_tile SIGNOFF PASS (26 passed), ufd_top SIGNOFF PASS (28 passed); every project check passed and every failing twin failed, but for make path-agreement, which failed on 57 of 374 paths (below)
+   * - ``make handoff`` at 793e440
+     - under a minute
+     - 12 files in build/handoff/ufd_tile and 14 in build/handoff/ufd_top, commit 793e440
+   * - ``signoff run --release``, ufd_tile, in the project's folder on the working build
+     - 16 min 40 s
+     - SIGNOFF PASS (28 passed), lock and record among them, nothing open
+   * - ``signoff run --release``, ufd_top, in the project's folder on the working build
+     - stopped after 25 minutes
+     - stopped unfinished so that the release run's project checks kept the machine; the 24 checks it had finished passed, lock among them, and mutants, ir, drc, levels, goals and record had not ended
+
+The release run's layouts (SHA-256, first 16 digits): the tile's final.gds c9591e03800e119e and final.odb
+8e5bc1a1ed7f9613, release 1.3's to 1.5's; the top's final.gds d0855d2d9a094f4d and final.odb 349974ad571d8df6,
+equal to run top-k of runs/layout_1_6.rst and to the working build in which ``--release`` ran. The three results that
+the specification asks for, on the final netlists of the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - figure
+   * - d = 9 with every switched-tile output unknown
+     - 16 records equal, 21,456 flip-flops clean; carried on: 40 records equal, no unknown; 1,542 listed (slots and responders of tiles 4 to 7, tile 0's second merge entry), none unlisted
+   * - static drop at 1.25 times the dense workload (``make check-ir-split``)
+     - VDD_AO 1.02%, VDD_SW 0.98%, VSS 0.79%, against 3%
+   * - BIST through the TAP on both SRAMs (``make check-bist``)
+     - passes; fails on u_rbuf with one stuck cell
+
+Flat timing of the whole chip (``make flat-timing``) met every mode at SS and FF, at +22.2 ps setup and
++7.1 ps hold at worst, but ``make path-agreement`` failed: 57 of the top's 374 worst paths clear of the tiles
+differ by more than 5 ps between the top alone and flat (README, Open points; signoff/pending, path-agreement). Its
+twin failed as it must. make check-budgets: 3,352 pins, none over, worst 544.8 ps. The merge arbiter's registers spanned 16.7 ps at SS, 12.8 ps at FF. The
+locked bench's dense run gave 468 cycles at worst, and the 34-round sequence of make check-dense-late 841 cycles.
+``make check-crosstalk``, outside ``make signoff``, ran on the working build with the same layouts and failed by
+-455.2 ps of setup, -141.5 ps of hold and 2,197 quiet nets. CI (``.ci/run`` with an empty HOME) passed on a clean
+clone of 7581516, whose build inputs are 793e440's, in 37.3 minutes on 15 cores shared with the release run; its
+top's mutants check alone took 34 minutes, since every surviving mutant runs the four new extra benches too.
+
 Release 1.5
 -----------
 

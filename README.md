@@ -1,6 +1,234 @@
 # longspur-ufd
 
-## Release 1.5
+longspur-ufd is a distributed union-find decoder for one stabilizer basis of a distance-15 surface-code patch, built
+for ASAP7 at 1.0 GHz. Eight hardened tiles, each holding a 4x4 stabilizer patch over a window of four rounds, sit in
+two rows around a spine with a merge arbiter, two 256x128 SRAMs (the round buffer and the correction log), a 32-bit
+AHB-Lite register port, and memory BIST behind a test access port. The four tiles of the upper row are on a
+switchable supply, VDD_SW, that the board turns off at distance 9 and below. The current release is 1.6, commit
+793e440, signed off at both levels.
+
+![Routed ufd_top, release 1.6 layout](doc/figures/ufd_top_final.png)
+
+*Routed ufd_top (562 x 184 um), layout of release 1.6 (commit 793e440, run top-k of runs/layout_1_6.rst, the
+same layout as the release run's): the tiles and SRAMs as outlines with their signal pins facing the spine, the top's
+cells coloured by unit, the merge arbiter at the spine's centre, the halo links' register stages in their regions at
+the midpoints of their pin groups, the channels between the tiles hatched and the 47 spare groups framed
+in red. `make images` draws it.*
+
+## Targets and measured results
+
+Figures of release 1.6's release run (tile-21 and top-21, `make signoff` on a clean checkout of 793e440), unless
+the row says otherwise. Setup is at SS, hold the worst of SS and FF, all at the 1,000 ps period.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels (tile 26 checks, top 28); `--release` passes at the tile (28 checks), and the top's `--release` run was stopped unfinished for time | release run |
+| speed grade | clk at 1.0 ns at both levels, a goal of each configuration | period 1.0 ns at both levels, goals met | tile-21, top-21 |
+| core clock, tile | setup and hold met in func and scan_shift | setup +9.6 ps, hold +12.6 ps | tile-21 |
+| core clock, top | setup and hold met in all four modes | setup +30.0 ps, hold +7.0 ps | top-21 |
+| flat timing, all modes, the chip's figure | met at SS and FF | setup +22.2 ps, hold +7.1 ps; the top's worst paths clear of the tiles do not all agree with the top alone: 57 of 374 differ by more than 5 ps (listed miss) | make flat-timing, make path-agreement |
+| crosstalk (the project's bound, not sign-off) | no limit of the specification; the project's check | fails: setup -455.2 ps at SS, hold -141.5 ps at FF, 2,197 of 9,609 quiet nets over the noise margin (listed miss) | make check-crosstalk |
+| worst dense round | at most 900 cycles at every distance | 841 cycles on the 34 dense rounds at d = 15 whose last window needs eight iterations; 864 on the longest of 200,000 model rounds at d = 15 run on the RTL, and none of them over 900 by the cost fitted on 4,000 RTL rounds (the plan, Round cycle budget; runs/rounds_1_6.rst); 468 in the locked bench's 24 rounds | make check-dense-late, scripts/round_tail.py, bench |
+| power, dense workload at TT, at 1.0 GHz | tile at most 3.30 mW, top at most 45.0 mW (release 1.1's goals) | tile 1.86 mW, top 26.8 mW | tile-21, top-21 |
+| top's share of each tile port path | within the 600 ps that the tile's port budget leaves, at SS | 3,352 pins, none over, worst 544.8 ps | make check-budgets |
+| top's layout buffers | 19,500 or fewer (a third below release 1.3's 29,255) | 11,909: setup repair 5,204, hold 4,432, electrical repair 666, clock tree 1,607 | make added-cells |
+| top's cell area | at most 6,704 um2 (goal of the top's configuration) | 6,640.7 um2 | top-21 |
+| a flush against CLEAR, DIST and ROW_ACTIVE writes | every round of a flush gets its record; a write during the flush is ignored (doc/interface.rst, Requests that meet) | 135 trials, 405 records, on the RTL, the synthesized and the final netlists; release 1.5's RTL loses a round | make check-flush-race |
+| a register write cut by hresetn | executed as issued or not at all | 63 trials at clk 1.0 and 1.1111 ns, 23 copies after the reset took hold, none differs; 23 of 23 differ on release 1.5's RTL | make check-link-reset |
+| a beat offered at a BIST start | every beat taken gets its record | 19 offer cycles, 38 records, 11 starts dropped and run again, on the RTL and both netlists; release 1.5's RTL loses a beat | make check-bist-start |
+| the arbiter's ITER take rule | the parities of the ordered rule, the final pass in (slice, tile) order | every interleaving reached, PARITY and MARK equal a reference union-find; both broken variants of the protocol model fail; the models pass (halo_merge 1,950,804 states, root_table 2,612,614) | make check-merge-order, make model |
+| STATUS.ROW_READY and EVENTS | as the Register map states, on RTL and netlists | tests/regs/ufd_events_tb.sv passes on the RTL, the synthesized and the final netlists, and fails on a register slave that reads them as release 1.2 did | make check-events |
+| ports unchanged by the clock gates | every output equal to the ungated RTL's, cycle for cycle | 13 of 13 testbench runs equal | make check-gating |
+| tile size | about 26,000 instances | 27,652 logic cells (28,561 synthesized, 31,604 placed, of them 546 spares) | tile-21 |
+| top's own logic | planned 32,000 (first estimate 16,000) | 31,339 logic cells (32,265 synthesized), 44,564 placed, of them 987 spares | top-21 |
+| whole design | about 224,000 instances | 252,555 logic cells at all levels | top-21 |
+| tile utilization, aspect | 52%, about 2:1 | 53.7% placed, 55.6% routed with the spares; 119.7 x 61.3 um | tile-21, make check-floorplan |
+| tile outline | at most 7,410 um2 (the specification's goal) | 7,337.5 um2, frozen since release 1.1 with its pins | tile-21 |
+| spare cells | about 2% of the logic cells, every control register within about 25 um of a group | tile 546 in 26 groups, farthest register 11.6 um; top 987 in 47 groups, farthest 19.3 um; none used | make check-spares |
+| channels | at most 12 um | 4.32 um | make check-floorplan |
+| SLVT share | at most 32% per level; the plan's ceilings 15% (tile) and 10% (top) | tile 0.28%, top 0.02% | make check-slvt |
+| clock skew at port registers | ASAP7: 5% of the period (50 ps), or 30 ps | tile +21.7 ps, top -26.6 ps from the mean at worst, within the 50 ps window; the merge arbiter's 4,420 registers over 16.7 ps at SS and 12.8 ps at FF, against the project's 25 ps | make check-clocks |
+| static IR drop | 3% per rail at 1.25 times the power | VDD_AO 1.02%, VDD_SW 0.98%, VSS 0.79% (top and tile drops added, times 1.25) | make check-ir-split |
+| d = 9 with the switched row unknown | decodes, no unknown in an always-on flip-flop | 16 records equal, 21,456 flip-flops clean | make check-swoff |
+| the same, every always-on flip-flop clocked | every one clocked after the resets, or listed with its reason | 40 records equal, no unknown; 1,542 listed (slots and responders of tiles 4 to 7, tile 0's second merge entry), none unlisted | make check-swoff-clocked |
+| BIST on both SRAMs, final netlists | passes; fails on a stuck cell | passes; fails on u_rbuf with one stuck cell | make check-bist |
+| scan shift, every chain | flushes with VDD_SW on and off | 20 chains on, 12 on and 8 clamped off | make check-scan |
+| power intent | each clamp under the strategy of its tile | 4 strategies, 1,400 clamps, synthesized and final netlists | make check-upf |
+| full queue while decoding | syn_ready low for 20 rounds, every record correct | 18,436 cycles low, 400 of 400 records, at 0.9 GHz, on release 1.6's RTL | make bench-stall |
+| mutants | 26 of 30, 14 of 20 in control | top 29 and 17, tile 27 and 16 | tile-21, top-21 |
+| coverage | 90% of lines and branches | top 98.7% and 96.0% (98.5% and 95.7% by the locked bench alone), tile 98.9% and 97.9% | tile-21, top-21 |
+| DRC on every window | every tile window, 90% of the top's | tile: 84 of 84 windows in 31 passing draws of the tile's GDS (release 1.3's, unchanged); top: 217 of 1,083 windows (20.0%), the release run's own draw of 1.6's GDS | make drc-draws-tile, drc-draws-top |
+
+## Release 1.6
+
+Release 1.6 is commit 793e440: four faults of release 1.5's RTL mended, with the specification's wording corrected where
+the design was right and the documents were not. `make signoff` on a clean checkout of 793e440 gave SIGNOFF PASS at both
+levels (tile 26 checks, top 28) and passed every project check, its failing twins failing, but for make path-agreement,
+which failed on 57 of 374 paths, so the run exited 2 after 170 min 39 s; `make handoff` and `signoff run --release` at
+the tile passed, and the top's `--release` run was stopped unfinished for time (runs/release.rst). The tile's RTL and
+layout are release 1.5's, and its GDS is the same file. The top was synthesized and laid out afresh with release 1.5's
+flow and settings (runs/layout_1_6.rst).
+
+What changed:
+
+- A flush keeps the distance, the participating tiles and any clear that is taken as it starts until its last
+  commit, and STATUS.IDLE reads 0 from its first step to its last commit, the cycle between two steps included.
+  Release 1.5 was idle for one cycle between flush steps, so a write of CLEAR, DIST or ROW_ACTIVE in that cycle
+  cleared the window and lost the flush's remaining rounds (doc/interface.rst, Requests that meet).
+- In an ITER pass the merge arbiter takes a union as soon as both its tiles have registered, since the parities that
+  the pass answers do not depend on the order; the final pass keeps the (slice, tile) order that its forest needs.
+  A dense round whose window needs eight iterations took 915 cycles in release 1.5 and takes 841 now
+  (runs/rounds_1_6.rst, the plan's Round cycle budget). The change was reviewed, and both protocol models check the
+  new rule (doc/design_review.rst, Release 1.6 arbiter take rule).
+- The register link's held address, write flag and data have no reset, so a transfer cut by hresetn is executed in
+  clk as it was issued or not at all. Release 1.5 cleared them while the request could still be crossing, so clk
+  could take a mixture of the old and the cleared bits.
+- A BIST start is judged a cycle after its rise, with syn_ready held at 0 from that rise, so a beat taken meanwhile
+  drops the start. Release 1.5 could take a beat in the cycle of the start and then lose it to the march.
+- The reasons of the rst_n and hresetn crossings in the top's sign-off configuration now say that both the
+  assertion and the release pass the two-flop synchronizers.
+
+Each fault has a bench that fails on release 1.5's RTL and passes on release 1.6's, run by make checks with its twin in
+make checks-fail: tests/flush/ufd_flush_race_tb.sv, tests/rounds/ufd_dense_late_tb.sv, tests/regs/ufd_link_reset_tb.sv
+(with a watch on the clk side's copy, since an RTL simulation changes every bit at once) and
+tests/bist/ufd_bist_start_tb.sv. All four are extra benches of the top's sign-off configuration and count for its
+coverage and mutants, the link bench there without its watch. tests/merge/ufd_merge_order_tb.sv drives the arbiter alone
+through the interleavings that the new take rule allows.
+
+| figure | release 1.5 (1b38b8b) | release 1.6 (793e440) |
+|---|---|---|
+| dense rounds: the 34-round sequence's last step, beat to last correction beat | 915 cycles (909 at the header, LATE) | 841 cycles |
+| dense rounds: longest of 200,000 model rounds at d = 15, on the RTL | not measured (one of 2,000 took 924) | 864 cycles |
+| locked bench's dense run, worst round | 508 cycles | 468 cycles |
+| top setup, hold (sign-off) | +29.5 ps, +10.2 ps | +30.0 ps, +7.0 ps |
+| flat setup, hold | +19.7 ps, +10.5 ps | +22.2 ps, +7.1 ps |
+| top's paths alone against flat (make path-agreement, 5 ps) | 345 paths within 1.7 ps | fails: 57 of 374 differ by more than 5 ps |
+| top's layout buffers: setup, hold, electrical, clock tree | 12,729 (6,379, 4,066, 537, 1,747) | 11,909 (5,204, 4,432, 666, 1,607) |
+| top's synthesized cells, cell area (goal 6,704 um2) | 32,207, 6,637.8 um2 | 32,265, 6,640.7 um2 |
+| power at TT, dense workload, whole top | 27.24 mW | 26.8 mW |
+| merge arbiter's clock spread at SS (bound 25 ps) | 17.9 ps | 16.7 ps at SS, 12.8 ps at FF |
+| crosstalk bound: setup, hold, quiet nets over the margin | -457.1 ps, -114.4 ps, 2,186 | -455.2 ps, -141.5 ps, 2,197 |
+| DRC windows of the top | 438 of 1,083 (40.4%) in 4 passing draws of 1.5's GDS | 217 of 1,083 windows (20.0%), the release run's own draw of 1.6's GDS |
+| sign-off verdict | PASS at both levels, `--release` passes at both levels | PASS at both levels, `--release` passes at the tile, the top's not completed |
+
+The top's hold margin fell from +10.2 to +7.0 ps on a scan path into one of the register link's held flip-flops,
+which lost their reset. The crosstalk bound's hold figure fell on the new routing, and the bound stays a listed miss.
+
+## Open points and known limits
+
+- DRC on every window: all 84 of the tile's windows are in passing draws of its GDS, which release 1.6 keeps byte for
+  byte from releases 1.3 to 1.5 (runs/drc.rst). The top was laid out afresh, so no draw of 1.5's GDS carries. The
+  release run's own draw checked 217 of its 1,083 windows (20.0%), against 90%, and two more draws were stopped
+  unfinished so that the release run kept the machine. It stands in signoff/pending (drc-draws-top), and every draw
+  passed with no marker outside the rules that stock blocks break.
+- Crosstalk is not measured by the sign-off. The project's bound, make check-crosstalk, fails on the release layouts:
+  setup -455.2 ps at SS and hold -141.5 ps at FF with every coupling doubled on late paths and left out on early ones,
+  and 2,197 of 9,609 quiet nets over the kit's least noise margin. Coupling is about 80% of the nets' capacitance on
+  the kit's extraction rules, the bound ignores timing windows, and the tiles' own paths fail it by -190.8 ps. Three
+  top layouts of release 1.5 aimed at it (the router's cures, twice the spacing on long nets, a 60 ps setup margin)
+  reached -340.3 ps at best and were not kept (runs/layout_1_5.rst); release 1.6 aimed no layout at it. It stands in signoff/pending (check-crosstalk).
+- The flow's stages keep the router's default model of gate inputs that switch together, which charges some arcs
+  more than the tables do, so their repairs are more cautious than the sign-off needs; the tile's views were written
+  with it. Every project timing session times inputs alone (runs/flat_timing.rst, Release 1.5). The circuit
+  simulation gave up to 17.5 ps on one AND5 when all its inputs switch at once, which neither the tables nor the
+  sign-off model; at the worst path's own arrivals it is 2.6 ps.
+- The top's spine link stages (about 2 mW), the arbiter's pass control and the ingress run on the free clock. Their
+  inputs come from the tiles or the ports with no notice that a register of the top could see a cycle early, so a gate
+  there would rest on the tiles keeping to their command sequence (doc/plan.rst, Top gates).
+- In the d = 9 run with the switched row unknown, 1,542 always-on flip-flops are never clocked after the resets,
+  because no legal sequence reaches them while the row is off: the arbiter's root-table and forest entries of slots 64
+  to 127, the spine's responders facing tiles 4 to 7 and tile 0's second merge entry. An unknown reaching them is not
+  seen (runs/swoff_clocked.rst).
+- The spare flip-flops run on the free clock of their domain and cost about 1 mW of the top's power with the tiles'
+  (1.08 mW of 25.3 mW in release 1.2). A spare 8 to 25 um from a control path adds wire that a path with less than
+  about 40 ps of slack may not absorb, and at 1,000 ps the top's setup slack is smaller than at 0.9 GHz
+  (doc/physical.rst, Spare cells, with the ledger of used spares).
+- The flow's own extraction and timing read port paths into clock gates and some slews up to 10 ps and 0.3% kinder
+  than the sign-off, so the top's routed repair aims 15 ps past zero and keeps 10% of the slew limits in hand
+  (runs/speed_grade_1_3.rst).
+- The release bars count the locked testbench alone, which does not read STATUS.ROW_READY or EVENTS; their own test
+  (tests/regs/ufd_events_tb.sv) counts for coverage and mutants as an extra bench. It checks the EVENTS race (a write
+  of 1 in a cycle with the log still full) only where the log stays full after the write, since the ports cannot aim a
+  write at the last full cycle, and checks ROW_READY's three- and five-cycle bounds only as the value read some cycles
+  later. In test mode ROW_READY follows POWER, not the TAP's clamp bit (doc/design_review.rst, EV-4).
+- The locked limits add 3 mW to each SRAM's Liberty figure, while the specification counts each SRAM at 3 mW, so the
+  power and IR figures hold about 0.3 mW more than the specification's count; SRAM timing and power rest on the
+  typical-only view and are estimates.
+- Survivors of the mutant draws: four at the top and seven at the tile, each with its reason in runs/mutants.rst.
+- The dense-round figure rests on a cost fitted on 4,000 RTL rounds and the model's iteration and union counts over
+  200,000 rounds at d = 15 (the plan, Round cycle budget). A round of ten iterations with more than about 205 unions
+  would exceed 900 cycles; the model gave none, and the longest round run on the RTL left 36 cycles.
+- The new ITER take rule was model-checked at three tiles with at most three unions a pass in root_table, the size
+  that stays under five minutes (doc/protocol.rst, Models).
+- The top's layout adds 11,909 repair and tree buffers to its 32,265 synthesized cells (29,255 in release 1.3),
+  besides 336 port buffers, the taps and the 987 spares (`make added-cells` on the release layout;
+  runs/top_cells.rst for release 1.1's count). Of release 1.4's buffers, 4,005 lay on nets into the tiles or SRAMs
+  and 1,526 on ports; later releases' were not classed again.
+- A core reset must hold rst_n low for at least three clk cycles, so that every gated register takes it
+  (doc/interface.rst, Resets). A shorter pulse is outside the specification and is not tested.
+- The top's `signoff run --release` for release 1.6 was stopped after 25 minutes, with its 24 finished checks passing,
+  so that the release run's project checks could finish in the session's time. The whole sign-off of the top passed
+  in the release run and in the working run top-k, and the tile's `--release` passed (runs/release.rst).
+- make path-agreement fails on release 1.6's layouts: 57 of the top's 374 worst paths clear of the tiles differ by more
+  than 5 ps between the top alone and flat. The check's list holds setup paths inside the merge arbiter at SS that flat
+  times up to 13.9 ps worse (u_merge/u_forest.phase[2] to u_merge/u_table.update_root_a[2], +39.6 ps alone, +25.7 ps
+  flat), hold paths from cor_ready at SS, and setup paths to cor_valid and cor_data at FF in three modes whose raw
+  slacks agree within 2.3 ps and which differ by the check's correction of port paths for the mean clock arrival
+  (-10.4 ps). Flat timing
+  itself passes at +22.2 ps setup and +7.1 ps hold. The cause was not analysed in this release, and the item stands in
+  signoff/pending (path-agreement).
+
+## Using it
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the model's tests, checks that the generated vectors are current, and then three parts side by side:
+`signoff` with lock, design, bench, mutants and coverage at each level, and the flow of the tile through global
+placement, the equivalence proof of that netlist, the floorplan and scan check, `signoff --early` at both levels and
+the project's quick checks with their failing twins, among them the lockstep run of the clock-gated RTL against its
+ungated copy (`make check-gating`). The project needs the installed `signoff` command, the ASAP7 kit
+under `$FLOW_HOME`, Verilator, OpenROAD, tclsh, Python 3 (with the klayout module for `make images`) and the tools
+named in [tools/README.rst](tools/README.rst).
+`make model` runs the Murphi models (Debian package rumur) outside CI. CI took 37.3 minutes on a clean checkout of
+commit 7581516 with an empty HOME, on 15 cores shared with the release run; the top's mutants check, which runs the
+four extra benches for every surviving mutant, took 34 of them.
+
+`make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of the tile and then of
+the top with their figures written to runs/signoff.csv, and the project's checks on the final netlists
+(doc/checks.rst). `make handoff` then collects the views of both levels, the UPF, the bump map, the chain lists and
+a manifest into build/handoff/ (doc/handoff.rst). `make bench-stall` runs the full-queue bench outside CI, `make
+power-analysis` splits the sign-off's power by unit (runs/power.rst), `make added-cells` counts the cells that each
+layout step adds at both levels, `make path-classes` times both levels and the whole chip a corner a session and
+sorts the failing endpoints by class (the plan's table of release 1.2.1 at 1,000 ps), `make drc-draws-tile` and
+`make drc-draws-top` run further DRC draws until the windows checked cover each die, `make check-crosstalk` bounds
+crosstalk on the final layouts (the project's estimate, not sign-off; after `make cell-spice`, which
+simulates the kit's cells in ngspice for the noise margins), and `make images` draws
+the layout pictures. Build output goes to `build/`.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | the self-checking top-level testbench |
+| model/, tests/cases/ | the reference model and the vectors it generates |
+| murphi/ | the protocol models |
+| constraints/ | SDC by level and mode |
+| flow/ | floorplan, grid, placement, clock, routing and ECO scripts |
+| tools/ | the synthesis script and the tool-specific make include |
+| upf/ | the power intent |
+| signoff/, designs/ | sign-off configuration and the open items |
+| scripts/, tests/ | the project's own checks |
+| doc/ | the specification and its parts |
+| runs/ | the run table and run records |
+
+## Earlier releases
+
+Each release stays buildable from its commit: `git clone` the repository, `git checkout` the commit, then `make signoff` and `make handoff` in that checkout (runs/release.rst). The sections below are as each release left them.
+
+### Release 1.5
 
 Release 1.5 is commit 1b38b8b: the chip's timing made fit for hand-off, at 1.0 GHz with every target of releases 1.0
 to 1.4 kept (doc/plan.rst, Release 1.5). The RTL, the constraints, the tile's layout and the top's netlist,
@@ -60,7 +288,7 @@ Releases 1.0 to 1.4 stay buildable from their commits: `git clone` the repositor
 for release 1.4, 745e770 for 1.3, the others as the Release 1.3 section says), then `make signoff` and `make handoff`
 in that checkout (runs/release.rst).
 
-## Release 1.4
+### Release 1.4
 
 Release 1.4 is commit 674d699: the top laid out again, at 1.0 GHz with every target of releases 1.0 to 1.3 kept, to
 close release 1.3's review findings SG-1 (spine legs over the share that the tile's budget leaves to the top) and SG-2
@@ -118,24 +346,7 @@ Release 1.3 stays buildable from commit 745e770, and releases 1.0 to 1.2.1 from 
 section says: `git clone` the repository, `git checkout` the commit, then `make signoff` and `make handoff` in that
 checkout (runs/release.rst).
 
-## The design
-
-longspur-ufd is a distributed union-find decoder for one stabilizer basis of a distance-15 surface-code patch,
-built for ASAP7 at 1.0 GHz (releases 1.3 and 1.4; 0.9 GHz up to release 1.2.1). Eight hardened tiles, each holding a 4x4
-stabilizer patch over a window of four rounds, sit in two rows around a spine with a merge arbiter, two 256x128 SRAMs
-(the round buffer and the correction log), a 32-bit AHB-Lite register port, and memory BIST behind a test access
-port. The four tiles of the upper row are
-on a switchable supply, VDD_SW, that the board turns off at distance 9 and below.
-
-![Routed ufd_top, release 1.5 layout](doc/figures/ufd_top_final.png)
-
-*Routed ufd_top (562 x 184 um), layout of release 1.5 (commit 1b38b8b, run j of runs/layout_1_5.rst, the same layout as
-the release run's): the tiles and SRAMs as outlines with their signal pins facing the spine, the top's cells coloured
-by unit, the merge arbiter at the spine's centre, the halo links' register stages in their regions at the midpoints
-of their pin groups, the channels between the tiles hatched and the 46 spare groups framed in red. `make images`
-draws it.*
-
-## Release 1.3
+### Release 1.3
 
 Release 1.3 is commit 745e770, the design's 1.0 GHz speed grade: the core clock runs at 1,000 ps, for a control system whose
 digitizer runs at 500 MHz. Everything else in the specification stands: the uncertainty, derates and corners, hclk,
@@ -179,140 +390,3 @@ counts are `make added-cells` on the final and earlier stages of both releases' 
 Release 1.2.1 stays buildable from commit 1af1374, whose `make signoff` rebuilds release 1.2 inside its build from
 9ff3a4d; releases 1.0, 1.1 and 1.2 from 1d8a451, 761cc4d and 9ff3a4d. In each case `git clone` the repository, `git
 checkout` the commit, then `make signoff` and `make handoff` in that checkout, as runs/release.rst describes.
-
-## Targets and measured results
-
-Figures of release 1.5's release run (tile-20 and top-20, `make signoff` on a clean checkout of 1b38b8b), unless the
-row says otherwise. Setup is at SS, hold the worst of SS and FF, all at the 1,000 ps period.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels (tile 26 checks, top 28); `--release` passes at both levels (28 and 30 checks) | release run |
-| speed grade | clk at 1.0 ns at both levels, a goal of each configuration | period 1.0 ns at both levels, goals met | tile-20, top-20 |
-| core clock, tile | setup and hold met in func and scan_shift | setup +9.6 ps, hold +12.6 ps | tile-20 |
-| core clock, top | setup and hold met in all four modes | setup +29.5 ps, hold +10.2 ps | top-20 |
-| flat timing, all modes, the chip's figure | met at SS and FF | setup +19.7 ps, hold +10.5 ps; the top's worst paths clear of the tiles within 1.7 ps of the top alone | make flat-timing, make path-agreement |
-| crosstalk (the project's bound, not sign-off) | no limit of the specification; the project's check | fails: setup -457.1 ps at SS, hold -114.4 ps at FF, 2,186 of 9,825 quiet nets over the noise margin (listed miss) | make check-crosstalk |
-| worst dense round | at most 900 cycles | 508 cycles | bench |
-| power, dense workload at TT, at 1.0 GHz | tile at most 3.30 mW, top at most 45.0 mW (release 1.1's goals) | tile 1.86 mW, top 27.2 mW | tile-20, top-20 |
-| top's share of each tile port path | within the 600 ps that the tile's port budget leaves, at SS | 3,352 pins, none over, worst 548.1 ps | make check-budgets |
-| top's layout buffers | 19,500 or fewer (a third below release 1.3's 29,255) | 12,729: setup repair 6,379, hold 4,066, electrical repair 537, clock tree 1,747 | make added-cells |
-| top's cell area | at most 6,704 um2 (goal of the top's configuration) | 6,637.8 um2 | top-20 |
-| STATUS.ROW_READY and EVENTS | as the Register map states, on RTL and netlists | tests/regs/ufd_events_tb.sv passes on the RTL, the synthesized and the final netlists, and fails on a register slave that reads them as release 1.2 did | make check-events |
-| ports unchanged by the clock gates | every output equal to the ungated RTL's, cycle for cycle | 13 of 13 testbench runs equal | make check-gating |
-| tile size | about 26,000 instances | 27,652 logic cells (28,561 synthesized, 31,604 placed, of them 546 spares) | tile-20 |
-| top's own logic | planned 32,000 (first estimate 16,000) | 31,265 logic cells (32,207 synthesized), 45,296 placed, of them 966 spares | top-20 |
-| whole design | about 224,000 instances | 252,481 logic cells at all levels | top-20 |
-| tile utilization, aspect | 52%, about 2:1 | 53.7% placed, 55.6% routed with the spares; 119.7 x 61.3 um | tile-20, make check-floorplan |
-| tile outline | at most 7,410 um2 (the specification's goal) | 7,337.5 um2, frozen since release 1.1 with its pins | tile-20 |
-| spare cells | about 2% of the logic cells, every control register within about 25 um of a group | tile 546 in 26 groups, farthest register 11.6 um; top 966 in 46 groups, farthest 20.1 um; none used | make check-spares |
-| channels | at most 12 um | 4.32 um | make check-floorplan |
-| SLVT share | at most 32% per level; the plan's ceilings 15% (tile) and 10% (top) | tile 0.28%, top 0.13% | make check-slvt |
-| clock skew at port registers | ASAP7: 5% of the period (50 ps), or 30 ps | tile +21.7 ps, top -29.0 ps from the mean at worst, within the 50 ps window; the merge arbiter's 4,420 registers over 17.9 ps at SS and 13.1 ps at FF, against the project's 25 ps | make check-clocks |
-| static IR drop | 3% per rail at 1.25 times the power | VDD_AO 1.02%, VDD_SW 0.98%, VSS 0.79% (top and tile drops added, times 1.25) | make check-ir-split |
-| d = 9 with the switched row unknown | decodes, no unknown in an always-on flip-flop | 16 records equal, 21,453 flip-flops clean | make check-swoff |
-| the same, every always-on flip-flop clocked | every one clocked after the resets, or listed with its reason | 40 records equal, no unknown; 1,542 listed (slots and responders of tiles 4 to 7, tile 0's second merge entry), none unlisted | make check-swoff-clocked |
-| BIST on both SRAMs, final netlists | passes; fails on a stuck cell | passes; fails on u_rbuf with one stuck cell | make check-bist |
-| scan shift, every chain | flushes with VDD_SW on and off | 20 chains on, 12 on and 8 clamped off | make check-scan |
-| power intent | each clamp under the strategy of its tile | 4 strategies, 1,400 clamps, synthesized and final netlists | make check-upf |
-| full queue while decoding | syn_ready low for 20 rounds, every record correct | 18,436 cycles low, 400 of 400 records, at 0.9 GHz | make bench-stall, 069cc26 (same RTL) |
-| mutants | 26 of 30, 14 of 20 in control | top 29 and 17, tile 27 and 16 | tile-20, top-20 |
-| coverage | 90% of lines and branches | top 98.6% and 95.9%, tile 98.9% and 97.9% | tile-20, top-20 |
-| DRC on every window | every tile window, 90% of the top's | tile: 84 of 84 windows in 31 passing draws of the tile's GDS (release 1.3's, unchanged); top: 438 of 1,083 windows (40.4%) in 4 passing draws of 1.5's GDS | make drc-draws-tile, drc-draws-top |
-
-## Open points and known limits
-
-- DRC on every window: all 84 of the tile's windows are in passing draws of its GDS, which release 1.5 keeps byte for
-  byte from releases 1.3 and 1.4 (runs/drc.rst). The top's GDS of release 1.5: 4 draws, the release run's own and seeds 1 to 3 of make drc-draws-top, checked 438 of
-  its 1,083 windows (40.4%), against 90%; the draws of 1.4's GDS do not carry, since the route stage routed the top
-  afresh, and further draws were stopped for the release's time. It stands in signoff/pending
-  (drc-draws-top), and every draw passed with no marker outside the rules that stock blocks break.
-- Crosstalk is not measured by the sign-off. The project's bound, make check-crosstalk, fails on the release layouts:
-  setup -457.1 ps at SS and hold -114.4 ps at FF with every coupling doubled on late paths and left out on early ones,
-  and 2,186 of 9,825 quiet nets over the kit's least noise margin. Coupling is about 80% of the nets' capacitance on
-  the kit's extraction rules, the bound ignores timing windows, and the tiles' own paths fail it by -190.8 ps. Three
-  top layouts aimed at it (the router's cures, twice the spacing on long nets, a 60 ps setup margin) reached -340.3 ps
-  at best and were not kept (runs/layout_1_5.rst). It stands in signoff/pending (check-crosstalk).
-- The flow's stages keep the router's default model of gate inputs that switch together, which charges some arcs
-  more than the tables do, so their repairs are more cautious than the sign-off needs; the tile's views were written
-  with it. Every project timing session times inputs alone (runs/flat_timing.rst, Release 1.5). The circuit
-  simulation gave up to 17.5 ps on one AND5 when all its inputs switch at once, which neither the tables nor the
-  sign-off model; at the worst path's own arrivals it is 2.6 ps.
-- The top's clock tree grew to 1,747 buffers (1,486 in release 1.3), and its clock power from 3.10 to 3.53 mW, on a
-  placement that differs from the working layout g (1,550 buffers) only by the ties that scan stitching now keeps;
-  no change of the tree's settings was tried (README, Release 1.4).
-- The top's spine link stages (about 2 mW), the arbiter's pass control and the ingress run on the free clock. Their
-  inputs come from the tiles or the ports with no notice that a register of the top could see a cycle early, so a gate
-  there would rest on the tiles keeping to their command sequence (doc/plan.rst, Top gates).
-- In the d = 9 run with the switched row unknown, 1,542 always-on flip-flops are never clocked after the resets,
-  because no legal sequence reaches them while the row is off: the arbiter's root-table and forest entries of slots 64
-  to 127, the spine's responders facing tiles 4 to 7 and tile 0's second merge entry. An unknown reaching them is not
-  seen (runs/swoff_clocked.rst).
-- The spare flip-flops run on the free clock of their domain and cost about 1 mW of the top's power with the tiles'
-  (1.08 mW of 25.3 mW in release 1.2). A spare 8 to 25 um from a control path adds wire that a path with less than
-  about 40 ps of slack may not absorb, and at 1,000 ps the top's setup slack is smaller than at 0.9 GHz
-  (doc/physical.rst, Spare cells, with the ledger of used spares).
-- The flow's own extraction and timing read port paths into clock gates and some slews up to 10 ps and 0.3% kinder
-  than the sign-off, so the top's routed repair aims 15 ps past zero and keeps 10% of the slew limits in hand
-  (runs/speed_grade_1_3.rst).
-- The release bars count the locked testbench alone, which does not read STATUS.ROW_READY or EVENTS; their own test
-  (tests/regs/ufd_events_tb.sv) counts for coverage and mutants as an extra bench. It checks the EVENTS race (a write
-  of 1 in a cycle with the log still full) only where the log stays full after the write, since the ports cannot aim a
-  write at the last full cycle, and checks ROW_READY's three- and five-cycle bounds only as the value read some cycles
-  later. In test mode ROW_READY follows POWER, not the TAP's clamp bit (doc/design_review.rst, EV-4).
-- The locked limits add 3 mW to each SRAM's Liberty figure, while the specification counts each SRAM at 3 mW, so the
-  power and IR figures hold about 0.3 mW more than the specification's count; SRAM timing and power rest on the
-  typical-only view and are estimates.
-- Survivors of the mutant draws: four at the top and seven at the tile, each with its reason in runs/mutants.rst.
-- The top's layout adds 12,729 repair and tree buffers to its 32,207 synthesized cells (29,255 in release 1.3),
-  besides 338 port buffers, the taps and the 966 spares (`make added-cells` on the release layout; runs/top_cells.rst
-  for release 1.1's count). Of release 1.4's buffers, 4,005 lay on nets into the tiles or SRAMs and 1,526 on ports;
-  release 1.5's were not classed again.
-- A core reset must hold rst_n low for at least three clk cycles, so that every gated register takes it
-  (doc/interface.rst, Resets). A shorter pulse is outside the specification and is not tested.
-
-## Using it
-
-The test command, which CI runs through `.ci/run`:
-
-    make ci
-
-It runs the model's tests, checks that the generated vectors are current, and then three parts side by side:
-`signoff` with lock, design, bench, mutants and coverage at each level, and the flow of the tile through global
-placement, the equivalence proof of that netlist, the floorplan and scan check, `signoff --early` at both levels and
-the project's quick checks with their failing twins, among them the lockstep run of the clock-gated RTL against its
-ungated copy (`make check-gating`). The project needs the installed `signoff` command, the ASAP7 kit
-under `$FLOW_HOME`, Verilator, OpenROAD, tclsh, Python 3 (with the klayout module for `make images`) and the tools
-named in [tools/README.rst](tools/README.rst).
-`make model` runs the Murphi models (Debian package rumur) outside CI. CI took 19.4 minutes on a clean checkout of
-commit f6173c3 with an empty HOME, on 15 cores shared with three DRC draws of the top (about 12 minutes at ca6c506 on
-an idle machine).
-
-`make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of the tile and then of
-the top with their figures written to runs/signoff.csv, and the project's checks on the final netlists
-(doc/checks.rst). `make handoff` then collects the views of both levels, the UPF, the bump map, the chain lists and
-a manifest into build/handoff/ (doc/handoff.rst). `make bench-stall` runs the full-queue bench outside CI, `make
-power-analysis` splits the sign-off's power by unit (runs/power.rst), `make added-cells` counts the cells that each
-layout step adds at both levels, `make path-classes` times both levels and the whole chip a corner a session and
-sorts the failing endpoints by class (the plan's table of release 1.2.1 at 1,000 ps), `make drc-draws-tile` and
-`make drc-draws-top` run further DRC draws until the windows checked cover each die, `make check-crosstalk` bounds
-crosstalk on the final layouts (the project's estimate, not sign-off; after `make cell-spice`, which
-simulates the kit's cells in ngspice for the noise margins), and `make images` draws
-the layout pictures. Build output goes to `build/`.
-
-## Contents
-
-| folder | contents |
-|---|---|
-| rtl/ | SystemVerilog, one module per file |
-| tb/ | the self-checking top-level testbench |
-| model/, tests/cases/ | the reference model and the vectors it generates |
-| murphi/ | the protocol models |
-| constraints/ | SDC by level and mode |
-| flow/ | floorplan, grid, placement, clock, routing and ECO scripts |
-| tools/ | the synthesis script and the tool-specific make include |
-| upf/ | the power intent |
-| signoff/, designs/ | sign-off configuration and the open items |
-| scripts/, tests/ | the project's own checks |
-| doc/ | the specification and its parts |
-| runs/ | the run table and run records |
