@@ -41,6 +41,7 @@
       "rtl/ufd_egress.sv",
       "rtl/ufd_round_ctrl.sv",
       "rtl/ufd_spine_link.sv",
+      "rtl/ufd_link_fifo.sv",
       "rtl/ufd_boundary_responder.sv",
       "rtl/ufd_spine.sv",
       "rtl/ufd_merge_table.sv",

@@ -39,7 +39,7 @@ module ufd_halo_bank
   logic [3:0]                          expected_active;
   logic [3:0]                          received_active;
 
-  // outbound: one slice at a time, loaded only into an empty register
+  // outbound: one slice a cycle while the link takes them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_count <= COUNT_W'(WINDOW);
@@ -49,15 +49,15 @@ module ufd_halo_bank
     end else if (start) begin
       out_count <= '0;
       o_valid <= 1'b0;
-    end else if (o_valid) begin
-      if (o_ready) begin
-        o_valid <= 1'b0;
-      end
+    end else if (o_valid && !o_ready) begin
+      o_valid <= 1'b1;
     end else if (out_count != COUNT_W'(WINDOW)) begin
       o_valid <= 1'b1;
       o_data <= beats[out_count];
       o_stamp <= stamps[out_count];
       out_count <= out_count + 1'b1;
+    end else begin
+      o_valid <= 1'b0;
     end
   end
 

@@ -77,6 +77,9 @@ module ufd_merge_forest
   logic [SLOT_W-1:0]        cursor_up;
   logic [5:0]               cursor_tag;
   logic                     cursor_has_up;
+  logic                     cursor_token;
+  logic                     climbing;
+  logic                     meeting;
 
   phase_t                   phase;
   logic                     walking;
@@ -126,6 +129,7 @@ module ufd_merge_forest
   assign cursor_up = up[cursor];
   assign cursor_tag = tag[cursor];
   assign cursor_has_up = has_up[cursor];
+  assign cursor_token = |(token & cursor_onehot);
   assign fifo_pop = !rerooting && (fifo_count != '0);
 
   always_comb begin
@@ -169,9 +173,9 @@ module ufd_merge_forest
       cursor <= head_b;
       previous <= head_a;
       previous_tag <= head_tag;
-    end else if (walking && cursor_has_up) begin
+    end else if (climbing) begin
       cursor <= cursor_up;
-    end else if ((phase == PHASE_WALK) && pick_any) begin
+    end else if ((phase == PHASE_WALK) && pick_any && !meeting) begin
       cursor <= pick_index;
     end else if ((phase == PHASE_EMIT) && pick_any) begin
       cursor <= pick_index;
@@ -256,6 +260,12 @@ module ufd_merge_forest
     end
   end
 
+  // A walk that reaches a slot still waiting for its own walk stops there and
+  // clears that slot, since the two walks would flip the same edges above it.
+  // No walk starts in that cycle, so a start never takes the slot's token.
+  assign climbing = walking && cursor_has_up && !cursor_token;
+  assign meeting = walking && cursor_has_up && cursor_token;
+
   // post-pass phases: toggle odd tree roots, walk every odd slot to its root, send the marks
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -280,8 +290,8 @@ module ufd_merge_forest
           end
         end
         PHASE_WALK: begin
-          walking <= (walking && cursor_has_up) || pick_any;
-          if (!(walking && cursor_has_up) && !pick_any) begin
+          walking <= climbing || (pick_any && !meeting);
+          if (!climbing && !pick_any) begin
             phase <= PHASE_EMIT;
           end
         end
@@ -310,7 +320,9 @@ module ufd_merge_forest
         token[e] <= !token[e];
       end else if ((phase == PHASE_BOUNDARY_TREES) && probing && tree_root_onehot[e]) begin
         token[e] <= !token[e];
-      end else if ((phase == PHASE_WALK) && !(walking && cursor_has_up) && pick_onehot[e]) begin
+      end else if ((phase == PHASE_WALK) && meeting && cursor_onehot[e]) begin
+        token[e] <= 1'b0;
+      end else if ((phase == PHASE_WALK) && !climbing && !meeting && pick_onehot[e]) begin
         token[e] <= 1'b0;
       end
     end
@@ -325,7 +337,7 @@ module ufd_merge_forest
         mark[e] <= 1'b1;
       end else if ((phase == PHASE_BOUNDARY_TREES) && pick_onehot[e]) begin
         mark[e] <= 1'b0;
-      end else if ((phase == PHASE_WALK) && walking && cursor_has_up && cursor_onehot[e]) begin
+      end else if ((phase == PHASE_WALK) && climbing && cursor_onehot[e]) begin
         mark[e] <= !mark[e];
       end else if ((phase == PHASE_EMIT) && pick_onehot[e]) begin
         mark[e] <= 1'b0;

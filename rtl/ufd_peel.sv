@@ -8,7 +8,6 @@ module ufd_peel
   input  logic                         assign_start,
   input  logic                         scan_start,
   input  logic                         answer_load,
-  input  logic [1:0]                   answer_chunk,
   input  logic                         mark_load,
   input  logic                         cor_capture,
 
@@ -33,7 +32,7 @@ module ufd_peel
   output logic [3:0]                   scan_slot,
   output logic                         scan_done,
   output logic [HALO_W-1:0]            registration,
-  output logic [3:0]                   odd_bits,
+  output logic [SLOTS-1:0]             odd_bits,
   output logic [VERTS-1:0]             joined_mark,
 
   output logic                         cor_valid,
@@ -215,7 +214,7 @@ module ufd_peel
 
   assign registration = {reg_bflag, reg_parity, reg_slotted};
 
-  // merge answer, applied four slots a cycle
+  // merge answer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       answer <= '0;
@@ -224,7 +223,7 @@ module ufd_peel
     end
   end
 
-  assign odd_bits = answer[answer_chunk * 4 +: 4];
+  assign odd_bits = answer;
 
   // joining edges marked by the arbiter, in this tile's frame
   always_ff @(posedge clk) begin

@@ -93,7 +93,6 @@ module ufd_tile
   logic                                bfs_init;
   logic                                strip_init;
   logic                                odd_apply;
-  logic [1:0]                          odd_chunk;
   logic                                shift;
   logic                                clear_window;
   logic                                assign_start;
@@ -134,7 +133,7 @@ module ufd_tile
   logic [3:0]                          scan_slot;
   logic                                scan_done;
   logic [HALO_W-1:0]                   registration;
-  logic [3:0]                          odd_bits;
+  logic [SLOTS-1:0]                    odd_bits;
   logic [VERTS-1:0]                    joined_mark;
 
   // vertices
@@ -218,7 +217,6 @@ module ufd_tile
     .bfs_init                         (bfs_init),
     .strip_init                       (strip_init),
     .odd_apply                        (odd_apply),
-    .odd_chunk                        (odd_chunk),
     .assign_start                     (assign_start),
     .scan_start                       (scan_start),
     .answer_load                      (answer_load),
@@ -275,7 +273,6 @@ module ufd_tile
     .assign_start                     (assign_start),
     .scan_start                       (scan_start),
     .answer_load                      (answer_load),
-    .answer_chunk                     (odd_chunk),
     .mark_load                        (mark_load),
     .cor_capture                      (cor_capture),
     .merge_data                       (merge_data),
@@ -376,7 +373,6 @@ module ufd_tile
           .strip_init                 (strip_init),
           .scan_slot                  (scan_slot),
           .odd_apply                  (odd_apply),
-          .odd_chunk                  (odd_chunk),
           .odd_bits                   (odd_bits),
           .event_bit                  (events[V]),
           .active                     (active[V]),

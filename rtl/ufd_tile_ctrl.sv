@@ -44,7 +44,6 @@ module ufd_tile_ctrl
   output logic                         bfs_init,
   output logic                         strip_init,
   output logic                         odd_apply,
-  output logic [1:0]                   odd_chunk,
   output logic                         assign_start,
   output logic                         scan_start,
   output logic                         answer_load,
@@ -188,7 +187,6 @@ module ufd_tile_ctrl
       bfs_init <= 1'b0;
       strip_init <= 1'b0;
       odd_apply <= 1'b0;
-      odd_chunk <= '0;
       assign_start <= 1'b0;
       scan_start <= 1'b0;
       exchange_start <= 1'b0;
@@ -298,18 +296,14 @@ module ufd_tile_ctrl
           if (exchange_end) begin
             phase <= PHASE_APPLY;
             odd_apply <= 1'b1;
-            odd_chunk <= '0;
           end
         end
 
         PHASE_APPLY: begin
-          odd_chunk <= odd_chunk + 1'b1;
-          if (odd_chunk == 2'd3) begin
-            phase <= PHASE_IDLE;
-            odd_apply <= 1'b0;
-            sts_done <= 1'b1;
-            sts_odd <= odd_found;
-          end
+          phase <= PHASE_IDLE;
+          odd_apply <= 1'b0;
+          sts_done <= 1'b1;
+          sts_odd <= odd_found;
         end
 
         // final pass: the wave may start once the unions have read the slots

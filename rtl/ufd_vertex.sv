@@ -22,8 +22,7 @@ module ufd_vertex
   input  logic                         strip_init,
   input  logic [3:0]                   scan_slot,
   input  logic                         odd_apply,
-  input  logic [1:0]                   odd_chunk,
-  input  logic [3:0]                   odd_bits,
+  input  logic [SLOTS-1:0]             odd_bits,
 
   input  logic                         event_bit,
   input  logic                         active,
@@ -359,7 +358,7 @@ module ufd_vertex
     end
   end
 
-  // odd flag of the cluster from the merge answer, four slots a cycle
+  // odd flag of the cluster from the merge answer
   assign slotted = (label[LABEL_W-1:4] == '0);
   assign slot = label[3:0];
 
@@ -371,8 +370,8 @@ module ufd_vertex
     end else if (odd_apply) begin
       if (!slotted) begin
         odd <= (label == ODD_CODE);
-      end else if (slot[3:2] == odd_chunk) begin
-        odd <= odd_bits[slot[1:0]];
+      end else begin
+        odd <= odd_bits[slot];
       end
     end
   end
