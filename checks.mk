@@ -581,6 +581,13 @@ define release_15_rtl
 endef
 release_15_files = $(1)/rtl/ufd_pkg.sv $$(ls $(1)/rtl/*.sv | grep -v '/ufd_pkg.sv$$')
 
+# release 1.6's RTL likewise, for the dense rounds that ran over 900 cycles on it
+RELEASE_16 := 793e440
+define release_16_rtl
+	@mkdir -p $(1)/rtl
+	for file in $$(git ls-tree --name-only $(RELEASE_16) rtl/); do git show $(RELEASE_16):$$file > $(1)/$$file; done
+endef
+
 # rounds held in the window through a flush, against writes of CLEAR, DIST and
 # ROW_ACTIVE in every phase of the flush steps
 FLUSH_RACE_BUILD := build/flush_race
@@ -610,7 +617,7 @@ check-flush-race-fails: $(CHECK_CELL_FILES)
 # beat every 900 cycles at 1.0 GHz, against LIMIT = 900
 DENSE_LATE_BUILD := build/dense_late
 DENSE_LATE_BENCH = $(CHECK_SRAM) $(CHECK_CASE_PARTS) tb/ufd_ahb_master.sv tests/rounds/ufd_dense_late_tb.sv
-DENSE_LATE_ERROR := ERROR rounds: MAX_CYCLES reads [0-9]+, exceeds 900
+DENSE_LATE_ERROR := ERROR rounds: segment [1-3] beat [0-9]+: 9[0-9][0-9] cycles to the last beat of its step.s record, exceeds 900
 
 .PHONY: check-dense-late check-dense-late-synth check-dense-late-final check-dense-late-fails
 check-dense-late: $(CHECK_CELL_FILES)
@@ -627,9 +634,78 @@ check-dense-late-final: $(CHECK_CELL_FILES)
 		$(CHECK_TILE_NETLIST) $(DENSE_LATE_BENCH),BENCH PASS)
 
 check-dense-late-fails: $(CHECK_CELL_FILES)
-	$(call release_15_rtl,$(DENSE_LATE_BUILD)/old)
+	$(call release_16_rtl,$(DENSE_LATE_BUILD)/old)
 	$(call expect_four_state_failure,$(DENSE_LATE_BUILD)/old/sim.log,ufd_dense_late_tb,\
 		$(call release_15_files,$(DENSE_LATE_BUILD)/old) $(DENSE_LATE_BENCH),$(DENSE_LATE_ERROR))
+
+# Dense sequences of 40 rounds at d = 15 whose hardest window takes seven or
+# more iterations in the model, dealt over case folders that the dense-late
+# bench runs side by side. The model needs about 70 minutes for the 50,000
+# sequences on 8 workers; a smaller DENSE_TAIL_SEQUENCES cuts the run, and
+# the summary records the count.
+DENSE_TAIL_BUILD := build/dense_tail
+DENSE_TAIL_CASES := $(DENSE_TAIL_BUILD)/cases
+DENSE_TAIL_SEQUENCES ?= 50000
+DENSE_TAIL_FOLDERS ?= 4
+DENSE_TAIL_JOBS ?= 8
+DENSE_TAIL_RUNS ?= 3
+DENSE_TAIL_TARGETS = $(foreach k,$(shell seq 0 $$(($(DENSE_TAIL_FOLDERS) - 1))),dense-tail-$(k))
+dense_tail_collect = $(PYTHON) scripts/dense_tail.py --collect --out $(DENSE_TAIL_CASES) --folders $(DENSE_TAIL_FOLDERS) \
+	--logs $(1)
+
+.PHONY: rounds-tail rounds-tail-fails $(DENSE_TAIL_TARGETS)
+rounds-tail: $(CHECK_CELL_FILES)
+	$(PYTHON) scripts/dense_tail.py --out $(DENSE_TAIL_CASES) --folders $(DENSE_TAIL_FOLDERS) --jobs $(DENSE_TAIL_JOBS) \
+		--sequences $(DENSE_TAIL_SEQUENCES)
+	rm -f $(DENSE_TAIL_BUILD)/tail*.log
+	status=0; \
+	$(MAKE) --no-print-directory -k -j$(DENSE_TAIL_RUNS) $(DENSE_TAIL_TARGETS) || status=1; \
+	$(call dense_tail_collect,$(DENSE_TAIL_BUILD)) || status=1; \
+	exit $$status
+
+$(DENSE_TAIL_TARGETS): dense-tail-%: $(CHECK_CELL_FILES)
+	$(call run_four_state,$(DENSE_TAIL_BUILD)/tail$*.log,ufd_dense_late_tb,$(RTL_FILES) $(DENSE_LATE_BENCH) \
+		+case_root=$(DENSE_TAIL_CASES) +case_name=tail$*,BENCH PASS)
+
+# Two sequences of 1,000 dense rounds at each smaller distance, one folder a
+# distance; the bench sets DIST from the case, and each sequence starts from a
+# CLEAR. Every round is checked against the 900 cycles.
+DENSE_DISTANCES_BUILD := build/dense_distances
+DENSE_DISTANCES_CASES := $(DENSE_DISTANCES_BUILD)/cases
+DENSE_DISTANCES := 13,11,9,7,5,3
+DENSE_DISTANCES_TARGETS = $(foreach k,0 1 2 3 4 5,dense-distances-$(k))
+
+.PHONY: rounds-distances $(DENSE_DISTANCES_TARGETS)
+rounds-distances: $(CHECK_CELL_FILES)
+	$(PYTHON) scripts/dense_tail.py --out $(DENSE_DISTANCES_CASES) --distances $(DENSE_DISTANCES) --sequences 2 \
+		--rounds 1000 --jobs $(DENSE_TAIL_JOBS)
+	rm -f $(DENSE_DISTANCES_BUILD)/tail*.log
+	status=0; \
+	$(MAKE) --no-print-directory -k -j$(DENSE_TAIL_RUNS) $(DENSE_DISTANCES_TARGETS) || status=1; \
+	$(PYTHON) scripts/dense_tail.py --collect --out $(DENSE_DISTANCES_CASES) --folders 6 \
+		--logs $(DENSE_DISTANCES_BUILD) || status=1; \
+	exit $$status
+
+$(DENSE_DISTANCES_TARGETS): dense-distances-%: $(CHECK_CELL_FILES)
+	$(call run_four_state,$(DENSE_DISTANCES_BUILD)/tail$*.log,ufd_dense_late_tb,$(RTL_FILES) $(DENSE_LATE_BENCH) \
+		+case_root=$(DENSE_DISTANCES_CASES) +case_name=tail$*,BENCH PASS)
+
+# the last run's logs with tail0 cut in half, and with one sequence's
+# longest round raised to 901 cycles
+DENSE_TAIL_FAILS := $(DENSE_TAIL_BUILD)/fails
+rounds-tail-fails:
+	$(call check_inputs,$(DENSE_TAIL_CASES)/summary.txt $(DENSE_TAIL_BUILD)/tail0.log)
+	rm -rf $(DENSE_TAIL_FAILS) && mkdir -p $(DENSE_TAIL_FAILS)/cut $(DENSE_TAIL_FAILS)/over
+	cp $(DENSE_TAIL_BUILD)/tail*.log $(DENSE_TAIL_FAILS)/cut/
+	cp $(DENSE_TAIL_BUILD)/tail*.log $(DENSE_TAIL_FAILS)/over/
+	head -n $$(($$(wc -l < $(DENSE_TAIL_BUILD)/tail0.log) / 2)) $(DENSE_TAIL_BUILD)/tail0.log > $(DENSE_TAIL_FAILS)/cut/tail0.log
+	! $(call dense_tail_collect,$(DENSE_TAIL_FAILS)/cut) > $(DENSE_TAIL_FAILS)/cut.txt
+	grep -E '^FAIL .*/tail0.log lacks its BENCH line$$' $(DENSE_TAIL_FAILS)/cut.txt
+	sed -i '0,/^segment 0: /s/longest [0-9]* cycles/longest 901 cycles/' $(DENSE_TAIL_FAILS)/over/tail0.log
+	! cmp -s $(DENSE_TAIL_BUILD)/tail0.log $(DENSE_TAIL_FAILS)/over/tail0.log
+	! $(call dense_tail_collect,$(DENSE_TAIL_FAILS)/over) > $(DENSE_TAIL_FAILS)/over.txt
+	grep -E '^worst round 901 cycles, seed [0-9]+ \(tail0 segment 0\)$$' $(DENSE_TAIL_FAILS)/over.txt
+	grep '^FAIL rounds exceed 900 cycles$$' $(DENSE_TAIL_FAILS)/over.txt
 
 # The arbiter alone, driven cycle by cycle at its tile ports with tile 2
 # registering last. The twins take a union in an ITER pass before its other

@@ -68,9 +68,10 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
    * - check-dense-late, check-dense-late-synth, check-dense-late-final
      - tests/rounds/ufd_dense_late_tb.sv on the RTL, the top's synthesized netlist with the tile's RTL, or the final
        netlists of both levels
-     - the 34 dense rounds of tests/cases/dense_late at d = 15, one beat every 900 cycles, give the model's records,
-       no LATE against LIMIT 900, MAX_CYCLES and every beat-to-last-beat time at most 900 (the plan, Round cycle
-       budget). The twin runs release 1.5's RTL and must read MAX_CYCLES over 900
+     - the four dense sequences of tests/cases/dense_late at d = 15 (34, 30, 18 and 27 rounds, each from a CLEAR, one
+       beat every 900 cycles) give the model's records, no LATE against LIMIT 900, MAX_CYCLES and every
+       beat-to-last-beat time at most 900 (the plan, Round cycle budget). The twin runs release 1.6's RTL and must
+       take over 900 cycles on a round of one of the three later sequences
    * - check-link-reset
      - tests/regs/ufd_link_reset_tb.sv with the watch tests/regs/ufd_link_watch.sv bound into the register slave,
        on the RTL
@@ -89,6 +90,17 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
        every PARITY and MARK equals a reference union-find, no union is taken before both its tiles' REGs, and the
        final pass keeps the (slice, tile) order. The twins are the protocol model's broken variants 4 and 5 made in
        the RTL, and both must fail
+   * - rounds-tail
+     - tests/rounds/ufd_dense_late_tb.sv on the RTL, with the case folders that scripts/dense_tail.py writes
+     - of 50,000 sequences of 40 dense rounds at d = 15, each from a CLEAR, every sequence whose hardest window
+       needs seven or more iterations in the model runs on the RTL, one beat every 900 cycles. Every record equals
+       the model's and no round takes over 900 cycles. Outside make checks, since the model alone takes over an hour.
+       The twin rounds-tail-fails reads the last run's logs with one cut short and with one round raised to 901
+       cycles, and the collector must fail on both
+   * - rounds-distances
+     - the same bench and script
+     - two sequences of 1,000 dense rounds at each of d = 13, 11, 9, 7, 5 and 3, with DIST set from the case: every
+       record equals the model's and no round takes over 900 cycles
    * - check-bist-rtl, check-bist
      - the RTL, or the final netlists of both levels
      - the memory test, started from the TAP, passes on both SRAMs

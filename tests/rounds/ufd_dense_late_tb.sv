@@ -21,7 +21,8 @@ module ufd_dense_late_tb;
   // one round every 900 cycles, the budget of a round
   localparam int ROUND_CYCLES = 900;
 
-  localparam longint WATCHDOG_CYCLES = 60_000;
+  // watchdog: this allowance, and two rounds a beat for each segment
+  localparam longint WATCHDOG_CYCLES = 20_000;
 
   // clocks
   real clk_period = 1.0;
@@ -154,7 +155,12 @@ module ufd_dense_late_tb;
 
   int errors = 0;
   longint cycles = 0;
+  longint deadline = WATCHDOG_CYCLES;
   int longest = 0;
+  int expected_records = 0;
+  int distance_now = 15;
+
+  string case_name;
 
   function automatic void report(string text);
     $display("%t ERROR rounds: %s", $realtime, text);
@@ -210,6 +216,7 @@ module ufd_dense_late_tb;
 
   // each beat offered ROUND_CYCLES cycles after the previous one was taken
   task automatic send_rounds();
+    u_source.sent = 0;
     for (int i = 0; i < ufd_case_pkg::beats; i++) begin
       if (i > 0)
         while (u_source.cycle < u_source.accept_cycle[i - 1] + ROUND_CYCLES)
@@ -222,22 +229,68 @@ module ufd_dense_late_tb;
   endtask
 
   // from each beat taken to the last correction beat of the record that its step commits
-  task automatic check_round_cycles();
+  task automatic check_round_cycles(input int segment);
     longint span;
+    int segment_longest;
+    segment_longest = 0;
     for (int i = WINDOW - 1; i < ufd_case_pkg::beats; i++) begin
       span = u_checker.done_cycle[i - (WINDOW - 1)] - u_source.accept_cycle[i];
-      if (span > longest)
-        longest = int'(span);
+      if (span > segment_longest)
+        segment_longest = int'(span);
       if (span > ROUND_CYCLES)
-        report($sformatf("beat %0d: %0d cycles to the last beat of its step's record, exceeds %0d", i, span,
-                         ROUND_CYCLES));
+        report($sformatf("segment %0d beat %0d: %0d cycles to the last beat of its step's record, exceeds %0d",
+                         segment, i, span, ROUND_CYCLES));
     end
+    if (segment_longest > longest)
+      longest = segment_longest;
+    $display("segment %0d: %0d beats at d = %0d, longest %0d cycles", segment, ufd_case_pkg::beats,
+             ufd_case_pkg::distance, segment_longest);
+  endtask
+
+  // one sequence from a CLEAR, which a change of distance performs
+  task automatic run_segment(input int segment, inout int stamp, inout int records);
+    deadline = cycles + WATCHDOG_CYCLES;
+    if (!ufd_case_pkg::load(case_name, segment)) begin
+      report($sformatf("segment %0d of case %s is missing", segment, case_name));
+      return;
+    end
+    if (ufd_case_pkg::distance != distance_now) begin
+      u_ahb.write(REG_DIST, 32'(ufd_case_pkg::distance));
+      wait_idle("DIST");
+      u_ahb.expect_read(REG_DIST, 32'(ufd_case_pkg::distance), 32'hF, "DIST");
+      distance_now = ufd_case_pkg::distance;
+    end else if (segment > 0) begin
+      u_ahb.write(REG_CTRL, 32'h5);
+      wait_idle("CLEAR");
+    end
+    deadline += 2 * ROUND_CYCLES * ufd_case_pkg::beats;
+    u_checker.start_segment(stamp, ufd_case_pkg::records, ufd_case_pkg::distance, ufd_case_pkg::beats,
+                            ufd_case_pkg::flush != 0);
+    send_rounds();
+    wait_idle("last round");
+    clk_cycles(40);
+    if (!u_checker.complete())
+      report($sformatf("segment %0d: %0d records of %0d", segment, u_checker.received, ufd_case_pkg::records));
+    else
+      check_round_cycles(segment);
+    stamp = (stamp + ufd_case_pkg::beats) % 256;
+    records += ufd_case_pkg::records;
   endtask
 
   initial begin
     logic [31:0] data;
+    int segments;
+    int stamp;
+    string case_root;
+    segments = 0;
+    stamp = 0;
+    if ($value$plusargs("case_root=%s", case_root))
+      ufd_case_pkg::root = case_root;
+    if (!$value$plusargs("case_name=%s", case_name))
+      case_name = "dense_late";
     $timeformat(-9, 1, " ns", 12);
     $display("run dense late, clk period %0.4f ns, WINDOW %0d", clk_period, WINDOW);
+    $display("case %s/%s", ufd_case_pkg::root, case_name);
     u_checker.late_mode = 0;
     #20ns;
     trst_n = 1'b1;
@@ -248,18 +301,16 @@ module ufd_dense_late_tb;
     clk_cycles(8);
 
     set_up();
-    if (!ufd_case_pkg::load("dense_late", 0))
-      report("case dense_late is missing");
-    u_checker.start_segment(0, ufd_case_pkg::records, ufd_case_pkg::distance, ufd_case_pkg::beats,
-                            ufd_case_pkg::flush != 0);
     read_register(REG_MAX_CYCLES, data);
-    send_rounds();
-    wait_idle("last round");
-    clk_cycles(40);
-    if (!u_checker.complete())
-      report($sformatf("%0d records of %0d", u_checker.received, ufd_case_pkg::records));
-    else
-      check_round_cycles();
+    while (ufd_case_pkg::segment_exists(case_name, segments)) begin
+      run_segment(segments, stamp, expected_records);
+      segments++;
+    end
+    if (case_name == "dense_late" && segments < 4)
+      report($sformatf("case dense_late holds %0d segments, expected 4", segments));
+    else if (segments == 0)
+      report($sformatf("case %s/%s holds no segment", ufd_case_pkg::root, case_name));
+    deadline = cycles + WATCHDOG_CYCLES;
 
     // registers
     read_register(REG_MAX_CYCLES, data);
@@ -273,14 +324,14 @@ module ufd_dense_late_tb;
     if ((data & IRQ_LATE) != 0)
       report($sformatf("IRQ_STATUS reads 0x%08h with LATE set", data));
     read_register(REG_ROUNDS, data);
-    if (data != ufd_case_pkg::records)
-      report($sformatf("ROUNDS reads %0d, expected %0d", data, ufd_case_pkg::records));
+    if (data != expected_records)
+      report($sformatf("ROUNDS reads %0d, expected %0d", data, expected_records));
     finish_run();
   end
 
   function automatic void finish_run();
     $display("rounds: %0d clk cycles, %0d records", cycles, u_checker.records_total);
-    if (total_errors() == 0 && u_checker.records_total == ufd_case_pkg::records) begin
+    if (total_errors() == 0 && u_checker.records_total == expected_records) begin
       $display("BENCH PASS");
     end else begin
       $display("rounds: %0d errors", total_errors());
@@ -293,9 +344,9 @@ module ufd_dense_late_tb;
   // watchdog
   initial begin
     #1ns;
-    while (cycles < WATCHDOG_CYCLES)
+    while (cycles < deadline)
       clk_cycles(100);
-    report($sformatf("watchdog: the run did not end within %0d clk cycles", WATCHDOG_CYCLES));
+    report($sformatf("watchdog: the run did not end by clk cycle %0d", deadline));
     finish_run();
   end
 
