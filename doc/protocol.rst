@@ -14,13 +14,15 @@ Protocol
 Halo links
 ~~~~~~~~~~
 
-Every halo link has three registers in each direction: the sending tile's
-outbound bank register, the spine stage and the receiving tile's inbound bank.
-The outbound register and the spine stage each take a beat only while they are
-empty, and the ready of each toward its sender is the inverse of its own valid
-flop. No ready crosses the spine as a combinational path, so a link carries one
-beat every two cycles, and an exchange of WINDOW beats takes about
-2 x WINDOW + 3 cycles.
+Every halo link passes each beat through three places in each direction: the
+sending tile's outbound bank register, the link queue in the spine and the
+receiving tile's inbound bank. The link queue holds two entries and takes a beat
+into its tail while the second entry is empty. Its ready toward the sender is
+the inverse of the second entry's valid flop, so no ready crosses the spine as a
+combinational path. The outbound register loads the next slice in the cycle its
+beat is taken. A link therefore carries one beat a cycle, and an exchange of
+WINDOW beats takes about WINDOW + 3 cycles. The receiving tile takes beats from
+the head of the queue in the order they were sent.
 
 A tile sends the beats of slices 0 to WINDOW-1 in that order on each of its four
 sides during ITER, from the cycle in which its slots are assigned. Its inbound
@@ -28,23 +30,25 @@ ready on a side is high only while it is in ITER, its slots for this iteration
 are assigned, and it has taken fewer than WINDOW beats on that side. The slot
 rule reads the halves received in the previous exchange from the inbound bank,
 so a beat of the new exchange must not be written before the slots are known. A
-fast neighbour's beats wait in the spine stage and its outbound register until
+fast neighbour's beats wait in the link queue and its outbound register until
 then.
 
 The receiver checks each beat against its own window. The n-th beat of an
 exchange must carry slice n, the stamp of its own slice n and an active bit
 equal to its own view of the edge. A mismatch sets sts_error. Stamps cannot
 tell two iterations of one round apart, so the protocol also guarantees that no
-beat is left in any register when a command is issued.
+beat is left in any register or link queue when a command is issued.
 
 The spine holds a boundary responder at every link end that does not face a
 participating tile: the mesh edge, a tile that holds no active vertex at the
-distance, and the switched row while ROW_ACTIVE is 0. The responder takes each
-beat from the spine stage toward that end and returns one beat with the same
-slice order and stamp, active 0, slotted 0 and a zero half count, through the
-spine stage of the other direction once that stage is empty. It never looks at
-the far tile's valid or ready, which the clamps hold at 0. Every tile thus runs
-the same exchange on all four sides.
+distance, and the switched row while ROW_ACTIVE is 0. The responder takes the
+beat at the head of the queue toward that end and writes one beat with the same
+stamp, active 0, slotted 0 and a zero half count into the tail of the other
+direction's queue once that queue has room, so the slice order is kept. At the
+mesh edge the responder is a single two-entry queue of stamps from the tile's
+outbound port back to its inbound port. A responder never looks at the far
+tile's valid or ready, which the clamps hold at 0. Every tile thus runs the same
+exchange on all four sides.
 
 Merge beats
 ~~~~~~~~~~~
@@ -149,24 +153,28 @@ merge.
      - leaves out
    * - halo_merge
      - Three tiles, A (tile 0), B (tile 1) and C (the switched row), with links
-       A-B and A-C. WINDOW 2 and two round stamps. Outbound register, spine
-       stage and inbound ready per link and direction. The boundary responder on
-       A-C while the row is off. REG, UNION and END per tile, where each union
-       names a freely chosen other tile, which may be one that does not take
-       part. The take rules of both passes: an ITER pass takes a union once its
-       other tile has registered or does not take part, and the final pass
-       waits for a union or END from every participating tile. A union pipeline
-       of two, PARITY, MARK and MARK_END. LOAD, ITER and FINAL with the barrier,
-       correction beats to egress, and switching the row with its CLEAR.
-     - Beat contents other than slice, stamp and active. Tile B's other sides
-       and the mesh-edge responders, which follow the A-C rule. Cycle timing
-       (every step is a separate interleaved event, and a command reaches every
-       tile and clears its sts_done in one step). At most one union per tile
-       and pass. The geometry of a union's other tile (B and C may join,
-       although they share no link). The order in which unions are taken, which
-       root_table checks. The odd flags are free, so iteration counts are
-       unbounded and the iteration limit is covered. Flush, the queue, AHB, BIST
-       and resets of one domain.
+       A-B and A-C. WINDOW 2 and two round stamps. Outbound register, the
+       two-entry link queue and inbound ready per link and direction. The
+       boundary responder on A-C while the row is off, which moves the head of
+       the A-to-C queue into the tail of the C-to-A queue. REG, UNION and END
+       per tile, where each union names a freely chosen other tile, which may
+       be one that does not take part. The take rules of both passes: an ITER
+       pass takes a union once its other tile has registered or does not take
+       part, and the final pass waits for a union or END from every
+       participating tile. A union pipeline of two, PARITY, MARK and MARK_END.
+       LOAD, ITER and FINAL with the barrier, correction beats to egress, and
+       switching the row with its CLEAR.
+     - Beat contents other than slice, stamp and active. A full link queue,
+       because at WINDOW 2 one queue holds a whole exchange, so no sender or
+       responder waits for room. Tile B's other sides and the mesh-edge
+       responders, which follow the A-C rule. Cycle timing (every step is a
+       separate interleaved event, and a command reaches every tile and clears
+       its sts_done in one step). At most one union per tile and pass. The
+       geometry of a union's other tile (B and C may join, although they share
+       no link). The order in which unions are taken, which root_table checks.
+       The odd flags are free, so iteration counts are unbounded and the
+       iteration limit is covered. Flush, the syndrome queue, AHB, BIST and
+       resets of one domain.
    * - root_table
      - Three tiles with two slots each (6 entries), two slices. Passes of both
        kinds, chosen freely at each start. Each tile sends REG, up to two
@@ -198,11 +206,12 @@ merge.
        PARITY, MARK or MARK_END to a tile that is not waiting, a beat from a tile
        that does not take part.
    * - order and data of halo beats
-     - halo_merge: slice order, stamp and active bit of every beat, and the
-       inbound bank not written before the slots read it.
+     - halo_merge: slice order, stamp and active bit of every beat taken from
+       the head of a link queue, including the beats that the responder turns
+       around, and the inbound bank not written before the slots read it.
    * - nothing lost or left over
-     - halo_merge: every beat sent was taken and every link and merge register is
-       empty when a command is issued, and a tile never ends ITER with beats
+     - halo_merge: every beat sent was taken and every link queue and register
+       is empty when a command is issued, and a tile never ends ITER with beats
        unsent.
    * - ownership
      - halo_merge: the switched-off tile drives no beat, and no union is taken
@@ -252,18 +261,20 @@ The runs below were measured with rumur 2025.02.02 on four threads.
      - time (s)
      - state size (bits)
    * - halo_merge
-     - 1,950,804
-     - 11,996,056
-     - 180
-     - 192
+     - 2,891,572
+     - 18,939,904
+     - 272
+     - 224
    * - root_table
      - 2,612,614
      - 4,911,342
-     - 165
+     - 160
      - 334
 
 Most of the time goes to the progress check. Without it, halo_merge explores
-the same states in 22 s. The cover property of halo_merge is hit 166,560 times.
+the same states in 28 s. The halo_merge run took between 233 s and 272 s with
+the machine's load, which is close to the limit of five minutes. The cover
+property of halo_merge is hit 224,736 times.
 
 Broken variants
 ~~~~~~~~~~~~~~~
@@ -278,10 +289,12 @@ Each variant below fails. The traces are short, and each gives a directed test.
      - change
      - counterexample
    * - halo_merge 1
-     - the spine stage takes a beat while it still holds one
-     - Tile A sends slices 0 and 1 toward B before B has assigned its slots.
-       Slice 0 waits in the spine stage, and slice 1 overwrites it. B then
-       takes slice 1 as its first beat: "halo beat out of slice order".
+     - the link queue writes every beat into its head entry, while its ready
+       still counts two entries
+     - Tile C sends slices 0 and 1 toward A before A takes either. Slice 1 is
+       written over slice 0 in the head entry, and A takes slice 1 as its first
+       beat: "halo beat out of slice order". A queue that overwrites its tail
+       when full is not caught, because no queue fills at WINDOW 2.
    * - halo_merge 2
      - inbound ready from the ITER command
      - B assigns its slots and sends slice 0 to A while A is still growing. A
@@ -303,7 +316,7 @@ Each variant below fails. The traces are short, and each gives a directed test.
      - B or C takes both of A's beats, completes its exchange, registers and
        sends a union toward A before the arbiter has taken a REG from A. The
        arbiter takes the union: "union taken before its other tile's REG". With
-       four threads the trace differs between runs (15 or 16 steps).
+       four threads the trace differs between runs (15 to 24 steps).
    * - root_table 1
      - no bypass
      - Tile 0 sends the same union (its slot 0 to tile 1's slot 0) twice in a
@@ -374,7 +387,7 @@ reference model.
    waits. The arbiter must hold the slice 1 union, which shows in the marks of
    the final pass.
 #. A tile whose settle phase is long (a long in-tile chain) beside a tile that
-   settles at once, so that the fast tile's beats wait in the spine stage and in
+   settles at once, so that the fast tile's beats wait in the link queue and in
    its outbound register. Every beat must arrive in order and sts_error must
    stay 0.
 #. The same pair of tiles where a piece needs a slot only through the other half

@@ -13,6 +13,7 @@ type
   count_t : 0..WINDOW;
   stamp_t : 0..STAMPS-1;
   inflight_t : 0..2;
+  entry_t : 0..1;
 
   beat_t : record
     valid : boolean;
@@ -50,7 +51,8 @@ var
   row_on : boolean;
   tile : array [tile_t] of tile_state_t;
   outbound : array [channel_t] of beat_t;
-  spine : array [channel_t] of beat_t;
+  -- two-entry link queue per direction, entry 0 is the head
+  spine : array [channel_t] of array [entry_t] of beat_t;
   sent : array [channel_t] of count_t;
   received : array [channel_t] of count_t;
   merge_out : array [tile_t] of merge_kind_t;
@@ -122,6 +124,31 @@ begin
   b.valid := false;
 end;
 
+function has_room(c : channel_t) : boolean;
+begin
+  return !spine[c][1].valid;
+end;
+
+-- variant 1 loads every beat into the head, so a second beat overwrites the held one
+procedure push_beat(c : channel_t; b : beat_t);
+begin
+  if !spine[c][0].valid | FAULT = 1 then
+    spine[c][0] := b;
+  else
+    spine[c][1] := b;
+  end;
+end;
+
+procedure pop_beat(c : channel_t);
+begin
+  if spine[c][1].valid then
+    spine[c][0] := spine[c][1];
+  else
+    clear_beat(spine[c][0]);
+  end;
+  clear_beat(spine[c][1]);
+end;
+
 procedure reset_tile(t : tile_t);
 begin
   undefine tile[t];
@@ -148,7 +175,7 @@ end;
 procedure check_links_and_reset();
 begin
   for c : channel_t do
-    assert !outbound[c].valid & !spine[c].valid "halo beat left over at a command";
+    assert !outbound[c].valid & !spine[c][0].valid & !spine[c][1].valid "halo beat left over at a command";
     if channel_live(c) then
       assert sent[c] = received[c] "halo beat lost at a command";
     end;
@@ -192,7 +219,9 @@ begin
   end;
   for c : channel_t do
     clear_beat(outbound[c]);
-    clear_beat(spine[c]);
+    for e : entry_t do
+      clear_beat(spine[c][e]);
+    end;
     sent[c] := 0;
     received[c] := 0;
   end;
@@ -314,42 +343,42 @@ ruleset c : channel_t do
   end;
 end;
 
--- spine register stage, one per link and direction, variant 1 overwrites a held beat
+-- the ready toward the sender is registered, high while the second entry is empty
 ruleset c : channel_t do
   rule "spine takes beat"
-    outbound[c].valid & (!spine[c].valid | FAULT = 1)
+    outbound[c].valid & has_room(c)
   ==>
   begin
-    spine[c] := outbound[c];
+    push_beat(c, outbound[c]);
     clear_beat(outbound[c]);
   end;
 end;
 
 ruleset c : channel_t do
   rule "tile takes halo beat"
-    spine[c].valid & takes_part(receiver(c)) & inbound_ready(c)
+    spine[c][0].valid & takes_part(receiver(c)) & inbound_ready(c)
   ==>
   var t : tile_t;
   begin
     t := receiver(c);
-    assert spine[c].slice = received[c] "halo beat out of slice order";
-    assert spine[c].stamp = tile[t].stamp[received[c]] "halo beat with a foreign round stamp";
-    assert spine[c].active = (tile[t].filled[received[c]] & channel_live(c)) "halo active bit disagrees";
+    assert spine[c][0].slice = received[c] "halo beat out of slice order";
+    assert spine[c][0].stamp = tile[t].stamp[received[c]] "halo beat with a foreign round stamp";
+    assert spine[c][0].active = (tile[t].filled[received[c]] & channel_live(c)) "halo active bit disagrees";
     received[c] := received[c] + 1;
-    clear_beat(spine[c]);
+    pop_beat(c);
   end;
 end;
 
--- boundary responder, turns the link around when the far tile does not take part
+-- boundary responder, turns the head toward a tile that does not take part into the other queue
 rule "boundary responder"
-  !row_on & spine[2].valid & !spine[3].valid
+  !row_on & spine[2][0].valid & has_room(3)
 ==>
+var b : beat_t;
 begin
-  spine[3].valid := true;
-  spine[3].slice := spine[2].slice;
-  spine[3].stamp := spine[2].stamp;
-  spine[3].active := false;
-  clear_beat(spine[2]);
+  b := spine[2][0];
+  b.active := false;
+  push_beat(3, b);
+  pop_beat(2);
   sent[3] := sent[3] + 1;
   received[2] := received[2] + 1;
 end;
@@ -557,7 +586,7 @@ end;
 
 invariant "beat only toward a tile that expects it"
   forall c : channel_t do
-    (spine[c].valid & takes_part(receiver(c))) ->
+    (spine[c][0].valid & takes_part(receiver(c))) ->
       (received[c] < WINDOW
        & (tile[receiver(c)].phase = TILE_GROW | tile[receiver(c)].phase = TILE_EXCHANGE
           | tile[receiver(c)].phase = TILE_MERGE | tile[receiver(c)].phase = TILE_WAIT_PARITY))
