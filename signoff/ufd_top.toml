@@ -65,7 +65,7 @@ reason = "four-phase request and acknowledge of the register link, and the inter
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.bus_addr", "u_regs.bus_write", "u_regs.bus_word", "u_regs.bus_wdata"]
-reason = "set in hclk a cycle before the request rises and held until the acknowledge falls; clk takes them only on the synchronized request"
+reason = "hclk flip-flops without reset, written at least a cycle before the request rises and held until the next transfer's address phase, which comes before the previous acknowledge has fallen when one transfer follows another at once; clk copies them only while request_sync is 1 with its acknowledge at 0"
 
 [[crossing]]
 scheme = "qualified"
@@ -107,13 +107,13 @@ reason = "scan data, taken inside a tile only while scan_en is 1; the functional
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.first"]
-reason = "rst_n asserts at once and is released through the core reset synchronizer"
+reason = "rst_n enters the core reset synchronizer (a ufd_sync) as data, so both its assertion and its release take hold at the third rising edge of clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_regs.u_hreset_sync.first"]
-reason = "hresetn asserts at once and is released through the slave's reset synchronizer"
+reason = "hresetn enters the slave's reset synchronizer (a ufd_sync) as data, so both its assertion and its release take hold at the third rising edge of hclk"
 
 # release 1.1: dense-workload power at TT after clock gating (53.4 mW in release 1.0)
 [[goal]]
