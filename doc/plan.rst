@@ -303,7 +303,8 @@ The top's planned size is therefore 32,000 cells, which is also the specificatio
      - 600
    * - top
      - ufd_spine
-     - one register stage per halo link and direction, boundary responders, command and event distribution
+     - one pipeline stage per halo link and direction (a two-entry queue), boundary responders, command and event
+       distribution
      - 3,000
      -
    * - top
@@ -1130,11 +1131,12 @@ logic alone, 12,057 on nets into a tile or an SRAM and 1,250 on ports. The large
 
 **Fixes.**
 
-* A region per link. Each link's register stage is placed in an inclusive region, a square that its cells fill to
-  25%, at the midpoint of the two pin groups that it joins, the longest links first (flow/ufd_top/floorplan.tcl).
+* A region per link. Each link's register stage is placed in an inclusive region, a box twice as wide as it is high
+  that its cells fill to 25%, at the midpoint of the two pin groups that it joins, the longest links first
+  (flow/ufd_top/floorplan.tcl).
   The die, rows, channels, tile places and pins are unchanged. Expected gain: each leg of the longest link from
   350 to 240 um, within the budget. Cost: the four stages whose midpoints fall at the spine's centre take about
-  680 um2 of the arbiter's area as regions, which other cells may still use.
+  1,350 um2 of the arbiter's area as regions (25.9 x 13.0 um each since release 1.7), which other cells may still use.
 * Budgets in the flow. The flow's place, clock and route stages hold every tile pin to the share that the tile leaves:
   an input delay of 400 ps plus the tile's insertion on each tile output and an output delay that leaves 600 ps on
   each tile input, both from the tile's clock pin, with 20 ps in hand (flow/ufd_top/budgets.tcl). The tile's
@@ -1150,6 +1152,9 @@ logic alone, 12,057 on nets into a tile or an SRAM and 1,250 on ports. The large
   cell that feeds it alone, with the registers' slew kept within 50 ps (flow/ufd_top/arbiter_leaves.tcl). The
   resized cells of the routed top are legalized with every other cell held and their nets routed again. Expected
   gain: the arbiter within 25 ps. Cost: a few hundred clock cells of other sizes, and no useful skew is kept.
+  After the tree, a leaf buffer that stays late while its own input arrives nearer the median than its registers do
+  is taken out and its registers join its input net, since it stands one buffer deeper than the other leaves and no
+  size takes its delay back (release 1.7's tree put five free-running arbiter registers behind such a leaf).
 
 The top's configuration holds the cell area reached with a goal (cell_area_um2 at most 6,704 um2, 1% over the
 6,636.7 um2 of the first layout that met the rest), so that a later change that gives the area back fails.
@@ -1271,77 +1276,43 @@ arrives. The figure round_cycles counts from the syndrome beat accepted to the l
 record, and its worst value must not exceed 900, the cycles of one round at 0.9 GHz, also at 1.0 GHz. The dense workload flips each spatial and timelike edge with
 probability 0.05 a round, so about 23% of the vertices carry events.
 
-The budget at WINDOW 4 rests on a cost measured on the RTL and on the model's counts of iterations and unions. Over
-the 4,000 dense rounds at d = 15 of the core document's Cycle budget, round_cycles fits
-
-   round_cycles = 85.5 + 53.6 n + 1.35 U
-
-where n is the number of ITER passes of the step and U the number of unions that the tiles send over all its passes,
-the final pass included. The rounds scatter about the fit with a standard deviation of 16 cycles and lie at most 92
-cycles above it. A union costs more than its cycle at the arbiter because windows with many unions also settle longer.
-scripts/round_tail.py decodes the dense workload with the model in segments of 2,000 rounds (seed 700000 + 1000 d +
-segment), counts the unions that the tiles send after dropping repeated slot pairs, which matched the RTL on every pass
-of the 4,000 rounds, and applies the fit to every full window.
+The budget at WINDOW 4 is measured on the RTL over the tail of the dense workload. scripts/dense_tail.py decodes
+50,000 sequences of 40 dense rounds at d = 15 with the model, each from a CLEAR (sequence i from seed 1,500,000 + i),
+and keeps every sequence whose hardest window needs seven or more iterations: 398 sequences, 12 with seven and 386
+with eight, none with more. ``make rounds-tail`` runs them on the RTL with tests/rounds/ufd_dense_late_tb.sv, one beat
+every 900 cycles after the previous one was taken, and checks every record against the model and every round against
+900 cycles. ``make rounds-distances`` does the same for two sequences of 1,000 rounds at each smaller distance.
 
 .. list-table::
    :header-rows: 1
 
-   * - distance
-     - rounds
-     - most iterations (rounds)
-     - most unions
-     - estimate, mean
-     - estimate, worst
-   * - 15
-     - 199,700
-     - 8 (52)
-     - 298
-     - 372
-     - 917
-   * - 13
-     - 19,970
-     - 8 (1)
-     - 150
-     - 321
-     - 661
-   * - 11
-     - 19,970
-     - 8 (2)
-     - 150
-     - 292
-     - 717
-   * - 9
-     - 19,970
-     - 8 (4)
-     - 88
-     - 253
-     - 606
-   * - 7
-     - 19,970
-     - 6 (60)
-     - 33
-     - 217
-     - 442
-   * - 5
-     - 19,970
-     - 4 (1,334)
-     - 0
-     - 193
-     - 300
-   * - 3
-     - 19,970
-     - 2 (12,441)
-     - 0
-     - 172
-     - 193
+   * - run
+     - rounds on the RTL
+     - worst round_cycles
+   * - d = 15, the 398 hardest of 50,000 sequences
+     - 14,726
+     - 873 (seed 1,525,844, a window of eight iterations and 321 unions)
+   * - d = 15, tests/cases/dense_late (34, 30, 18 and 27 rounds)
+     - 97
+     - 884
+   * - d = 15, two sequences of 2,000 rounds (the core document's Cycle budget)
+     - 3,994
+     - 737
+   * - d = 13, 11, 9, 7, 5 and 3, two sequences of 1,000 rounds each
+     - 1,994 each
+     - 627, 535, 481, 399, 278 and 152
 
-Only five rounds, all at d = 15 with eight iterations and 220 to 298 unions, have an estimate within 92 cycles of 900.
-Their segments were run on the RTL, where the five rounds took 794, 795, 828, 845 and 864 cycles. Every other round
-stays below 900 with the largest excess added, so none of the 200,000 is expected to exceed 900, and the longest
-leaves 36 cycles. The model gave no round of more than eight iterations at d = 15. A round of ten iterations would cost
-about 620 cycles besides its unions, so it would exceed 900 with more than about 205 unions. The model also shows that
-16 slots a tile overflow on 18.6% of the dense rounds at WINDOW 5, against 2.7% at WINDOW 4 and 0.15% at WINDOW 3, which
-weighs against WINDOW 5 whatever the area.
+No round exceeds 900. Of the 398 sequences, the longest round of 381 took at most 800 cycles, of 12 between 801 and
+825, of 3 between 826 and 850 and of 2 between 851 and 875. The three sequences of tests/cases/dense_late beyond its
+first took 940, 918 and 926 cycles on release 1.6 and take 884, 862 and 872, and two of the 398 sequences took 911 and
+921 cycles on release 1.6. The worst round seen therefore leaves 16 cycles. The iteration count ranks rounds only
+coarsely, since the unions and the slowest tile's settle decide the rest: 381 of the 398 sequences stayed at or below
+800 cycles. A window of nine or more iterations did not occur in the 2,000,000 rounds, and the ITER passes of the
+884-cycle round took 91 to 101 cycles each, so a ninth would not fit in the 16 cycles left.
+
+The model, run by scripts/round_tail.py over 199,700 dense rounds at d = 15, also shows that 16 slots a tile overflow
+on 18.6% of the dense rounds at WINDOW 5, against 2.7% at WINDOW 4 and 0.15% at WINDOW 3, which weighs against WINDOW 5
+whatever the area.
 
 Power grid, bumps and IR drop
 -----------------------------

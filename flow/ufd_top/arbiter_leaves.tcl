@@ -86,9 +86,111 @@ proc even_arbiter_leaves {tolerance} {
     return $resized
 }
 
+# A leaf that stays late after sizing, while the buffer's own input arrives
+# nearer the arbiter's median than the leaf's registers do, stands one buffer
+# deeper than the other leaves, and no size takes that buffer's delay back.
+# Its sinks move onto the buffer's input net and the buffer goes. The tree of
+# release 1.7 put five of the arbiter's free-running registers behind such a
+# leaf, 25 ps late.
+proc lift_arbiter_leaves {tolerance} {
+    set block [ord::get_db_block]
+    set leaves [arbiter_leaves]
+    set arrivals [lmap pin [concat {*}[dict values $leaves]] { rise_arrival $pin }]
+    set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+    set lifted {}
+    dict for {name pins} $leaves {
+        if {[leaf_mean $pins] - $target <= $tolerance} continue
+        set cell [get_cells $name]
+        if {[string range [get_property $cell ref_name] 0 2] ne "BUF"} continue
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        if {abs([rise_arrival $input] - $target) >= [leaf_mean $pins] - $target - $tolerance} continue
+        set inst [$block findInst $name]
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm Y] getNet]
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        lappend lifted $name
+    }
+    puts [format "arbiter leaves: %d lifted onto their input nets%s" [llength $lifted] \
+        [expr {[llength $lifted] ? " ([join $lifted {, }])" : ""}]]
+    return $lifted
+}
+
+# The cell that a leaf's clock comes from: the first cell above it that is not
+# a buffer (a clock gate), or the clock port.
+proc clock_source {cell} {
+    while {1} {
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set net [get_nets -of_objects [lindex $input 0]]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} { return port }
+        set cell [get_cells -of_objects $driver]
+        if {[string range [get_property $cell ref_name] 0 2] ne "BUF"} { return [get_full_name $cell] }
+    }
+}
+
+# A register that sizing leaves more than the tolerance off the median joins
+# the nearest leaf of the arbiter from the same clock source whose registers
+# keep within half the tolerance. Release 1.7's trial route left one 21 ps
+# early on a leaf that a link queue of the spine shares, sized for the queue's
+# far registers. Returns the registers and their new nets.
+proc move_arbiter_outliers {tolerance} {
+    set block [ord::get_db_block]
+    set leaves [arbiter_leaves]
+    set arrivals [lmap pin [concat {*}[dict values $leaves]] { rise_arrival $pin }]
+    set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+    set good {}
+    dict for {name pins} $leaves {
+        if {abs([leaf_mean $pins] - $target) <= $tolerance / 2.0} {
+            lappend good $name [clock_source [get_cells $name]]
+        }
+    }
+    set moves {}
+    dict for {name pins} $leaves {
+        foreach pin $pins {
+            if {abs([rise_arrival $pin] - $target) <= $tolerance} continue
+            set source [clock_source [get_cells $name]]
+            set register [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            lassign [$register getLocation] x y
+            set best ""
+            set best_distance 1e30
+            foreach {leaf leaf_source} $good {
+                if {$leaf_source ne $source || $leaf eq $name} continue
+                lassign [[$block findInst $leaf] getLocation] lx ly
+                set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+                if {$distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} continue
+            set net [[[$block findInst $best] findITerm Y] getNet]
+            dict set moves [$register getName] [$net getName]
+        }
+    }
+    apply_arbiter_moves $moves
+    puts [format "arbiter leaves: %d registers moved to another leaf%s" [dict size $moves] \
+        [expr {[dict size $moves] ? " ([join [dict keys $moves] {, }])" : ""}]]
+    return $moves
+}
+
+proc apply_arbiter_moves {moves} {
+    set block [ord::get_db_block]
+    dict for {register net} $moves {
+        set iterm [[$block findInst $register] findITerm CLK]
+        $iterm disconnect
+        $iterm connect [$block findNet $net]
+    }
+}
+
 # The resized drivers of a routed design take legal places, with every other
 # cell held, and their nets are routed again.
-proc route_resized {names} {
+proc route_resized {names {moves {}}} {
     set block [ord::get_db_block]
     set held {}
     foreach inst [$block getInsts] {
@@ -98,6 +200,7 @@ proc route_resized {names} {
         }
     }
     global_route -start_incremental
+    apply_arbiter_moves $moves
     detailed_placement
     foreach inst $held { $inst setPlacementStatus PLACED }
     foreach name $names {

@@ -23,6 +23,9 @@ estimate_parasitics -placement
 # estimates of unrouted wires here and of global routes in the route stage
 source [file dirname [info script]]/arbiter_leaves.tcl
 even_arbiter_leaves 4.0
+if {[llength [lift_arbiter_leaves 4.0]]} {
+    even_arbiter_leaves 4.0
+}
 detailed_placement
 estimate_parasitics -placement
 repair_setup [flow_setting SETUP_MARGIN_PS 10]

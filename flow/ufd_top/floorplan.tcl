@@ -166,7 +166,9 @@ foreach {link tile_a pins_a tile_b pins_b} $links {
     lappend stages [list $length $link $members [expr {($ax + $bx) / 2.0}] [expr {($ay + $by) / 2.0}]]
 }
 
-# a square that the stage's cells fill to a quarter, in whole rows
+# a box twice as wide as it is high that the stage's cells fill to a quarter,
+# in whole rows; four stages share the column at the arbiter, and with two
+# entries a direction their squares no longer fit the spine's height
 set placed_boxes {}
 set row_dbu [expr {int(round($row_height * $dbu))}]
 foreach stage [lsort -real -decreasing -index 0 $stages] {
@@ -176,8 +178,9 @@ foreach stage [lsort -real -decreasing -index 0 $stages] {
         set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
-    set side [expr {int(ceil(sqrt($area / 0.25) / $row_dbu)) * $row_dbu}]
-    set x0 [expr {int(round($mid_x - $side / 2.0))}]
+    set side [expr {int(ceil(sqrt($area / 0.25 / 2.0) / $row_dbu)) * $row_dbu}]
+    set width [expr {2 * $side}]
+    set x0 [expr {int(round($mid_x - $width / 2.0))}]
     if {$mid_y <= $spine_bottom} {
         set y0 [expr {int($spine_bottom)}]
         set step $row_dbu
@@ -193,14 +196,14 @@ foreach stage [lsort -real -decreasing -index 0 $stages] {
         set free 1
         foreach box $placed_boxes {
             lassign $box bx0 by0 bx1 by1
-            if {$x0 < $bx1 && $x0 + $side > $bx0 && $y0 < $by1 && $y0 + $side > $by0} {
+            if {$x0 < $bx1 && $x0 + $width > $bx0 && $y0 < $by1 && $y0 + $side > $by0} {
                 set free 0
                 set y0 [expr {$step > 0 ? $by1 : $by0 - $side}]
                 break
             }
         }
     }
-    set box [list $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]]
+    set box [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $side}]]
     lappend placed_boxes $box
     set name [string map {u_spine/ "" \[ _ \] "" .u_link ""} $link]
     set region [odb::dbRegion_create $block $name]
@@ -209,7 +212,7 @@ foreach stage [lsort -real -decreasing -index 0 $stages] {
     set group [odb::dbGroup_create $region $name]
     foreach inst $members { $group addInst $inst }
     puts [format "link %s: %d cells in %.1f x %.1f um at (%.1f, %.1f), pins %.0f um apart" $link [llength $members] \
-        [microns $side] [microns $side] [microns [lindex $box 0]] [microns [lindex $box 1]] [microns $length]]
+        [microns $width] [microns $side] [microns [lindex $box 0]] [microns [lindex $box 1]] [microns $length]]
 }
 
 save_stage floorplan

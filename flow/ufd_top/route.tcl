@@ -39,12 +39,13 @@ flow_hook trial_open
 detailed_route -output_drc $::build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 extract_stage arbiter
 set leaf_sizes [even_arbiter_leaves 2.0]
+set leaf_moves [move_arbiter_outliers 8.0]
 flow_hook trial_undo
 dict for {name master} $leaf_sizes {
     replace_cell [get_cells $name] $master
 }
-if {[dict size $leaf_sizes]} {
-    route_resized [dict keys $leaf_sizes]
+if {[dict size $leaf_sizes] || [dict size $leaf_moves]} {
+    route_resized [dict keys $leaf_sizes] $leaf_moves
 }
 
 # detailed route
