@@ -37,9 +37,9 @@ cycles.
    cycles from acceptance to LOAD when the queue was empty.
 #. LOAD reaches the tiles through the spine's command stage. The barrier closes 6 cycles after LOAD is issued.
 #. ITER repeats while a participating tile reports sts_odd or the arbiter reports an odd cluster, at most 31 times.
-   The mean ITER takes 79 cycles, of which 18 are unions at the arbiter.
-#. FINAL takes a mean of 97 cycles, with 24 unions, a forest phase of 33 cycles (71 at most) and 19 cycles from
-   MARK_END to the last tile's status.
+   The mean ITER takes 72 cycles, of which 18 are unions at the arbiter.
+#. FINAL takes a mean of 93 cycles to the last tile's status, with 24 unions, the forest phases and the tiles' strip
+   after MARK_END.
 #. The commit waits until every participating tile's correction beat is held, writes the record's four rows in four
    cycles when the commit slice was filled, and the egress sends its last beat 6 cycles after the header row is
    written, with an empty log and cor_ready held at 1.
@@ -97,12 +97,14 @@ The spine has one register stage for the commands and events toward the tiles an
 controller. The command stage copies ctl_valid to each participating tile and cuts the 128 event bits into each tile's
 16, bit 4 lr + lc of tile k from bit 16 (4 ty + lr) + 4 tx + lc.
 
-Each of the ten halo links has a register stage in each direction (ufd_spine_link). A stage takes a beat only while it
-is empty, and its ready toward the sending tile is the inverse of its valid flop, as the protocol requires, so a link
-carries one beat every two cycles. When a link end's tile does not take part, that end turns each beat of the stage
-toward it around into the stage of the other direction, once that stage is empty, with the beat's stamp, zero data and
-valid to the absent tile held at 0. The twelve ends at the mesh edge have a boundary responder (ufd_boundary_responder)
-with two stages of its own that keep only valid and stamp, so every tile runs the same exchange on all four sides.
+Each of the ten halo links has a pipeline stage in each direction (ufd_spine_link), a queue of two entries
+(ufd_link_fifo) whose ready toward the sending tile is the inverse of its second entry's valid flop, so the ready is
+registered as the protocol requires and a link carries one beat a cycle. A beat reaches the other tile one cycle after
+it is taken when the queue was empty. When a link end's tile does not take part, that end turns each beat at the head
+of the queue toward it around into the queue of the other direction, once that queue has room, with the beat's stamp,
+zero data and valid to the absent tile held at 0. The twelve ends at the mesh edge have a boundary responder
+(ufd_boundary_responder), one such queue that keeps only the stamps and sends each beat back, so every tile runs the
+same exchange on all four sides.
 
 .. list-table:: Halo links, tile k = 2 tx + ty
    :header-rows: 1
@@ -186,14 +188,16 @@ After the pass has drained, the forest runs four phases.
        flag toggles its own parity
    * - walks
      - 1 per edge walked, plus 1 per walk
-     - each slot still odd and with a parent walks to its tree's root, flipping the mark of every edge on the way
+     - each slot still odd and with a parent walks toward its tree's root, flipping the mark of every edge on the way
    * - marks
      - 1 per marked edge, plus 2
      - each marked edge sends MARK to its owner (the tile with the larger index, side W or N) and to the other end
        (side E or S) in the same cycle, then MARK_END goes to every participating tile
 
-The walks count each edge once per odd slot below it, so their cost is the sum of the depths of the odd slots. In the
-dense run the four phases took 33 cycles on average and 71 at most.
+A walk that reaches a slot still waiting for its own walk stops there and clears that slot, since the two walks would
+flip the same edges above it, and no walk starts in that cycle. The marks are therefore the same as with every walk
+taken to the root, and a walk's cost is the depth of its slot below the nearest waiting slot or root. In the dense run
+the four phases took 30 cycles on average and 61 at most, of which the walks took 17 on average and 42 at most.
 
 Cycle budget
 ------------
@@ -211,37 +215,36 @@ ITER passes as the model's iteration count (3.2 a step on average, 8 at most).
      - cycles, worst seen
      - of which
    * - beat to first ITER
-     - 8
-     - 8
+     - 9
+     - 9
      - write, head read, LOAD with the events, command stage, tile reset, status stage and barrier
    * - ITER, fixed part
-     - 60 each
-     - 90 each
-     - the command stage and the slowest tile's grow, settle and slots until every REG is in (44 on average, 72 at
-       most), 5 cycles in which no union is ready, 4 cycles from the last union to PARITY, 8 cycles from PARITY to
-       the next command
+     - 54 each
+     - 83 each
+     - the command stage and the slowest tile's grow, settle and slots until every REG is in (41 on average, 69 at
+       most), the exchange with the slowest tile, at least 6 cycles from the last union leaving its tile to PARITY at
+       the tiles, and 5 cycles from there to the next command
    * - unions of the step, all passes
      - 83
      - 192
      - one a cycle, of which 24 on average in the final pass, which repeats the last iteration's unions
    * - FINAL, fixed part
-     - 74
-     - 123
-     - every REG in by cycle 15, forest phases (33 on average, 71 at most), 19 cycles from MARK_END to the tiles'
-       status
+     - 69
+     - 107
+     - every REG in by cycle 15, forest phases (30 on average, 61 at most), the tiles' strip and capture after
+       MARK_END, to the last tile's status
    * - commit and emission
-     - 12
-     - 12
-     - commit request and check, four rows written, then 6 cycles to the last beat
+     - 13
+     - 13
+     - status stage, commit request and check, four rows written, then 6 cycles to the last beat
    * - round_cycles
-     - 371
-     - 789
+     - 348
+     - 737
      -
 
-Over these 4,000 rounds no step was late and every record matched the model. The longest round measured on the RTL
-took 864 cycles, a round of eight iterations and 298 unions from the plan's Round cycle budget, and a 34-round dense
-sequence whose last window needs eight iterations and 243 unions takes 841. A union of an ITER pass flows as soon as
-the tiles at both its ends have registered, so the unions of the tiles that have finished overlap the settle and the
-exchange of the slowest tile, and the arbiter then takes one a cycle. Most of an iteration's fixed part is the slowest
-tile's settle and slots and its exchange at one halo beat every two cycles. The final pass keeps the (slice, tile) order
-that its forest needs, so its unions wait for a head from every tile, and the forest phases follow.
+Over these 4,000 rounds no step was late and every record matched the model. The plan's Round cycle budget gives the
+worst rounds of the dense workload's tail, measured on the RTL. A union of an ITER pass flows as soon as the tiles at
+both its ends have registered, so the unions of the tiles that have finished overlap the settle and the exchange of
+the slowest tile, and the arbiter then takes one a cycle. Most of an iteration's fixed part is the slowest tile's
+settle and slots and its exchange, at one halo beat a cycle. The final pass keeps the (slice, tile) order that its
+forest needs, so its unions wait for a head from every tile, and the forest phases follow.

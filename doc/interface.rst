@@ -711,8 +711,8 @@ Halo beat
 In each exchange a tile sends one beat a slice on each side, slices 0 to WINDOW-1 in order, from the cycle in which
 its slots are assigned, and takes as many. halo_X_i_ready is 1 only during ITER, once the tile's slots for the
 iteration are assigned, until WINDOW beats have arrived on that side, so that a beat of the new exchange never
-overwrites the halves that the slot rule reads. The outbound register and the spine stage each take a beat only while
-empty, so a link carries one beat every two cycles. The stamp is the slice's round stamp, 0 for an empty slice.
+overwrites the halves that the slot rule reads. The outbound register takes the next slice in the cycle its beat is
+taken, and the spine's stage is a queue of two entries with a registered ready, so a link carries one beat a cycle. The stamp is the slice's round stamp, 0 for an empty slice.
 Position p is lr on the e and w sides and lc on the n and s sides. A beat out of order, a stamp that differs from the
 receiver's slice, or an active bit that differs from the receiver's own view of the edge sets sts_error.
 

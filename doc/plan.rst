@@ -261,7 +261,9 @@ are flip-flops.
 The flow's synthesis corrects both levels. ufd_tile came to 28,507 cells (3,465 registers) at WINDOW 4, the nearest
 depth to the planned 26,000. The top's own logic came to 32,428 cells, about twice the planned 16,000, of which the
 merge arbiter is 18,481 and the spine 5,233, because the root table and the forest keep every entry in flip-flops.
-The top's planned size is therefore 32,000 cells, which is also the specification's ceiling for it.
+The top's planned size is therefore 32,000 cells, which is also the specification's ceiling for it. Release 1.7's
+two-entry link queues bring the spine to 9,505 cells and the top's own logic to 36,942, so the planned size becomes
+37,000; the size check allows 1.5 times the ceiling.
 
 .. list-table::
    :header-rows: 1
@@ -1157,7 +1159,9 @@ logic alone, 12,057 on nets into a tile or an SRAM and 1,250 on ports. The large
   size takes its delay back (release 1.7's tree put five free-running arbiter registers behind such a leaf).
 
 The top's configuration holds the cell area reached with a goal (cell_area_um2 at most 6,704 um2, 1% over the
-6,636.7 um2 of the first layout that met the rest), so that a later change that gives the area back fails.
+6,636.7 um2 of the first layout that met the rest), so that a later change that gives the area back fails. Release
+1.7 moves the goal to 7,305 um2, 1% over its layout's 7,232.0 um2, because its link queues and walk rule add 675.8 um2
+of synthesized cells (the spine from 733.6 to 1,362.0 um2); the repair buffers stay under their own target.
 
 Release 1.5: the chip's timing for hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

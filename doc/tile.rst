@@ -139,13 +139,13 @@ ctl_valid, through the input register and the decode.
      - S + 1
      - The minimum spreads each label vertex's value over its piece, after which every vertex holds its piece's slot.
    * - exchange and merge
-     - about 2 WINDOW + 3 for the beats, then one a union
+     - about WINDOW + 3 for the beats, then one a union
      - The banks send and take one beat a slice on each side. REG goes out when the registration scan (one slot a
        cycle, started with the flood) ends, the unions when every inbound beat has arrived, then END. The tile then
        waits for PARITY.
    * - apply
-     - 4
-     - The answer is applied four slots a cycle, and sts_done rises with sts_odd.
+     - 1
+     - The answer is applied, and sts_done rises with sts_odd.
 
 .. list-table:: LOAD, CLEAR and FINAL
    :header-rows: 1
@@ -174,8 +174,9 @@ ctl_valid, through the input register and the decode.
      - 2 or more
      - The correction beat is registered and held until cor_ready. The carries are kept for the next LOAD.
 
-On the dense workload at distance 15 and WINDOW 4, S averages about 5, and a tile's own share of an iteration, without
-the wait for the other tiles and the arbiter, is about 45 cycles, of which the exchange is about 11.
+On the dense workload at distance 15 and WINDOW 4, S averages about 5. A tile sends its REG 29 cycles after the
+start of its grow on average, and its exchange takes WINDOW + 3 cycles when its neighbours start theirs at the same
+time, as a third of the exchanges did in a run of 4,000 rounds. The others wait for a slower neighbour.
 
 Phase register
 ~~~~~~~~~~~~~~
@@ -290,8 +291,8 @@ the four slot bits of the beat.
 Parity answer
 ~~~~~~~~~~~~~
 
-In four cycles the answer is broadcast four slots at a time. A vertex with a slot takes the bit of its slot, and a
-vertex without one is odd when its label holds the odd code, which only a piece with parity 1, no boundary flag and no
+In one cycle every vertex applies the answer. A vertex with a slot takes the answer's bit of its slot, and a vertex
+without one is odd when its label holds the odd code, which only a piece with parity 1, no boundary flag and no
 slot request receives. sts_odd is the OR over the label vertices of that same condition.
 
 Final pass and peel

@@ -126,11 +126,14 @@ max = 45.0
 figure = "period_ns"
 max = 1.0
 
-# release 1.4: standard-cell area of the top's layout once its repairs keep to
-# the limits, 6,636.7 um2 against 8,102.8 um2 in release 1.3, rounded up by 1%
+# Standard-cell area of the top's layout, rounded up by 1%. Release 1.4 set it
+# at 6,704 um2 once the repairs kept to the limits (8,102.8 um2 in release
+# 1.3). Release 1.7's link queues and walk rule add 675.8 um2 of synthesized
+# cells, almost all the queues' second entries, and its layout reaches
+# 7,232.0 um2 with the repair buffers still held by their own target.
 [[goal]]
 figure = "cell_area_um2"
-max = 6704.0
+max = 7305.0
 
 # STATUS.ROW_READY and EVENTS (Interface of the longspur-ufd decoder, Register map)
 [[extra_bench]]
