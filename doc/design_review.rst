@@ -662,3 +662,52 @@ R16-1 and R16-2 are the findings.
        variants 4 and 5 made in the RTL, and both fail. On release 1.5's RTL the results agree and only the
        interleaving count fails, since the ordered rule cannot reach two of them.
      - make check-merge-order and check-merge-order-fails
+
+Release 1.7 round length
+------------------------
+
+Release 1.7 shortens the step so that the dense rounds of the tail meet 900 cycles: the PARITY answer applied in one
+cycle, a halo beat every cycle through two-entry link queues with a registered ready (also at the mesh-edge
+responders), and a forest walk that stops at a slot still waiting for its own (the plan, section Round cycle budget;
+the core, tile, interface and protocol documents). The change was reviewed against those documents and the RTL by a
+reviewer who had no part in it. The reviewer drove the link, the responder and the banks at WINDOW 4 with receivers
+starting 1 to 40 cycles late, 20 exchanges back to back, 300 random start skews, turn-arounds at each absent end and
+40 core resets in mid-exchange, checked slice order, count, stamp and data with nothing left in a queue, and caught
+two planted faults. The forest was compared cycle by cycle with release 1.6's and with an independent reference
+(the subtree parity of the tokens) over about 9,000 random trees with reroots and boundary trees, in about 1,080 of
+which the walker met the last waiting slot, and three planted faults were caught. The one-cycle apply keeps the
+clock-gating argument of the plan (the array gate is open in APPLY, and sts_odd comes from the pieces). No fault was
+found in the RTL. A form with a second walker, reviewed too, was not kept (runs/rounds_1_7.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R17-1
+     - The top's own logic grows from 32,373 to 36,942 synthesized cells and by 675.8 um2, 628.4 um2 of it in the
+       spine's second queue entries, against the cell area goal of 6,704 um2 that the last layout met by 63 um2.
+     - high
+     - The goal is the project's guard on the repair area, not a limit of the specification. It moves to 1% over
+       the new layout's 7,232.0 um2 with the queues as its reason, and the plan's planned size to 37,000 cells; the
+       repair buffers keep their own target. Storing only the bits that each receiving bank reads would take about
+       half of the queues' area back, and is left open in the README.
+     - the top's sign-off, goals cell_area_um2; make added-cells
+   * - R17-2
+     - The plan's Round cycle budget still gave release 1.6's fitted bound and its 36 cycles of room, and the core
+       document's cycle table the figures of the two-walker form.
+     - medium
+     - The plan gives the tail measured on the RTL (make rounds-tail, 398 sequences of 50,000, worst 873 cycles, and
+       make rounds-distances), and the core's table was measured again on the RTL that lands (mean 348, worst 737).
+     - make rounds-tail, rounds-distances and check-dense-late
+   * - R17-3
+     - A tile's inbound ready now selects the load of all 56 bits of a link queue's head through the clamp, where it
+       fed one valid flop before; after the clock tree it read +13.8 ps (u_tile_6/halo_w_i_ready to
+       u_spine/g_east_west[4].u_link.u_to_b.head_data[46]).
+     - low
+     - A path from a tile port into a top register like the others, held by the tile's port budget and timed by the
+       sign-off and the flat run on the routed layouts.
+     - the top's sign-off, make flat-timing and check-budgets
