@@ -36,11 +36,12 @@ CHECK_SWOFF_BENCH = $(CHECK_BENCH_PARTS) $(CHECK_CASE_PARTS) tests/xprop/ufd_swi
 checks: check-upf check-slvt check-clocks check-xprop check-swoff check-swoff-clocked check-bist check-scan check-ir-split \
 	check-register-states check-gating check-events check-events-synth check-events-final check-budgets check-views \
 	check-flush-race check-flush-race-synth check-flush-race-final check-link-reset check-bist-start check-bist-start-synth \
-	check-bist-start-final check-dense-late check-dense-late-synth check-dense-late-final check-merge-order
+	check-bist-start-final check-dense-late check-dense-late-synth check-dense-late-final check-merge-order \
+	check-exchange-reset
 checks-fail: check-upf-fails check-slvt-fails check-clocks-fails check-arbiter-fails check-xprop-fails check-swoff-fails check-swoff-clocked-fails \
 	check-bist-fails check-scan-fails check-ir-split-fails check-register-states-fails check-gating-fails \
 	check-events-fails check-budgets-fails check-views-fails check-flush-race-fails check-dense-late-fails \
-	check-link-reset-fails check-bist-start-fails check-merge-order-fails
+	check-link-reset-fails check-bist-start-fails check-merge-order-fails check-exchange-reset-fails
 
 # Power intent, on the synthesized top and then on its final netlist. The
 # final netlist is flat, so its run finds each isolation signal through the
@@ -706,6 +707,26 @@ rounds-tail-fails:
 	! $(call dense_tail_collect,$(DENSE_TAIL_FAILS)/over) > $(DENSE_TAIL_FAILS)/over.txt
 	grep -E '^worst round 901 cycles, seed [0-9]+ \(tail0 segment 0\)$$' $(DENSE_TAIL_FAILS)/over.txt
 	grep '^FAIL rounds exceed 900 cycles$$' $(DENSE_TAIL_FAILS)/over.txt
+
+# Core resets while the tiles' east halo banks hold outbound beats, each
+# followed by a fresh segment. The twin keeps those registers out of the
+# reset, so a stale beat meets the next exchange.
+EXCHANGE_RESET_BUILD := build/exchange_reset
+EXCHANGE_RESET_BENCH = $(CHECK_SRAM) $(CHECK_CASE_PARTS) tb/ufd_ahb_master.sv tests/resets/ufd_exchange_reset_tb.sv
+EXCHANGE_RESET_ERROR := ERROR exchange reset: trial [0-9]+: (STATUS reads .* with PROTOCOL_ERROR|[0-9]+ records of)
+
+.PHONY: check-exchange-reset check-exchange-reset-fails
+check-exchange-reset: $(CHECK_CELL_FILES)
+	$(call run_four_state,$(EXCHANGE_RESET_BUILD)/rtl/sim.log,ufd_exchange_reset_tb,\
+		$(RTL_FILES) $(EXCHANGE_RESET_BENCH),BENCH PASS)
+
+check-exchange-reset-fails: $(CHECK_CELL_FILES)
+	@mkdir -p $(EXCHANGE_RESET_BUILD)/old/rtl
+	cp rtl/*.sv $(EXCHANGE_RESET_BUILD)/old/rtl/
+	sed -i '/if (!rst_n) begin/,/end else if (start) begin/{/o_valid <= 1.b0;/d}' $(EXCHANGE_RESET_BUILD)/old/rtl/ufd_halo_bank.sv
+	! cmp -s rtl/ufd_halo_bank.sv $(EXCHANGE_RESET_BUILD)/old/rtl/ufd_halo_bank.sv
+	$(call expect_four_state_failure,$(EXCHANGE_RESET_BUILD)/old/sim.log,ufd_exchange_reset_tb,\
+		$(call release_15_files,$(EXCHANGE_RESET_BUILD)/old) $(EXCHANGE_RESET_BENCH),$(EXCHANGE_RESET_ERROR))
 
 # The arbiter alone, driven cycle by cycle at its tile ports with tile 2
 # registering last. The twins take a union in an ITER pass before its other
