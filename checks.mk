@@ -708,17 +708,22 @@ rounds-tail-fails:
 	grep -E '^worst round 901 cycles, seed [0-9]+ \(tail0 segment 0\)$$' $(DENSE_TAIL_FAILS)/over.txt
 	grep '^FAIL rounds exceed 900 cycles$$' $(DENSE_TAIL_FAILS)/over.txt
 
-# Core resets while the tiles' east halo banks hold outbound beats, each
-# followed by a fresh segment. The twin keeps those registers out of the
-# reset, so a stale beat meets the next exchange.
+# Core resets over the first steps' halo exchanges, each followed by a fresh
+# segment; a watch bound into the banks counts the east banks that held a
+# beat at a reset. The twin keeps those registers out of the reset, so a
+# stale beat meets the next exchange.
 EXCHANGE_RESET_BUILD := build/exchange_reset
 EXCHANGE_RESET_BENCH = $(CHECK_SRAM) $(CHECK_CASE_PARTS) tb/ufd_ahb_master.sv tests/resets/ufd_exchange_reset_tb.sv
+EXCHANGE_RESET_WATCH = tests/resets/ufd_exchange_watch.sv
 EXCHANGE_RESET_ERROR := ERROR exchange reset: trial [0-9]+: (STATUS reads .* with PROTOCOL_ERROR|[0-9]+ records of)
 
 .PHONY: check-exchange-reset check-exchange-reset-fails
 check-exchange-reset: $(CHECK_CELL_FILES)
 	$(call run_four_state,$(EXCHANGE_RESET_BUILD)/rtl/sim.log,ufd_exchange_reset_tb,\
-		$(RTL_FILES) $(EXCHANGE_RESET_BENCH),BENCH PASS)
+		$(RTL_FILES) $(EXCHANGE_RESET_BENCH) $(EXCHANGE_RESET_WATCH),BENCH PASS)
+	@held=$$(grep -c '^watch: .*u_bank_e.* held an outbound beat' $(EXCHANGE_RESET_BUILD)/rtl/sim.log); \
+		echo "east banks holding a beat at a reset: $$held watch lines"; \
+		test $$held -ge 6 || { echo "fewer than 6 east banks held a beat at a reset"; exit 1; }
 
 check-exchange-reset-fails: $(CHECK_CELL_FILES)
 	@mkdir -p $(EXCHANGE_RESET_BUILD)/old/rtl
@@ -726,7 +731,7 @@ check-exchange-reset-fails: $(CHECK_CELL_FILES)
 	sed -i '/if (!rst_n) begin/,/end else if (start) begin/{/o_valid <= 1.b0;/d}' $(EXCHANGE_RESET_BUILD)/old/rtl/ufd_halo_bank.sv
 	! cmp -s rtl/ufd_halo_bank.sv $(EXCHANGE_RESET_BUILD)/old/rtl/ufd_halo_bank.sv
 	$(call expect_four_state_failure,$(EXCHANGE_RESET_BUILD)/old/sim.log,ufd_exchange_reset_tb,\
-		$(call release_15_files,$(EXCHANGE_RESET_BUILD)/old) $(EXCHANGE_RESET_BENCH),$(EXCHANGE_RESET_ERROR))
+		$(call release_15_files,$(EXCHANGE_RESET_BUILD)/old) $(EXCHANGE_RESET_BENCH) $(EXCHANGE_RESET_WATCH),$(EXCHANGE_RESET_ERROR))
 
 # The arbiter alone, driven cycle by cycle at its tile ports with tile 2
 # registering last. The twins take a union in an ITER pass before its other

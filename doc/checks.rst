@@ -91,10 +91,12 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
        final pass keeps the (slice, tile) order. The twins are the protocol model's broken variants 4 and 5 made in
        the RTL, and both must fail
    * - check-exchange-reset
-     - tests/resets/ufd_exchange_reset_tb.sv on the RTL
-     - twelve core resets, each in a later cycle in which some tile's east halo bank holds an outbound beat, each
-       followed by a fresh segment at d = 15 whose records equal the model's with STATUS.PROTOCOL_ERROR at 0. The
-       twin leaves those registers out of the reset and must see PROTOCOL_ERROR
+     - tests/resets/ufd_exchange_reset_tb.sv with the watch tests/resets/ufd_exchange_watch.sv bound into the halo
+       banks, on the RTL
+     - twelve core resets, six over the first ITER pass's halo exchange and six over the second's, each followed by
+       a fresh segment at d = 15 whose records equal the model's with STATUS.PROTOCOL_ERROR at 0; at least six east
+       banks must hold an outbound beat at some reset. The twin leaves those registers out of the reset and must see
+       PROTOCOL_ERROR
    * - rounds-tail
      - tests/rounds/ufd_dense_late_tb.sv on the RTL, with the case folders that scripts/dense_tail.py writes
      - of 50,000 sequences of 40 dense rounds at d = 15, each from a CLEAR, every sequence whose hardest window
