@@ -369,10 +369,28 @@ named, with the sign-off's own extraction. Setup is the worst over the modes at 
      - 0
      - tile 31,604 placed (546 spares), 28,561 synthesized; top 44,564 placed (987 spares), 32,265 synthesized
      - 7,338 die, 3,842 cells; 103,341 die, 6,641 cells
+   * - top-l to top-p, between ffb76a3 and 8fef324, release 1.7's top (runs/layout_1_7.rst)
+     - route stage; top-l stopped in global placement, top-m in detailed routing (about 200 violations)
+     - +16.2 to +17.5 in top-n to top-p (flow's own timing)
+     - 0
+     - +5.4 to +8.1
+     - 0
+     - 0 in top-n to top-p; top-m stopped at about 200
+     - top 36,942 synthesized
+     - 103,341 die, 7,232 cells (top-p)
+   * - tile-22, top-22, 6cba4b1, release run of 1.7 (both levels laid out afresh)
+     - sign-off, PASS at both levels
+     - +14.0, +27.8
+     - 0
+     - +11.0, +1.5
+     - 0
+     - 0
+     - tile 31,965 placed, 28,698 synthesized; top 47,471 placed, 36,932 synthesized
+     - 7,338 die, 3,899 cells; 103,341 die, 7,232 cells
 
 Records of the runs that decided something: `the window depth <window.rst>`_, `the spine height <spine.rst>`_, `the
 mutant draws <mutants.rst>`_, `the whole sign-off of ufd_tile <signoff_tile.rst>`_, `the whole sign-off of ufd_top
 <signoff_top.rst>`_, `flat timing across the hierarchy <flat_timing.rst>`_, `the cells that the top's layout adds
-<top_cells.rst>`_, `the full queue while decoding <bench_stall.rst>`_, `the release run <release.rst>`_, `power by unit <power.rst>`_, `the clock gating of release 1.1 <gating.rst>`_, `the spare cells of release 1.2 <spares.rst>`_, `the metal-only change of release 1.2.1 <eco_1_2_1.rst>`_, `the 1.0 GHz speed grade <speed_grade_1_3.rst>`_, `the top's layout of release 1.4 <layout_1_4.rst>`_, `the top's layout of release 1.5 <layout_1_5.rst>`_, `the top's layout of release 1.6 <layout_1_6.rst>`_, `the dense rounds over 900 cycles <rounds_1_6.rst>`_, `circuit simulations of the kit's cells <cell_spice.rst>`_ and `the d = 9 run
+<top_cells.rst>`_, `the full queue while decoding <bench_stall.rst>`_, `the release run <release.rst>`_, `power by unit <power.rst>`_, `the clock gating of release 1.1 <gating.rst>`_, `the spare cells of release 1.2 <spares.rst>`_, `the metal-only change of release 1.2.1 <eco_1_2_1.rst>`_, `the 1.0 GHz speed grade <speed_grade_1_3.rst>`_, `the top's layout of release 1.4 <layout_1_4.rst>`_, `the top's layout of release 1.5 <layout_1_5.rst>`_, `the top's layout of release 1.6 <layout_1_6.rst>`_, `the dense rounds over 900 cycles <rounds_1_6.rst>`_, `the layouts of release 1.7 <layout_1_7.rst>`_, `the dense rounds of release 1.7 <rounds_1_7.rst>`_, `circuit simulations of the kit's cells <cell_spice.rst>`_ and `the d = 9 run
 with every always-on flip-flop clocked <swoff_clocked.rst>`_. The
 figures of the last sign-off run of each level are in signoff.csv, which the command writes with ``--record``.

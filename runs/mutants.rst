@@ -116,6 +116,30 @@ west bank bit 16 before its clamp (17), the forest's token clear (101), the slot
 row clock gate's SE pin is no longer drawn. No survivor lies in a clock-gate enable: the lockstep check
 (make check-gating) fails on a gate that opens one cycle late, which the bench alone would not see.
 
+Release 1.7
+-----------
+
+Release 1.7 changed the RTL of both levels, so both draws are new in part. The release run catches 28 of 30 and 17 of
+20 at the top and 26 of 30 and 16 of 20 at the tile, every figure by the design's own bench alone too.
+
+At the top, three of the four earlier survivors remain: u_tile_4's west bank bit 16 before its clamp (17), the slot
+need of u_tile_6's vertex (2,3,0) (106) and ``!bflag`` in the piece parity of u_tile_4's vertex (3,3,2) (108), for
+the reasons above. The forest's token clear is caught now. Two survivors are new:
+
+* 14, the pop of the north-edge responder of tile 2's column stuck at 1. A responder's queue holds only the beats of
+  its tile's own exchange, which the tile takes while its inbound ready is 1 from the start of that exchange, so a
+  pop with nothing ready never happens in a legal sequence.
+* 93, the load condition of u_tile_2's north bank stuck at 1 for o_stamp alone. The register then takes a stamp after
+  the last slice while o_valid is 0, and the responder beyond it copies the stamp only with o_valid, so no port of the
+  top sees it.
+
+At the tile, six of the seven earlier survivors remain (11, 19, 23, 91, 98 and 99 of the numbers above). One is new:
+4, the reset of the east bank's o_valid lost. A core reset while a bank holds an outbound beat then leaves the beat
+to enter the link after the reset and meet the next exchange. No test reset the core in that window. The bench
+tests/resets/ufd_exchange_reset_tb.sv (make check-exchange-reset, an extra bench of the tile's configuration since
+commit 8a8aac6) resets the core twelve times while east beats are held and fails on this fault through
+STATUS.PROTOCOL_ERROR.
+
 Release 1.6
 -----------
 
