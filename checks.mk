@@ -710,7 +710,7 @@ rounds-tail-fails:
 
 # Core resets over the first steps' halo exchanges, each followed by a fresh
 # segment; a watch bound into the banks counts the east banks that held a
-# beat at a reset. The twin keeps those registers out of the reset, so a
+# beat at a reset. The twin holds those registers through the reset, so a
 # stale beat meets the next exchange.
 EXCHANGE_RESET_BUILD := build/exchange_reset
 EXCHANGE_RESET_BENCH = $(CHECK_SRAM) $(CHECK_CASE_PARTS) tb/ufd_ahb_master.sv tests/resets/ufd_exchange_reset_tb.sv

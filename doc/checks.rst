@@ -95,7 +95,7 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
        banks, on the RTL
      - twelve core resets, six over the first ITER pass's halo exchange and six over the second's, each followed by
        a fresh segment at d = 15 whose records equal the model's with STATUS.PROTOCOL_ERROR at 0; at least six east
-       banks must hold an outbound beat at some reset. The twin leaves those registers out of the reset and must see
+       banks must hold an outbound beat at some reset. The twin holds those registers through the reset and must see
        PROTOCOL_ERROR
    * - rounds-tail
      - tests/rounds/ufd_dense_late_tb.sv on the RTL, with the case folders that scripts/dense_tail.py writes

@@ -134,11 +134,13 @@ the reasons above. The forest's token clear is caught now. Two survivors are new
   top sees it.
 
 At the tile, six of the seven earlier survivors remain (11, 19, 23, 91, 98 and 99 of the numbers above). One is new:
-4, the reset of the east bank's o_valid lost. A core reset while a bank holds an outbound beat then leaves the beat
-to enter the link after the reset and meet the next exchange. No test reset the core in that window. The bench
-tests/resets/ufd_exchange_reset_tb.sv (make check-exchange-reset, an extra bench of the tile's configuration since
-commit 8a8aac6) resets the core twelve times while east beats are held and fails on this fault through
-STATUS.PROTOCOL_ERROR.
+4, the reset of the east bank's o_valid lost. During a core reset the link queue beyond the bank is in reset too and
+shows ready, while the bank's slice count is reset to its end, so the bank's valid falls within two cycles of the
+reset without its own reset; no legal reset, at least three clk cycles long (doc/interface.rst, Resets), leaves it
+set. A bench that resets the core while the east banks hold beats was written for it
+(tests/resets/ufd_exchange_reset_tb.sv, make check-exchange-reset): it passes on the RTL and fails on a bank whose
+valid is held through the reset, but run as an extra bench of the tile's configuration (``--only mutants``, 440 s) it
+did not catch this mutant, for the reason above. It stays a project check, and not an extra bench.
 
 Release 1.6
 -----------

@@ -96,12 +96,3 @@ max = 3.30
 [[goal]]
 figure = "period_ns"
 max = 1.0
-
-# core resets over the first ITER passes' halo exchanges, each followed by a fresh segment (Interface of the
-# longspur-ufd decoder, Resets); the watch that counts the banks holding a beat at a reset is bound in the make
-# target alone
-[[extra_bench]]
-top = "ufd_exchange_reset_tb"
-files = ["tb/ufd_case_pkg.sv", "tb/ufd_ahb_master.sv", "tb/ufd_syndrome_source.sv", "tb/ufd_correction_checker.sv",
-    "tests/resets/ufd_exchange_reset_tb.sv"]
-timescale = "1ns/1ps"

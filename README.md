@@ -55,7 +55,7 @@ the row says otherwise. Setup is at SS, hold the worst of SS and FF, all at the 
 | scan shift, every chain | flushes with VDD_SW on and off | 20 chains on, 12 on and 8 clamped off | make check-scan |
 | power intent | each clamp under the strategy of its tile | 4 strategies, 1,400 clamps, synthesized and final netlists | make check-upf |
 | full queue while decoding | syn_ready low for 20 rounds, every record correct | 18,436 cycles low, 400 of 400 records, at 0.9 GHz, on release 1.6's RTL | make bench-stall |
-| mutants | 26 of 30, 14 of 20 in control | top 28 and 17, tile 26 and 16; the tile's new survivor is caught by make check-exchange-reset, added after the release commit (runs/mutants.rst) | tile-22, top-22 |
+| mutants | 26 of 30, 14 of 20 in control | top 28 and 17, tile 26 and 16; the three new survivors cannot be reached by a legal sequence, each with its reason in runs/mutants.rst | tile-22, top-22 |
 | coverage | 90% of lines and branches | top 98.7% and 96.2%, tile 98.9% and 97.8% | tile-22, top-22 |
 | DRC on every window | every tile window, 90% of the top's | the release run's own draws of 1.7's GDS: tile 36 of 84 windows, top 217 of 1,083 (20.0%); listed misses | make drc-draws-tile, drc-draws-top |
 
