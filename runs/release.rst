@@ -1,6 +1,54 @@
 Release runs
 ============
 
+Release 1.7
+-----------
+
+Release 1.7, the step shortened so that the dense rounds of the workload's tail meet 900 cycles, is commit 6cba4b1. A
+fresh clone of that commit, with an empty build folder, ran ``make signoff`` on 15 cores beside the working build's
+runs of a few checks and a tile mutant run. Both levels were synthesized and laid out afresh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make signoff`` at 6cba4b1: both levels from synthesis to GDS, the views, the whole sign-off of each level,
+       the project's checks, flat timing and the path agreement
+     - 142 min 24 s
+     - exit 0; ufd_tile SIGNOFF PASS (26 passed), ufd_top SIGNOFF PASS (28 passed); every project check passed and every failing twin failed
+
+The release run's layouts (SHA-256, first 16 digits): the tile's final.gds a9d2e00e02639f82, the top's final.gds
+44e15612724fe617 and final.def 4f972b1546527960, equal to the working build of runs/layout_1_7.rst (run top-p). The
+sign-off of the tile took 14 minutes and the top's 40. The tile met setup by +14.0 ps (rst_n to
+u_loader/slice_events[55] at SS) and hold by +11.0 ps, the top setup by +27.8 ps (u_merge/u_forest.fifo_head[0] to
+u_merge/clockgate$_361/ENA at SS) and hold by +1.5 ps (syn_data[66] to u_ingress/write_data[66] at FF). The three
+results that the specification asks for, on the final netlists of the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - figure
+   * - d = 9 with every switched-tile output unknown
+     - 16 records equal, 22,582 flip-flops clean; carried on: 40 records equal, no unknown, 1,494 flip-flops not
+       clocked and every one listed
+   * - static drop at 1.25 times the dense workload (``make check-ir-split``)
+     - VDD_AO 1.08%, VDD_SW 1.04%, VSS 0.93%, against 3%
+   * - BIST through the TAP on both SRAMs (``make check-bist``)
+     - passes on both SRAMs
+
+Flat timing of the whole chip (``make flat-timing``) met every mode at SS and FF, at +18.3 ps setup and +5.4 ps hold
+at worst, and ``make path-agreement`` passed: 363 of the top's worst paths clear of the tiles, in every mode at SS
+and FF, agree within 5 ps between the top alone and flat (it failed on release 1.6's layouts, and that cause was not
+traced). make check-budgets: 3,352 pins, none over, worst 537.7 ps. The merge arbiter's registers spanned 23.5 ps at
+SS and 17.7 ps at FF. The locked bench's dense run gave 439 cycles at worst, and the four sequences of make
+check-dense-late 787, 884, 862 and 872 cycles on the RTL, the synthesized and the final netlists. ``make
+check-crosstalk`` was not run on these layouts.
+
+``signoff run --release`` and ``make handoff`` were not run for this release, for the session's time.
+
 Release 1.6
 -----------
 

@@ -26,7 +26,7 @@ the row says otherwise. Setup is at SS, hold the worst of SS and FF, all at the 
 | speed grade | clk at 1.0 ns at both levels, a goal of each configuration | period 1.0 ns at both levels, goals met | tile-22, top-22 |
 | core clock, tile | setup and hold met in func and scan_shift | setup +14.0 ps, hold +11.0 ps | tile-22 |
 | core clock, top | setup and hold met in all four modes | setup +27.8 ps, hold +1.5 ps (syn_data[66] to u_ingress/write_data[66] at FF) | top-22 |
-| flat timing, all modes, the chip's figure | met at SS and FF | setup +22.2 ps, hold +7.1 ps; the top's worst paths clear of the tiles do not all agree with the top alone: 57 of 374 differ by more than 5 ps (listed miss) | make flat-timing, make path-agreement |
+| flat timing, all modes, the chip's figure | met at SS and FF | setup +18.3 ps, hold +5.4 ps (FF); the top's 363 worst paths clear of the tiles agree with the top alone within 5 ps | make flat-timing, make path-agreement |
 | crosstalk (the project's bound, not sign-off) | no limit of the specification; the project's check | fails: setup -455.2 ps at SS, hold -141.5 ps at FF, 2,197 of 9,609 quiet nets over the noise margin (listed miss) | make check-crosstalk |
 | worst dense round | at most 900 cycles at every distance | d = 15: 873 cycles over the 14,726 rounds of the 398 hardest of 50,000 sequences, 884 on the four sequences of tests/cases/dense_late; d = 13 to 3: 627, 535, 481, 399, 278 and 152 cycles over 2,000 rounds each; none over 900, all on the RTL (the plan, Round cycle budget; runs/rounds_1_7.rst); 439 in the locked bench's 24 rounds | make rounds-tail, rounds-distances, check-dense-late, bench |
 | power, dense workload at TT, at 1.0 GHz | tile at most 3.30 mW, top at most 45.0 mW (release 1.1's goals) | tile 1.86 mW, top 29.7 mW | tile-22, top-22 |
@@ -62,9 +62,10 @@ the row says otherwise. Setup is at SS, hold the worst of SS and FF, all at the 
 ## Release 1.7
 
 Release 1.7 is commit 6cba4b1: the decoder's step shortened so that the dense rounds of the workload's tail meet
-their 900 cycles, and the top's crossing reasons made true of the RTL. `make signoff` on a clean checkout of 6cba4b1 gave SIGNOFF PASS
-at both levels (tile 26 checks, top 28); its project checks were still running when this section was written, and
-runs/release.rst gives what each of them gave.
+their 900 cycles, and the top's crossing reasons made true of the RTL. `make signoff` on a clean checkout of 6cba4b1 exited 0 after
+142 min 24 s, with SIGNOFF PASS at both levels (tile 26 checks, top 28), every project check passing and every
+failing twin failing, make path-agreement among them (runs/release.rst). `signoff run --release` and `make handoff`
+were not run for this release.
 
 What changed:
 
@@ -102,7 +103,8 @@ checks.
 | merge arbiter's clock spread at SS, FF (bound 25 ps) | 16.7 ps, 12.8 ps | 23.5 ps, 17.7 ps |
 | mutants: top, tile (all and control) | 29 and 17, 27 and 16 | 28 and 17, 26 and 16 |
 | DRC windows checked | tile 84 of 84 (release 1.3's GDS), top 217 of 1,083 | the release run's own draws: tile 36 of 84, top 217 of 1,083 |
-| sign-off verdict | PASS at both levels | PASS at both levels |
+| flat setup, hold; paths alone against flat (5 ps) | +22.2 ps, +7.1 ps; 57 of 374 apart (fails) | +18.3 ps, +5.4 ps; 363 within 5 ps |
+| sign-off verdict, make signoff | PASS at both levels; exit 2 (path-agreement) | PASS at both levels; exit 0 |
 
 ## Open points and known limits
 
@@ -167,14 +169,9 @@ checks.
   (doc/interface.rst, Resets). A shorter pulse is outside the specification and is not tested.
 - `signoff run --release` was not run for release 1.7, for the session's time; the whole sign-off of both levels
   passed in the release run (runs/release.rst).
-- make path-agreement fails on release 1.6's layouts: 57 of the top's 374 worst paths clear of the tiles differ by more
-  than 5 ps between the top alone and flat. The check's list holds setup paths inside the merge arbiter at SS that flat
-  times up to 13.9 ps worse (u_merge/u_forest.phase[2] to u_merge/u_table.update_root_a[2], +39.6 ps alone, +25.7 ps
-  flat), hold paths from cor_ready at SS, and setup paths to cor_valid and cor_data at FF in three modes whose raw
-  slacks agree within 2.3 ps and which differ by the check's correction of port paths for the mean clock arrival
-  (-10.4 ps). Flat timing
-  itself passes at +22.2 ps setup and +7.1 ps hold. The cause was not analysed in this release, and the item stands in
-  signoff/pending (path-agreement).
+- make path-agreement, which failed on release 1.6's layouts (57 of 374 paths more than 5 ps apart, cause not
+  analysed), passes on release 1.7's: 363 paths compared, none more than 5 ps apart. The 1.6 failure was not traced,
+  so a later layout may show it again.
 
 ## Using it
 
