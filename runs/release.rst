@@ -47,7 +47,7 @@ SS and 17.7 ps at FF. The locked bench's dense run gave 439 cycles at worst, and
 check-dense-late 787, 884, 862 and 872 cycles on the RTL, the synthesized and the final netlists. ``make
 check-crosstalk`` was not run on these layouts.
 
-``signoff run --release`` and ``make handoff`` were not run for this release, for the session's time.
+``signoff run --release`` and ``make handoff`` were not run for this release, for lack of time.
 
 Release 1.6
 -----------

@@ -167,7 +167,7 @@ checks.
   and 1,526 on ports; later releases' were not classed again.
 - A core reset must hold rst_n low for at least three clk cycles, so that every gated register takes it
   (doc/interface.rst, Resets). A shorter pulse is outside the specification and is not tested.
-- `signoff run --release` was not run for release 1.7, for the session's time; the whole sign-off of both levels
+- `signoff run --release` was not run for release 1.7, for lack of time; the whole sign-off of both levels
   passed in the release run (runs/release.rst).
 - make path-agreement, which failed on release 1.6's layouts (57 of 374 paths more than 5 ps apart, cause not
   analysed), passes on release 1.7's: 363 paths compared, none more than 5 ps apart. The 1.6 failure was not traced,
