@@ -167,6 +167,8 @@ checks.
   and 1,526 on ports; later releases' were not classed again.
 - A core reset must hold rst_n low for at least three clk cycles, so that every gated register takes it
   (doc/interface.rst, Resets). A shorter pulse is outside the specification and is not tested.
+- The top's hold margin is +1.5 ps at FF, on the input path from syn_data[66] to u_ingress/write_data[66] (+7.0 ps in
+  release 1.6, on a scan path); it passes the sign-off, and no layout was aimed at it.
 - `signoff run --release` was not run for release 1.7, for lack of time; the whole sign-off of both levels
   passed in the release run (runs/release.rst).
 - make path-agreement, which failed on release 1.6's layouts (57 of 374 paths more than 5 ps apart, cause not
