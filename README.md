@@ -190,8 +190,8 @@ under `$FLOW_HOME`, Verilator, OpenROAD, tclsh, Python 3 (with the klayout modul
 named in [tools/README.rst](tools/README.rst).
 `make model` runs the Murphi models (Debian package rumur) outside CI. CI took 37.3 minutes on a clean checkout of
 commit 7581516 with an empty HOME, on 15 cores shared with the release run; the top's mutants check, which runs the
-four extra benches for every surviving mutant, took 34 of them. Release 1.7's dense-round bench runs four sequences
-instead of one, and the tile gained an extra bench; CI was not timed on release 1.7.
+four extra benches for every surviving mutant, took 34 of them. On release 1.7's records (a clean clone of d2ff88e, whose
+build inputs are 6cba4b1's but for the exchange-reset check) CI passed in 20.3 minutes with an empty HOME.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of the tile and then of
 the top with their figures written to runs/signoff.csv, and the project's checks on the final netlists
