@@ -78,6 +78,7 @@ class Graph:
             self.add_edges(v)
         for v in self.vertices:
             self.add_neighbours(v)
+        self.add_tables()
 
     def is_active(self, s, r, c):
         return 0 <= s < self.window and self.filled[s] and 0 <= r < self.rows and 0 <= c < self.cols
@@ -131,6 +132,41 @@ class Graph:
         cross = set(self.cross)
         return [edge for edge in self.ends if edge not in cross]
 
+    def add_tables(self):
+        size = self.window << 7
+
+        # piece keys sort by tile, then by local index
+        self.span = 16 * self.window
+        self.key = [None] * size
+        for v in self.vertices:
+            self.key[v] = tile_of(v) * self.span + local_index(v)
+
+        # in-tile edges by number, with the far end of each (None at the boundary)
+        self.inner = self.in_tile_edges()
+        number = {edge: index for index, edge in enumerate(self.inner)}
+        self.touching = [[] for v in range(size)]
+        for index, edge in enumerate(self.inner):
+            ends = self.ends[edge]
+            if len(ends) == 1:
+                self.touching[ends[0]].append((index, None))
+            else:
+                self.touching[ends[0]].append((index, ends[1]))
+                self.touching[ends[1]].append((index, ends[0]))
+        self.links = [None] * size
+        self.ties = [None] * size
+        for v in self.vertices:
+            self.links[v] = [(u, number[edge]) for u, edge in self.neighbours[v]]
+            self.ties[v] = [number[edge] for edge in self.boundary[v]]
+
+        # halves of cross edge i are 2 i at its owner and 2 i + 1 at the other end
+        self.halves = []
+        self.halves_at = [[] for v in range(size)]
+        for edge in self.cross:
+            for end in self.ends[edge]:
+                self.halves_at[end].append(len(self.halves))
+                self.halves.append((edge, end))
+        self.union_order = sorted(range(len(self.cross)), key=lambda index: union_key(self.cross[index]))
+
 
 def union_key(edge):
     kind, v = edge
@@ -141,60 +177,62 @@ def union_key(edge):
 
 
 class Pieces:
-    """Tile-local components over full in-tile edges."""
+    """Tile-local components over full in-tile edges, named by the smallest graph.key among their vertices."""
 
-    def __init__(self, graph, growth, events):
-        self.of = {}
+    def __init__(self, graph, events):
+        self.of = list(graph.key)
         self.members = {}
         self.parity = {}
         self.bflag = {}
         for v in graph.vertices:
-            if v not in self.of:
-                self.collect(graph, growth, events, v)
+            key = graph.key[v]
+            self.members[key] = [v]
+            self.parity[key] = events[v]
+            self.bflag[key] = 0
 
-    def collect(self, graph, growth, events, start):
-        found = [start]
-        self.of[start] = None
-        for v in found:
-            for u, edge in graph.neighbours[v]:
-                if growth[edge] == 2 and u not in self.of:
-                    self.of[u] = None
-                    found.append(u)
-        label = min(found, key=local_index)
-        key = (tile_of(start), local_index(label))
-        for v in found:
-            self.of[v] = key
-        self.members[key] = sorted(found, key=local_index)
-        parity = 0
-        bflag = 0
-        for v in found:
-            parity ^= events[v]
-            for edge in graph.boundary[v]:
-                if growth[edge] == 2:
-                    bflag = 1
-        self.parity[key] = parity
-        self.bflag[key] = bflag
+    def join(self, a, b):
+        key_a = self.of[a]
+        key_b = self.of[b]
+        if key_a == key_b:
+            return
+        new = min(key_a, key_b)
+        old = max(key_a, key_b)
+        for v in self.members[old]:
+            self.of[v] = new
+        self.members[new].extend(self.members.pop(old))
+        self.parity[new] ^= self.parity.pop(old)
+        self.bflag[new] |= self.bflag.pop(old)
+
+    def tie(self, v):
+        self.bflag[self.of[v]] = 1
 
 
-def grow(graph, growth, half, odd):
-    for edge in growth:
-        ends = graph.ends[edge]
-        growth[edge] = min(2, growth[edge] + sum(odd[v] for v in ends))
-    for (edge, end) in half:
-        half[(edge, end)] = min(2, half[(edge, end)] + odd[end])
+def grow(graph, pieces, growth, half, odd):
+    for v in odd:
+        for edge, other in graph.touching[v]:
+            value = growth[edge]
+            if value == 2:
+                continue
+            growth[edge] = value + 1
+            if value == 1 and other is None:
+                pieces.tie(v)
+            elif value == 1:
+                pieces.join(v, other)
+        for end in graph.halves_at[v]:
+            if half[end] < 2:
+                half[end] += 1
 
 
 def assign_slots(graph, pieces, half, received):
     needing = set()
-    for edge in graph.cross:
-        for end in graph.ends[edge]:
-            if half[(edge, end)] + received[(edge, end)] > 0:
-                needing.add(pieces.of[end])
+    for index, (edge, end) in enumerate(graph.halves):
+        if half[index] + received[index] > 0:
+            needing.add(pieces.of[end])
     slots = {}
     overflowed = set()
     counts = [0] * NUM_TILES
     for key in sorted(needing):
-        k = key[0]
+        k = key // graph.span
         if counts[k] < SLOTS:
             slots[key] = SLOTS * k + counts[k]
         else:
@@ -203,20 +241,16 @@ def assign_slots(graph, pieces, half, received):
     return slots, overflowed, counts
 
 
-def exchange(graph, half):
-    received = {}
-    for edge in graph.cross:
-        a, b = graph.ends[edge]
-        received[(edge, a)] = half[(edge, b)]
-        received[(edge, b)] = half[(edge, a)]
-    return received
+def exchange(half):
+    return [half[index ^ 1] for index in range(len(half))]
 
 
 def collect_unions(graph, pieces, slots, half):
     unions = []
-    for edge in sorted(graph.cross, key=union_key):
+    for index in graph.union_order:
+        edge = graph.cross[index]
         owner, other = graph.ends[edge]
-        if half[(edge, owner)] + half[(edge, other)] < 2:
+        if half[2 * index] + half[2 * index + 1] < 2:
             continue
         owner_piece = pieces.of[owner]
         other_piece = pieces.of[other]
@@ -272,16 +306,17 @@ def merge_pass(pieces, slots, unions):
     return table, accepted
 
 
-def answer(graph, pieces, slots, overflowed, table):
-    odd = {}
-    for v in graph.vertices:
-        key = pieces.of[v]
+def answer(pieces, slots, overflowed, table):
+    odd = []
+    for key, members in pieces.members.items():
         if key in overflowed:
-            odd[v] = 0
-        elif key in slots:
-            odd[v] = table.odd(slots[key])
+            continue
+        if key in slots:
+            value = table.odd(slots[key])
         else:
-            odd[v] = pieces.parity[key] & (1 - pieces.bflag[key])
+            value = pieces.parity[key] & (1 - pieces.bflag[key])
+        if value:
+            odd.extend(members)
     return odd
 
 
@@ -341,53 +376,54 @@ class Peel:
         for edge in joining_marks:
             for end in graph.ends[edge]:
                 residual[end] ^= 1
-        for key, members in pieces.members.items():
-            self.peel_piece(members, pieces.bflag[key], residual)
+
+        # pieces with an odd vertex, in the order of their first vertex
+        waiting = {pieces.of[v] for v, value in residual.items() if value}
+        for v in graph.vertices:
+            key = pieces.of[v]
+            if key in waiting:
+                waiting.discard(key)
+                self.peel_piece(pieces.members[key], pieces.bflag[key], residual)
 
     def sources(self, members, bflag):
         if not bflag:
-            return {members[0]: None}
+            return {min(members, key=self.graph.key.__getitem__): None}
         tied = {}
         for v in members:
-            full = [edge for edge in self.graph.boundary[v] if self.growth[edge] == 2]
+            full = [edge for edge in self.graph.ties[v] if self.growth[edge] == 2]
             if full:
                 tied[v] = full[0]
         return tied
 
-    def wave(self, members, tied):
-        parent = {v: None for v in tied}
-        levels = [sorted(tied, key=local_index)]
-        while True:
-            level = []
-            for v in members:
-                if v in parent:
-                    continue
-                for u, edge in self.graph.neighbours[v]:
-                    if self.growth[edge] == 2 and u in parent:
-                        level.append((v, u, edge))
-                        break
-            if not level:
-                return parent, levels
-            for v, u, edge in level:
-                parent[v] = (u, edge)
-            levels.append([v for v, u, edge in level])
-
     def peel_piece(self, members, bflag, residual):
+        links = self.graph.links
+        growth = self.growth
         tied = self.sources(members, bflag)
-        parent, levels = self.wave(members, tied)
-        carried = {v: residual[v] for v in members}
-        for level in reversed(levels):
-            for v in level:
-                p = carried[v]
-                if parent[v] is not None:
-                    u, edge = parent[v]
-                    if p:
-                        self.marked.add(edge)
-                    carried[u] ^= p
-                elif p and bflag:
-                    self.marked.add(tied[v])
-                elif p:
-                    self.unmatched.append(v)
+        depth = dict.fromkeys(tied, 0)
+        order = list(tied)
+        for u in order:
+            for v, edge in links[u]:
+                if growth[edge] == 2 and v not in depth:
+                    depth[v] = depth[u] + 1
+                    order.append(v)
+
+        # Parity moves up from each vertex through its first full neighbour one level
+        # nearer the sources, so the order within a level does not matter.
+        carried = {v: residual[v] for v in order}
+        for v in reversed(order):
+            p = carried[v]
+            if not p:
+                continue
+            if depth[v]:
+                for u, edge in links[v]:
+                    if growth[edge] == 2 and depth[u] == depth[v] - 1:
+                        break
+                self.marked.add(self.graph.inner[edge])
+                carried[u] ^= p
+            elif bflag:
+                self.marked.add(self.graph.inner[tied[v]])
+            else:
+                self.unmatched.append(v)
 
 
 class Result:
@@ -408,37 +444,33 @@ class Result:
 
 
 def decode_window(graph, events):
-    growth = {edge: 0 for edge in graph.in_tile_edges()}
-    half = {}
-    for edge in graph.cross:
-        for end in graph.ends[edge]:
-            half[(edge, end)] = 0
+    growth = [0] * len(graph.inner)
+    half = [0] * len(graph.halves)
     # The slot rule sees the other side's half from the previous exchange, so it is
     # zero in the first iteration of every window.
-    received = dict(half)
-    odd = dict(events)
+    received = list(half)
+    odd = [v for v in graph.vertices if events[v]]
     result = Result()
-    pieces = Pieces(graph, growth, events)
+    pieces = Pieces(graph, events)
     slots = {}
     overflowed = set()
     unions = []
 
     # growth loop
-    while any(odd.values()) and result.iterations < MAX_ITER:
+    while odd and result.iterations < MAX_ITER:
         result.iterations += 1
-        grow(graph, growth, half, odd)
-        pieces = Pieces(graph, growth, events)
+        grow(graph, pieces, growth, half, odd)
         slots, overflowed, counts = assign_slots(graph, pieces, half, received)
-        received = exchange(graph, half)
+        received = exchange(half)
         unions = collect_unions(graph, pieces, slots, half)
         table, accepted = merge_pass(pieces, slots, unions)
-        odd = answer(graph, pieces, slots, overflowed, table)
+        odd = answer(pieces, slots, overflowed, table)
         result.unions.append(len(unions))
         result.pairs.append(distinct_pairs(unions))
         result.slotted.append(max(counts))
         if overflowed:
             result.overflow = 1
-    if any(odd.values()):
+    if odd:
         result.limit = 1
 
     # final pass and peel
@@ -448,9 +480,9 @@ def decode_window(graph, events):
     peel = Peel(graph, growth, events, pieces, joining)
     result.corrections = joining | peel.marked
     result.unmatched = peel.unmatched
-    for edge in graph.cross:
-        growth[edge] = min(2, half[(edge, graph.ends[edge][0])] + half[(edge, graph.ends[edge][1])])
-    result.growth = growth
+    result.growth = dict(zip(graph.inner, growth))
+    for index, edge in enumerate(graph.cross):
+        result.growth[edge] = min(2, half[2 * index] + half[2 * index + 1])
     result.events = events
     result.graph = graph
     return result
@@ -523,6 +555,7 @@ class Decoder:
             raise ValueError("distance must be odd, 3 to 15")
         self.distance = distance
         self.mask = active_mask(distance, self.row_active)
+        self.graphs = {}
         self.clear()
 
     def clear(self):
@@ -554,11 +587,15 @@ class Decoder:
             self.slices[0]["events"] ^= self.carry
         self.carry = 0
         filled = [entry is not None for entry in self.slices]
-        graph = Graph(self.distance, self.window, filled, flush, self.row_active)
+        shape = (tuple(filled), flush)
+        if shape not in self.graphs:
+            self.graphs[shape] = Graph(self.distance, self.window, filled, flush, self.row_active)
+        graph = self.graphs[shape]
+
+        # the low seven bits of a vertex are its bit in the slice
         events = {}
         for v in graph.vertices:
-            s, r, c = split(v)
-            events[v] = (self.slices[s]["events"] >> (r * 16 + c)) & 1
+            events[v] = (self.slices[v >> 7]["events"] >> (v & 127)) & 1
         result = decode_window(graph, events)
         self.steps.append(result)
         if self.slices[0] is None:
