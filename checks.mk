@@ -582,11 +582,11 @@ define release_15_rtl
 endef
 release_15_files = $(1)/rtl/ufd_pkg.sv $$(ls $(1)/rtl/*.sv | grep -v '/ufd_pkg.sv$$')
 
-# release 1.6's RTL likewise, for the dense rounds that ran over 900 cycles on it
-RELEASE_16 := 793e440
-define release_16_rtl
+# release 1.7's RTL likewise, for the dense round that ran over 900 cycles on it
+RELEASE_17 := 6cba4b1
+define release_17_rtl
 	@mkdir -p $(1)/rtl
-	for file in $$(git ls-tree --name-only $(RELEASE_16) rtl/); do git show $(RELEASE_16):$$file > $(1)/$$file; done
+	for file in $$(git ls-tree --name-only $(RELEASE_17) rtl/); do git show $(RELEASE_17):$$file > $(1)/$$file; done
 endef
 
 # rounds held in the window through a flush, against writes of CLEAR, DIST and
@@ -618,7 +618,7 @@ check-flush-race-fails: $(CHECK_CELL_FILES)
 # beat every 900 cycles at 1.0 GHz, against LIMIT = 900
 DENSE_LATE_BUILD := build/dense_late
 DENSE_LATE_BENCH = $(CHECK_SRAM) $(CHECK_CASE_PARTS) tb/ufd_ahb_master.sv tests/rounds/ufd_dense_late_tb.sv
-DENSE_LATE_ERROR := ERROR rounds: segment [1-3] beat [0-9]+: 9[0-9][0-9] cycles to the last beat of its step.s record, exceeds 900
+DENSE_LATE_ERROR := ERROR rounds: segment 4 beat 36: 9[0-9][0-9] cycles to the last beat of its step.s record, exceeds 900
 
 .PHONY: check-dense-late check-dense-late-synth check-dense-late-final check-dense-late-fails
 check-dense-late: $(CHECK_CELL_FILES)
@@ -635,21 +635,21 @@ check-dense-late-final: $(CHECK_CELL_FILES)
 		$(CHECK_TILE_NETLIST) $(DENSE_LATE_BENCH),BENCH PASS)
 
 check-dense-late-fails: $(CHECK_CELL_FILES)
-	$(call release_16_rtl,$(DENSE_LATE_BUILD)/old)
+	$(call release_17_rtl,$(DENSE_LATE_BUILD)/old)
 	$(call expect_four_state_failure,$(DENSE_LATE_BUILD)/old/sim.log,ufd_dense_late_tb,\
 		$(call release_15_files,$(DENSE_LATE_BUILD)/old) $(DENSE_LATE_BENCH),$(DENSE_LATE_ERROR))
 
 # Dense sequences of 40 rounds at d = 15 whose hardest window takes seven or
 # more iterations in the model, dealt over case folders that the dense-late
-# bench runs side by side. The model needs about 70 minutes for the 50,000
+# bench runs side by side. The model needs about an hour for the 300,000
 # sequences on 8 workers; a smaller DENSE_TAIL_SEQUENCES cuts the run, and
 # the summary records the count.
 DENSE_TAIL_BUILD := build/dense_tail
 DENSE_TAIL_CASES := $(DENSE_TAIL_BUILD)/cases
-DENSE_TAIL_SEQUENCES ?= 50000
-DENSE_TAIL_FOLDERS ?= 4
+DENSE_TAIL_SEQUENCES ?= 300000
+DENSE_TAIL_FOLDERS ?= 12
 DENSE_TAIL_JOBS ?= 8
-DENSE_TAIL_RUNS ?= 3
+DENSE_TAIL_RUNS ?= 4
 DENSE_TAIL_TARGETS = $(foreach k,$(shell seq 0 $$(($(DENSE_TAIL_FOLDERS) - 1))),dense-tail-$(k))
 dense_tail_collect = $(PYTHON) scripts/dense_tail.py --collect --out $(DENSE_TAIL_CASES) --folders $(DENSE_TAIL_FOLDERS) \
 	--logs $(1)

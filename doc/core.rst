@@ -37,7 +37,7 @@ cycles.
    cycles from acceptance to LOAD when the queue was empty.
 #. LOAD reaches the tiles through the spine's command stage. The barrier closes 6 cycles after LOAD is issued.
 #. ITER repeats while a participating tile reports sts_odd or the arbiter reports an odd cluster, at most 31 times.
-   The mean ITER takes 72 cycles, of which 18 are unions at the arbiter.
+   The mean ITER takes 67 cycles, of which 18 are unions at the arbiter.
 #. FINAL takes a mean of 93 cycles to the last tile's status, with 24 unions, the forest phases and the tiles' strip
    after MARK_END.
 #. The commit waits until every participating tile's correction beat is held, writes the record's four rows in four
@@ -219,9 +219,9 @@ ITER passes as the model's iteration count (3.2 a step on average, 8 at most).
      - 9
      - write, head read, LOAD with the events, command stage, tile reset, status stage and barrier
    * - ITER, fixed part
-     - 54 each
-     - 83 each
-     - the command stage and the slowest tile's grow, settle and slots until every REG is in (41 on average, 69 at
+     - 49 each
+     - 69 each
+     - the command stage and the slowest tile's grow, settle and slots until every REG is in (34 on average, 53 at
        most), the exchange with the slowest tile, at least 6 cycles from the last union leaving its tile to PARITY at
        the tiles, and 5 cycles from there to the next command
    * - unions of the step, all passes
@@ -238,8 +238,8 @@ ITER passes as the model's iteration count (3.2 a step on average, 8 at most).
      - 13
      - status stage, commit request and check, four rows written, then 6 cycles to the last beat
    * - round_cycles
-     - 348
-     - 737
+     - 331
+     - 673
      -
 
 Over these 4,000 rounds no step was late and every record matched the model. The plan's Round cycle budget gives the

@@ -412,8 +412,8 @@ Release 1.0 spent almost all of its power on clock. At TT on the dense workload 
 2,016 flip-flops of the vertex array, 1.62 mW in the clock tree and 0.25 mW in the 320 flip-flops of the peel unit,
 against 0.11 mW of combinational logic (runs/power.rst). On the dense workload the array holds in 90% of the cycles
 and the peel unit in 94%, and both take new values only while the phase sequence moves them, so both are clock-gated
-from the phase sequence. Closed in IDLE, EXCHANGE, MERGE, MARKS and EMIT, the array's gates pass about one edge in
-seven. Synthesis keeps inferring its own clock gates for register groups of eight bits
+from the phase sequence. The array's gates are closed in IDLE, MERGE, MARKS and EMIT, and in EXCHANGE once the odd
+code has spread. Synthesis keeps inferring its own clock gates for register groups of eight bits
 or more with a common enable, which already hold the halo banks, the loader's window and most of the union unit, and
 those now sit behind the unit gates where they exist.
 
@@ -445,7 +445,7 @@ Tile gates
    * - g_slice[s].u_slice_gate (four)
      - the 16 vertices of slice s, about 504 flip-flops each
      - u_ctrl.array_on[s]
-     - RESET, SETTLE, PIECES, FLOOD, APPLY, WAVE, STRIP, CAPTURE
+     - RESET, SETTLE, PIECES, FLOOD, APPLY, WAVE, STRIP, CAPTURE, and EXCHANGE until the odd code has spread
    * - u_peel_gate
      - ufd_peel, 320 flip-flops
      - u_ctrl.peel_on
@@ -455,24 +455,25 @@ The four array enables are equal registers, one beside each gate, so that no ena
 synthesis keeps them apart because it keeps every register. A vertex and its timelike neighbours now sit on different
 gated branches, so the label loop's T- and T+ inputs cross between branches of the tree. The tree builder balances the
 branches, and the routed tile keeps its setup and hold slack at sign-off with 5% OCV. The scan chains keep the
-registers of each gate together, so that few shift links cross between branches. The array is closed in IDLE,
-EXCHANGE, MERGE, MARKS and EMIT. In those phases no vertex register that is read changes:
+registers of each gate together, so that few shift links cross between branches. The array is closed in IDLE, MERGE,
+MARKS and EMIT, and in EXCHANGE after the strip has ended and the odd code has spread. In those cycles no vertex
+register that is read changes:
 
 - IDLE and EMIT follow the end of a command, when the labels, parents, growth, flags and stripping state are settled.
-- In EXCHANGE the labels hold the slots of the flood, and the halo banks, not the vertices, take the beats. The parity
-  answer is taken by the peel unit and applied to the vertices in APPLY.
+- In EXCHANGE the labels hold the slots and the odd code, and the halo banks, not the vertices, take the beats. The
+  parity answer is taken by the peel unit and applied to the vertices in APPLY.
 - In MERGE of FINAL the union unit reads the slots and halves, which do not change.
 - In MARKS the MARK beats set the peel unit's joining marks, and the vertices read them only in STRIP.
 
-In the free-running tile of release 1.0 the array changes in these phases at about one edge a round in IDLE, in the
-cycle after a command ends, and in EXCHANGE only needs_slot changes (runs/power.rst). needs_slot ORs in the vertex's
-own cross-tile activity every cycle, so a beat received in EXCHANGE can raise it at a boundary vertex. With the array
-closed it rises in the first cycle of APPLY instead, and it is read only in PIECES of the next iteration, after a grow
-and a settle of S + 4 cycles, over which it spreads over its piece as before. No register that is read before the
-next open phase differs between the gated and the free-running tile, and no port shows a difference.
+needs_slot ORs in the vertex's own cross-tile activity, so a beat received in EXCHANGE could raise it at a boundary
+vertex while the strip, which reads it at the root, is still running. It is therefore held through EXCHANGE
+(u_ctrl.slot_hold), rises in the first cycle of APPLY, and is read next in PIECES of the next iteration, after a grow
+and a settle of S + 4 cycles over which it spreads over its piece. No register that is read before the next open phase
+differs between the gated and the free-running tile, and no port shows a difference.
 
 The next value of array_on is 1 when the phase sequence enters or stays in one of the open phases, which are the
-commands LOAD, CLEAR and ITER in IDLE, the end of the exchange (PARITY seen, both halo directions done), the end of the
+commands LOAD, CLEAR and ITER in IDLE, every cycle of EXCHANGE until the odd code has spread, the end of the exchange
+(PARITY seen, both halo directions done, the odd code spread), the end of the
 merge (END sent), the end of the marks (MARK_END seen), and every cycle of an open phase. FINAL and NOP leave the array
 closed. Wake-up thus costs no cycle: the first cycle of RESET, SETTLE, APPLY, WAVE and STRIP is clocked. The peel unit
 holds in IDLE and SETTLE, since its slot assignment starts with PIECES, and it wakes with RESET (clear_state) and with

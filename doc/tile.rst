@@ -93,8 +93,9 @@ Vertex unit
 
 Edges grow only at the grow cycle of ITER, by the odd flags of their vertex ends, capped at 2. An edge that touches an
 inactive vertex never grows, so full always implies active. needs_slot and bflag take the OR of the vertex's own bit and
-those of its neighbours over full edges in every cycle. Pieces only merge within a step, so these flags are never
-cleared between LOAD and LOAD.
+those of its neighbours over full edges in every clocked cycle, except that needs_slot holds in EXCHANGE, whose inbound
+halves belong to the next iteration. Pieces only merge within a step, so these flags are never cleared between LOAD and
+LOAD.
 
 Label loop
 ~~~~~~~~~~
@@ -129,20 +130,23 @@ ctl_valid, through the input register and the decode.
      - S + 4
      - Edges grow and every label is preset to its own index in the same cycle. The minimum then runs until a step
        changes nothing, which the control sees two cycles later through the registered change flags and their OR.
-   * - pieces
-     - about max(S, WINDOW) + 5
-     - Stripping over the settle tree gives each label vertex the parity of its piece. In parallel the slots are
-       assigned, one slice of label vertices a cycle. Every label is set to all ones, and each label vertex with a slot
-       is preset to it. When the stripping ends, each label vertex of an odd piece without a slot is preset to the odd
-       code.
+   * - slots
+     - WINDOW + 3
+     - Every label is set to all ones, the slots are assigned one slice of label vertices a cycle, and each label vertex
+       with a slot is preset to it.
    * - flood
      - S + 1
-     - The minimum spreads each label vertex's value over its piece, after which every vertex holds its piece's slot.
+     - The minimum spreads each slot over its piece, after which every vertex of a slotted piece holds its slot.
+   * - strip
+     - about S + 5, beside the slots and the flood
+     - Stripping over the settle tree gives each label vertex the parity of its piece. When it ends, each label vertex
+       of an odd piece without a slot is preset to the odd code, which the minimum spreads over the piece in S + 1
+       cycles, and the registration scan reads four slots a cycle.
    * - exchange and merge
      - about WINDOW + 3 for the beats, then one a union
-     - The banks send and take one beat a slice on each side. REG goes out when the registration scan (one slot a
-       cycle, started with the flood) ends, the unions when every inbound beat has arrived, then END. The tile then
-       waits for PARITY.
+     - The banks send and take one beat a slice on each side from the end of the flood. REG goes out when the
+       registration scan ends, the unions when every inbound beat has arrived, then END. The tile then waits for PARITY
+       and for the odd code to have spread.
    * - apply
      - 1
      - The answer is applied, and sts_done rises with sts_odd.
@@ -174,7 +178,7 @@ ctl_valid, through the input register and the decode.
      - 2 or more
      - The correction beat is registered and held until cor_ready. The carries are kept for the next LOAD.
 
-On the dense workload at distance 15 and WINDOW 4, S averages about 5. A tile sends its REG 29 cycles after the
+On the dense workload at distance 15 and WINDOW 4, S averages about 5. A tile sends its REG 24 cycles after the
 start of its grow on average, and its exchange takes WINDOW + 3 cycles when its neighbours start theirs at the same
 time, as a third of the exchanges did in a run of 4,000 rounds. The others wait for a slower neighbour.
 
@@ -205,16 +209,16 @@ of the vertex array and of the peel unit are open in each state (see the plan, s
      - open
      - closed
    * - PIECES
-     - pieces and slots
+     - slots, strip
      - open
      - open
    * - FLOOD
-     - flood
+     - flood of the slots, strip
      - open
      - open
    * - EXCHANGE
-     - halo exchange, registration and unions, wait for PARITY
-     - closed
+     - halo exchange, registration and unions, wait for PARITY, the end of the strip and the odd code's flood
+     - open until the odd code has spread
      - open
    * - APPLY
      - the parity answer applied
@@ -276,8 +280,8 @@ Slots
 The peel unit reads the requests (label vertex with needs_slot) of one slice a cycle, in ascending label order. Each
 request gets the count of requests before it in the slice plus the running base. A count of 16 or more gives no slot,
 sets sts_overflow, and leaves the piece even: its label stays all ones, so it grows no edge, its halo beats carry slotted
-0 and it joins no union. The registration beat is then built one slot a cycle: the label vertex whose label equals the
-slot number contributes its parity and bflag.
+0 and it joins no union. Once the strip has ended, the registration beat is built four slots a cycle: the label vertex
+whose label equals the slot number contributes its parity and bflag.
 
 Unions
 ~~~~~~

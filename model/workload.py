@@ -160,6 +160,13 @@ def tile_positions(ty, tx):
     return [(r, c) for r in rows for c in cols]
 
 
+# The rounds of random_workload(15, 0.05, 3, 179). In the first committed window tile 4 holds exactly
+# 16 slot requests in the second and third iteration, and none of them comes from the piece of its vertex (1,0,0).
+SLOT_LIMIT = """
+0010022002001c0000a808f000000020 2710366430c0128332a0006036a83020 2696327e10c422aa1da520ec05c82026
+"""
+
+
 def overflow():
     workload = Workload(15)
     workload.quiet(1)
@@ -168,7 +175,8 @@ def overflow():
         events = [(r, c) for r, c in edge if (r + c + t) % 2 == 0]
         workload.add_events(events)
     workload.quiet(3)
-    return [Segment(workload)]
+    limit = typed(15, [int(word, 16) for word in SLOT_LIMIT.split()])
+    return [Segment(workload), Segment(limit)]
 
 
 def newest_measurement():
@@ -312,8 +320,8 @@ dafde22d60896469dc13dcd42c104d40 dafd224d83b9e629590f0cc4f9117500 9a3f7249f3bb97
 """
 
 
-# three dense-workload sequences, each from a CLEAR, whose last window needs eight iterations and ran over 900
-# cycles on release 1.6
+# dense-workload sequences, each from a CLEAR, whose last window needs eight iterations: the first three ran over
+# 900 cycles on release 1.6, the fourth on release 1.7
 DENSE_TAIL = [
     """
 08000000031000103000002000000066 02190c002a9624303c271840070c0477 021914612ad624303c6d1c3006b40523
@@ -346,6 +354,21 @@ DENSE_TAIL = [
 1b1506c100e62b3b074a176424292931 1a950ec100c62b3b377a356008291150 1a14024007662b1a377c0d402c290176
 1ad50d4117e72b0a37fe0b403c2b1f70 1af40dc008e62b9a3dfc07703c251f70 06041d5818d02bad37fc06703a251ff6
 """,
+    """
+060002000000200000082c1810002100 076000400090382700022cda10920901 37ce00c0009308a1038228d812920802
+37cd000c00900ba32e620bd810d008c4 31fb004b069309a32e540b5930f008e0 3a99014a01d10ff7247621be3ce908e1
+399d014600590ff724b62bef18ad1c61 3945012402d90fbb22be39b538a90d61 1945214002d80f9b12a839b518af3ca7
+098d014802c91db210a839b618a52c83 099d215800d90d5230a839b718b30c8d 098d01b932f915c01ab83d3f1b900c8f
+118927bc12f91dc20a1637bb3bb42c8f 118a27bc0af915c214b435fd3ff424c9 138a233e0bf913c214ad357c3f642508
+338a233c12d803221ca51478181d14c8 3ba633bc16d103ac142b32643a1d05d0 310337b416d100a716e936640b1d16c0
+014225b534a1006f1ee930f80b1916fc 114004b135a902cf3f8828380b1b16fe 014024f217a100c40da72ca50b1815bc
+06602c5217a101cc298728030b0813ee 0a6134421ba3268a0ba72a26296f33ee 0a613a6d146a07cb0b0f2827294c33b0
+08a13233156a07cf090b2a2d396e33b0 2c3132d3144d078e0b3a2d1d30c833f1 294034f0146b160f3b5a3f6e024b37e0
+280816da3069370437081f6e120b33e0 384832c0378137bc35081d621a2a35f1 39cb35c33691353a05081d62260b31f8
+380f358327bd241603081f083e831570 0d0a108606bd3426038b05a93eaf2950 0d8c30e7073d372613c514693fa339d0
+0f9913a60e3c3d2011b41ce939233958 0fbc1df60e383d381ba714e909233ad8 0e381fe50723353838e734f819a33cd8
+2e441fd1262715b83dd73d9d1b633c58
+""",
 ]
 
 
@@ -355,6 +378,8 @@ def dense_late():
     for text in DENSE_TAIL:
         segments.append(Segment(typed(15, [int(word, 16) for word in text.split()]), flush=False))
     return segments
+
+
 
 
 CASES = {

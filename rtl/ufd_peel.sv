@@ -16,8 +16,8 @@ module ufd_peel
   input  logic                         north_cross,
 
   input  logic [VERTS-1:0]             root_request,
-  input  logic [VERTS-1:0]             reg_parity_hit,
-  input  logic [VERTS-1:0]             reg_bflag_hit,
+  input  logic [VERTS-1:0][3:0]        reg_parity_hit,
+  input  logic [VERTS-1:0][3:0]        reg_bflag_hit,
   input  logic [VERTS-1:0]             mark_w,
   input  logic [VERTS-1:0]             mark_n,
   input  logic [VERTS-1:0]             mark_east,
@@ -29,7 +29,7 @@ module ufd_peel
   output logic [SLICE_VERTS-1:0][3:0]  assign_slot,
   output logic                         assign_done,
   output logic                         overflow,
-  output logic [3:0]                   scan_slot,
+  output logic [1:0]                   scan_group,
   output logic                         scan_done,
   output logic [HALO_W-1:0]            registration,
   output logic [SLOTS-1:0]             odd_bits,
@@ -59,8 +59,10 @@ module ufd_peel
   logic [SLICE_VERTS-1:0]              ranked;
   logic [4:0]                          request_count;
   logic [5:0]                          request_total;
-  logic [4:0]                          slot_count;
+  logic [2:0]                          group_count;
   logic                                scanning;
+  logic [3:0]                          parity_hits;
+  logic [3:0]                          bflag_hits;
   logic [SLOTS-1:0]                    reg_parity;
   logic [SLOTS-1:0]                    reg_bflag;
   logic [SLOTS-1:0]                    reg_slotted;
@@ -174,23 +176,38 @@ module ufd_peel
     end
   end
 
-  // registration beat, one slot a cycle
+  // registration beat, four slots a cycle
+  // scan_done falls with assign_start, because the exchange and its REG can start before the scan.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scanning <= 1'b0;
-      scan_slot <= '0;
+      scan_group <= '0;
       scan_done <= 1'b0;
-      slot_count <= '0;
+      group_count <= '0;
+    end else if (assign_start) begin
+      scanning <= 1'b0;
+      scan_done <= 1'b0;
     end else if (scan_start) begin
       scanning <= (base != '0);
-      scan_slot <= '0;
+      scan_group <= '0;
       scan_done <= (base == '0);
-      slot_count <= base;
+      group_count <= 3'((base + 5'd3) >> 2);
     end else if (scanning) begin
-      scan_slot <= scan_slot + 1'b1;
-      if (5'(scan_slot) + 5'd1 == slot_count) begin
+      scan_group <= scan_group + 1'b1;
+      if (3'(scan_group) + 3'd1 == group_count) begin
         scanning <= 1'b0;
         scan_done <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      parity_hits[j] = 1'b0;
+      bflag_hits[j] = 1'b0;
+      for (int v = 0; v < VERTS; v++) begin
+        parity_hits[j] = parity_hits[j] | reg_parity_hit[v][j];
+        bflag_hits[j] = bflag_hits[j] | reg_bflag_hit[v][j];
       end
     end
   end
@@ -207,8 +224,10 @@ module ufd_peel
         reg_slotted[t] <= (5'(t) < base);
       end
     end else if (scanning) begin
-      reg_parity[scan_slot] <= |reg_parity_hit;
-      reg_bflag[scan_slot] <= |reg_bflag_hit;
+      for (int j = 0; j < 4; j++) begin
+        reg_parity[{scan_group, 2'(j)}] <= parity_hits[j];
+        reg_bflag[{scan_group, 2'(j)}] <= bflag_hits[j];
+      end
     end
   end
 

@@ -90,6 +90,7 @@ module ufd_tile
   logic                                capture;
   logic                                flood_clear;
   logic                                odd_inject;
+  logic                                slot_hold;
   logic                                bfs_init;
   logic                                strip_init;
   logic                                odd_apply;
@@ -130,7 +131,7 @@ module ufd_tile
   logic [SLICE_VERTS-1:0][3:0]         assign_slot;
   logic                                assign_done;
   logic                                overflow;
-  logic [3:0]                          scan_slot;
+  logic [1:0]                          scan_group;
   logic                                scan_done;
   logic [HALO_W-1:0]                   registration;
   logic [SLOTS-1:0]                    odd_bits;
@@ -150,8 +151,8 @@ module ufd_tile
   logic [VERTS-1:0]                    changed;
   logic [VERTS-1:0]                    root_request;
   logic [VERTS-1:0]                    root_odd;
-  logic [VERTS-1:0]                    reg_parity_hit;
-  logic [VERTS-1:0]                    reg_bflag_hit;
+  logic [VERTS-1:0][3:0]               reg_parity_hit;
+  logic [VERTS-1:0][3:0]               reg_bflag_hit;
   logic [VERTS-1:0]                    slotted;
   logic [VERTS-1:0][3:0]               slot;
   logic [VERTS-1:0][1:0]               growth_w;
@@ -214,6 +215,7 @@ module ufd_tile
     .capture                          (capture),
     .flood_clear                      (flood_clear),
     .odd_inject                       (odd_inject),
+    .slot_hold                        (slot_hold),
     .bfs_init                         (bfs_init),
     .strip_init                       (strip_init),
     .odd_apply                        (odd_apply),
@@ -291,7 +293,7 @@ module ufd_tile
     .assign_slot                      (assign_slot),
     .assign_done                      (assign_done),
     .overflow                         (overflow),
-    .scan_slot                        (scan_slot),
+    .scan_group                       (scan_group),
     .scan_done                        (scan_done),
     .registration                     (registration),
     .odd_bits                         (odd_bits),
@@ -369,9 +371,10 @@ module ufd_tile
           .assign_hit                 (assign_hit[P]),
           .assign_slot                (assign_slot[P]),
           .odd_inject                 (odd_inject),
+          .slot_hold                  (slot_hold),
           .bfs_init                   (bfs_init),
           .strip_init                 (strip_init),
-          .scan_slot                  (scan_slot),
+          .scan_group                 (scan_group),
           .odd_apply                  (odd_apply),
           .odd_bits                   (odd_bits),
           .event_bit                  (events[V]),

@@ -41,6 +41,7 @@ module ufd_tile_ctrl
   output logic                         capture,
   output logic                         flood_clear,
   output logic                         odd_inject,
+  output logic                         slot_hold,
   output logic                         bfs_init,
   output logic                         strip_init,
   output logic                         odd_apply,
@@ -99,9 +100,12 @@ module ufd_tile_ctrl
   logic                                command;
   logic [STEPS_W-1:0]                  steps;
   logic [STEPS_W-1:0]                  settle_steps;
+  logic [STEPS_W-1:0]                  odd_steps;
   logic                                any_changed;
   logic                                all_done;
   logic                                strip_seen;
+  logic                                scan_wait;
+  logic                                odd_flooded;
   logic                                odd_found;
   logic                                final_pass;
   logic                                parity_seen;
@@ -163,7 +167,9 @@ module ufd_tile_ctrl
 
   // phase transitions shared with the clock enables
   assign settle_end = (steps >= STEPS_W'(3)) && !any_changed;
-  assign exchange_end = !exchange_start && parity_seen && halo_out_done && halo_in_done;
+  assign odd_flooded = strip_seen && !odd_inject && (odd_steps > settle_steps);
+  assign exchange_end = !exchange_start && parity_seen && halo_out_done && halo_in_done && odd_flooded;
+  assign slot_hold = (phase == PHASE_EXCHANGE);
   assign merge_end = !out_start && (out_state == OUT_SENT);
 
   // phase sequence
@@ -172,7 +178,9 @@ module ufd_tile_ctrl
       phase <= PHASE_IDLE;
       steps <= '0;
       settle_steps <= '0;
+      odd_steps <= '0;
       strip_seen <= 1'b0;
+      scan_wait <= 1'b0;
       odd_found <= 1'b0;
       final_pass <= 1'b0;
       parity_seen <= 1'b0;
@@ -212,6 +220,22 @@ module ufd_tile_ctrl
       end
       if (mark_end_beat && beat_expected) begin
         mark_end_seen <= 1'b1;
+      end
+
+      // piece parity by stripping, then the odd code and the registration scan
+      // The strip can end after the exchange has started, so it is followed in every phase of ITER.
+      if (((phase == PHASE_PIECES) || (phase == PHASE_FLOOD) || (phase == PHASE_EXCHANGE))
+          && !final_pass && !strip_init && !strip_seen && all_done) begin
+        strip_seen <= 1'b1;
+        odd_inject <= 1'b1;
+        odd_found <= |root_odd;
+        odd_steps <= '0;
+      end else if (odd_steps != '1) begin
+        odd_steps <= odd_steps + 1'b1;
+      end
+      if (scan_wait && strip_seen && !assign_start && assign_done) begin
+        scan_wait <= 1'b0;
+        scan_start <= 1'b1;
       end
 
       case (phase)
@@ -264,24 +288,19 @@ module ufd_tile_ctrl
             flood_clear <= 1'b1;
             assign_start <= 1'b1;
             strip_seen <= 1'b0;
+            scan_wait <= 1'b1;
           end
         end
 
-        // piece parity by stripping, slots in label order
+        // slots in label order; every slot is held from the cycle assign_done is seen
         PHASE_PIECES: begin
-          if (!strip_init && !strip_seen && all_done) begin
-            strip_seen <= 1'b1;
-            odd_inject <= 1'b1;
-            odd_found <= |root_odd;
-          end
-          if (strip_seen && !assign_start && assign_done) begin
+          if (!assign_start && assign_done) begin
             phase <= PHASE_FLOOD;
-            steps <= '0;
-            scan_start <= 1'b1;
+            steps <= STEPS_W'(1);
           end
         end
 
-        // slot and odd flag spread from each label vertex over its piece
+        // slots spread from each label vertex over its piece
         PHASE_FLOOD: begin
           steps <= steps + 1'b1;
           if (steps >= settle_steps) begin
@@ -364,7 +383,7 @@ module ufd_tile_ctrl
   always_comb begin
     case (phase)
       PHASE_IDLE: array_next = command && ((ctl_op_q == OP_LOAD) || (ctl_op_q == OP_CLEAR) || (ctl_op_q == OP_ITER));
-      PHASE_EXCHANGE: array_next = exchange_end;
+      PHASE_EXCHANGE: array_next = exchange_end || !odd_flooded;
       PHASE_MERGE: array_next = merge_end;
       PHASE_MARKS: array_next = mark_end_seen;
       PHASE_EMIT: array_next = 1'b0;

@@ -18,9 +18,10 @@ module ufd_vertex
   input  logic                         assign_hit,
   input  logic [3:0]                   assign_slot,
   input  logic                         odd_inject,
+  input  logic                         slot_hold,
   input  logic                         bfs_init,
   input  logic                         strip_init,
-  input  logic [3:0]                   scan_slot,
+  input  logic [1:0]                   scan_group,
   input  logic                         odd_apply,
   input  logic [SLOTS-1:0]             odd_bits,
 
@@ -67,8 +68,8 @@ module ufd_vertex
   output logic                         changed,
   output logic                         root_request,
   output logic                         root_odd,
-  output logic                         reg_parity_hit,
-  output logic                         reg_bflag_hit,
+  output logic [3:0]                   reg_parity_hit,
+  output logic [3:0]                   reg_bflag_hit,
   output logic                         slotted,
   output logic [3:0]                   slot,
   output logic [1:0]                   growth_w,
@@ -255,12 +256,19 @@ module ufd_vertex
   end
 
   // piece flags spread over full edges
+  // needs_slot is held through the exchange, whose inbound halves belong to the next pass.
   always_ff @(posedge clk) begin
     if (!rst_n || clear_state) begin
       needs_slot <= 1'b0;
+    end else if (!slot_hold) begin
+      needs_slot <= needs_slot || needs_slot_own || ((full & neighbour_needs_slot) != 6'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_state) begin
       bflag <= 1'b0;
     end else begin
-      needs_slot <= needs_slot || needs_slot_own || ((full & neighbour_needs_slot) != 6'd0);
       bflag <= bflag || bound_any || ((full & neighbour_bflag) != 6'd0);
     end
   end
@@ -376,9 +384,11 @@ module ufd_vertex
     end
   end
 
-  // registration scan
-  assign reg_parity_hit = root && slotted && (slot == scan_slot) && subtree_parity;
-  assign reg_bflag_hit = root && slotted && (slot == scan_slot) && bflag;
+  // registration scan, four slots a cycle
+  for (genvar j = 0; j < 4; j++) begin : g_scan
+    assign reg_parity_hit[j] = root && slotted && (slot == {scan_group, 2'(j)}) && subtree_parity;
+    assign reg_bflag_hit[j] = root && slotted && (slot == {scan_group, 2'(j)}) && bflag;
+  end
 
   // corrections on owned edges
   if (HAS_W) begin : g_mark_w

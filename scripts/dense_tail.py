@@ -212,10 +212,10 @@ def collect(args):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="dense sequences at d = 15 with a hard window, as case folders")
     parser.add_argument("--out", default="build/dense_tail/cases", help="case root of the folders tail0..")
-    parser.add_argument("--folders", type=int, default=4)
+    parser.add_argument("--folders", type=int, default=12)
     parser.add_argument("--jobs", type=int, default=8, help="model workers")
     parser.add_argument("--seed", type=int, default=SEED, help="seed of sequence 0")
-    parser.add_argument("--sequences", type=int, default=50000,
+    parser.add_argument("--sequences", type=int, default=300000,
                         help="sequences to decode; fewer cuts the run, and the summary records the count")
     parser.add_argument("--rounds", type=int, default=40)
     parser.add_argument("--hardest", type=int, default=7, help="iterations of the hardest window to select")

@@ -306,8 +306,8 @@ module ufd_dense_late_tb;
       run_segment(segments, stamp, expected_records);
       segments++;
     end
-    if (case_name == "dense_late" && segments < 4)
-      report($sformatf("case dense_late holds %0d segments, expected 4", segments));
+    if (case_name == "dense_late" && segments < 5)
+      report($sformatf("case dense_late holds %0d segments, expected 5", segments));
     else if (segments == 0)
       report($sformatf("case %s/%s holds no segment", ufd_case_pkg::root, case_name));
     deadline = cycles + WATCHDOG_CYCLES;
