@@ -456,7 +456,7 @@ synthesis keeps them apart because it keeps every register. A vertex and its tim
 gated branches, so the label loop's T- and T+ inputs cross between branches of the tree. The tree builder balances the
 branches, and the routed tile keeps its setup and hold slack at sign-off with 5% OCV. The scan chains keep the
 registers of each gate together, so that few shift links cross between branches. The array is closed in IDLE, MERGE,
-MARKS and EMIT, and in EXCHANGE after the strip has ended and the odd code has spread. In those cycles no vertex
+MARKS and EMIT, and in EXCHANGE after the odd code has spread. In those cycles no vertex
 register that is read changes:
 
 - IDLE and EMIT follow the end of a command, when the labels, parents, growth, flags and stripping state are settled.
@@ -465,10 +465,11 @@ register that is read changes:
 - In MERGE of FINAL the union unit reads the slots and halves, which do not change.
 - In MARKS the MARK beats set the peel unit's joining marks, and the vertices read them only in STRIP.
 
-needs_slot ORs in the vertex's own cross-tile activity, so a beat received in EXCHANGE could raise it at a boundary
-vertex while the strip, which reads it at the root, is still running. It is therefore held through EXCHANGE
-(u_ctrl.slot_hold), rises in the first cycle of APPLY, and is read next in PIECES of the next iteration, after a grow
-and a settle of S + 4 cycles over which it spreads over its piece. No register that is read before the next open phase
+needs_slot ORs in the vertex's own cross-tile activity, so a beat received in EXCHANGE, where the array's gate stays
+open until the odd code has spread, could raise it at a boundary vertex. It is held through EXCHANGE
+(u_ctrl.slot_hold), so that it does not depend on how long the gate stays open, rises in the first cycle of APPLY, and
+is read next in PIECES of the next iteration, after a grow and a settle of S + 4 cycles over which it spreads over its
+piece. No register that is read before the next open phase
 differs between the gated and the free-running tile, and no port shows a difference.
 
 The next value of array_on is 1 when the phase sequence enters or stays in one of the open phases, which are the

@@ -53,8 +53,8 @@ exchange on all four sides.
 Merge beats
 ~~~~~~~~~~~
 
-A tile sends REG once per pass, as soon as its slots are assigned, while its
-exchange may still run. It sends its unions only after every inbound beat of the
+A tile sends REG once per pass, as soon as its slots are assigned, its strip has
+ended and its registration scan is done, while its exchange may still run. It sends its unions only after every inbound beat of the
 exchange has arrived, because a union needs the other half and the other slot
 from the beat. END follows the last union. FINAL sends REG, the unions and END in
 the same way, without an exchange.

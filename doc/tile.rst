@@ -131,17 +131,19 @@ ctl_valid, through the input register and the decode.
      - Edges grow and every label is preset to its own index in the same cycle. The minimum then runs until a step
        changes nothing, which the control sees two cycles later through the registered change flags and their OR.
    * - slots
-     - WINDOW + 3
+     - WINDOW + 4
      - Every label is set to all ones, the slots are assigned one slice of label vertices a cycle, and each label vertex
        with a slot is preset to it.
    * - flood
-     - S + 1
+     - S, at least 1
      - The minimum spreads each slot over its piece, after which every vertex of a slotted piece holds its slot.
+       With the cycle in which the last slots are preset, each slot has S + 1 cycles.
    * - strip
-     - about S + 5, beside the slots and the flood
-     - Stripping over the settle tree gives each label vertex the parity of its piece. When it ends, each label vertex
-       of an odd piece without a slot is preset to the odd code, which the minimum spreads over the piece in S + 1
-       cycles, and the registration scan reads four slots a cycle.
+     - at most S + 5, beside the slots and the flood
+     - Stripping over the settle tree gives each label vertex the parity of its piece. The tree is at most S high, so
+       the strip ends at least WINDOW cycles before the exchange. When it ends, each label vertex of an odd piece
+       without a slot is preset to the odd code, which the minimum spreads over the piece in S + 1 cycles, and the
+       registration scan reads four slots a cycle.
    * - exchange and merge
      - about WINDOW + 3 for the beats, then one a union
      - The banks send and take one beat a slice on each side from the end of the flood. REG goes out when the
@@ -213,11 +215,11 @@ of the vertex array and of the peel unit are open in each state (see the plan, s
      - open
      - open
    * - FLOOD
-     - flood of the slots, strip
+     - flood of the slots, end of the strip
      - open
      - open
    * - EXCHANGE
-     - halo exchange, registration and unions, wait for PARITY, the end of the strip and the odd code's flood
+     - halo exchange, registration and unions, wait for PARITY and for the odd code's flood
      - open until the odd code has spread
      - open
    * - APPLY

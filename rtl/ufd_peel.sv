@@ -177,7 +177,7 @@ module ufd_peel
   end
 
   // registration beat, four slots a cycle
-  // scan_done falls with assign_start, because the exchange and its REG can start before the scan.
+  // scan_done falls with assign_start, so that a REG never takes the previous pass's scan.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scanning <= 1'b0;

@@ -223,7 +223,8 @@ module ufd_tile_ctrl
       end
 
       // piece parity by stripping, then the odd code and the registration scan
-      // The strip can end after the exchange has started, so it is followed in every phase of ITER.
+      // The settle tree is at most settle_steps high, so the strip ends at least WINDOW cycles before the
+      // exchange starts. The EXCHANGE term keeps the order safe without that bound.
       if (((phase == PHASE_PIECES) || (phase == PHASE_FLOOD) || (phase == PHASE_EXCHANGE))
           && !final_pass && !strip_init && !strip_seen && all_done) begin
         strip_seen <= 1'b1;

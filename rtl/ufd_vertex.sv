@@ -256,7 +256,8 @@ module ufd_vertex
   end
 
   // piece flags spread over full edges
-  // needs_slot is held through the exchange, whose inbound halves belong to the next pass.
+  // needs_slot holds in EXCHANGE, whose inbound halves belong to the next pass, so that it does not depend
+  // on how long the array's gate stays open there.
   always_ff @(posedge clk) begin
     if (!rst_n || clear_state) begin
       needs_slot <= 1'b0;
