@@ -134,11 +134,20 @@ proc clock_source {cell} {
     }
 }
 
-# A register that sizing leaves more than the tolerance off the median joins
-# the nearest leaf of the arbiter from the same clock source whose registers
-# keep within half the tolerance. Release 1.7's trial route left one 21 ps
-# early on a leaf that a link queue of the spine shares, sized for the queue's
-# far registers. Returns the registers and their new nets.
+# A register that sizing leaves more than the tolerance off the median, on a
+# leaf that holds at most two of the arbiter's registers, joins the nearest
+# leaf of the arbiter from the same clock source whose registers keep within
+# half the tolerance, one register a leaf. Release 1.7's trial route left one
+# 21 ps early on a leaf that a link queue of the spine shares, sized for the
+# queue's far registers. Leaves of the arbiter's own are sized instead: in
+# release 1.8's first layout this step moved 176 registers of such leaves,
+# and their new leaves spread the arbiter over 89 ps. Only buffer leaves take
+# part, since a clock gate as the leaf, or as the source, is part of the
+# register's function. Returns the registers and their new nets.
+proc buffer_leaf {name} {
+    return [expr {[string range [get_property [get_cells $name] ref_name] 0 2] eq "BUF"}]
+}
+
 proc move_arbiter_outliers {tolerance} {
     set block [ord::get_db_block]
     set leaves [arbiter_leaves]
@@ -146,12 +155,14 @@ proc move_arbiter_outliers {tolerance} {
     set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
     set good {}
     dict for {name pins} $leaves {
-        if {abs([leaf_mean $pins] - $target) <= $tolerance / 2.0} {
+        if {[buffer_leaf $name] && abs([leaf_mean $pins] - $target) <= $tolerance / 2.0} {
             lappend good $name [clock_source [get_cells $name]]
         }
     }
     set moves {}
+    set taken {}
     dict for {name pins} $leaves {
+        if {![buffer_leaf $name] || [llength $pins] > 2} continue
         foreach pin $pins {
             if {abs([rise_arrival $pin] - $target) <= $tolerance} continue
             set source [clock_source [get_cells $name]]
@@ -160,7 +171,7 @@ proc move_arbiter_outliers {tolerance} {
             set best ""
             set best_distance 1e30
             foreach {leaf leaf_source} $good {
-                if {$leaf_source ne $source || $leaf eq $name} continue
+                if {$leaf_source ne $source || $leaf eq $name || $leaf in $taken} continue
                 lassign [[$block findInst $leaf] getLocation] lx ly
                 set distance [expr {abs($lx - $x) + abs($ly - $y)}]
                 if {$distance < $best_distance} {
@@ -169,6 +180,7 @@ proc move_arbiter_outliers {tolerance} {
                 }
             }
             if {$best eq ""} continue
+            lappend taken $best
             set net [[[$block findInst $best] findITerm Y] getNet]
             dict set moves [$register getName] [$net getName]
         }

@@ -29,6 +29,21 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
+# A detailed route that leaves violations is called again from its own wires,
+# up to twice: release 1.8's trial route ended with one short at the
+# arbiter's west side after eleven rounds, which stopped its extraction.
+proc route_clean {} {
+    set report $::build_dir/route.drc.rpt
+    for {set call 1} {$call <= 3} {incr call} {
+        detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7
+        set handle [open $report]
+        set markers [regexp -all -line {^violation type} [read $handle]]
+        close $handle
+        puts "detailed route, call $call: $markers violations"
+        if {$markers == 0} { return }
+    }
+}
+
 # The arbiter's leaves are sized on the extracted wires of a trial route
 # (arbiter_leaves.tcl), since estimates left the drivers 5 to 15 ps off that
 # they had sized. The trial is then taken back, wires and all, and the sizes
@@ -36,7 +51,7 @@ global_route -end_incremental
 # finished route is opened again for them.
 source [file dirname [info script]]/arbiter_leaves.tcl
 flow_hook trial_open
-detailed_route -output_drc $::build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+route_clean
 extract_stage arbiter
 set leaf_sizes [even_arbiter_leaves 2.0]
 set leaf_moves [move_arbiter_outliers 8.0]
@@ -49,7 +64,7 @@ if {[dict size $leaf_sizes] || [dict size $leaf_moves]} {
 }
 
 # detailed route
-detailed_route -output_drc $::build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+route_clean
 extract_stage arbiter_routed
 report_arbiter_spread "after detailed routing, SS"
 
