@@ -68,10 +68,10 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
    * - check-dense-late, check-dense-late-synth, check-dense-late-final
      - tests/rounds/ufd_dense_late_tb.sv on the RTL, the top's synthesized netlist with the tile's RTL, or the final
        netlists of both levels
-     - the four dense sequences of tests/cases/dense_late at d = 15 (34, 30, 18 and 27 rounds, each from a CLEAR, one
-       beat every 900 cycles) give the model's records, no LATE against LIMIT 900, MAX_CYCLES and every
-       beat-to-last-beat time at most 900 (the plan, Round cycle budget). The twin runs release 1.6's RTL and must
-       take over 900 cycles on a round of one of the three later sequences
+     - the five dense sequences of tests/cases/dense_late at d = 15 (34, 30, 18, 27 and 37 rounds, each from a CLEAR,
+       one beat every 900 cycles) give the model's records, no LATE against LIMIT 900, MAX_CYCLES and every
+       beat-to-last-beat time at most 900 (the plan, Round cycle budget). The twin runs release 1.7's RTL and must
+       take over 900 cycles on the last round of the fifth sequence
    * - check-link-reset
      - tests/regs/ufd_link_reset_tb.sv with the watch tests/regs/ufd_link_watch.sv bound into the register slave,
        on the RTL
@@ -99,7 +99,7 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
        PROTOCOL_ERROR
    * - rounds-tail
      - tests/rounds/ufd_dense_late_tb.sv on the RTL, with the case folders that scripts/dense_tail.py writes
-     - of 50,000 sequences of 40 dense rounds at d = 15, each from a CLEAR, every sequence whose hardest window
+     - of 300,000 sequences of 40 dense rounds at d = 15, each from a CLEAR, every sequence whose hardest window
        needs seven or more iterations in the model runs on the RTL, one beat every 900 cycles. Every record equals
        the model's and no round takes over 900 cycles. Outside make checks, since the model alone takes over an hour.
        The twin rounds-tail-fails reads the last run's logs with one cut short and with one round raised to 901

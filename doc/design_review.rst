@@ -711,3 +711,61 @@ found in the RTL. A form with a second walker, reviewed too, was not kept (runs/
      - A path from a tile port into a top register like the others, held by the tile's port budget and timed by the
        sign-off and the flat run on the routed layouts.
      - the top's sign-off, make flat-timing and check-budgets
+
+Release 1.8 ITER pass
+---------------------
+
+Release 1.8 shortens each ITER pass of a tile with a long settle: the slots' flood starts when the slots are assigned
+and the exchange when it ends, the strip runs beside them, the odd code spreads during the exchange before the answer
+is applied, needs_slot holds in EXCHANGE, and the registration scan reads four slots a cycle (the tile document,
+Phases; the plan, Clock gating and Round cycle budget). The change was reviewed against those documents and the RTL by
+a reviewer who had no part in it. The reviewer ran release 1.7's and the new top side by side in one simulation and
+compared, at every APPLY and at FINAL's capture, every vertex's label, flags, parent, stripping state, growth and odd
+flag, the registration, the answer and the status, and every merge beat and record: 500 random segments at WINDOW 4
+(d = 3 to 15, row on and off, with and without flush, gaps of 0 to 900 cycles, six stimulus kinds, about 101,000 ITER
+and 41,250 FINAL tile passes), 40 at each of WINDOW 3 and 5, and every case of tests/cases. All matched. Two checkers
+found no vertex or peel register taking a new value while its gate was closed. Variants that delay the strip's end by
+up to 26 cycles and the odd code's spread by up to 24 also matched, and six of eight planted faults were caught; the
+two that were not (the odd code's flood one cycle shorter, the flood of the slots started two cycles later) are
+correct by the bounds below. No fault was found in the RTL. Core, AHB and TAP resets in mid-pass, BIST, scan mode and
+the netlists were not part of the review; the project's benches and checks run them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R18-1
+     - The settle tree is at most S high, so the strip always ends at least WINDOW cycles before the exchange starts
+       (3, 4 and 5 cycles at least at WINDOW 3, 4 and 5; 0 of about 101,000 passes later). The EXCHANGE term of the
+       strip's detection, needs_slot's hold as a guard of the strip and the scan_done clear at assign_start therefore
+       never act, and the comments and documents that gave them those reasons were wrong.
+     - low
+     - The guards stay, since they cost a few gates and keep the order safe without the bound. The comments, the tile
+       document's phase tables and the plan's clock-gating text now give the bound, and needs_slot's hold is there so
+       that it does not depend on how long the array's gate stays open in EXCHANGE. The netlist is unchanged.
+     - the reviewer's stress variants (5,018 strip ends in EXCHANGE, all matching)
+   * - R18-2
+     - The protocol document said that a tile sends REG as soon as its slots are assigned; REG also waits for the
+       strip and the registration scan of one to four cycles.
+     - low
+     - The sentence is corrected.
+     - none needed
+   * - R18-3
+     - The odd code gets S + 1 cycles to spread and the slots S + 2 before the first beat is read, one and two more
+       than the bound needs, so a pass could be up to two cycles shorter.
+     - info
+     - Not taken: the margin costs at most two cycles a pass, and the tail's worst round leaves more than that
+       (the plan, Round cycle budget).
+     - none
+   * - R18-4
+     - In both releases a vertex's bflag would take a new value in IDLE after a distance change, when a held east
+       cross-tile growth becomes an east boundary edge (tiles 4 and 5 at d = 13), and the array's gate is closed
+       there.
+     - info
+     - Harmless: the change of distance performs a CLEAR, whose clear_state resets the flag before it is read, and the
+       free-running tile would differ from the gated one only until then.
+     - none

@@ -1283,11 +1283,12 @@ record, and its worst value must not exceed 900, the cycles of one round at 0.9 
 probability 0.05 a round, so about 23% of the vertices carry events.
 
 The budget at WINDOW 4 is measured on the RTL over the tail of the dense workload. scripts/dense_tail.py decodes
-50,000 sequences of 40 dense rounds at d = 15 with the model, each from a CLEAR (sequence i from seed 1,500,000 + i),
-and keeps every sequence whose hardest window needs seven or more iterations: 398 sequences, 12 with seven and 386
-with eight, none with more. ``make rounds-tail`` runs them on the RTL with tests/rounds/ufd_dense_late_tb.sv, one beat
-every 900 cycles after the previous one was taken, and checks every record against the model and every round against
-900 cycles. ``make rounds-distances`` does the same for two sequences of 1,000 rounds at each smaller distance.
+300,000 sequences of 40 dense rounds at d = 15 (12,000,000 rounds) with the model, each from a CLEAR (sequence i from
+seed 1,500,000 + i), and keeps every sequence whose hardest window needs seven or more iterations: 2,536 sequences, 88
+with seven, 2,447 with eight and one with nine. ``make rounds-tail`` runs them on the RTL with
+tests/rounds/ufd_dense_late_tb.sv, one beat every 900 cycles after the previous one was taken, and checks every record
+against the model and every round against 900 cycles. ``make rounds-distances`` does the same for two sequences of
+1,000 rounds at each smaller distance.
 
 .. list-table::
    :header-rows: 1
@@ -1295,26 +1296,24 @@ every 900 cycles after the previous one was taken, and checks every record again
    * - run
      - rounds on the RTL
      - worst round_cycles
-   * - d = 15, the 398 hardest of 50,000 sequences
-     - 14,726
-     - 873 (seed 1,525,844, a window of eight iterations and 321 unions)
-   * - d = 15, tests/cases/dense_late (34, 30, 18 and 27 rounds)
-     - 97
-     - 884
+   * - d = 15, the 2,536 hardest of 300,000 sequences
+     - 93,832
+     - 874 (seed 1,573,500, the one window of nine iterations)
+   * - d = 15, tests/cases/dense_late (34, 30, 18, 27 and 37 rounds)
+     - 134
+     - 821
    * - d = 15, two sequences of 2,000 rounds (the core document's Cycle budget)
      - 3,994
-     - 737
+     - 673
    * - d = 13, 11, 9, 7, 5 and 3, two sequences of 1,000 rounds each
      - 1,994 each
-     - 627, 535, 481, 399, 278 and 152
+     - 572, 483, 438, 381, 254 and 144
 
-No round exceeds 900. Of the 398 sequences, the longest round of 381 took at most 800 cycles, of 12 between 801 and
-825, of 3 between 826 and 850 and of 2 between 851 and 875. The three sequences of tests/cases/dense_late beyond its
-first took 940, 918 and 926 cycles on release 1.6 and take 884, 862 and 872, and two of the 398 sequences took 911 and
-921 cycles on release 1.6. The worst round seen therefore leaves 16 cycles. The iteration count ranks rounds only
-coarsely, since the unions and the slowest tile's settle decide the rest: 381 of the 398 sequences stayed at or below
-800 cycles. A window of nine or more iterations did not occur in the 2,000,000 rounds, and the ITER passes of the
-884-cycle round took 91 to 101 cycles each, so a ninth would not fit in the 16 cycles left.
+No round exceeds 900. Of the 2,536 sequences, the longest round of 2,526 took at most 800 cycles, of 7 between 801 and
+825, of one between 826 and 850 and of 2 between 851 and 875 (857 and 874). The worst round seen leaves 26 cycles. Its
+window needs nine iterations, the only such window in the 12,000,000 rounds, so a window of nine fits; ten did not
+occur. The iteration count ranks rounds only coarsely, since the unions and the slowest tile's settle decide the rest:
+2,526 of the 2,536 sequences stayed at or below 800 cycles.
 
 The model, run by scripts/round_tail.py over 199,700 dense rounds at d = 15, also shows that 16 slots a tile overflow
 on 18.6% of the dense rounds at WINDOW 5, against 2.7% at WINDOW 4 and 0.15% at WINDOW 3, which weighs against WINDOW 5

@@ -116,6 +116,38 @@ west bank bit 16 before its clamp (17), the forest's token clear (101), the slot
 row clock gate's SE pin is no longer drawn. No survivor lies in a clock-gate enable: the lockstep check
 (make check-gating) fails on a gate that opens one cycle late, which the bench alone would not see.
 
+Release 1.8
+-----------
+
+Release 1.8 changed the tile's RTL (runs/rounds_1_8.rst), so both draws are new in part. Working runs on commit
+0853dd2 (``--only lock,design,bench,mutants``) catch 26 of 30 and 17 of 20 at the tile, by the design's own bench
+alone. Before the case overflow gained its second segment, the tile's draw caught 25 of 30 (83.3%, under the 85% bar)
+and 16 of 20. The top's draw on the same RTL without that segment caught 28 of 30 and 17 of 20. RELEASE_RUN
+
+At the tile the survivors are the east bank's o_valid reset (4), the north half growth of (3,1,3) (11), preset_q
+stuck at 0 and its reset value (21 and 100), the slot need term ``other_n != 0`` of (3,0,0) (90) and u_ctrl.answer_load
+stuck at 1 (97), for the reasons above. The slot need term ``growth_w != 0`` of (1,0,0) stuck at 1 (17) and the
+neighbour term of (0,0,3) (99) are caught now: the case overflow holds a second segment of three rounds in which tile
+4 has exactly 16 slot requests, and one request more overflows it (tests/cases/README.rst). One survivor is new:
+
+* 29, ``slotted`` stuck at 0 in the registration's boundary flag of vertex (3,3,2), so a slot whose label vertex is
+  (3,3,2) is registered without its boundary flag. Only a piece within (3,3,2) and (3,3,3) has that label vertex. A
+  full boundary edge of either vertex (F, or E_b of (3,3,3)) needs two iterations in which that vertex is odd, and
+  those fill its W edge to (3,3,1) or its N edge to (3,2,3) too, which puts a vertex of lower index into the piece.
+  No label vertex at (3,3,2) therefore carries the boundary flag.
+
+At the top the survivors are 14 and 17, the slot need of u_tile_6's vertex (2,3,0) (106) and ``!bflag`` in the piece
+parity of u_tile_4's vertex (3,3,2) (108), for the reasons above, and one new one:
+
+* 112, the phase term of u_tile_6's strip-end detection stuck at 1, so that the detection may fire in any phase while
+  strip_seen is 0. strip_seen is 0 outside PIECES, FLOOD and EXCHANGE only from a core reset to the first strip end.
+  After the reset every vertex's done flag rises at the first edge, since no parent is set and the array's gates
+  reset open, so the mutant's detection fires in IDLE two edges after the reset, with the array closed and every
+  event 0: it clocks no label and finds no odd root. Its flags are written again by the real detection of every ITER
+  before they are read, and the first command reaches the tile at least about seven cycles after the reset. A copy
+  of the RTL with the mutant in tile 6 alone gave the same port traces as the RTL in the dense-late bench, every test
+  of the top bench and five cases with an adjacent odd pair in tile 6 in the first decode after a reset.
+
 Release 1.7
 -----------
 
