@@ -781,15 +781,15 @@ The congestion lies between slots 2 and 3 of the spine, where the plan's count o
 .. figure:: figures/ufd_tile_place.png
 
    Placed ufd_tile, 119.7 x 61.3 um, pin edge at the top: the four halo banks in their strips along the edges and the
-   vertex array between them, and the spare groups framed in red. Placement of release 1.7's layout, run tile-22,
-   commit 6cba4b1 (``make images``).
+   vertex array between them, and the spare groups framed in red. Placement of release 1.8's layout, run tile-24,
+   commit 70007a4 (``make images``).
 
 .. figure:: figures/ufd_top_place.png
 
    Placed ufd_top, 562.0 x 183.9 um: the lower row at R0 and the upper row at MX facing the spine, u_rbuf in the west
    end and u_clog in the east end, the merge arbiter's cells at the spine's centre, the halo links' register stages in
-   their regions at the midpoints of their pin groups, and the spare groups framed in red. Placement of release 1.7's
-   layout, run top-22, commit 6cba4b1.
+   their regions at the midpoints of their pin groups, and the spare groups framed in red. Placement of release 1.8's
+   layout, run top-24, commit 70007a4.
 
 Results of the routed layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -810,7 +810,7 @@ Results of the routed layouts
 - The equivalence proof of the routed tile takes seconds; it needs the reset (rst_n).
 
 ``make images`` draws the routed layouts below from each level's final DEF with KLayout (flow/picture.py). All six
-were drawn from the build of release 1.7's release run (runs/release.rst). Standard
+were drawn from the build of release 1.8's release run (runs/release.rst). Standard
 cells are filled in the colour of their unit, found by instance name, and the tiles and SRAMs are drawn as outlines
 with their signal pins. The whole-level pictures draw the signal wires under the cells, and the close views draw each
 routing layer in its own colour over the dimmed cells. Filler, decap and tap cells are left out, and each legend names
@@ -819,20 +819,20 @@ the colours.
 .. figure:: figures/ufd_tile_final.png
 
    Routed ufd_tile, 119.7 x 61.3 um, pin edge at the top: the vertex array, the four halo banks in their strips along
-   the edges (outlined), the signal pins on M5, and the spare groups framed in red. Run tile-22, commit 6cba4b1.
+   the edges (outlined), the signal pins on M5, and the spare groups framed in red. Run tile-24, commit 70007a4.
 
 .. figure:: figures/ufd_tile_pins.png
 
    The north-west corner of the routed ufd_tile (x 0 to 14 um, y 54 to 62 um): the signal pins on M5 at the edge,
-   reached from the core on M5 over the halo_w and halo_n strips. Run tile-22, commit 6cba4b1.
+   reached from the core on M5 over the halo_w and halo_n strips. Run tile-24, commit 70007a4.
 
 .. figure:: figures/ufd_top_final.png
 
    Routed ufd_top, 562.0 x 183.9 um: the tiles and SRAMs with their signal pins facing the spine, the channels
    between the tiles (hatched), the top's cells by unit, with the merge arbiter at the spine's centre, the halo links'
-   two-entry stages in their regions, and the spare groups framed in red. Run top-22, commit 6cba4b1.
+   two-entry stages in their regions, and the spare groups framed in red. Run top-24, commit 70007a4.
 
 .. figure:: figures/ufd_top_spine.png
 
    The spine under the channel between u_tile_6 and u_tile_7 (x 149 to 165 um, y 113.5 to 123 um): the upper row's
-   signal pins on M5, and the spine's wires on M2 to M7 over its cells. Run top-22, commit 6cba4b1.
+   signal pins on M5, and the spine's wires on M2 to M7 over its cells. Run top-24, commit 70007a4.

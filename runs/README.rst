@@ -387,10 +387,30 @@ named, with the sign-off's own extraction. Setup is the worst over the modes at 
      - 0
      - tile 31,965 placed, 28,698 synthesized; top 47,471 placed, 36,932 synthesized
      - 7,338 die, 3,899 cells; 103,341 die, 7,232 cells
+   * - tile-23, top-q to top-t, between 0853dd2 and e618b42, release 1.8's layouts (runs/layout_1_8.rst)
+     - route stage; top-q and top-r stopped in the route stage (a short on the trial route, then a clock gate as a
+       move's target), top-s routed with the arbiter's registers over 89.6 ps
+     - tile +23.5; top +15.7 and +18.7 in top-s and top-t (flow's own timing)
+     - 0
+     - tile +8.8; top +5.3 and +6.3
+     - 0
+     - 0 after the router's second call on the trial routes
+     - tile 29,303 synthesized; top 37,561 synthesized
+     - not kept
+   * - tile-24, top-24, 70007a4, release run of 1.8 (the working build of top-t)
+     - sign-off, PASS at both levels
+     - +26.0, +8.5
+     - 0
+     - +8.8, +6.4
+     - 0
+     - 0
+     - tile 33,636 placed without fill, 29,303 synthesized; top 51,521 placed without fill, 37,551 synthesized
+     - 7,338 die, 3,950 cells; 103,341 die, 7,214 cells
 
 Records of the runs that decided something: `the window depth <window.rst>`_, `the spine height <spine.rst>`_, `the
 mutant draws <mutants.rst>`_, `the whole sign-off of ufd_tile <signoff_tile.rst>`_, `the whole sign-off of ufd_top
 <signoff_top.rst>`_, `flat timing across the hierarchy <flat_timing.rst>`_, `the cells that the top's layout adds
-<top_cells.rst>`_, `the full queue while decoding <bench_stall.rst>`_, `the release run <release.rst>`_, `power by unit <power.rst>`_, `the clock gating of release 1.1 <gating.rst>`_, `the spare cells of release 1.2 <spares.rst>`_, `the metal-only change of release 1.2.1 <eco_1_2_1.rst>`_, `the 1.0 GHz speed grade <speed_grade_1_3.rst>`_, `the top's layout of release 1.4 <layout_1_4.rst>`_, `the top's layout of release 1.5 <layout_1_5.rst>`_, `the top's layout of release 1.6 <layout_1_6.rst>`_, `the dense rounds over 900 cycles <rounds_1_6.rst>`_, `the layouts of release 1.7 <layout_1_7.rst>`_, `the dense rounds of release 1.7 <rounds_1_7.rst>`_, `circuit simulations of the kit's cells <cell_spice.rst>`_ and `the d = 9 run
+<top_cells.rst>`_, `the full queue while decoding <bench_stall.rst>`_, `the release run <release.rst>`_, `power by unit <power.rst>`_, `the clock gating of release 1.1 <gating.rst>`_, `the spare cells of release 1.2 <spares.rst>`_, `the metal-only change of release 1.2.1 <eco_1_2_1.rst>`_, `the 1.0 GHz speed grade <speed_grade_1_3.rst>`_, `the top's layout of release 1.4 <layout_1_4.rst>`_, `the top's layout of release 1.5 <layout_1_5.rst>`_, `the top's layout of release 1.6 <layout_1_6.rst>`_, `the dense rounds over 900 cycles <rounds_1_6.rst>`_, `the layouts of release 1.7 <layout_1_7.rst>`_, `the dense rounds of release 1.7 <rounds_1_7.rst>`_, `the layouts of release 1.8 <layout_1_8.rst>`_, `the dense
+rounds of release 1.8 <rounds_1_8.rst>`_, `circuit simulations of the kit's cells <cell_spice.rst>`_ and `the d = 9 run
 with every always-on flip-flop clocked <swoff_clocked.rst>`_. The
 figures of the last sign-off run of each level are in signoff.csv, which the command writes with ``--record``.

@@ -8,9 +8,9 @@ outline and pins are release 1.1's. The top's RTL is unchanged, but its synthesi
 The tile
 --------
 
-The four-lane registration scan adds 605 cells (29,303 synthesized against 28,698). The tile routed in one run at
-+23.5 ps setup and +8.8 ps hold (the flow's own timing), against +8.1 and +11.4 ps for release 1.7's tile on the same
-report.
+The four-lane registration scan adds 605 cells (29,303 synthesized against 28,698). The tile routed in one run
+(tile-23) at +23.5 ps setup and +8.8 ps hold (the flow's own timing), against +8.1 and +11.4 ps for release 1.7's tile
+on the same report.
 
 The top
 -------

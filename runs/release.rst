@@ -1,6 +1,59 @@
 Release runs
 ============
 
+Release 1.8
+-----------
+
+Release 1.8, a tile's ITER pass shortened so that the worst dense round of the larger tail meets 900 cycles, is commit
+70007a4. ``make signoff`` ran on 15 cores in the project's working folder at 70007a4, whose build stages' content
+stamps matched the commit's files, so that synthesis and layout were not redone: the layouts are those of the working
+runs tile-23 and top-t (runs/layout_1_8.rst). CI ran on a clean clone of the same commit beside it. No clean clone
+rebuilt the layouts for this release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make signoff`` at 70007a4, working build: the views, the whole sign-off of each level, the project's checks,
+       flat timing and the path agreement
+     - 91 min to the end of the top's sign-off; the project's checks after it were still running when this record
+       was written
+     - ufd_tile SIGNOFF PASS (27 passed), ufd_top SIGNOFF PASS (29 passed); the tile's equivalence on its final
+       netlist, the floorplan, spare, SLVT, clock, x-propagation, switched-row, BIST, scan, IR-split, register-state,
+       gating, events, budget, flush, link-reset, BIST-start, dense-late, merge-order and exchange-reset checks passed
+
+The layouts (SHA-256, first 16 digits): the tile's final.gds 1deb57c90a512299, the top's final.gds 4cac0ac813001de2
+and final.def 730bab1d035b1b69. The sign-off of the tile took 24 minutes and the top's 66 (its mutants check), on a
+machine shared with CI. The tile met setup by +26.0 ps (rst_n to u_loader/slice_events[55] at SS) and hold by +8.8 ps (u_peel/base[1] to
+u_peel/base[2]/SI at FF), the top setup by +8.5 ps (cor_ready to u_egress/occupancy[1] at SS) and hold by +6.4 ps
+(u_power/clamp_release[2] to a scan input of u_spine/g_east_edge[1]'s responder queue at FF). The three results that
+the specification asks for, on the final netlists of the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - figure
+   * - d = 9 with every switched-tile output unknown
+     - 16 records equal, 22,602 flip-flops clean; carried on: 40 records equal, no unknown, 1,494 flip-flops not
+       clocked and every one listed
+   * - static drop at 1.25 times the dense workload (``make check-ir-split``)
+     - VDD_AO 1.03%, VDD_SW 0.97%, VSS 0.89%, against 3%
+   * - BIST through the TAP on both SRAMs (``make check-bist``)
+     - passes on both SRAMs
+
+make check-budgets: 3,352 pins, none over, worst 520.9 ps. The merge arbiter's registers spanned 24.0 ps at SS and
+17.3 ps at FF. The locked bench's dense run gave 407 cycles at worst, and the five sequences of make check-dense-late
+735, 805, 765, 780 and 821 cycles on the RTL, the synthesized and the final netlists. The failing twins of the
+project's checks (make checks-fail), flat timing and the path agreement had not ended when this record was written.
+make drc-draws-tile, run beside the project's checks with six draws (seeds 1 to 6), covered 77 of the tile's 84
+windows (91.7%), every draw passing.
+
+``signoff run --release``, ``make handoff`` and ``make check-crosstalk`` were not run for this release, for lack of
+time.
+
 Release 1.7
 -----------
 

@@ -97,7 +97,8 @@ folders, one beat every 900 cycles, and checked every record against the model.
 
 The worst round belongs to the one window of nine iterations. The next longest sequences took 857, 834 and 822
 cycles. The sequence of tests/cases/dense_late's fifth segment is not among the 300,000, since its first beat equals
-the first beat of no sequence with a seed from 0 to 2,999,999; it runs in make check-dense-late (821 cycles). ``make rounds-distances`` gave worst rounds of 572, 483, 438, 381, 254 and 144 cycles at d = 13, 11, 9, 7, 5 and 3
+the first beat of no sequence with a seed from 0 to 2,999,999; it runs in make check-dense-late (821 cycles). ``make
+rounds-distances`` gave worst rounds of 572, 483, 438, 381, 254 and 144 cycles at d = 13, 11, 9, 7, 5 and 3
 (11,964 rounds, 3.5 minutes).
 
 Not run: the tail on release 1.7's RTL, so how many of the 2,536 sequences would have exceeded 900 cycles there is not

@@ -4,62 +4,239 @@ longspur-ufd is a distributed union-find decoder for one stabilizer basis of a d
 for ASAP7 at 1.0 GHz. Eight hardened tiles, each holding a 4x4 stabilizer patch over a window of four rounds, sit in
 two rows around a spine with a merge arbiter, two 256x128 SRAMs (the round buffer and the correction log), a 32-bit
 AHB-Lite register port, and memory BIST behind a test access port. The four tiles of the upper row are on a
-switchable supply, VDD_SW, that the board turns off at distance 9 and below. The current release is 1.7, commit
-6cba4b1, signed off at both levels.
+switchable supply, VDD_SW, that the board turns off at distance 9 and below. The current release is 1.8, commit
+70007a4, signed off at both levels.
 
-![Routed ufd_top, release 1.7 layout](doc/figures/ufd_top_final.png)
+![Routed ufd_top, release 1.8 layout](doc/figures/ufd_top_final.png)
 
-*Routed ufd_top (562 x 184 um), layout of release 1.7 (commit 6cba4b1, release run top-22, the same layout as the
-working run top-p of runs/layout_1_7.rst): the tiles and SRAMs as outlines with their signal pins facing the spine,
+*Routed ufd_top (562 x 184 um), layout of release 1.8 (commit 70007a4, release run top-24 on the layout of the
+working run top-t of runs/layout_1_8.rst): the tiles and SRAMs as outlines with their signal pins facing the spine,
 the top's cells coloured by unit, the merge arbiter at the spine's centre, the halo links' two-entry stages in their
 regions at the midpoints of their pin groups, the channels between the tiles hatched and the spare groups framed in
 red. `make images` draws it.*
 
 ## Targets and measured results
 
-Figures of release 1.7's release run (tile-22 and top-22, `make signoff` on a clean checkout of 6cba4b1), unless
+Figures of release 1.8's release run (tile-24 and top-24, `make signoff` on the working build of 70007a4), unless
 the row says otherwise. Setup is at SS, hold the worst of SS and FF, all at the 1,000 ps period.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels (tile 26 checks, top 28); `--release` not run for release 1.7 | release run |
-| speed grade | clk at 1.0 ns at both levels, a goal of each configuration | period 1.0 ns at both levels, goals met | tile-22, top-22 |
-| core clock, tile | setup and hold met in func and scan_shift | setup +14.0 ps, hold +11.0 ps | tile-22 |
-| core clock, top | setup and hold met in all four modes | setup +27.8 ps, hold +1.5 ps (syn_data[66] to u_ingress/write_data[66] at FF) | top-22 |
-| flat timing, all modes, the chip's figure | met at SS and FF | setup +18.3 ps, hold +5.4 ps (FF); the top's 363 worst paths clear of the tiles agree with the top alone within 5 ps | make flat-timing, make path-agreement |
-| crosstalk (the project's bound, not sign-off) | no limit of the specification; the project's check | fails: setup -455.2 ps at SS, hold -141.5 ps at FF, 2,197 of 9,609 quiet nets over the noise margin (listed miss) | make check-crosstalk |
-| worst dense round | at most 900 cycles at every distance | d = 15: 873 cycles over the 14,726 rounds of the 398 hardest of 50,000 sequences, 884 on the four sequences of tests/cases/dense_late; d = 13 to 3: 627, 535, 481, 399, 278 and 152 cycles over 2,000 rounds each; none over 900, all on the RTL (the plan, Round cycle budget; runs/rounds_1_7.rst); 439 in the locked bench's 24 rounds | make rounds-tail, rounds-distances, check-dense-late, bench |
-| power, dense workload at TT, at 1.0 GHz | tile at most 3.30 mW, top at most 45.0 mW (release 1.1's goals) | tile 1.86 mW, top 29.7 mW | tile-22, top-22 |
-| top's share of each tile port path | within the 600 ps that the tile's port budget leaves, at SS | 3,352 pins, none over, worst 537.7 ps (u_tile_1/mrg_o_valid to u_merge/head_data[1][28]) | make check-budgets |
-| top's layout buffers | 19,500 or fewer (a third below release 1.3's 29,255) | 10,408: setup repair 6,205, hold 1,810, electrical repair 545, clock tree 1,848 | make added-cells |
-| top's cell area | at most 7,305 um2 (goal of the top's configuration, 6,704 um2 before release 1.7's link queues) | 7,232.0 um2 | top-22 |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels (tile 27 checks, top 29); `--release` not run for release 1.8 | release run |
+| speed grade | clk at 1.0 ns at both levels, a goal of each configuration | period 1.0 ns at both levels, goals met | tile-24, top-24 |
+| core clock, tile | setup and hold met in func and scan_shift | setup +26.0 ps, hold +8.8 ps | tile-24 |
+| core clock, top | setup and hold met in all four modes | setup +8.5 ps (cor_ready to u_egress/occupancy[1] at SS), hold +6.4 ps | top-24 |
+| flat timing, all modes, the chip's figure | met at SS and FF | release 1.7's layouts: setup +18.3 ps, hold +5.4 ps (FF), path agreement within 5 ps; release 1.8's run had not ended when this was written | make flat-timing, make path-agreement |
+| crosstalk (the project's bound, not sign-off) | no limit of the specification; the project's check | fails on release 1.6's layouts: setup -455.2 ps at SS, hold -141.5 ps at FF, 2,197 of 9,609 quiet nets over the noise margin (listed miss); not run on later layouts | make check-crosstalk |
+| worst dense round | at most 900 cycles at every distance | d = 15: 874 cycles over the 93,832 rounds of the 2,536 hardest of 300,000 sequences (12,000,000 rounds), 821 on the five sequences of tests/cases/dense_late; d = 13 to 3: 572, 483, 438, 381, 254 and 144 cycles over 2,000 rounds each; none over 900, all on the RTL (the plan, Round cycle budget; runs/rounds_1_8.rst); 407 in the locked bench's 24 rounds | make rounds-tail, rounds-distances, check-dense-late, bench |
+| power, dense workload at TT, at 1.0 GHz | tile at most 3.30 mW, top at most 45.0 mW (release 1.1's goals) | tile 1.81 mW, top 29.1 mW | tile-24, top-24 |
+| top's share of each tile port path | within the 600 ps that the tile's port budget leaves, at SS | 3,352 pins, none over, worst 520.9 ps (u_tile_6/cor_data[9] to u_egress/beat_data[6][9]) | make check-budgets |
+| top's layout buffers | 19,500 or fewer (a third below release 1.3's 29,255) | 8,960: setup repair 5,551, hold 1,047, electrical repair 594, clock tree 1,768 | make added-cells |
+| top's cell area | at most 7,305 um2 (goal of the top's configuration, 6,704 um2 before release 1.7's link queues) | 7,213.7 um2 | top-24 |
 | a flush against CLEAR, DIST and ROW_ACTIVE writes | every round of a flush gets its record; a write during the flush is ignored (doc/interface.rst, Requests that meet) | 135 trials, 405 records, on the RTL, the synthesized and the final netlists; release 1.5's RTL loses a round | make check-flush-race |
 | a register write cut by hresetn | executed as issued or not at all | 63 trials at clk 1.0 and 1.1111 ns, 23 copies after the reset took hold, none differs; 23 of 23 differ on release 1.5's RTL | make check-link-reset |
 | a beat offered at a BIST start | every beat taken gets its record | 19 offer cycles, 38 records, 11 starts dropped and run again, on the RTL and both netlists; release 1.5's RTL loses a beat | make check-bist-start |
 | the arbiter's ITER take rule | the parities of the ordered rule, the final pass in (slice, tile) order | every interleaving reached, PARITY and MARK equal a reference union-find; both broken variants of the protocol model fail; the models pass (halo_merge 2,891,572 states with the two-entry link queues, root_table 2,612,614) | make check-merge-order, make model |
 | STATUS.ROW_READY and EVENTS | as the Register map states, on RTL and netlists | tests/regs/ufd_events_tb.sv passes on the RTL, the synthesized and the final netlists, and fails on a register slave that reads them as release 1.2 did | make check-events |
 | ports unchanged by the clock gates | every output equal to the ungated RTL's, cycle for cycle | 13 of 13 testbench runs equal | make check-gating |
-| tile size | about 26,000 instances | 27,795 logic cells (28,698 synthesized), 31,965 placed | tile-22 |
-| top's own logic | planned 37,000 since release 1.7 (32,000 before, first estimate 16,000) | 35,972 logic cells (36,932 synthesized), 47,471 placed | top-22 |
-| whole design | about 224,000 instances | 258,332 logic cells at all levels | top-22 |
-| tile utilization, aspect | 52%, about 2:1 | 54.3% placed; 119.7 x 61.3 um, aspect 1.95 | make check-floorplan |
-| tile outline | at most 7,410 um2 (the specification's goal) | 7,337.5 um2, frozen since release 1.1 with its pins | tile-22 |
-| spare cells | about 2% of the logic cells, every control register within about 25 um of a group | tile 546 in 26 groups, farthest register 10.3 um; top 924 in 44 groups, farthest 19.0 um; none used | make check-spares |
+| tile size | about 26,000 instances | 28,386 logic cells (29,303 synthesized), 33,636 placed without fill | tile-24 |
+| top's own logic | planned 37,000 since release 1.7 (32,000 before, first estimate 16,000) | 36,621 logic cells (37,551 synthesized), 51,521 placed without fill | top-24 |
+| whole design | about 224,000 instances | 263,709 logic cells at all levels | top-24 |
+| tile utilization, aspect | 52%, about 2:1 | 55.3% placed; 119.7 x 61.3 um, aspect 1.95 | make check-floorplan |
+| tile outline | at most 7,410 um2 (the specification's goal) | 7,337.5 um2, frozen since release 1.1 with its pins | tile-24 |
+| spare cells | about 2% of the logic cells, every control register within about 25 um of a group | tile 567 in 27 groups, farthest register 11.9 um; top 882 in 42 groups, farthest 19.8 um; none used | make check-spares |
 | channels | at most 12 um | 4.32 um | make check-floorplan |
-| SLVT share | at most 32% per level; the plan's ceilings 15% (tile) and 10% (top) | tile 0.41%, top 0.00% (2 cells) | make check-slvt |
-| clock skew at port registers | ASAP7: 5% of the period (50 ps), or 30 ps | tile +20.4 ps, top +34.2 ps (u_tile_1's clock pin at SS) from the mean at worst, within the 50 ps window; the merge arbiter's 4,420 registers over 23.5 ps at SS and 17.7 ps at FF, against the project's 25 ps | make check-clocks |
-| static IR drop | 3% per rail at 1.25 times the power | VDD_AO 1.08%, VDD_SW 1.04%, VSS 0.93% (top and tile drops added, times 1.25) | make check-ir-split |
-| d = 9 with the switched row unknown | decodes, no unknown in an always-on flip-flop | 16 records equal, 22,582 flip-flops clean | make check-swoff |
-| the same, every always-on flip-flop clocked | every one clocked after the resets, or listed with its reason | 40 records equal, no unknown; 1,494 not clocked, every one listed (slots of tiles 4 to 7, tile 0's second merge entry); the responders' entries of the list match no flip-flop now, since their queues load every cycle while empty | make check-swoff-clocked |
+| SLVT share | at most 32% per level; the plan's ceilings 15% (tile) and 10% (top) | tile 0.44%, top 0.00% | make check-slvt |
+| clock skew at port registers | ASAP7: 5% of the period (50 ps), or 30 ps | tile +23.6 ps, top -26.1 ps (u_ingress/age[1][11] at SS) from the mean at worst, within the 50 ps window; the merge arbiter's 4,420 registers over 24.0 ps at SS and 17.3 ps at FF, against the project's 25 ps | make check-clocks |
+| static IR drop | 3% per rail at 1.25 times the power | VDD_AO 1.03%, VDD_SW 0.97%, VSS 0.89% (top and tile drops added, times 1.25) | make check-ir-split |
+| d = 9 with the switched row unknown | decodes, no unknown in an always-on flip-flop | 16 records equal, 22,602 flip-flops clean | make check-swoff |
+| the same, every always-on flip-flop clocked | every one clocked after the resets, or listed with its reason | 40 records equal, no unknown; 1,494 not clocked, every one listed (slots of tiles 4 to 7, tile 0's second merge entry) | make check-swoff-clocked |
 | BIST on both SRAMs, final netlists | passes; fails on a stuck cell | passes; fails on u_rbuf with one stuck cell | make check-bist |
 | scan shift, every chain | flushes with VDD_SW on and off | 20 chains on, 12 on and 8 clamped off | make check-scan |
 | power intent | each clamp under the strategy of its tile | 4 strategies, 1,400 clamps, synthesized and final netlists | make check-upf |
 | full queue while decoding | syn_ready low for 20 rounds, every record correct | 18,436 cycles low, 400 of 400 records, at 0.9 GHz, on release 1.6's RTL | make bench-stall |
-| mutants | 26 of 30, 14 of 20 in control | top 28 and 17, tile 26 and 16; the three new survivors cannot be reached by a legal sequence, each with its reason in runs/mutants.rst | tile-22, top-22 |
-| coverage | 90% of lines and branches | top 98.7% and 96.2%, tile 98.9% and 97.8% | tile-22, top-22 |
-| DRC on every window | every tile window, 90% of the top's | the release run's own draws of 1.7's GDS: tile 36 of 84 windows, top 217 of 1,083 (20.0%); listed misses | make drc-draws-tile, drc-draws-top |
+| mutants | 26 of 30, 14 of 20 in control | top 28 and 17, tile 26 and 17; the two new survivors cannot change a port in a legal sequence, each with its reason in runs/mutants.rst | tile-24, top-24 |
+| coverage | 90% of lines and branches | top 98.7% and 96.3%, tile 98.9% and 97.9% | tile-24, top-24 |
+| DRC on every window | every tile window, 90% of the top's | draws of 1.8's GDS, every one passing: tile 77 of 84 windows (six draws of make drc-draws-tile), top 217 of 1,083 (20.0%, the release run's own draw); listed misses | make drc-draws-tile, drc-draws-top |
 
-## Release 1.7
+## Release 1.8
+
+Release 1.8 is commit 70007a4: a tile's ITER pass shortened, so that the worst dense round of a tail six times larger
+than release 1.7's meets its 900 cycles. `make signoff` on the working build of 70007a4 gave SIGNOFF PASS at both levels
+(tile 27 checks, top 29), and every project check of make checks passed (runs/release.rst); its failing twins, flat timing and
+the path agreement had not ended when this was written.
+`signoff run --release` and `make handoff` were not run for this release.
+
+What changed:
+
+- In each ITER pass a tile floods its slots as soon as they are assigned and starts its halo exchange when that flood
+  ends, while the strip that gives each piece its parity runs beside it. The odd code of an odd piece without a slot
+  then spreads during the exchange, before the answer is applied, and the registration scan reads four slots a cycle.
+  Release 1.7 ran the settle, the strip and the flood one after another, so one tile with a long settle held every
+  pass of its window, and a dense round whose window needed eight iterations took 920 cycles (runs/rounds_1_8.rst).
+  It takes 821 now, and records are unchanged. The change was reviewed (doc/design_review.rst, Release 1.8 ITER pass).
+- `make rounds-tail` decodes 300,000 sequences of 40 rounds at d = 15 with the model, which is about six times faster
+  with the same results, and runs the 2,536 whose hardest window needs seven or more iterations on the RTL: worst 874
+  cycles, in the one window of nine iterations found, and none over 900.
+- The case overflow gains a segment in which one tile has exactly 16 slot requests, which catches a stuck slot
+  request that the tile's new mutant draw left alive (runs/mutants.rst).
+- Both levels were laid out afresh (runs/layout_1_8.rst). The top's flow calls the router again when a detailed route
+  leaves violations, and moves a register to another clock leaf only from a leaf that it shares with other logic.
+- The scripts of release 1.2.1's metal-only change are back in the tree, outside the build and CI (Earlier releases).
+
+tests/rounds/ufd_dense_late_tb.sv runs the 37-round sequence of the 920-cycle round beside the four earlier ones, and
+its twin (make check-dense-late-fails) runs release 1.7's RTL and sees that round over 900.
+
+| figure | release 1.7 (6cba4b1) | release 1.8 (70007a4) |
+|---|---|---|
+| dense rounds: the five sequences of tests/cases/dense_late, worst round of each | 787, 884, 862, 872, 920 cycles | 735, 805, 765, 780, 821 cycles |
+| dense rounds: the tail at d = 15 on the RTL | 398 hardest of 50,000 sequences, worst 873 | 2,536 hardest of 300,000 sequences, worst 874 |
+| dense rounds: 4,000 at d = 15, mean and worst | 348, 737 cycles | 331, 673 cycles |
+| dense rounds at d = 13 to 3, worst of 2,000 rounds each | 627, 535, 481, 399, 278, 152 | 572, 483, 438, 381, 254, 144 |
+| locked bench's dense run, worst round | 439 cycles | 407 cycles |
+| tile setup, hold (sign-off) | +14.0 ps, +11.0 ps | +26.0 ps, +8.8 ps |
+| top setup, hold (sign-off) | +27.8 ps, +1.5 ps | +8.5 ps (cor_ready to u_egress/occupancy[1]), +6.4 ps (u_power/clamp_release[2] to a responder queue's scan input at FF) |
+| tile's synthesized cells, cell area | 28,698, 3,898.6 um2 | 29,303, 3,950.2 um2 |
+| top's synthesized cells, cell area (goal 7,305 um2) | 36,932, 7,232.0 um2 | 37,551, 7,213.7 um2 |
+| power at TT, dense workload: tile, whole top | 1.86 mW, 29.7 mW | 1.81 mW, 29.1 mW |
+| merge arbiter's clock spread at SS, FF (bound 25 ps) | 23.5 ps, 17.7 ps | 24.0 ps, 17.3 ps |
+| mutants: top, tile (all and control) | 28 and 17, 26 and 16 | 28 and 17, 26 and 17 |
+| flat setup, hold; paths alone against flat (5 ps) | +18.3 ps, +5.4 ps; 363 within 5 ps | not ended when this was written |
+| sign-off verdict, make signoff | PASS at both levels; exit 0 | PASS at both levels; exit status not known when this was written |
+
+## Open points and known limits
+
+- DRC on every window: both levels of release 1.8 were laid out afresh, so no draw of an earlier GDS carries. Six
+  draws of make drc-draws-tile checked 77 of the tile's 84 windows, and the release run's own draw 217 of the top's
+  1,083 (20.0%), against every tile window and 90% of the top's; every draw passed with no marker outside the rules
+  that stock blocks break (runs/drc.rst). Both stand in signoff/pending (drc-draws-tile, drc-draws-top).
+- Crosstalk is not measured by the sign-off. The project's bound, make check-crosstalk, fails on the release layouts:
+  setup -455.2 ps at SS and hold -141.5 ps at FF with every coupling doubled on late paths and left out on early ones,
+  and 2,197 of 9,609 quiet nets over the kit's least noise margin. Coupling is about 80% of the nets' capacitance on
+  the kit's extraction rules, the bound ignores timing windows, and the tiles' own paths fail it by -190.8 ps. Three
+  top layouts of release 1.5 aimed at it (the router's cures, twice the spacing on long nets, a 60 ps setup margin)
+  reached -340.3 ps at best and were not kept (runs/layout_1_5.rst); releases 1.6 and 1.7 aimed no layout at it.
+  These are release 1.6's figures: the bound was not run on release 1.7's or 1.8's layouts. It stands in signoff/pending
+  (check-crosstalk).
+- The flow's stages keep the router's default model of gate inputs that switch together, which charges some arcs
+  more than the tables do, so their repairs are more cautious than the sign-off needs; the tile's views were written
+  with it. Every project timing session times inputs alone (runs/flat_timing.rst, Release 1.5). The circuit
+  simulation gave up to 17.5 ps on one AND5 when all its inputs switch at once, which neither the tables nor the
+  sign-off model; at the worst path's own arrivals it is 2.6 ps.
+- The top's spine link queues, the arbiter's pass control and the ingress run on the free clock; the top's power rose
+  from 26.8 to 29.7 mW in release 1.7, when the queues gained their second entries. Their
+  inputs come from the tiles or the ports with no notice that a register of the top could see a cycle early, so a gate
+  there would rest on the tiles keeping to their command sequence (doc/plan.rst, Top gates).
+- In the d = 9 run with the switched row unknown, 1,494 always-on flip-flops are never clocked after the resets,
+  because no legal sequence reaches them while the row is off: the arbiter's root-table and forest entries of slots 64
+  to 127 and tile 0's second merge entry. An unknown reaching them is not seen (runs/swoff_clocked.rst). The
+  responders facing tiles 4 to 7 are now clocked, since their two-entry queues load their input every cycle while
+  empty, and their entries of the check's list match no flip-flop.
+- The spare flip-flops run on the free clock of their domain and cost about 1 mW of the top's power with the tiles'
+  (1.08 mW of 25.3 mW in release 1.2). A spare 8 to 25 um from a control path adds wire that a path with less than
+  about 40 ps of slack may not absorb, and at 1,000 ps the top's setup slack is smaller than at 0.9 GHz
+  (doc/physical.rst, Spare cells, with the ledger of used spares).
+- The flow's own extraction and timing read port paths into clock gates and some slews up to 10 ps and 0.3% kinder
+  than the sign-off, so the top's routed repair aims 15 ps past zero and keeps 10% of the slew limits in hand
+  (runs/speed_grade_1_3.rst).
+- The release bars count the locked testbench alone, which does not read STATUS.ROW_READY or EVENTS; their own test
+  (tests/regs/ufd_events_tb.sv) counts for coverage and mutants as an extra bench. It checks the EVENTS race (a write
+  of 1 in a cycle with the log still full) only where the log stays full after the write, since the ports cannot aim a
+  write at the last full cycle, and checks ROW_READY's three- and five-cycle bounds only as the value read some cycles
+  later. In test mode ROW_READY follows POWER, not the TAP's clamp bit (doc/design_review.rst, EV-4).
+- The locked limits add 3 mW to each SRAM's Liberty figure, while the specification counts each SRAM at 3 mW, so the
+  power and IR figures hold about 0.3 mW more than the specification's count; SRAM timing and power rest on the
+  typical-only view and are estimates.
+- Survivors of the mutant draws: five at the top and seven at the tile, each with its reason in runs/mutants.rst.
+- The dense-round figure rests on the tail of 12,000,000 model rounds at d = 15: the 2,536 sequences whose hardest
+  window needs seven to nine iterations ran on the RTL, and the worst round, in the one window of nine, left 26
+  cycles. Rounds outside that set were not run on the RTL, and the iteration count ranks rounds only coarsely (2,526
+  of the 2,536 stayed at or below 800 cycles), so a rarer window than this set holds could take longer; a window of
+  ten iterations did not occur (the plan, Round cycle budget).
+- The link queues' second entries hold all 56 bits of a beat, though each receiving bank reads about half of them.
+  Storing only those would take back about half of the 628.4 um2 that the queues add; it is not done in this release,
+  and the top's cell area goal moved instead (doc/design_review.rst, R17-1).
+- The protocol model halo_merge takes 233 to 272 s with the two-entry queues, close to the five minutes under which
+  `make model` holds every model; nearly all of it is the liveness check.
+- The new ITER take rule was model-checked at three tiles with at most three unions a pass in root_table, the size
+  that stays under five minutes (doc/protocol.rst, Models).
+- The top's layout adds 10,408 repair and tree buffers to its 36,932 synthesized cells (29,255 in release 1.3),
+  besides 337 port buffers, the taps and the spares (`make added-cells` on the release layout;
+  runs/top_cells.rst for release 1.1's count). Of release 1.4's buffers, 4,005 lay on nets into the tiles or SRAMs
+  and 1,526 on ports; later releases' were not classed again.
+- A core reset must hold rst_n low for at least three clk cycles, so that every gated register takes it
+  (doc/interface.rst, Resets). A shorter pulse is outside the specification and is not tested.
+- The top's setup margin is +8.5 ps at SS, on the input path from cor_ready to u_egress/occupancy[1] (+27.8 ps in
+  release 1.7), and its hold margin +6.4 ps at FF (+1.5 ps in release 1.7); both pass the sign-off, and no layout was
+  aimed at them.
+- `signoff run --release` was not run for releases 1.7 and 1.8, for lack of time; the whole sign-off of both levels
+  passed in each release run (runs/release.rst). Release 1.8's release run used the working build, whose stages'
+  content stamps matched the commit, and no clean clone rebuilt its layouts.
+- make path-agreement, which failed on release 1.6's layouts (57 of 374 paths more than 5 ps apart, cause not
+  analysed), passed on release 1.7's: 363 paths compared, none more than 5 ps apart. The 1.6 failure was not traced,
+  so a later layout may show it again.
+- The top's trial route for the arbiter's leaf sizing left one short after eleven rounds on release 1.8's layout, and
+  only a second call of the router closed it; the top's routes take 15 to 25 minutes each (runs/layout_1_8.rst).
+
+## Using it
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the model's tests, checks that the generated vectors are current, and then three parts side by side:
+`signoff` with lock, design, bench, mutants and coverage at each level, and the flow of the tile through global
+placement, the equivalence proof of that netlist, the floorplan and scan check, `signoff --early` at both levels and
+the project's quick checks with their failing twins, among them the lockstep run of the clock-gated RTL against its
+ungated copy (`make check-gating`). The project needs the installed `signoff` command, the ASAP7 kit
+under `$FLOW_HOME`, Verilator, OpenROAD, tclsh, Python 3 (with the klayout module for `make images`) and the tools
+named in [tools/README.rst](tools/README.rst).
+`make model` runs the Murphi models (Debian package rumur) outside CI. CI took 37.3 minutes on a clean checkout of
+commit 7581516 with an empty HOME, on 15 cores shared with the release run; the top's mutants check, which runs the
+four extra benches for every surviving mutant, took 34 of them. On a clean clone of 70007a4 with an empty HOME, CI
+passed in 39.0 minutes on 15 cores shared with the release run's sign-off.
+
+`make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of the tile and then of
+the top with their figures written to runs/signoff.csv, and the project's checks on the final netlists
+(doc/checks.rst). `make handoff` then collects the views of both levels, the UPF, the bump map, the chain lists and
+a manifest into build/handoff/ (doc/handoff.rst). `make bench-stall` runs the full-queue bench outside CI, `make
+power-analysis` splits the sign-off's power by unit (runs/power.rst), `make added-cells` counts the cells that each
+layout step adds at both levels, `make path-classes` times both levels and the whole chip a corner a session and
+sorts the failing endpoints by class (the plan's table of release 1.2.1 at 1,000 ps), `make drc-draws-tile` and
+`make drc-draws-top` run further DRC draws until the windows checked cover each die, `make check-crosstalk` bounds
+crosstalk on the final layouts (the project's estimate, not sign-off; after `make cell-spice`, which
+simulates the kit's cells in ngspice for the noise margins), and `make images` draws
+the layout pictures. Build output goes to `build/`.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | the self-checking top-level testbench |
+| model/, tests/cases/ | the reference model and the vectors it generates |
+| murphi/ | the protocol models |
+| constraints/ | SDC by level and mode |
+| flow/ | floorplan, grid, placement, clock, routing and ECO scripts |
+| tools/ | the synthesis script and the tool-specific make include |
+| upf/ | the power intent |
+| signoff/, designs/ | sign-off configuration and the open items |
+| scripts/, tests/ | the project's own checks |
+| doc/ | the specification and its parts |
+| runs/ | the run table and run records |
+
+## Earlier releases
+
+Each release stays buildable from its commit: `git clone` the repository, `git checkout` the commit, then `make signoff` and `make handoff` in that checkout (runs/release.rst). The sections below are as each release left them.
+
+Scripts of layout changes that later layouts no longer need stay in the tree, outside the build and CI. Release 1.2.1's
+metal-only change on release 1.2's routed top (flow/ufd_top/eco_patch.tcl, eco_metal.tcl, eco_reference.tcl and
+eco_taps.txt, scripts/eco_nets.py and eco_paths.tcl, runs/eco_1_2_1.rst) runs at commit 118d45f with `make eco-top`,
+`make eco-nets` and `make eco-paths`; commit 1af1374 is that release. flow/ufd_tile/eco.tcl and flow/ufd_top/eco.tcl,
+a timing round on a routed level with the sign-off's parasitics, were written with the first flow (ef7c5bb); no make
+target calls them, no release layout has needed them, and they were not run on release 1.8's layouts.
+
+### Release 1.7
 
 Release 1.7 is commit 6cba4b1: the decoder's step shortened so that the dense rounds of the workload's tail meet
 their 900 cycles, and the top's crossing reasons made true of the RTL. `make signoff` on a clean checkout of 6cba4b1 exited 0 after
@@ -105,126 +282,6 @@ checks.
 | DRC windows checked | tile 84 of 84 (release 1.3's GDS), top 217 of 1,083 | the release run's own draws: tile 36 of 84, top 217 of 1,083 |
 | flat setup, hold; paths alone against flat (5 ps) | +22.2 ps, +7.1 ps; 57 of 374 apart (fails) | +18.3 ps, +5.4 ps; 363 within 5 ps |
 | sign-off verdict, make signoff | PASS at both levels; exit 2 (path-agreement) | PASS at both levels; exit 0 |
-
-## Open points and known limits
-
-- DRC on every window: both levels of release 1.7 were laid out afresh, so no draw of an earlier GDS carries. The
-  release run's own draws checked 36 of the tile's 84 windows and 217 of the top's 1,083 (20.0%), against every tile
-  window and 90% of the top's, and both passed with no marker outside the rules that stock blocks break (runs/drc.rst).
-  Both stand in signoff/pending (drc-draws-tile, drc-draws-top).
-- Crosstalk is not measured by the sign-off. The project's bound, make check-crosstalk, fails on the release layouts:
-  setup -455.2 ps at SS and hold -141.5 ps at FF with every coupling doubled on late paths and left out on early ones,
-  and 2,197 of 9,609 quiet nets over the kit's least noise margin. Coupling is about 80% of the nets' capacitance on
-  the kit's extraction rules, the bound ignores timing windows, and the tiles' own paths fail it by -190.8 ps. Three
-  top layouts of release 1.5 aimed at it (the router's cures, twice the spacing on long nets, a 60 ps setup margin)
-  reached -340.3 ps at best and were not kept (runs/layout_1_5.rst); releases 1.6 and 1.7 aimed no layout at it.
-  These are release 1.6's figures: the bound was not run on release 1.7's layouts. It stands in signoff/pending
-  (check-crosstalk).
-- The flow's stages keep the router's default model of gate inputs that switch together, which charges some arcs
-  more than the tables do, so their repairs are more cautious than the sign-off needs; the tile's views were written
-  with it. Every project timing session times inputs alone (runs/flat_timing.rst, Release 1.5). The circuit
-  simulation gave up to 17.5 ps on one AND5 when all its inputs switch at once, which neither the tables nor the
-  sign-off model; at the worst path's own arrivals it is 2.6 ps.
-- The top's spine link queues, the arbiter's pass control and the ingress run on the free clock; the top's power rose
-  from 26.8 to 29.7 mW in release 1.7, when the queues gained their second entries. Their
-  inputs come from the tiles or the ports with no notice that a register of the top could see a cycle early, so a gate
-  there would rest on the tiles keeping to their command sequence (doc/plan.rst, Top gates).
-- In the d = 9 run with the switched row unknown, 1,494 always-on flip-flops are never clocked after the resets,
-  because no legal sequence reaches them while the row is off: the arbiter's root-table and forest entries of slots 64
-  to 127 and tile 0's second merge entry. An unknown reaching them is not seen (runs/swoff_clocked.rst). The
-  responders facing tiles 4 to 7 are now clocked, since their two-entry queues load their input every cycle while
-  empty, and their entries of the check's list match no flip-flop.
-- The spare flip-flops run on the free clock of their domain and cost about 1 mW of the top's power with the tiles'
-  (1.08 mW of 25.3 mW in release 1.2). A spare 8 to 25 um from a control path adds wire that a path with less than
-  about 40 ps of slack may not absorb, and at 1,000 ps the top's setup slack is smaller than at 0.9 GHz
-  (doc/physical.rst, Spare cells, with the ledger of used spares).
-- The flow's own extraction and timing read port paths into clock gates and some slews up to 10 ps and 0.3% kinder
-  than the sign-off, so the top's routed repair aims 15 ps past zero and keeps 10% of the slew limits in hand
-  (runs/speed_grade_1_3.rst).
-- The release bars count the locked testbench alone, which does not read STATUS.ROW_READY or EVENTS; their own test
-  (tests/regs/ufd_events_tb.sv) counts for coverage and mutants as an extra bench. It checks the EVENTS race (a write
-  of 1 in a cycle with the log still full) only where the log stays full after the write, since the ports cannot aim a
-  write at the last full cycle, and checks ROW_READY's three- and five-cycle bounds only as the value read some cycles
-  later. In test mode ROW_READY follows POWER, not the TAP's clamp bit (doc/design_review.rst, EV-4).
-- The locked limits add 3 mW to each SRAM's Liberty figure, while the specification counts each SRAM at 3 mW, so the
-  power and IR figures hold about 0.3 mW more than the specification's count; SRAM timing and power rest on the
-  typical-only view and are estimates.
-- Survivors of the mutant draws: four at the top and seven at the tile, each with its reason in runs/mutants.rst.
-- The dense-round figure rests on the tail of 2,000,000 model rounds at d = 15: the 398 sequences whose hardest
-  window needs seven or eight iterations ran on the RTL, and the worst round left 16 cycles. Rounds outside that set
-  were not run, the iteration count ranks rounds only coarsely (381 of the 398 stayed at or below 800 cycles), and a
-  window of nine iterations, which did not occur, would not fit (the plan, Round cycle budget).
-- The link queues' second entries hold all 56 bits of a beat, though each receiving bank reads about half of them.
-  Storing only those would take back about half of the 628.4 um2 that the queues add; it is not done in this release,
-  and the top's cell area goal moved instead (doc/design_review.rst, R17-1).
-- The protocol model halo_merge takes 233 to 272 s with the two-entry queues, close to the five minutes under which
-  `make model` holds every model; nearly all of it is the liveness check.
-- The new ITER take rule was model-checked at three tiles with at most three unions a pass in root_table, the size
-  that stays under five minutes (doc/protocol.rst, Models).
-- The top's layout adds 10,408 repair and tree buffers to its 36,932 synthesized cells (29,255 in release 1.3),
-  besides 337 port buffers, the taps and the spares (`make added-cells` on the release layout;
-  runs/top_cells.rst for release 1.1's count). Of release 1.4's buffers, 4,005 lay on nets into the tiles or SRAMs
-  and 1,526 on ports; later releases' were not classed again.
-- A core reset must hold rst_n low for at least three clk cycles, so that every gated register takes it
-  (doc/interface.rst, Resets). A shorter pulse is outside the specification and is not tested.
-- The top's hold margin is +1.5 ps at FF, on the input path from syn_data[66] to u_ingress/write_data[66] (+7.0 ps in
-  release 1.6, on a scan path); it passes the sign-off, and no layout was aimed at it.
-- `signoff run --release` was not run for release 1.7, for lack of time; the whole sign-off of both levels
-  passed in the release run (runs/release.rst).
-- make path-agreement, which failed on release 1.6's layouts (57 of 374 paths more than 5 ps apart, cause not
-  analysed), passes on release 1.7's: 363 paths compared, none more than 5 ps apart. The 1.6 failure was not traced,
-  so a later layout may show it again.
-
-## Using it
-
-The test command, which CI runs through `.ci/run`:
-
-    make ci
-
-It runs the model's tests, checks that the generated vectors are current, and then three parts side by side:
-`signoff` with lock, design, bench, mutants and coverage at each level, and the flow of the tile through global
-placement, the equivalence proof of that netlist, the floorplan and scan check, `signoff --early` at both levels and
-the project's quick checks with their failing twins, among them the lockstep run of the clock-gated RTL against its
-ungated copy (`make check-gating`). The project needs the installed `signoff` command, the ASAP7 kit
-under `$FLOW_HOME`, Verilator, OpenROAD, tclsh, Python 3 (with the klayout module for `make images`) and the tools
-named in [tools/README.rst](tools/README.rst).
-`make model` runs the Murphi models (Debian package rumur) outside CI. CI took 37.3 minutes on a clean checkout of
-commit 7581516 with an empty HOME, on 15 cores shared with the release run; the top's mutants check, which runs the
-four extra benches for every surviving mutant, took 34 of them. On release 1.7's records (a clean clone of d2ff88e, whose
-build inputs are 6cba4b1's but for the exchange-reset check) CI passed in 20.3 minutes with an empty HOME.
-
-`make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of the tile and then of
-the top with their figures written to runs/signoff.csv, and the project's checks on the final netlists
-(doc/checks.rst). `make handoff` then collects the views of both levels, the UPF, the bump map, the chain lists and
-a manifest into build/handoff/ (doc/handoff.rst). `make bench-stall` runs the full-queue bench outside CI, `make
-power-analysis` splits the sign-off's power by unit (runs/power.rst), `make added-cells` counts the cells that each
-layout step adds at both levels, `make path-classes` times both levels and the whole chip a corner a session and
-sorts the failing endpoints by class (the plan's table of release 1.2.1 at 1,000 ps), `make drc-draws-tile` and
-`make drc-draws-top` run further DRC draws until the windows checked cover each die, `make check-crosstalk` bounds
-crosstalk on the final layouts (the project's estimate, not sign-off; after `make cell-spice`, which
-simulates the kit's cells in ngspice for the noise margins), and `make images` draws
-the layout pictures. Build output goes to `build/`.
-
-## Contents
-
-| folder | contents |
-|---|---|
-| rtl/ | SystemVerilog, one module per file |
-| tb/ | the self-checking top-level testbench |
-| model/, tests/cases/ | the reference model and the vectors it generates |
-| murphi/ | the protocol models |
-| constraints/ | SDC by level and mode |
-| flow/ | floorplan, grid, placement, clock, routing and ECO scripts |
-| tools/ | the synthesis script and the tool-specific make include |
-| upf/ | the power intent |
-| signoff/, designs/ | sign-off configuration and the open items |
-| scripts/, tests/ | the project's own checks |
-| doc/ | the specification and its parts |
-| runs/ | the run table and run records |
-
-## Earlier releases
-
-Each release stays buildable from its commit: `git clone` the repository, `git checkout` the commit, then `make signoff` and `make handoff` in that checkout (runs/release.rst). The sections below are as each release left them.
 
 ### Release 1.6
 
