@@ -18,11 +18,9 @@ rebuilt the layouts for this release.
      - result
    * - ``make signoff`` at 70007a4, working build: the views, the whole sign-off of each level, the project's checks,
        flat timing and the path agreement
-     - 91 min to the end of the top's sign-off; the project's checks after it were still running when this record
-       was written
-     - ufd_tile SIGNOFF PASS (27 passed), ufd_top SIGNOFF PASS (29 passed); the tile's equivalence on its final
-       netlist, the floorplan, spare, SLVT, clock, x-propagation, switched-row, BIST, scan, IR-split, register-state,
-       gating, events, budget, flush, link-reset, BIST-start, dense-late, merge-order and exchange-reset checks passed
+     - 160 min 57 s
+     - exit 0; ufd_tile SIGNOFF PASS (27 passed), ufd_top SIGNOFF PASS (29 passed); every project check passed and
+       every failing twin failed
 
 The layouts (SHA-256, first 16 digits): the tile's final.gds 1deb57c90a512299, the top's final.gds 4cac0ac813001de2
 and final.def 730bab1d035b1b69. The sign-off of the tile took 24 minutes and the top's 66 (its mutants check), on a
@@ -46,10 +44,12 @@ the specification asks for, on the final netlists of the same run:
 
 make check-budgets: 3,352 pins, none over, worst 520.9 ps. The merge arbiter's registers spanned 24.0 ps at SS and
 17.3 ps at FF. The locked bench's dense run gave 407 cycles at worst, and the five sequences of make check-dense-late
-735, 805, 765, 780 and 821 cycles on the RTL, the synthesized and the final netlists. The failing twins of the
-project's checks (make checks-fail), flat timing and the path agreement had not ended when this record was written.
-make drc-draws-tile, run beside the project's checks with six draws (seeds 1 to 6), covered 77 of the tile's 84
-windows (91.7%), every draw passing.
+735, 805, 765, 780 and 821 cycles on the RTL, the synthesized and the final netlists. Flat timing of the whole chip
+(``make flat-timing``) met every mode at SS and FF, at +5.1 ps setup and +6.3 ps hold at worst, and ``make
+path-agreement`` passed: 320 of the top's worst paths clear of the tiles agree within 5 ps between the top alone and
+flat.
+make drc-draws-tile, run beside the project's checks with twelve draws (seeds 1 to 12), covered 82 of the tile's 84
+windows (97.6%), every draw passing.
 
 ``signoff run --release``, ``make handoff`` and ``make check-crosstalk`` were not run for this release, for lack of
 time.

@@ -26,7 +26,7 @@ the row says otherwise. Setup is at SS, hold the worst of SS and FF, all at the 
 | speed grade | clk at 1.0 ns at both levels, a goal of each configuration | period 1.0 ns at both levels, goals met | tile-24, top-24 |
 | core clock, tile | setup and hold met in func and scan_shift | setup +26.0 ps, hold +8.8 ps | tile-24 |
 | core clock, top | setup and hold met in all four modes | setup +8.5 ps (cor_ready to u_egress/occupancy[1] at SS), hold +6.4 ps | top-24 |
-| flat timing, all modes, the chip's figure | met at SS and FF | release 1.7's layouts: setup +18.3 ps, hold +5.4 ps (FF), path agreement within 5 ps; release 1.8's run had not ended when this was written | make flat-timing, make path-agreement |
+| flat timing, all modes, the chip's figure | met at SS and FF | setup +5.1 ps (SS), hold +6.3 ps (FF); the top's 320 worst paths clear of the tiles agree with the top alone within 5 ps | make flat-timing, make path-agreement |
 | crosstalk (the project's bound, not sign-off) | no limit of the specification; the project's check | fails on release 1.6's layouts: setup -455.2 ps at SS, hold -141.5 ps at FF, 2,197 of 9,609 quiet nets over the noise margin (listed miss); not run on later layouts | make check-crosstalk |
 | worst dense round | at most 900 cycles at every distance | d = 15: 874 cycles over the 93,832 rounds of the 2,536 hardest of 300,000 sequences (12,000,000 rounds), 821 on the five sequences of tests/cases/dense_late; d = 13 to 3: 572, 483, 438, 381, 254 and 144 cycles over 2,000 rounds each; none over 900, all on the RTL (the plan, Round cycle budget; runs/rounds_1_8.rst); 407 in the locked bench's 24 rounds | make rounds-tail, rounds-distances, check-dense-late, bench |
 | power, dense workload at TT, at 1.0 GHz | tile at most 3.30 mW, top at most 45.0 mW (release 1.1's goals) | tile 1.81 mW, top 29.1 mW | tile-24, top-24 |
@@ -57,14 +57,14 @@ the row says otherwise. Setup is at SS, hold the worst of SS and FF, all at the 
 | full queue while decoding | syn_ready low for 20 rounds, every record correct | 18,436 cycles low, 400 of 400 records, at 0.9 GHz, on release 1.6's RTL | make bench-stall |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 17, tile 26 and 17; the two new survivors cannot change a port in a legal sequence, each with its reason in runs/mutants.rst | tile-24, top-24 |
 | coverage | 90% of lines and branches | top 98.7% and 96.3%, tile 98.9% and 97.9% | tile-24, top-24 |
-| DRC on every window | every tile window, 90% of the top's | draws of 1.8's GDS, every one passing: tile 77 of 84 windows (six draws of make drc-draws-tile), top 217 of 1,083 (20.0%, the release run's own draw); listed misses | make drc-draws-tile, drc-draws-top |
+| DRC on every window | every tile window, 90% of the top's | draws of 1.8's GDS, every one passing: tile 82 of 84 windows (twelve draws of make drc-draws-tile), top 217 of 1,083 (20.0%, the release run's own draw); listed misses | make drc-draws-tile, drc-draws-top |
 
 ## Release 1.8
 
 Release 1.8 is commit 70007a4: a tile's ITER pass shortened, so that the worst dense round of a tail six times larger
-than release 1.7's meets its 900 cycles. `make signoff` on the working build of 70007a4 gave SIGNOFF PASS at both levels
-(tile 27 checks, top 29), and every project check of make checks passed (runs/release.rst); its failing twins, flat timing and
-the path agreement had not ended when this was written.
+than release 1.7's meets its 900 cycles. `make signoff` on the working build of 70007a4 exited 0 after
+160 min 57 s, with SIGNOFF PASS at both levels (tile 27 checks, top 29), every project check passing and every failing
+twin failing, make flat-timing and make path-agreement among them (runs/release.rst).
 `signoff run --release` and `make handoff` were not run for this release.
 
 What changed:
@@ -101,13 +101,13 @@ its twin (make check-dense-late-fails) runs release 1.7's RTL and sees that roun
 | power at TT, dense workload: tile, whole top | 1.86 mW, 29.7 mW | 1.81 mW, 29.1 mW |
 | merge arbiter's clock spread at SS, FF (bound 25 ps) | 23.5 ps, 17.7 ps | 24.0 ps, 17.3 ps |
 | mutants: top, tile (all and control) | 28 and 17, 26 and 16 | 28 and 17, 26 and 17 |
-| flat setup, hold; paths alone against flat (5 ps) | +18.3 ps, +5.4 ps; 363 within 5 ps | not ended when this was written |
-| sign-off verdict, make signoff | PASS at both levels; exit 0 | PASS at both levels; exit status not known when this was written |
+| flat setup, hold; paths alone against flat (5 ps) | +18.3 ps, +5.4 ps; 363 within 5 ps | +5.1 ps, +6.3 ps; 320 within 5 ps |
+| sign-off verdict, make signoff | PASS at both levels; exit 0 | PASS at both levels; exit 0 |
 
 ## Open points and known limits
 
-- DRC on every window: both levels of release 1.8 were laid out afresh, so no draw of an earlier GDS carries. Six
-  draws of make drc-draws-tile checked 77 of the tile's 84 windows, and the release run's own draw 217 of the top's
+- DRC on every window: both levels of release 1.8 were laid out afresh, so no draw of an earlier GDS carries. Twelve
+  draws of make drc-draws-tile checked 82 of the tile's 84 windows (two corner windows were never drawn), and the release run's own draw 217 of the top's
   1,083 (20.0%), against every tile window and 90% of the top's; every draw passed with no marker outside the rules
   that stock blocks break (runs/drc.rst). Both stand in signoff/pending (drc-draws-tile, drc-draws-top).
 - Crosstalk is not measured by the sign-off. The project's bound, make check-crosstalk, fails on the release layouts:
@@ -173,7 +173,7 @@ its twin (make check-dense-late-fails) runs release 1.7's RTL and sees that roun
   passed in each release run (runs/release.rst). Release 1.8's release run used the working build, whose stages'
   content stamps matched the commit, and no clean clone rebuilt its layouts.
 - make path-agreement, which failed on release 1.6's layouts (57 of 374 paths more than 5 ps apart, cause not
-  analysed), passed on release 1.7's: 363 paths compared, none more than 5 ps apart. The 1.6 failure was not traced,
+  analysed), passed on release 1.7's (363 paths) and 1.8's (320 paths), none more than 5 ps apart. The 1.6 failure was not traced,
   so a later layout may show it again.
 - The top's trial route for the arbiter's leaf sizing left one short after eleven rounds on release 1.8's layout, and
   only a second call of the router closed it; the top's routes take 15 to 25 minutes each (runs/layout_1_8.rst).
