@@ -37,11 +37,11 @@ checks: check-upf check-slvt check-clocks check-xprop check-swoff check-swoff-cl
 	check-register-states check-gating check-events check-events-synth check-events-final check-budgets check-views \
 	check-flush-race check-flush-race-synth check-flush-race-final check-link-reset check-bist-start check-bist-start-synth \
 	check-bist-start-final check-dense-late check-dense-late-synth check-dense-late-final check-merge-order \
-	check-exchange-reset
+	check-exchange-reset check-event-reset check-event-reset-synth check-event-reset-final
 checks-fail: check-upf-fails check-slvt-fails check-clocks-fails check-arbiter-fails check-xprop-fails check-swoff-fails check-swoff-clocked-fails \
 	check-bist-fails check-scan-fails check-ir-split-fails check-register-states-fails check-gating-fails \
 	check-events-fails check-budgets-fails check-views-fails check-flush-race-fails check-dense-late-fails \
-	check-link-reset-fails check-bist-start-fails check-merge-order-fails check-exchange-reset-fails
+	check-link-reset-fails check-bist-start-fails check-merge-order-fails check-exchange-reset-fails check-event-reset-fails
 
 # Power intent, on the synthesized top and then on its final netlist. The
 # final netlist is flat, so its run finds each isolation signal through the
@@ -801,6 +801,36 @@ check-bist-start-fails: $(CHECK_CELL_FILES)
 	$(call release_15_rtl,$(BIST_START_BUILD)/old)
 	$(call expect_four_state_failure,$(BIST_START_BUILD)/old/sim.log,ufd_bist_start_tb,\
 		$(call release_15_files,$(BIST_START_BUILD)/old) $(BIST_START_BENCH),$(BIST_START_ERROR))
+
+# Core resets that take hold in every cycle around the end of the first step
+# with OVERFLOW, every step late. The twin leaves the round controller's
+# overflow event without reset, so the event held through the reset is
+# counted once the reset ends.
+EVENT_RESET_BUILD := build/event_reset
+EVENT_RESET_BENCH = $(CHECK_SRAM) $(CHECK_CASE_PARTS) tb/ufd_ahb_master.sv tests/regs/ufd_event_reset_tb.sv
+EVENT_RESET_ERROR := ERROR event reset: trial [0-9]+: after the core reset ROUNDS 0 LATE_COUNT 0 OVERFLOW_COUNT 1 MAX_CYCLES 0 IRQ_STATUS 0x02,
+
+.PHONY: check-event-reset check-event-reset-synth check-event-reset-final check-event-reset-fails
+check-event-reset: $(CHECK_CELL_FILES)
+	$(call run_four_state,$(EVENT_RESET_BUILD)/rtl/sim.log,ufd_event_reset_tb,$(RTL_FILES) $(EVENT_RESET_BENCH),BENCH PASS)
+
+check-event-reset-synth: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_EVENTS_SYNTH))
+	$(call run_four_state,$(EVENT_RESET_BUILD)/synth/sim.log,ufd_event_reset_tb,$(TILE_RTL) $(CHECK_EVENTS_SYNTH) \
+		$(EVENT_RESET_BENCH),BENCH PASS)
+
+check-event-reset-final: $(CHECK_CELL_FILES)
+	$(call check_inputs,$(CHECK_EVENTS_FINAL) $(CHECK_TILE_NETLIST))
+	$(call run_four_state,$(EVENT_RESET_BUILD)/final/sim.log,ufd_event_reset_tb,rtl/ufd_pkg.sv $(CHECK_EVENTS_FINAL) \
+		$(CHECK_TILE_NETLIST) $(EVENT_RESET_BENCH),BENCH PASS)
+
+EVENT_RESET_HELD := $(EVENT_RESET_BUILD)/held/ufd_round_ctrl.sv
+check-event-reset-fails: $(CHECK_CELL_FILES)
+	@mkdir -p $(EVENT_RESET_BUILD)/held
+	sed 's/^\( *\)event_overflow <= 1.b0;$$/\1;/' rtl/ufd_round_ctrl.sv > $(EVENT_RESET_HELD)
+	! cmp -s rtl/ufd_round_ctrl.sv $(EVENT_RESET_HELD)
+	$(call expect_four_state_failure,$(EVENT_RESET_BUILD)/held/sim.log,ufd_event_reset_tb,\
+		$(filter-out rtl/ufd_round_ctrl.sv,$(RTL_FILES)) $(EVENT_RESET_HELD) $(EVENT_RESET_BENCH),$(EVENT_RESET_ERROR))
 
 # Crosstalk bound on the final layouts. Both levels are extracted at SS and FF
 # with every coupling listed by pair of nets. The chip is timed flat in every

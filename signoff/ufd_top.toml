@@ -170,3 +170,11 @@ top = "ufd_bist_start_tb"
 files = ["tb/ufd_case_pkg.sv", "tb/ufd_ahb_master.sv", "tb/ufd_tap_driver.sv", "tb/ufd_syndrome_source.sv",
     "tb/ufd_correction_checker.sv", "tests/bist/ufd_bist_start_tb.sv"]
 timescale = "1ns/1ps"
+
+# core resets that take hold around the end of a step with OVERFLOW, every step late (Interface of the longspur-ufd
+# decoder, Resets)
+[[extra_bench]]
+top = "ufd_event_reset_tb"
+files = ["tb/ufd_case_pkg.sv", "tb/ufd_ahb_master.sv", "tb/ufd_syndrome_source.sv", "tb/ufd_correction_checker.sv",
+    "tests/regs/ufd_event_reset_tb.sv"]
+timescale = "1ns/1ps"
