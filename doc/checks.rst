@@ -97,6 +97,16 @@ Netlist runs read the final stage of each level by default (``CHECK_TILE_STAGE``
        a fresh segment at d = 15 whose records equal the model's with STATUS.PROTOCOL_ERROR at 0; at least six east
        banks must hold an outbound beat at some reset. The twin holds those registers through the reset and must see
        PROTOCOL_ERROR
+   * - check-event-reset, check-event-reset-synth, check-event-reset-final
+     - tests/regs/ufd_event_reset_tb.sv on the RTL, the top's synthesized netlist with the tile's RTL, or the final
+       netlists of both levels
+     - segment 0 of tests/cases/overflow at d = 15 with LIMIT 1 runs once without a reset and gives the model's
+       records, three of them with OVERFLOW, ROUNDS 10, LATE_COUNT 13 and OVERFLOW_COUNT 3. It then runs again eleven
+       times with a core reset that takes hold at one of the eleven clk edges before the overflow interrupt of the
+       first run, which spans the end of the first step with OVERFLOW. After each reset ROUNDS, LATE_COUNT,
+       OVERFLOW_COUNT, MAX_CYCLES and IRQ_STATUS read 0, and ahb_irq stays low with every source enabled
+       (doc/interface.rst, Resets). The twin runs a copy of the round controller whose overflow event has lost its
+       reset and must read OVERFLOW_COUNT 1
    * - rounds-tail
      - tests/rounds/ufd_dense_late_tb.sv on the RTL, with the case folders that scripts/dense_tail.py writes
      - of 300,000 sequences of 40 dense rounds at d = 15, each from a CLEAR, every sequence whose hardest window

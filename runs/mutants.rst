@@ -116,6 +116,55 @@ west bank bit 16 before its clamp (17), the forest's token clear (101), the slot
 row clock gate's SE pin is no longer drawn. No survivor lies in a clock-gate enable: the lockstep check
 (make check-gating) fails on a gate that opens one cycle late, which the bench alone would not see.
 
+Resets of the round controller's events
+---------------------------------------
+
+One fault outside both draws passed every test of release 1.8: the overflow event of the round controller
+(``event_overflow`` in rtl/ufd_round_ctrl.sv) without its reset. The event is a one-cycle pulse at the end of a step
+whose round overflowed, and no test reset the core while it was high. Held through such a reset, it reaches the
+register file once the reset ends, which counts an overflow that no round after the reset had. At power-up the
+four-state runs load it with 0 at the first edge, while the synchronized reset is still unknown, so they do not show
+it; runs of the bench under Verilator with random starts showed it in one of nine seeds.
+
+tests/regs/ufd_event_reset_tb.sv (make check-event-reset, and an extra bench of the top's configuration, so the
+mutants and coverage checks run it in CI) plays segment 0 of the case overflow once without a reset, then eleven
+times with a core reset that takes hold at one of the eleven clk edges before that run's overflow interrupt. Copies
+of the RTL with one reset removed, on commit 40d6826:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register without its reset
+     - bench
+   * - event_overflow
+     - fails in trial 6 (reset taking hold 837 cycles after beat 0): OVERFLOW_COUNT 1, IRQ_STATUS 0x02, ahb_irq high
+       with every source enabled
+   * - event_record
+     - fails in trial 6: ROUNDS 1
+   * - event_late
+     - fails in trial 6: LATE_COUNT 1, IRQ_STATUS 0x01, ahb_irq high
+   * - event_round_end
+     - passes
+   * - event_round_cycles
+     - passes
+   * - event_round_end and event_round_cycles
+     - fails in trial 6: MAX_CYCLES 825
+
+No output can show either of the two passing faults alone. event_round_end held through a reset reaches MAX_CYCLES
+with the register file's copy of the cycle count, which the reset cleared, and 0 is not greater than the 0 of
+MAX_CYCLES. A clearing read in that cycle loads 0 as well. event_round_cycles is loaded in every cycle and read only with event_round_end, which
+the reset clears. Nothing else reads either signal.
+
+On a clone of 40d6826 with the overflow event's reset removed, ``signoff run signoff/ufd_top.toml --only mutants``,
+the check that CI runs, failed after 397 s before drawing a mutant:
+
+.. code-block:: text
+
+   ERROR mutants      0 of 1 items passed, 397 s
+           error run: with no mutant on, run default of ufd_event_reset_tb does not pass on the RTL as Yosys reads it:
+           BENCH FAIL, after: 11542.5 ns ERROR event reset: trial 6: after the core reset ROUNDS 0 LATE_COUNT 0
+           OVERFLOW_COUNT 1 MAX_CYCLES 0 IRQ_STATUS 0x02, expected all 0
+
 Release 1.8
 -----------
 

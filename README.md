@@ -35,6 +35,7 @@ the row says otherwise. Setup is at SS, hold the worst of SS and FF, all at the 
 | top's cell area | at most 7,305 um2 (goal of the top's configuration, 6,704 um2 before release 1.7's link queues) | 7,213.7 um2 | top-24 |
 | a flush against CLEAR, DIST and ROW_ACTIVE writes | every round of a flush gets its record; a write during the flush is ignored (doc/interface.rst, Requests that meet) | 135 trials, 405 records, on the RTL, the synthesized and the final netlists; release 1.5's RTL loses a round | make check-flush-race |
 | a register write cut by hresetn | executed as issued or not at all | 63 trials at clk 1.0 and 1.1111 ns, 23 copies after the reset took hold, none differs; 23 of 23 differ on release 1.5's RTL | make check-link-reset |
+| a core reset at the end of a step | ROUNDS, LATE_COUNT, OVERFLOW_COUNT, MAX_CYCLES and IRQ_STATUS read 0 after it (doc/interface.rst, Resets) | 11 resets, one at each clk edge before the first overflow interrupt, all read 0 on the RTL and both netlists at commit 40d6826; a round controller whose overflow event has lost its reset reads OVERFLOW_COUNT 1 | make check-event-reset |
 | a beat offered at a BIST start | every beat taken gets its record | 19 offer cycles, 38 records, 11 starts dropped and run again, on the RTL and both netlists; release 1.5's RTL loses a beat | make check-bist-start |
 | the arbiter's ITER take rule | the parities of the ordered rule, the final pass in (slice, tile) order | every interleaving reached, PARITY and MARK equal a reference union-find; both broken variants of the protocol model fail; the models pass (halo_merge 2,891,572 states with the two-entry link queues, root_table 2,612,614) | make check-merge-order, make model |
 | STATUS.ROW_READY and EVENTS | as the Register map states, on RTL and netlists | tests/regs/ufd_events_tb.sv passes on the RTL, the synthesized and the final netlists, and fails on a register slave that reads them as release 1.2 did | make check-events |
@@ -103,6 +104,12 @@ its twin (make check-dense-late-fails) runs release 1.7's RTL and sees that roun
 | mutants: top, tile (all and control) | 28 and 17, 26 and 16 | 28 and 17, 26 and 17 |
 | flat setup, hold; paths alone against flat (5 ps) | +18.3 ps, +5.4 ps; 363 within 5 ps | +5.1 ps, +6.3 ps; 320 within 5 ps |
 | sign-off verdict, make signoff | PASS at both levels; exit 0 | PASS at both levels; exit 0 |
+
+Commit 40d6826 adds a test and changes no design file. tests/regs/ufd_event_reset_tb.sv resets the core at each
+clk edge around the end of a step with OVERFLOW, and after every reset the counters, MAX_CYCLES and IRQ_STATUS must
+read 0. No earlier test reset the core while an event pulse of the round controller was high, so a round controller
+whose overflow event had lost its reset passed them all (runs/mutants.rst). The bench runs in CI as an extra bench
+of the top's configuration, which the mutants and coverage checks run.
 
 ## Open points and known limits
 
