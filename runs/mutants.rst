@@ -165,6 +165,9 @@ the check that CI runs, failed after 397 s before drawing a mutant:
            BENCH FAIL, after: 11542.5 ns ERROR event reset: trial 6: after the core reset ROUNDS 0 LATE_COUNT 0
            OVERFLOW_COUNT 1 MAX_CYCLES 0 IRQ_STATUS 0x02, expected all 0
 
+CI on a clean clone of d0cd59a, with the bench among the extra benches, passed in 21.9 minutes. The draws are those
+of the release run: 28 of 30 and 17 of 20 at the top, 26 of 30 and 17 of 20 at the tile, with the same survivors.
+
 Release 1.8
 -----------
 

@@ -201,7 +201,8 @@ named in [tools/README.rst](tools/README.rst).
 `make model` runs the Murphi models (Debian package rumur) outside CI. CI took 37.3 minutes on a clean checkout of
 commit 7581516 with an empty HOME, on 15 cores shared with the release run; the top's mutants check, which runs the
 four extra benches for every surviving mutant, took 34 of them. On a clean clone of 70007a4 with an empty HOME, CI
-passed in 39.0 minutes on 15 cores shared with the release run's sign-off.
+passed in 39.0 minutes on 15 cores shared with the release run's sign-off, and on one of d0cd59a, which adds a sixth
+extra bench, in 21.9 minutes (21.5 of them in the top's mutants check) on 15 cores shared with another sign-off run.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of the tile and then of
 the top with their figures written to runs/signoff.csv, and the project's checks on the final netlists
